@@ -1,0 +1,97 @@
+# --------------------------------------------------------------------------
+# snare_top.limits.toml
+# Specification limits of the top level
+# --------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "capture"]
+period_ns      = 7.8125
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 7.8125
+uncertainty_ns = [0.05, 0.23]
+optional       = true
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name           = "shift_ph*"
+modes          = ["shift"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.port]]
+name     = "in*"
+modes    = ["func", "capture"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "out*"
+modes     = ["func", "capture"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "mem_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "hit_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "ring_out_*"
+modes      = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_pct = [0, 40]
+
+[[goal]]
+figure = "bench_node_words_per_kcycle"
+min    = 900
