@@ -1,0 +1,72 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout and checks
+# ============================================================================
+
+SYNTH_EXE := gatesyn
+PNR_EXE   := /usr/local/bin/laypnr
+THREADS   := 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ---------------------------------------------------------------------------
+# Common commands
+# ---------------------------------------------------------------------------
+# Synthesis of level $(1) with RTL $(2), constraints $(3), macros $(4), to
+# netlist $(5) and reports in folder $(6)
+run_synth = \
+	DESIGN_NAME=$(1) \
+	SYNTH_RTL="$(2)" \
+	SYNTH_SDC="$(3)" \
+	SYNTH_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(4),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(4),$(SRAM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$(5) \
+	SYNTH_REPORTS=$(6) \
+	$(SYNTH_EXE) tools/synth.tcl
+
+# One or more steps $(2) of the flow for level $(1), in its build folder
+run_flow = \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD)/$(1)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) \
+	$(2)
+
+# A script $(2) of the layout tool in the flow's setting of level $(1)
+run_layout_script = \
+	$(call run_flow,$(1),run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))))
+
+# Picture of a DEF $(1) as PNG $(2), by OpenROAD, which reads no .odb of the
+# layout tool
+run_picture = \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_DIR)/lef/*.lef)" \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl
+
+# ---------------------------------------------------------------------------
+# Channel partition
+# ---------------------------------------------------------------------------
+CHANNEL_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+TOP_MACROS     := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_BLACKBOXES := snare_channel
+
+# Synthesis of the top, with the partition as a black box, from RTL $(1),
+# constraints $(2), to netlist $(3) and reports in folder $(4)
+run_synth_top = \
+	SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	$(call run_synth,snare_top,$(1),$(2),$(TOP_MACROS),$(3),$(4))
+
+# Picture of the top's DEF $(1) as PNG $(2), with the partition's abstract
+# $(3)
+run_top_picture = \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_MACROS).lef $(3)" \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl
