@@ -1,0 +1,64 @@
+# ============================================================================
+# snare_top_capture.sdc
+# Capture mode clock and test controls
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# The on-chip clock controller passes two core_clk pulses to every clock
+# root, so capture is timed at the functional period.
+create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# scan_clk keeps running through capture, so that every phase gate closes.
+# It clocks only the divider and the scan-enable flops here, because no
+# phase clock is created in this mode.
+create_clock -name scan_clk -period 5.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# The phase gates close within one shift period of the fall of scan_en and
+# stay closed until the next shift, well before the first capture pulse, so
+# their outputs are held low and the roots see only the capture pulses.
+set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GCLK]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# test_mode is high in capture, so every clock mux passes its test clock, the
+# clock gates are forced on and the resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is low in capture, so every scan flop loads its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets follow in snare_top_ports.sdc, which is read after this
+# file. The ring runs on the capture pulses too. The tester applies ring_in
+# and scan_in before scan_en falls and holds them through both pulses, so
+# they keep only 1 ns for the skew between the tester and core_clk.
+set stream_clock   core_clk
+set ring_clock     core_clk
+set ring_in_delay  1.0
+set ring_out_delay 3.125
+set scan_head      core_clk
+set scan_tail      core_clk
+set scan_in_delay  1.0
+set scan_out_delay 4.6875
+
+# ----------------------------------------------------------------------------
+# Shift and core crossing
+# ----------------------------------------------------------------------------
+
+# The flip-flops' scan enable, launched on scan_clk, reaches the capture
+# controller only through its two-flop synchronizer on core_clk. The bound
+# of one core period keeps the path short. Hold does not apply between the
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks scan_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]

@@ -1,0 +1,86 @@
+# ============================================================================
+# snare_top_shift.sdc
+# Shift mode clocks, phases and test controls
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 5.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# Shift phases
+# The Johnson divider on scan_clk raises phase k on scan_clk edge 1+2k, so
+# the four 20 ns phases stand 5 ns apart. Each phase clock is created on
+# the output of its phase gate, because a generated clock on the divider's
+# own register output stops the clock tree builder, and the gate passes
+# only its clock pin to that output.
+foreach k {0 1 2 3} {
+    set edges [list [expr {1 + 2 * $k}] [expr {5 + 2 * $k}] [expr {9 + 2 * $k}]]
+    create_generated_clock -name shift_ph$k -source [get_ports scan_clk] -edges $edges \
+        [get_pins u_test_ctrl.g_phase_gate?$k?.u_gate.u_cell/GCLK]
+    set_clock_uncertainty -setup 0.23 [get_clocks shift_ph$k]
+    set_clock_uncertainty -hold  0.05 [get_clocks shift_ph$k]
+}
+
+# Forwarded phase 0
+# scan_ph0 carries phase 0 straight from the divider to the tester. The
+# clock on the port is created once the tree is built, so that the tree
+# builder never meets a generated clock behind the divider register.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name shift_ph0_out -source [get_ports scan_clk] -edges {1 5 9} \
+        [get_ports scan_ph0]
+    set_clock_uncertainty -setup 0.23 [get_clocks shift_ph0_out]
+    set_clock_uncertainty -hold  0.05 [get_clocks shift_ph0_out]
+}
+
+# On-chip clock controller
+create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# core_clk times only the controller's own counter and synchronizer here.
+# The capture gate stays closed while the flip-flops' scan enable is high,
+# so its output is held low and the clock roots carry only their phases.
+set_case_analysis 0 [get_pins u_test_ctrl.u_capture_gate.u_cell/GCLK]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# test_mode is high in shift, so every clock mux passes its test clock, the
+# clock gates are forced on and the resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high for the whole shift, so every scan flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets follow in snare_top_ports.sdc, which is read after this
+# file. The top's registers, the ring among them, shift on phase 0, and the
+# tester times every scan port against it (scan_ph0). scan_in is applied
+# within 40% of the phase period, and scan_out must be valid 40% of the
+# period after its launching edge, which leaves the tester 60%.
+set stream_clock   shift_ph0
+set ring_clock     shift_ph0
+set ring_in_delay  8.0
+set ring_out_delay 8.0
+set scan_head      shift_ph0
+set scan_tail      shift_ph3
+set scan_in_delay  8.0
+set scan_out_delay 12.0
+
+# ----------------------------------------------------------------------------
+# Shift and core crossing
+# ----------------------------------------------------------------------------
+
+# The flip-flops' scan enable, launched on scan_clk, reaches the capture
+# controller only through its two-flop synchronizer on core_clk. The bound
+# of one core period keeps the path short. Hold does not apply between the
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks scan_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]

@@ -1,0 +1,14 @@
+# ============================================================================
+# fastroute.tcl
+# Global routing layers and capacity adjustments
+# ============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Layer adjustments
+# Metal2 carries most pin access, so it is kept sparse to shorten detailed
+# routing. Metal5 also holds the partition's power straps.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

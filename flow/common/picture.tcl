@@ -1,0 +1,11 @@
+# ============================================================================
+# picture.tcl
+# Placement picture of a DEF
+# ============================================================================
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 2.0 $::env(PICTURE_PNG)

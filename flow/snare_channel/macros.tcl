@@ -1,0 +1,73 @@
+# ============================================================================
+# macros.tcl
+# SRAM column along the north edge
+# ============================================================================
+
+# The partition is drawn as the north-row copy, so its outer edge is north.
+# Both SRAM levels are stacked in one column against that edge, because one
+# 784 um macro leaves no room for a second beside it. Each level's pair
+# faces its own register channel: the upper macro is R0 with its pins down,
+# the lower one MX with its pins up. The column is centred, so that the
+# channels open to the walkers on both sides.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+set core_x_low  [expr {[$core xMin] / double($dbu)}]
+set core_x_high [expr {[$core xMax] / double($dbu)}]
+set core_y_low  [expr {[$core yMin] / double($dbu)}]
+set core_y_high [expr {[$core yMax] / double($dbu)}]
+
+set site_width 0.48
+set row_height 3.78
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc macros_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort $found]
+}
+
+proc snap {value grid origin} {
+    expr {$origin + $grid * floor(($value - $origin) / $grid + 1e-9)}
+}
+
+set levels [list \
+    [macros_of RM_IHPSG13_1P_512x64_*] $::env(SRAM_CHANNEL_L0) \
+    [macros_of RM_IHPSG13_1P_64x64_*]  $::env(SRAM_CHANNEL_L1)]
+
+# Column, from the north edge down
+set top $core_y_high
+foreach {pair channel} $levels {
+    if {[llength $pair] != 2} {
+        utl::error FLW 911 "expected two SRAMs of a level, found [llength $pair]"
+    }
+    lassign $pair upper lower
+    set master [[$block findInst $upper] getMaster]
+    set width  [expr {[$master getWidth]  / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set x [snap [expr {($core_x_low + $core_x_high - $width) / 2.0}] $site_width $core_x_low]
+
+    set y_upper [expr {$top - $height}]
+    set y_lower [snap [expr {$y_upper - $channel - $height}] $row_height $core_y_low]
+    place_macro -macro_name $upper -location [list $x $y_upper] -orientation R0
+    place_macro -macro_name $lower -location [list $x $y_lower] -orientation MX
+
+    # The next level's upper macro turns its back to this pair's lower one.
+    set top [snap [expr {$y_lower - 2 * $halo_y}] $row_height $core_y_low]
+}
+
+# Keep-outs
+# A hard blockage around each macro keeps cells off its edges and leaves
+# room for the router to reach its pins.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - int($halo_x * $dbu)}] [expr {[$box yMin] - int($halo_y * $dbu)}] \
+        [expr {[$box xMax] + int($halo_x * $dbu)}] [expr {[$box yMax] + int($halo_y * $dbu)}]
+}

@@ -1,0 +1,102 @@
+# ============================================================================
+# macros.tcl
+# Partitions around the strip, SRAMs at its east end
+# ============================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set site_width 0.48
+set row_height 3.78
+
+# Partition corners go on the top's track grid (0.48 um across, 0.42 um
+# up), so that the partitions' own tracks and pins line up with it.
+proc snap {value grid origin} {
+    expr {$origin + $grid * round(($value - $origin) / $grid)}
+}
+
+proc snap_down {value grid} {
+    expr {$grid * floor($value / $grid + 1e-9)}
+}
+
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Channels 0 and 1 sit above the strip and 2 and 3 below it, west before
+# east. The south row is mirrored about the x axis, so that every copy's
+# pin edge faces the strip and its sample inputs stay at its west end.
+set partitions [list \
+    u_channel0 $west_x $north_y R0 \
+    u_channel1 $east_x $north_y R0 \
+    u_channel2 $west_x $south_y MX \
+    u_channel3 $east_x $south_y MX]
+
+foreach {name x y orientation} $partitions {
+    if {[$block findInst $name] eq "NULL"} {
+        utl::error FLW 952 "partition $name is missing from the netlist"
+    }
+    set x [snap $x 0.48 0.0]
+    set y [snap_down $y 0.42]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# ----------------------------------------------------------------------------
+# Hit buffer SRAMs
+# ----------------------------------------------------------------------------
+
+# The two halves of the hit buffer share every address, so they sit side
+# by side in the middle of the strip's height, their pins down towards one
+# block of buffer logic. A column at the east end stays free for the output
+# registers at the pins.
+set east_column 80.0
+set sram_space  20.0
+
+set srams [instances_of RM_IHPSG13_1P_256x32_*]
+if {[llength $srams] != 2} {
+    utl::error FLW 953 "expected the two SRAMs of the hit buffer, found [llength $srams]"
+}
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width  [expr {[$sram_master getWidth]  / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+
+set y [snap [expr {($strip_low + $strip_high - $sram_height) / 2.0}] $row_height $core_y_low]
+set x [expr {$core_x_high - $east_column - 2 * $sram_width - $sram_space}]
+foreach name $srams {
+    place_macro -macro_name $name -location [list [snap $x $site_width $core_x_low] $y] -orientation R0
+    set x [expr {$x + $sram_width + $sram_space}]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Hard blockages keep the top's cells off the partitions, with a border
+# for pin access, and off a halo around each SRAM. The top's cells then
+# lie only in the strip and the gaps.
+set partition_halo $::env(PARTITION_HALO)
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] eq "snare_channel"} {
+        set border_x $partition_halo
+        set border_y $partition_halo
+    } else {
+        set border_x $halo_x
+        set border_y $halo_y
+    }
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - int($border_x * $dbu)}] [expr {[$box yMin] - int($border_y * $dbu)}] \
+        [expr {[$box xMax] + int($border_x * $dbu)}] [expr {[$box yMax] + int($border_y * $dbu)}]
+}

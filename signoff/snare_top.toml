@@ -1,0 +1,137 @@
+# ============================================================================
+# snare_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/snare_top.limits.toml"
+design  = "designs/snare_top.json"
+
+[files]
+synth = "build/snare_top/results/ihp-sg13g2/snare_top/base/1_2_yosys.v"
+def   = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.def"
+gds   = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/snare_top_func.sdc", "constraints/snare_top_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/snare_top_shift.sdc", "constraints/snare_top_ports.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/snare_top_capture.sdc", "constraints/snare_top_ports.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's modes
+# ----------------------------------------------------------------------------
+
+# Every port keeps a budget in every mode. Where the specification gives
+# none, the stream ports keep their functional budgets against phase 0 in
+# shift, and the ring and scan ports keep 40% of the clock that times them.
+# In capture the tester holds ring_in and scan_in through both pulses.
+[[timing.port]]
+name     = "in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "mem_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "hit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["capture"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name       = "ring_out_*"
+modes      = ["shift", "capture"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["capture"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "capture"]
+output_pct = [0, 40]
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# scan_clk keeps running through capture.
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.05, 0.23]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The partition's own SRAMs are named at both levels.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The channel partition is hardened once and placed four times.
+[[macro]]
+name = "snare_channel"
+lef  = "$channel_views/snare_channel.lef"
+gds  = "$channel_views/snare_channel.gds"
+lib  = { slow = "$channel_views/snare_channel_slow.lib", typical = "$channel_views/snare_channel_typ.lib", fast = "$channel_views/snare_channel_fast.lib" }
+
+[vars]
+channel_views = "build/snare_channel/views"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's four chains are stitched after global placement, so their
+# ports only reach flops in the layout.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
+stage  = "layout"
+reason = "the top chains are stitched by location after global placement"
