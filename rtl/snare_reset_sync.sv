@@ -1,0 +1,27 @@
+// ============================================================================
+// snare_reset_sync.sv
+// Reset synchronizer with test-mode override
+// ============================================================================
+
+module snare_reset_sync
+  import snare_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  assign rst_n_out = stages[1] | test_mode;
+
+endmodule
