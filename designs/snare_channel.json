@@ -23,17 +23,69 @@
     "rtl/snare_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "snare_tb",
+    "files": [
+      "rtl/snare_cdc.sv",
+      "rtl/snare_clock_mux.sv",
+      "rtl/snare_clock_or.sv",
+      "rtl/snare_command.sv",
+      "rtl/snare_control.sv",
+      "rtl/snare_fetch_arbiter.sv",
+      "rtl/snare_hit_buffer.sv",
+      "rtl/snare_hit_merger.sv",
+      "rtl/snare_lockup.sv",
+      "rtl/snare_ring.sv",
+      "rtl/snare_sram_256x32.sv",
+      "rtl/snare_stream_relay.sv",
+      "rtl/snare_sync.sv",
+      "rtl/snare_test_ctrl.sv",
+      "rtl/snare_top.sv",
+      "tb/snare_bench_pkg.sv",
+      "tb/snare_model.sv",
+      "tb/snare_memory_model.sv",
+      "tb/snare_ring_driver.sv",
+      "tb/snare_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_channel0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/snare_channel/config.mk",
-    "sdc": ["constraints/snare_channel_func.sdc", "constraints/snare_channel_ports.sdc"]
+    "sdc": [
+      "constraints/snare_channel_func.sdc",
+      "constraints/snare_channel_ports.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -67,9 +67,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "snare_tb",
+    "files": [
+      "tb/snare_bench_pkg.sv",
+      "tb/snare_model.sv",
+      "tb/snare_memory_model.sv",
+      "tb/snare_ring_driver.sv",
+      "tb/snare_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=edges +seed=1",
+      "+test=edges +seed=2",
+      "+test=record_ends",
+      "+test=overlap +seed=3",
+      "+test=refused +seed=4",
+      "+test=abort_segment +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=end_words"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/snare_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

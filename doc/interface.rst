@@ -90,14 +90,18 @@ ignored. Test mode holds every reset inactive.
 
 A core reset alone returns every channel to IDLE, discards the records, stops
 any search without end-of-search words and empties the hit buffer. The ring
-registers keep their values. A ring reset alone returns the ring registers to
+registers keep their values. The core-side status (``SEARCH_NUMBER``,
+``CH_STATE`` and the STATUS bits REFUSED, ABORTED and SEARCHING) reads 0 from
+the moment the ring sees the core reset. A ring reset alone returns the ring registers to
 their reset values. Channel states, records and a running search are kept.
 
 The command handshake between the domains is cleared at both ends by a reset of
 either domain. A command that is pending or in flight when either reset is
 asserted is executed at most once: it is either executed before the reset
-reaches the core, or dropped. A reset never creates a command. After a core
-reset that found a command pending or in flight, ``STATUS.DROPPED`` is set.
+reaches the core, or dropped. A reset never creates a command. When the ring
+sees a core reset while a command waits or is in flight, ``STATUS.DROPPED`` is
+set, whether or not the core executed the command just before its reset. A
+ring reset drops a command that has not yet left the ring, without a flag.
 After either reset, ``STATUS.BUSY`` reads 1 until both ends of the handshake
 are clear again, and a command written meanwhile waits and is then issued.
 
@@ -373,7 +377,8 @@ Address  Name             Type  Reset   Function
                                         both set, only the arm is issued. Reads 0.
 0x01     ENABLE           RW    0x0F    Bits 3:0: channels taking part
 0x02     STATUS           R/W1C 0x01    See 7.3
-0x03     SEARCH_NUMBER    R     0x00    Number of the last accepted search
+0x03     SEARCH_NUMBER    R     0x00    Number of the last accepted search, 0
+                                        after a core reset, wraps after 255
 0x04+k   CH_STATE k       R     0x00    Bits 2:0: state code of channel k
 0x10+8k  LOW k            RW    0x00    Low threshold of channel k
 0x11+8k  HIGH k           RW    0xFF    High threshold of channel k
@@ -387,7 +392,8 @@ Address  Name             Type  Reset   Function
 ----------
 
 The status bits are given below. DROPPED and OVERRUN are cleared by writing 1
-to them. The other bits ignore writes.
+to them, and an event that sets one of them in the same cycle wins. The other
+bits ignore writes. A ``CONTROL`` write with bits 1:0 clear issues nothing.
 
 ===== ========== =============================================================
 Bit   Name       Meaning
@@ -401,7 +407,9 @@ Bit   Name       Meaning
 7:6   .          Zero
 ===== ========== =============================================================
 
-``BUSY`` rises in the cycle after ``CONTROL`` is written and falls once the core
+A write or a read substitution takes effect at the ``ring_clk`` edge that
+samples the cycle after the data byte, and a read returns the register's value
+at that edge. ``BUSY`` rises at that edge and falls once the core
 has executed the command and status that includes its outcome has returned.
 When ``BUSY`` reads 0, ``REFUSED``, ``ABORTED``, ``SEARCHING``,
 ``SEARCH_NUMBER`` and ``CH_STATE`` reflect every command issued so far. They

@@ -135,3 +135,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
 stage  = "layout"
 reason = "the top chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The functional peak: the workload's window with all four channels
+# streaming and every walker fetching, never the whole run's average.
+[power]
+workload = "test=workload"
+from_ns  = "peak_from_ns"
+to_ns    = "peak_to_ns"

@@ -1,0 +1,300 @@
+.. ============================================================================
+.. spec.rst
+.. Snare-PDS design specification
+.. ============================================================================
+
+==============================
+Snare-PDS design specification
+==============================
+
+1 The design
+============
+
+Snare-PDS is the min/max decimation search engine of a four-channel
+oscilloscope acquisition chip, built in IHP SG13G2 for a 128 MHz core clock.
+Each channel brings eight 8-bit samples per core cycle (1.024 GS/s). The engine
+passes every sample stream from the west edge to the east edge unchanged and
+folds each captured record into a min/max summary tree. On command it searches
+the record for rising and falling edges with hysteresis and for runts. It
+fetches the candidate 512-sample segments back from the acquisition memory,
+which is its east neighbour, and reports the exact sample index of every event
+on a 64-bit hit stream in sample order.
+
+The design has two levels. The channel partition ``snare_channel`` is hardened
+once and placed four times (``u_channel0`` to ``u_channel3``). The top level
+``snare_top`` holds the shared logic in a horizontal strip across the middle of
+the die. What is observable at the ports and registers is given in the
+Snare-PDS Interface Specification. This document gives the structure, the
+clocking, the floorplan and the derivation of the main sizes and margins.
+
+2 Channel partition
+===================
+
+2.1 Data flow
+-------------
+
+Each partition contains the units below, in the order the data meets them.
+
+=================== ===================================================================
+Unit                Function
+=================== ===================================================================
+Pass-through        Input and output registers of the west-east stream
+Ingest              Minimum and maximum of each beat's eight samples
+Level builder       Folds pairs into L0 (SRAM), L1 (SRAM), L2 and root (flip-flops)
+Walkers             ``WALKERS`` tree walkers with a shared claim register
+Leaf queues         Eight leaf segments per walker
+Leaf scanners       One per walker: fetch, reorder, scan eight samples per cycle
+Hit collector       Merges the walkers' hits by sample index with watermarks
+Fetch mux           Round robin of the scanners' requests, returns steered by tag
+Channel control     Record life cycle, record length and search counters
+=================== ===================================================================
+
+2.2 Summary tree
+----------------
+
+A node word is 128 bits and holds eight child min/max pairs. L0 words are split
+over two RM_IHPSG13_1P_512x64 macros (children 0 to 3 and 4 to 7) and L1 words
+over two RM_IHPSG13_1P_64x64 macros. The builder writes each completed pair
+with a bit mask, so a word is never read and rewritten. L2 (eight words) and
+the root are flip-flops behind clock gates that open only when a pair is
+written. The tree is written only in BUILDING and read only in SEARCHING, so
+the single-port macros never see a read and a write together.
+
+Children past the record end are not cleared in the macros. The walkers treat
+every child whose first sample lies at or past the record length as empty,
+which gives the same result as an empty envelope (minimum 255, maximum 0) and
+costs no clearing pass.
+
+2.3 Walkers
+-----------
+
+Each walker descends the tree depth-first in sample order. The claim register
+hands out the root's qualifying children, lowest first, so no subtree is walked
+twice and the set of node words read depends only on the record and the search
+configuration. One dependent node visit takes four cycles, and walker ``w``
+issues only in slot ``w mod 4`` of a free-running four-cycle frame.
+
+=========== ==================================================================
+Cycle       Work
+=========== ==================================================================
+1           The shared tree address register drives the macro pins (or selects
+            an L2 word)
+2           Macro access, read data registered at the macro pins
+3           Threshold compares of the word's eight children into the flag
+            register, loaded for the walker that owns the slot
+4           Qualify and select, next address registered
+=========== ==================================================================
+
+The compares run once in cycle 3 for every walker, so the word is not
+copied into four fan-out registers and the select cycle holds only the
+qualify terms, a priority encoder and the address mux. With four walkers the
+two SRAM levels see at most one read per cycle between them. A fifth walker shares slot 0 with walker 0, and the two alternate when
+both are ready, so at most one walker reads and claims in any cycle. Each
+walker keeps, per level, the pending-child mask and the four threshold flags of
+all eight children, together with the right-neighbour flags carried down from
+the parent. A child visited after a sibling therefore still has its right
+neighbour's flags.
+
+2.4 Leaf scanners
+-----------------
+
+A qualifying leaf waits in its walker's eight-entry leaf queue, and the walker
+waits on its scanner only when that queue is full. The scanner requests the
+segment's 64 words, at most four outstanding, and consumes the returns in order
+through a four-word reorder buffer. It scans eight samples per cycle with the
+event state of the Interface Specification, Section 5.4, and continues into the
+next segment while an event armed in its own segment is open. A request is
+issued only when the buffer holds space for its return, so the memory port
+never needs backpressure on returns.
+
+2.5 Hit collection
+------------------
+
+Each scanner emits hits in increasing sample index. The collector presents the
+lowest head among the walkers once every other walker's watermark (the lowest
+index that it can still report) is higher. The channel passes its own
+watermark to the top, which merges the four channels the same way.
+
+3 Top level
+===========
+
+The strip between the partition rows contains the units below.
+
+=================== ===================================================================
+Unit                Function
+=================== ===================================================================
+Stream registers    West input registers, relay registers and east output registers
+Fetch arbiter       Round robin of the four channels onto ``mem_req_*``, tag
+                    {channel, walker, slot}, returns steered by tag
+Hit merger          Four-way merge by sample index, ties in channel order, end-of-
+                    search words, 256-word buffer in two RM_IHPSG13_1P_256x32
+Register ring       Ring segment, registers, command and status crossings
+Search control      Executes commands, holds the search configuration
+Test control        Mode decoder, shift-phase divider, scan-enable retiming, OCC,
+                    clock roots
+=================== ===================================================================
+
+3.1 Stream latency
+------------------
+
+The west-east path is exactly five core cycles on every channel: the top input
+register at the west pins, the partition's input and output registers, one
+relay register in the strip and the top output register at the east pins. The
+relay register sits after the partition for channels 0 and 2 and before it for
+channels 1 and 3, so the long legs across the strip are split evenly.
+
+3.2 Commands and configuration
+------------------------------
+
+Configuration lives only in the ring domain. Each command carries a copy of it
+across to the core by a toggle handshake with two-flop synchronizers. The core
+keeps the newest copy, but loads the search configuration that drives the
+partitions only when a search is accepted, and holds it until the search's
+last end-of-search word has left. A refused search command therefore never
+disturbs a running search. An arm during a search aborts it, and every channel
+the arm enables enters ARMED in one cycle once the aborted search has ended, so
+all channels capture the same segment.
+
+3.3 Resets of one domain
+------------------------
+
+Each domain's reset is synchronized into the other domain and clears that
+domain's end of every handshake synchronously. Detection of a new command in
+the core is blocked while the ring reset is seen there, and the received toggle
+runs through two more stages than the reset indication, so the toggle's fall
+caused by a ring reset is never taken as a command. The ring holds ``BUSY``
+until both ends are clear again. A command in flight at a reset is therefore
+executed once or dropped, never repeated, and a reset never creates one.
+
+4 Clocks and test modes
+=======================
+
+4.1 Clocks
+----------
+
+The table below gives the clocks. The ring and shift clocks are asynchronous to
+the core clock.
+
+=============================== ========================== ============ ==================
+Clock                           Source                     Period       Modes
+=============================== ========================== ============ ==================
+``core_clk``                    port ``core_clk``          7.8125 ns    func, capture
+``ring_clk``                    port ``ring_clk``          40 ns        func
+``scan_clk``                    port ``scan_clk``          5 ns         shift
+``shift_ph0`` to ``shift_ph3``  Johnson divider on         20 ns        shift
+                                ``scan_clk``
+partition ``core_clk`` /        port ``clk``               7.8125 /     func, capture /
+``shift_clk``                                              20 ns        shift
+=============================== ========================== ============ ==================
+
+4.2 Test control
+----------------
+
+The modes follow "Test Control of a Clock-Gated Block" (Chapter 11, Section
+11.5). A static ``test_mode`` selects, for each of the five clock roots, between
+``core_clk`` and a test clock. The test clock is the OR of the root's shift
+phase, gated by a clock gate, and ``core_clk`` through the OCC gate. Every
+functional clock gate takes ``test_mode`` as its test enable, and every reset is
+ORed with ``test_mode``.
+
+The divider is held in its first state until ``test_mode`` has been
+synchronized into ``scan_clk``, so its phases are known from power-up and the
+tester can count from ``scan_ph0``. ``scan_en`` is sampled on the falling
+``scan_clk`` edge between the rising edges of phase 3 and phase 0. At that
+instant phase 3's gate has just closed its latch and phase 0's is still open, so
+all four phase gates take the new value before their next edge and every
+partition sees the same number of shift edges. The flip-flops' scan enable is
+that sample ORed with its copy one ``scan_clk`` period later, so it stays high
+through phase 3's last shift edge. The OCC waits for the synchronized fall of
+that scan enable, then four more core cycles, and passes exactly two core
+pulses. Because ``scan_clk`` runs freely while ``test_mode`` is high, every
+phase gate has closed before the first capture pulse.
+
+5 Floorplan
+===========
+
+5.1 Partition
+-------------
+
+Each partition is designed as the north-row copy (R0) with all its pins on the
+south edge, which faces the strip: ``in_*`` at the west end, ``out_*`` at the
+east end and the rest between. The four SRAMs lie along the north edge,
+unrotated, because their Metal4 supply pins must be crossed by Metal5 straps.
+Each pair faces a shared channel (one R0 with pins down, one MX with pins up)
+that holds the level's address, write and read-data registers. The walkers lie
+between the SRAM channels and the fetch and hit logic, and ingest and the
+pass-through run along the pin edge.
+
+5.2 Top
+-------
+
+Channels 0 and 1 sit above the strip (west and east, R0), and channels 2 and 3
+below it (MX), so that every copy's pin edge faces the strip and west stays
+west. Gaps between partitions, and between a partition and the strip, are at
+most 50 um. The north ports sit over the vertical gap between channels 0 and 1,
+the west and east ports within the strip's height. The five clock roots sit
+together under the north gap.
+
+6 Sizes and margins
+===================
+
+6.1 SRAM and die area
+---------------------
+
+The macro areas from the kit's LEF views are given below, against the owner's
+estimates.
+
+==================== ============== ========== ========== ===========
+Macro                Size (um)      Area (mm2) Estimate   Count
+==================== ============== ========== ========== ===========
+RM_IHPSG13_1P_512x64 784.48 x 191.34 0.1501    0.15       8
+RM_IHPSG13_1P_64x64  784.48 x 64.36  0.0505    0.02       8
+RM_IHPSG13_1P_256x32 416.64 x 118.78 0.0495    0.05       2
+All macros           .              1.704      1.46       18
+==================== ============== ========== ========== ===========
+
+The 64x64 macro is 2.5 times the estimate because its periphery does not
+shrink with the array. The die is therefore above the owner's estimate of
+5.9 mm2. The outline is fixed from the first synthesis at 62% partition
+utilization, and its figures are given in the Run Records.
+
+6.2 Throughput
+--------------
+
+With four walkers each completing one node visit every four cycles, a channel
+evaluates one node word per cycle. A full record has 8 L2, 64 L1 and 512 L0
+words. When every L1 and L0 word qualifies, each walker claims two L2 subtrees
+of 73 visits each (146 visits, 584 cycles), while 576 L1 and L0 words are read.
+The expected figure is therefore about 1000 x 576 / 590 = 976 node words per
+thousand cycles, against the required 900.
+
+6.3 SRAM read path
+------------------
+
+The 512x64 macro gives its read data 6.42 to 6.48 ns after the clock at the
+slow corner, 6.8 ns with the 5% derate. With 0.23 ns of setup uncertainty and
+about 0.1 ns of flip-flop setup, about 0.3 ns is left, so no logic is allowed
+between the macro's output and its read-data register. The macros' clock pins
+may be advanced by up to 0.5 ns to relieve this path and their input hold time
+(0.85 to 1.05 ns at the slow corner), within the skew budget below.
+
+6.4 Budgets
+-----------
+
+The table below gives the budgets shared between the levels.
+
+======================= ===================================================================
+Item                    Budget
+======================= ===================================================================
+Core clock skew         0.8 ns over every core-clock sink, flat, SRAM clock pins included;
+                        at most 0.3 ns between the levels
+Static IR drop          2% (24 mV) at 1.25 times the larger load; partition 0.6% and top
+                        1.0% at the functional peak (1.6% x 1.25 = 2.0%)
+Hold buffers            2% of standard-cell area per level
+Partition utilization   62%
+Scan                    Eight chains per partition and four at the top, balanced within 5%
+======================= ===================================================================
+
+The IR-drop limit is shared because the drops of the levels add. The peak is
+taken from the workload's window in which all channels stream and every walker
+fetches, never from the whole run's average.

@@ -1,0 +1,17 @@
+// ============================================================================
+// sg13g2_mux2_2.sv
+// Simulation model of the kit two-input multiplexer
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sg13g2_mux2_2 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule

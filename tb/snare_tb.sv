@@ -1,0 +1,1610 @@
+// ============================================================================
+// snare_tb.sv
+// Self-checking top-level testbench of Snare-PDS
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module snare_tb;
+
+  import snare_bench_pkg::*;
+  import snare_model::*;
+
+  localparam int IDLE      = 0;
+  localparam int ARMED     = 1;
+  localparam int BUILDING  = 2;
+  localparam int READY     = 3;
+  localparam int SEARCHING = 4;
+
+  localparam int SERVICE_NONE    = 0;
+  localparam int SERVICE_TREE    = 1;
+  localparam int SERVICE_PREDICT = 2;
+  localparam int SERVICE_COMPARE = 3;
+
+  localparam bit [7:0] REG_CONTROL       = 8'h00;
+  localparam bit [7:0] REG_ENABLE        = 8'h01;
+  localparam bit [7:0] REG_STATUS        = 8'h02;
+  localparam bit [7:0] REG_SEARCH_NUMBER = 8'h03;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns = 7.8125;
+  logic core_clk  = 0;
+  logic ring_clk  = 0;
+  logic scan_clk  = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // Both resets fall after time zero, so that a four-state simulation sees
+  // the edge that clears the design.
+  initial begin
+    #1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #20.0 ring_clk = ~ring_clk;
+  initial forever #2.5 scan_clk = ~scan_clk;
+
+  longint core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [63:0] in_data      [4];
+  logic        in_valid     [4];
+  logic        in_seg_start [4];
+  wire  [63:0] out_data      [4];
+  wire         out_valid     [4];
+  wire         out_seg_start [4];
+
+  wire         mem_req_valid;
+  wire         mem_req_ready;
+  wire  [23:0] mem_req_addr;
+  wire  [7:0]  mem_req_tag;
+  wire         mem_ret_valid;
+  wire  [7:0]  mem_ret_tag;
+  wire  [63:0] mem_ret_data;
+
+  wire         hit_valid;
+  logic        hit_ready = 0;
+  wire  [63:0] hit_data;
+
+  wire  [7:0]  ring_in_data;
+  wire         ring_in_valid;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_valid;
+
+  logic        test_mode = 0;
+  logic        scan_en   = 0;
+  logic [11:0] scan_in   = '0;
+  wire  [11:0] scan_out;
+  wire         scan_ph0;
+
+  snare_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .in0_data        (in_data[0]),
+    .in0_valid       (in_valid[0]),
+    .in0_seg_start   (in_seg_start[0]),
+    .in1_data        (in_data[1]),
+    .in1_valid       (in_valid[1]),
+    .in1_seg_start   (in_seg_start[1]),
+    .in2_data        (in_data[2]),
+    .in2_valid       (in_valid[2]),
+    .in2_seg_start   (in_seg_start[2]),
+    .in3_data        (in_data[3]),
+    .in3_valid       (in_valid[3]),
+    .in3_seg_start   (in_seg_start[3]),
+    .out0_data       (out_data[0]),
+    .out0_valid      (out_valid[0]),
+    .out0_seg_start  (out_seg_start[0]),
+    .out1_data       (out_data[1]),
+    .out1_valid      (out_valid[1]),
+    .out1_seg_start  (out_seg_start[1]),
+    .out2_data       (out_data[2]),
+    .out2_valid      (out_valid[2]),
+    .out2_seg_start  (out_seg_start[2]),
+    .out3_data       (out_data[3]),
+    .out3_valid      (out_valid[3]),
+    .out3_seg_start  (out_seg_start[3]),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_ready   (mem_req_ready),
+    .mem_req_addr    (mem_req_addr),
+    .mem_req_tag     (mem_req_tag),
+    .mem_ret_valid   (mem_ret_valid),
+    .mem_ret_tag     (mem_ret_tag),
+    .mem_ret_data    (mem_ret_data),
+    .hit_valid       (hit_valid),
+    .hit_ready       (hit_ready),
+    .hit_data        (hit_data),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_clk        (scan_clk),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_ph0        (scan_ph0)
+  );
+
+  snare_memory_model u_memory (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_ret_valid (mem_ret_valid),
+    .mem_ret_tag   (mem_ret_tag),
+    .mem_ret_data  (mem_ret_data)
+  );
+
+  snare_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Sample streams
+  // ==========================================================================
+
+  localparam int FEED_IDLE   = 0;
+  localparam int FEED_RECORD = 1;
+
+  int feed_mode         [4] = '{FEED_IDLE, FEED_IDLE, FEED_IDLE, FEED_IDLE};
+  int feed_position     [4];
+  int feed_total        [4];
+  int feed_record       [4];
+  bit feed_seg_always   [4] = '{0, 0, 0, 0};
+  int idle_valid_percent    = 80;
+  int idle_seg_percent  [4] = '{0, 0, 0, 0};
+  int gap_percent           = 0;
+
+  initial begin
+    for (int channel = 0; channel < 4; channel++) begin
+      in_data[channel]      = '0;
+      in_valid[channel]     = 0;
+      in_seg_start[channel] = 0;
+    end
+  end
+
+  // Passthrough history, index 0 is the previous edge
+  bit [63:0] sent_data  [4][5];
+  bit        sent_valid [4][5];
+  bit        sent_seg   [4][5];
+  int        core_high_edges = 0;
+  longint    beats_checked   = 0;
+  longint    cycles_checked  = 0;
+  int        passthrough_errors = 0;
+
+  // Loop bound for the test tasks, a variable to keep their loops rolled
+  int        channel_count = 4;
+
+  always @(posedge core_clk) begin
+    bit accepted;
+    bit expect_valid;
+
+    // Five-cycle passthrough
+    if (core_cycle > 8) begin
+      cycles_checked++;
+      for (int channel = 0; channel < 4; channel++) begin
+        accepted     = core_high_edges >= 8 && core_rst_n;
+        expect_valid = sent_valid[channel][4] && accepted;
+        if (out_data[channel] !== sent_data[channel][4] ||
+            out_valid[channel] !== expect_valid ||
+            out_seg_start[channel] !== (accepted && sent_seg[channel][4]))
+          passthrough_errors++;
+        if (out_data[channel] !== sent_data[channel][4])
+          fail($sformatf("out%0d_data %016h, expected %016h", channel, out_data[channel],
+                         sent_data[channel][4]));
+        if (out_valid[channel] !== expect_valid)
+          fail($sformatf("out%0d_valid %b, expected %b", channel, out_valid[channel], expect_valid));
+        if (out_seg_start[channel] !== (accepted && sent_seg[channel][4]))
+          fail($sformatf("out%0d_seg_start %b, expected %b", channel, out_seg_start[channel],
+                         accepted && sent_seg[channel][4]));
+        if (expect_valid)
+          beats_checked++;
+      end
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int stage = 4; stage > 0; stage--) begin
+        sent_data[channel][stage]  = sent_data[channel][stage - 1];
+        sent_valid[channel][stage] = sent_valid[channel][stage - 1];
+        sent_seg[channel][stage]   = sent_seg[channel][stage - 1];
+      end
+      sent_data[channel][0]  = in_data[channel];
+      sent_valid[channel][0] = in_valid[channel];
+      sent_seg[channel][0]   = in_seg_start[channel];
+    end
+    core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
+  end
+
+  // Inputs change on the falling edge, clear of the design's sampling edge
+  always @(negedge core_clk)
+    for (int channel = 0; channel < 4; channel++)
+      drive_beat(channel);
+
+  task automatic drive_beat(int channel);
+    bit valid;
+    int position;
+    if (feed_mode[channel] == FEED_RECORD) begin
+      valid = !chance(gap_percent);
+      in_valid[channel] = valid;
+      if (valid) begin
+        position = feed_position[channel];
+        in_data[channel]      = record_data[channel][position];
+        in_seg_start[channel] = position == 0 || feed_seg_always[channel] ||
+                                 (position == feed_record[channel] && feed_record[channel] < RECORD_BEATS);
+        stored_beats[channel] = position + 1;
+        feed_position[channel]++;
+        if (feed_position[channel] >= feed_total[channel])
+          feed_mode[channel] = FEED_IDLE;
+      end else begin
+        in_data[channel]      = {$urandom, $urandom};
+        in_seg_start[channel] = 1'($urandom);
+      end
+    end else begin
+      valid = chance(idle_valid_percent);
+      in_valid[channel]     = valid;
+      in_data[channel]      = {$urandom, $urandom};
+      in_seg_start[channel] = valid ? chance(idle_seg_percent[channel]) : 1'($urandom);
+    end
+  endtask
+
+  // ==========================================================================
+  // Hit stream
+  // ==========================================================================
+
+  int        hit_ready_percent = 100;
+  bit        hit_ready_hold    = 0;
+  bit        hit_expected      = 0;
+  bit [63:0] received [$];
+  int        end_words_seen    = 0;
+  longint    last_end_cycle    = 0;
+  bit        hit_waiting       = 0;
+  bit [63:0] hit_held;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hit_waiting = 0;
+      if (hit_valid !== 1'b0)
+        fail("hit_valid not low during core reset");
+    end else if (core_high_edges > 2) begin
+      if (hit_valid !== 1'b0 && hit_valid !== 1'b1)
+        fail("hit_valid unknown");
+      if (hit_waiting && (hit_valid !== 1'b1 || hit_data !== hit_held))
+        fail($sformatf("hit word %016h withdrawn or changed while hit_ready was low", hit_held));
+      if (hit_valid === 1'b1 && !hit_expected)
+        fail($sformatf("hit word %016h with no search running", hit_data));
+      if (hit_valid === 1'b1 && hit_ready) begin
+        received.push_back(hit_data);
+        if (hit_data[63])
+          begin
+            end_words_seen++;
+            last_end_cycle = core_cycle;
+          end
+      end
+      hit_waiting = hit_valid === 1'b1 && !hit_ready;
+      hit_held    = hit_data;
+    end
+  end
+
+  always @(negedge core_clk)
+    hit_ready = !hit_ready_hold && chance(hit_ready_percent);
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  int       poll_limit = 50;
+  bit [7:0] ring_mirror [256];
+  int       state_mirror [4] = '{IDLE, IDLE, IDLE, IDLE};
+  bit [7:0] number_mirror = 0;
+
+  function automatic bit ring_read_write(bit [7:0] address);
+    if (address == REG_ENABLE)
+      return 1;
+    return address >= 8'h10 && address < 8'h30 && address[2:0] <= 3'd5;
+  endfunction
+
+  function automatic void mirror_ring_reset();
+    foreach (ring_mirror[address])
+      ring_mirror[address] = 0;
+    ring_mirror[REG_ENABLE] = 8'h0F;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      ring_mirror[8'h11 + 8 * channel] = 8'hFF;
+      ring_mirror[8'h12 + 8 * channel] = 8'h0F;
+    end
+  endfunction
+
+  task automatic reg_write(bit [7:0] address, bit [7:0] data);
+    u_ring.write_register(address, data);
+    if (ring_read_write(address))
+      ring_mirror[address] = data;
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [7:0] data);
+    u_ring.read_register(address, data);
+  endtask
+
+  function automatic channel_config_t mirror_config(int channel);
+    channel_config_t cfg;
+    cfg.low   = ring_mirror[8'h10 + 8 * channel];
+    cfg.high  = ring_mirror[8'h11 + 8 * channel];
+    cfg.kinds = ring_mirror[8'h12 + 8 * channel][3:0];
+    cfg.base  = {ring_mirror[8'h15 + 8 * channel], ring_mirror[8'h14 + 8 * channel],
+                 ring_mirror[8'h13 + 8 * channel]};
+    return cfg;
+  endfunction
+
+  task automatic program_channel(int channel, channel_config_t cfg);
+    reg_write(8'h10 + 8 * channel, cfg.low);
+    reg_write(8'h11 + 8 * channel, cfg.high);
+    reg_write(8'h12 + 8 * channel, {4'h0, cfg.kinds});
+    reg_write(8'h13 + 8 * channel, cfg.base[7:0]);
+    reg_write(8'h14 + 8 * channel, cfg.base[15:8]);
+    reg_write(8'h15 + 8 * channel, cfg.base[23:16]);
+  endtask
+
+  task automatic wait_not_busy(output bit [7:0] status);
+    for (int attempt = 0; attempt < poll_limit * 4; attempt++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0] === 1'b0)
+        return;
+    end
+    fail($sformatf("STATUS.BUSY stuck at 1 (STATUS %02h)", status));
+  endtask
+
+  task automatic wait_status(bit [7:0] mask, bit [7:0] value, output bit [7:0] status);
+    for (int attempt = 0; attempt < poll_limit * 2; attempt++) begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) === value)
+        return;
+    end
+    fail($sformatf("STATUS %02h, expected %02h under mask %02h", status, value, mask));
+  endtask
+
+  task automatic check_states(string context_text);
+    bit [7:0] state [4];
+    bit match;
+    for (int attempt = 0; attempt < poll_limit; attempt++) begin
+      match = 1;
+      for (int channel = 0; channel < channel_count; channel++) begin
+        reg_read(8'h04 + channel, state[channel]);
+        if (state[channel] !== 8'(state_mirror[channel]))
+          match = 0;
+      end
+      if (match)
+        return;
+    end
+    fail($sformatf("%s: CH_STATE %0d %0d %0d %0d, expected %0d %0d %0d %0d", context_text,
+                   state[0], state[1], state[2], state[3],
+                   state_mirror[0], state_mirror[1], state_mirror[2], state_mirror[3]));
+  endtask
+
+  task automatic check_readback(string context_text);
+    bit [7:0] value;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        reg_read(8'h10 + 8 * channel + offset, value);
+        if (value !== ring_mirror[8'h10 + 8 * channel + offset])
+          fail($sformatf("%s: register %02h reads %02h, expected %02h", context_text,
+                         8'h10 + 8 * channel + offset, value, ring_mirror[8'h10 + 8 * channel + offset]));
+      end
+    end
+    reg_read(REG_ENABLE, value);
+    if (value !== ring_mirror[REG_ENABLE])
+      fail($sformatf("%s: ENABLE reads %02h, expected %02h", context_text, value, ring_mirror[REG_ENABLE]));
+  endtask
+
+  function automatic byte_queue_t frame_bytes(bit [7:0] command, bit [7:0] address, bit [7:0] data);
+    byte_queue_t bytes;
+    bytes = {command, address, data};
+    return bytes;
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Record values
+  // ==========================================================================
+
+  function automatic bit [7:0] low_value(channel_config_t cfg);
+    return 8'(random_range(0, cfg.low));
+  endfunction
+
+  function automatic bit [7:0] high_value(channel_config_t cfg);
+    return 8'(random_range(cfg.high, 255));
+  endfunction
+
+  function automatic bit [7:0] mid_value(channel_config_t cfg);
+    return 8'(random_range(cfg.low + 1, cfg.high - 1));
+  endfunction
+
+  function automatic void fill_mid(int channel, int beats, channel_config_t cfg);
+    int span;
+    bit [63:0] word;
+    bit [63:0] noise;
+    span = cfg.high - cfg.low - 1;
+    for (int beat = 0; beat < beats && beat < RECORD_BEATS; beat++) begin
+      noise = {$urandom, $urandom};
+      for (int lane = 0; lane < 8; lane++)
+        word[lane * 8 +: 8] = 8'(cfg.low + 1 + noise[lane * 8 +: 8] % span);
+      record_data[channel][beat] = word;
+    end
+  endfunction
+
+  function automatic void fill_value(int channel, int first_beat, int beats, bit [7:0] value);
+    for (int beat = first_beat; beat < first_beat + beats && beat < RECORD_BEATS; beat++)
+      record_data[channel][beat] = {8{value}};
+  endfunction
+
+  // Places one event with mid samples between arming and completing sample
+  function automatic void place_event(int channel, int arm_index, int complete_index, int kind,
+                                      channel_config_t cfg);
+    bit arm_low;
+    bit complete_high;
+    arm_low       = kind == 0 || kind == 2;
+    complete_high = kind == 0 || kind == 3;
+    for (int index = arm_index + 1; index < complete_index; index++)
+      set_sample(channel, index, mid_value(cfg));
+    set_sample(channel, arm_index, arm_low ? low_value(cfg) : high_value(cfg));
+    set_sample(channel, complete_index, complete_high ? high_value(cfg) : low_value(cfg));
+  endfunction
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+
+  task automatic arm(bit [3:0] enable);
+    bit [7:0] status;
+    reg_write(REG_ENABLE, {4'h0, enable});
+    reg_write(REG_CONTROL, 8'h01);
+    wait_not_busy(status);
+    for (int channel = 0; channel < channel_count; channel++)
+      if (enable[channel])
+        state_mirror[channel] = ARMED;
+    check_states("arm");
+  endtask
+
+  // Starts streaming each enabled channel's record from record_data
+  task automatic feed_records(bit [3:0] enable, int beats [4], int post [4]);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      if (!enable[channel])
+        continue;
+      record_beats[channel]  = beats[channel];
+      stored_beats[channel]  = 0;
+      region_base[channel]   = mirror_config(channel).base;
+      feed_record[channel]   = beats[channel];
+      feed_total[channel]    = beats[channel] + post[channel];
+      feed_position[channel] = 0;
+    end
+    run_service(SERVICE_TREE, enable);
+    for (int channel = 0; channel < channel_count; channel++)
+      if (enable[channel])
+        feed_mode[channel] = FEED_RECORD;
+  endtask
+
+  task automatic wait_feeds(bit [3:0] enable);
+    bit busy;
+    busy = 1;
+    while (busy) begin
+      core_wait(64);
+      busy = 0;
+      for (int channel = 0; channel < channel_count; channel++)
+        if (enable[channel] && feed_mode[channel] == FEED_RECORD)
+          busy = 1;
+    end
+    for (int channel = 0; channel < channel_count; channel++)
+      if (enable[channel])
+        state_mirror[channel] = READY;
+  endtask
+
+  // Streams the records and waits for READY
+  task automatic capture(bit [3:0] enable, int beats [4], int post [4]);
+    feed_records(enable, beats, post);
+    wait_feeds(enable);
+    check_states("capture");
+  endtask
+
+  // ==========================================================================
+  // Search and scoreboard
+  // ==========================================================================
+
+  bit [3:0]        active_enable;
+  bit [7:0]        active_number;
+  channel_config_t active_config [4];
+  counts_t         expected_counts [4];
+  int              eos_node_words  [4];
+  int              eos_walk_cycles [4];
+  int              eos_search_cycles [4];
+
+  function automatic string describe(bit [63:0] word);
+    if (word[63:62] == 2'b00)
+      return $sformatf("hit ch%0d n%0d kind %0d value %02h arm %0d index %0d", word[61:60], word[59:52],
+                       word[51:50], word[49:42], word[41:21], word[20:0]);
+    if (word[63:62] == 2'b10)
+      return $sformatf("eos0 ch%0d n%0d aborted %0d nodes %0d leaves %0d hits %0d", word[61:60],
+                       word[59:52], word[51], word[50:39], word[38:25], word[24:0]);
+    if (word[63:62] == 2'b11)
+      return $sformatf("eos1 ch%0d n%0d search %0d walk %0d", word[61:60], word[59:52], word[51:26],
+                       word[25:0]);
+    return $sformatf("type 01 word %016h", word);
+  endfunction
+
+  // Predicts the search, arms the memory window and issues the command
+  task automatic start_search(bit [3:0] enable, bit twice = 0);
+    bit [7:0] status;
+    bit [7:0] number;
+    active_enable = enable;
+    active_number = number_mirror + 1;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      active_config[channel] = mirror_config(channel);
+      if (enable[channel]) begin
+        u_memory.search_base[channel]  = active_config[channel].base;
+        u_memory.search_beats[channel] = record_beats[channel];
+      end
+    end
+    run_service(SERVICE_PREDICT, enable);
+    u_memory.search_enable = enable;
+    u_memory.search_active = 1;
+    u_memory.clear_statistics();
+    received.delete();
+    end_words_seen = 0;
+    hit_expected   = 1;
+
+    reg_write(REG_ENABLE, {4'h0, enable});
+    reg_write(REG_CONTROL, 8'h02);
+    if (twice)
+      reg_write(REG_CONTROL, 8'h02);
+    wait_not_busy(status);
+    if (status[1] !== 1'b0)
+      fail($sformatf("search %0d refused (STATUS %02h)", active_number, status));
+    reg_read(REG_SEARCH_NUMBER, number);
+    if (number !== active_number)
+      fail($sformatf("SEARCH_NUMBER %0d, expected %0d", number, active_number));
+    number_mirror = active_number;
+    for (int channel = 0; channel < channel_count; channel++)
+      if (enable[channel])
+        state_mirror[channel] = SEARCHING;
+  endtask
+
+  task automatic wait_end_words(longint timeout_cycles);
+    longint start;
+    int wanted;
+    wanted = 2 * $countones(active_enable);
+    start  = core_cycle;
+    while (end_words_seen < wanted && core_cycle - start < timeout_cycles)
+      @(posedge core_clk);
+    if (end_words_seen < wanted)
+      fail($sformatf("search %0d: %0d of %0d end-of-search words after %0d cycles (%0d hit words)",
+                     active_number, end_words_seen, wanted, timeout_cycles, received.size()));
+  endtask
+
+  function automatic void compare_words(bit aborted, string name);
+    int errors_before;
+    bit [63:0] got_hits [$];
+    bit [63:0] got_ends [$];
+    bit [63:0] word;
+    int delivered [4];
+    int position;
+    int channel;
+    int slot;
+    bit [63:0] wanted;
+    counts_t bound;
+
+    errors_before = error_count;
+    foreach (delivered[index])
+      delivered[index] = 0;
+
+    foreach (received[index]) begin
+      word = received[index];
+      if (word[63:62] == 2'b01)
+        fail($sformatf("%s: type 01 word %016h", name, word));
+      else if (word[63:62] == 2'b00) begin
+        if (got_ends.size() > 0)
+          fail($sformatf("%s: hit after an end-of-search word: %s", name, describe(word)));
+        got_hits.push_back(word);
+        delivered[word[61:60]]++;
+      end else
+        got_ends.push_back(word);
+    end
+
+    // Hits
+    if (!aborted) begin
+      for (int index = 0; index < got_hits.size() || index < merged_hits.size(); index++) begin
+        if (index >= got_hits.size()) begin
+          fail($sformatf("%s: %0d hits missing, first %s", name, merged_hits.size() - index,
+                         describe(merged_hits[index])));
+          break;
+        end
+        if (index >= merged_hits.size()) begin
+          fail($sformatf("%s: %0d extra hits, first %s", name, got_hits.size() - index,
+                         describe(got_hits[index])));
+          break;
+        end
+        if (got_hits[index] !== merged_hits[index]) begin
+          fail($sformatf("%s: hit %0d is %s, expected %s", name, index, describe(got_hits[index]),
+                         describe(merged_hits[index])));
+          break;
+        end
+      end
+    end else begin
+      position = 0;
+      foreach (got_hits[index]) begin
+        while (position < merged_hits.size() && merged_hits[position] !== got_hits[index])
+          position++;
+        if (position >= merged_hits.size()) begin
+          fail($sformatf("%s: delivered %s is not a hit of the search, or out of order", name,
+                         describe(got_hits[index])));
+          break;
+        end
+        position++;
+      end
+    end
+
+    // End-of-search words
+    if (got_ends.size() != 2 * $countones(active_enable))
+      fail($sformatf("%s: %0d end-of-search words, expected %0d", name, got_ends.size(),
+                     2 * $countones(active_enable)));
+    slot = 0;
+    for (channel = 0; channel < channel_count; channel++) begin
+      if (!active_enable[channel])
+        continue;
+      if (slot + 1 >= got_ends.size())
+        break;
+
+      word = got_ends[slot];
+      if (aborted) begin
+        bound      = expected_counts[channel];
+        bound.hits = delivered[channel];
+        wanted     = end_word0(channel, active_number, 1, bound);
+        if (word[63:51] !== wanted[63:51] || word[24:0] !== wanted[24:0] ||
+            word[50:39] > wanted[50:39] || word[38:25] > wanted[38:25])
+          fail($sformatf("%s: %s, expected at most %s", name, describe(word), describe(wanted)));
+      end else begin
+        wanted = end_word0(channel, active_number, 0, expected_counts[channel]);
+        if (word !== wanted)
+          fail($sformatf("%s: %s, expected %s", name, describe(word), describe(wanted)));
+      end
+      eos_node_words[channel] = word[50:39];
+
+      word = got_ends[slot + 1];
+      if (word[63:62] !== 2'b11 || word[61:60] !== channel[1:0] || word[59:52] !== active_number)
+        fail($sformatf("%s: %s, expected eos1 ch%0d n%0d", name, describe(word), channel, active_number));
+      if (word[51:26] == 0 || word[25:0] > word[51:26] || (!aborted && word[25:0] == 0))
+        fail($sformatf("%s: implausible cycles in %s", name, describe(word)));
+      eos_search_cycles[channel] = word[51:26];
+      eos_walk_cycles[channel]   = word[25:0];
+      slot += 2;
+    end
+
+    check_line(name, errors_before, $sformatf("search %0d, %0d hits of %0d, %0d end words%s",
+               active_number, got_hits.size(), merged_hits.size(), got_ends.size(),
+               aborted ? ", aborted" : ""));
+  endfunction
+
+  // ==========================================================================
+  // Model service
+  // ==========================================================================
+
+  // The model runs in one process and the tasks hand it their requests. This
+  // keeps the model code out of every call site of the test tasks.
+  int       service_op = SERVICE_NONE;
+  bit [3:0] service_enable;
+  bit       service_aborted;
+  string    service_name;
+
+  initial forever begin
+    wait (service_op != SERVICE_NONE);
+    case (service_op)
+      SERVICE_TREE:
+        for (int channel = 0; channel < channel_count; channel++)
+          if (service_enable[channel])
+            build_tree(channel);
+      SERVICE_PREDICT: begin
+        for (int channel = 0; channel < channel_count; channel++) begin
+          if (service_enable[channel]) begin
+            predict(channel, active_config[channel], active_number);
+            expected_counts[channel] = channel_counts[channel];
+          end
+        end
+        merge(service_enable);
+      end
+      SERVICE_COMPARE:
+        compare_words(service_aborted, service_name);
+      default: ;
+    endcase
+    service_op = SERVICE_NONE;
+  end
+
+  task automatic run_service(int op, bit [3:0] enable);
+    wait (service_op == SERVICE_NONE);
+    service_enable = enable;
+    service_op     = op;
+    wait (service_op == SERVICE_NONE);
+  endtask
+
+  task automatic run_compare(bit aborted, string name);
+    wait (service_op == SERVICE_NONE);
+    service_aborted = aborted;
+    service_name    = name;
+    service_op      = SERVICE_COMPARE;
+    wait (service_op == SERVICE_NONE);
+  endtask
+
+  // Waits for the end words, compares and checks the return to READY
+  task automatic finish_search(string name, longint timeout_cycles);
+    bit [7:0] status;
+    wait_end_words(timeout_cycles);
+    core_wait(4);
+    run_compare(0, name);
+    for (int channel = 0; channel < channel_count; channel++)
+      if (active_enable[channel])
+        state_mirror[channel] = READY;
+    wait_status(8'h0D, 8'h00, status);
+    check_states(name);
+    u_memory.search_active = 0;
+    hit_expected = 0;
+  endtask
+
+  task automatic run_search(bit [3:0] enable, string name, longint timeout_cycles);
+    start_search(enable);
+    finish_search(name, timeout_cycles);
+  endtask
+
+  task automatic expect_refused(string name, bit [7:0] control);
+    bit [7:0] status;
+    bit [7:0] number;
+    int errors_before;
+    errors_before = error_count;
+    reg_write(REG_CONTROL, control);
+    wait_not_busy(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("%s: search not refused (STATUS %02h)", name, status));
+    reg_read(REG_SEARCH_NUMBER, number);
+    if (number !== number_mirror)
+      fail($sformatf("%s: SEARCH_NUMBER %0d after a refused search, expected %0d", name, number,
+                     number_mirror));
+    check_states(name);
+    check_line(name, errors_before, "");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    for (int channel = 0; channel < channel_count; channel++)
+      state_mirror[channel] = IDLE;
+    hit_expected = 0;
+    u_memory.search_active = 0;
+  endtask
+
+  // Releases between edges, so the next edge is the first one counted
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  // The search number may restart from zero or be kept across a core reset,
+  // and the next search must follow the value read back.
+  task automatic resync_number(string context_text);
+    bit [7:0] status;
+    bit [7:0] number;
+    wait_not_busy(status);
+    reg_read(REG_SEARCH_NUMBER, number);
+    if (number !== 8'h00 && number !== number_mirror)
+      fail($sformatf("%s: SEARCH_NUMBER %0d, expected 0 or %0d", context_text, number, number_mirror));
+    $display("INFO SEARCH_NUMBER reads %0d after the core reset (%0d before)", number, number_mirror);
+    number_mirror = number;
+  endtask
+
+  task automatic assert_ring_reset();
+    ring_rst_n = 0;
+    mirror_ring_reset();
+  endtask
+
+  task automatic release_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  // ==========================================================================
+  // Common configuration
+  // ==========================================================================
+
+  function automatic channel_config_t random_config(int channel);
+    channel_config_t cfg;
+    cfg.low   = 8'(random_range(30, 90));
+    cfg.high  = 8'(random_range(160, 230));
+    cfg.kinds = 4'hF;
+    cfg.base  = 24'(channel * 24'h30_0000 + random_range(0, 24'h0F_FFFF));
+    return cfg;
+  endfunction
+
+  task automatic program_all(channel_config_t cfg [4]);
+    for (int channel = 0; channel < channel_count; channel++)
+      program_channel(channel, cfg[channel]);
+  endtask
+
+  // Sparse random events over a mid background
+  function automatic void random_record(int channel, int beats, int events, channel_config_t cfg);
+    int length;
+    int arm_index;
+    int span;
+    int kind;
+    length = beats * 8;
+    fill_mid(channel, beats + 80, cfg);
+    for (int count = 0; count < events; count++) begin
+      kind = random_range(0, 3);
+      span = chance(10) ? random_range(500, 700) : random_range(1, 40);
+      if (kind >= 2 && span < 2)
+        span = 2;
+      arm_index = random_range(0, length - span - 1);
+      place_event(channel, arm_index, arm_index + span, kind, cfg);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    seed      = 1;
+
+  task automatic bring_up();
+    bit [7:0] status;
+    mirror_ring_reset();
+    core_wait(10);
+    release_ring_reset();
+    release_core_reset();
+    core_wait(20);
+    wait_not_busy(status);
+    if (status !== 8'h00)
+      fail($sformatf("STATUS %02h after reset, expected 00", status));
+    check_states("reset");
+    check_readback("reset values");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    channel_config_t cfg [4];
+    int beats [4];
+    int post [4];
+    int errors_before;
+    int figure;
+    int mean;
+    realtime from_ns;
+    realtime to_ns;
+    int walkers_seen;
+    int first_l0;
+    channel_config_t background;
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel] = '{8'h30, 8'hF0, 4'h1, 24'(channel * 24'h40_0000 + 24'h1000 * channel)};
+      background = '{8'h3F, 8'hE1, 4'h1, 24'h0};
+      fill_mid(channel, RECORD_BEATS, background);
+      for (int word = 0; word < 512; word++) begin
+        first_l0 = word * 4096;
+        set_sample(channel, first_l0 + 5, (word % 8 == 0) ? 8'h10 : 8'h30);
+        if (word % 8 == 0)
+          set_sample(channel, first_l0 + 100, 8'h10);
+        set_sample(channel, first_l0 + 4 * 512 + 7, 8'hF8);
+      end
+      beats[channel] = RECORD_BEATS;
+      post[channel]  = 0;
+    end
+    program_all(cfg);
+    arm(4'hF);
+    idle_valid_percent = 100;
+    capture(4'hF, beats, post);
+
+    // Walk-bound search
+    errors_before = error_count;
+    run_search(4'hF, "walk-bound search", 200000);
+    for (int channel = 0; channel < channel_count; channel++)
+      if (expected_counts[channel].node_words != 576 || expected_counts[channel].leaves != 0)
+        fail($sformatf("workload record of channel %0d predicts %0d node words and %0d leaves",
+                       channel, expected_counts[channel].node_words, expected_counts[channel].leaves));
+    figure = (eos_walk_cycles[0] > 0) ? 1000 * eos_node_words[0] / eos_walk_cycles[0] : 0;
+    mean = 0;
+    for (int channel = 0; channel < channel_count; channel++)
+      mean += (eos_walk_cycles[channel] > 0) ? 1000 * eos_node_words[channel] / eos_walk_cycles[channel] : 0;
+    $display("INFO node words %0d, walk cycles %0d, search cycles %0d (channel 0), mean %0d per kcycle",
+             eos_node_words[0], eos_walk_cycles[0], eos_search_cycles[0], mean / 4);
+    $display("FIGURE node_words_per_kcycle %0d", figure);
+    check_line("walk-bound figure", errors_before, $sformatf("%0d node words per kcycle", figure));
+
+    // Fetching search with streams running
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel].low   = 8'h10;
+      cfg[channel].kinds = 4'h4;
+      program_channel(channel, cfg[channel]);
+    end
+    run_search(4'hF, "fetching search", 400000);
+    from_ns = 0;
+    to_ns   = $realtime;
+    walkers_seen = 0;
+    for (int walker = 0; walker < 32; walker++) begin
+      if (walker % 8 >= 4 || u_memory.first_request[walker] < 0)
+        continue;
+      walkers_seen++;
+      if (u_memory.first_time[walker] > from_ns)
+        from_ns = u_memory.first_time[walker];
+      if (u_memory.last_time[walker] < to_ns)
+        to_ns = u_memory.last_time[walker];
+    end
+    $display("INFO %0d of 16 walkers fetched, %0d requests", walkers_seen, u_memory.requests);
+    $display("FIGURE peak_from_ns %0d", longint'(from_ns));
+    $display("FIGURE peak_to_ns %0d", longint'(to_ns));
+    if (walkers_seen != 16 || to_ns <= from_ns)
+      $display("INFO the window in which every walker fetches is empty");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Edges and runts at every boundary
+  // --------------------------------------------------------------------------
+
+  task automatic test_edges();
+    channel_config_t cfg [4];
+    int beats [4];
+    int post [4];
+    int boundary;
+    int kind;
+    int arm_index;
+    int complete_index;
+    int span;
+    int level_span [4] = '{512, 4096, 32768, 262144};
+    int errors_before;
+    bit [3:0] subset;
+
+    idle_valid_percent = 90;
+    gap_percent        = 5;
+    u_memory.ready_percent = 70;
+    u_memory.latency_min   = 2;
+    u_memory.latency_max   = 24;
+    hit_ready_percent      = 80;
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel]   = random_config(channel);
+      beats[channel] = 33280 + random_range(0, 600);
+      post[channel]  = 8;
+      random_record(channel, beats[channel], 24, cfg[channel]);
+
+      // Events across every level's boundary
+      for (int level = 0; level < 4; level++) begin
+        for (int count = 0; count < 6; count++) begin
+          boundary = level_span[level] * random_range(1, (beats[channel] * 8 - 8) / level_span[level]);
+          if (level == 3)
+            boundary = 262144;
+          kind = (count + channel + level) % 4;
+          arm_index      = boundary - random_range(1, 3);
+          complete_index = boundary + random_range(0, 3);
+          if (kind >= 2 && complete_index - arm_index < 2)
+            complete_index = arm_index + 2;
+          place_event(channel, arm_index, complete_index, kind, cfg[channel]);
+        end
+      end
+
+      // Edge on an L0-word boundary after a visited sibling
+      for (int word1 = 0; word1 < 4; word1++) begin
+        boundary = word1 * 32768;
+        place_event(channel, boundary + 2 * 4096 + 1000, boundary + 2 * 4096 + 1010, 1, cfg[channel]);
+        place_event(channel, boundary + 6 * 4096 - 1, boundary + 6 * 4096, 0, cfg[channel]);
+      end
+
+      // Record ending low
+      place_event(channel, beats[channel] * 8 - 20, beats[channel] * 8 - 1, 1, cfg[channel]);
+    end
+    program_all(cfg);
+    arm(4'hF);
+    capture(4'hF, beats, post);
+    run_search(4'hF, "all kinds", 400000);
+
+    // Other kinds and wider thresholds on the same records
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel].kinds = 4'(random_range(1, 15));
+      cfg[channel].low   = cfg[channel].low - 8'(random_range(0, 10));
+      cfg[channel].high  = cfg[channel].high + 8'(random_range(0, 10));
+      program_channel(channel, cfg[channel]);
+    end
+    run_search(4'hF, "random kinds", 400000);
+
+    subset = 4'(random_range(1, 14));
+    run_search(subset, "channel subset", 400000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Record ends
+  // --------------------------------------------------------------------------
+
+  task automatic test_record_ends();
+    channel_config_t cfg [4];
+    int beats [4];
+    int post [4];
+    int length;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    beats = '{RECORD_BEATS, 125, 1, 4096 * 2 + 200};
+    post  = '{0, 64, 64, 64};
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      fill_mid(channel, beats[channel], cfg[channel]);
+      fill_value(channel, beats[channel], post[channel], 8'hFF);
+      length = beats[channel] * 8;
+      if (length > 8) begin
+        place_event(channel, length - 100, length - 40, 0, cfg[channel]);
+        place_event(channel, length - 40, length - 1, 1, cfg[channel]);
+      end else begin
+        set_sample(channel, 1, high_value(cfg[channel]));
+        set_sample(channel, 4, low_value(cfg[channel]));
+        set_sample(channel, 7, low_value(cfg[channel]));
+      end
+    end
+    feed_seg_always[2] = 1;
+
+    program_all(cfg);
+    arm(4'hF);
+    capture(4'hF, beats, post);
+    idle_seg_percent[2] = 100;
+    run_search(4'hF, "records ending low", 400000);
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel].kinds = 4'h1;
+      program_channel(channel, cfg[channel]);
+    end
+    run_search(4'hF, "rising edges only", 400000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Dense records for long searches
+  // --------------------------------------------------------------------------
+
+  task automatic dense_records(bit [3:0] enable, int beats_each, channel_config_t cfg [4]);
+    int beats [4];
+    int post [4];
+    for (int channel = 0; channel < channel_count; channel++) begin
+      beats[channel] = beats_each + random_range(0, 60);
+      post[channel]  = 4;
+      if (enable[channel])
+        random_record(channel, beats[channel], beats[channel] / 40, cfg[channel]);
+    end
+    program_all(cfg);
+    arm(enable);
+    capture(enable, beats, post);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Search and arm during a search
+  // --------------------------------------------------------------------------
+
+  task automatic test_overlap();
+    channel_config_t cfg [4];
+    bit [7:0] status;
+    bit [7:0] number;
+    bit [3:0] rearm;
+    int errors_before;
+    longint issued;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    dense_records(4'hF, 2048, cfg);
+
+    // Second search 500 cycles after the first
+    u_memory.ready_percent = 50;
+    u_memory.latency_min   = 20;
+    u_memory.latency_max   = 80;
+    issued = core_cycle;
+    start_search(4'hF);
+    while (core_cycle - issued < 500)
+      @(posedge core_clk);
+    errors_before = error_count;
+    reg_write(REG_CONTROL, 8'h02);
+    wait_not_busy(status);
+    if (status[1] !== 1'b1 || status[3] !== 1'b1)
+      fail($sformatf("second search: STATUS %02h, expected REFUSED and SEARCHING", status));
+    reg_read(REG_SEARCH_NUMBER, number);
+    if (number !== number_mirror)
+      fail($sformatf("second search: SEARCH_NUMBER %0d, expected %0d", number, number_mirror));
+    check_line("second search refused", errors_before, "");
+    finish_search("first search completes", 400000);
+
+    // Arm at a random point of a search
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 160;
+    start_search(4'hF);
+    core_wait(random_range(100, 3000));
+    errors_before = error_count;
+    rearm = 4'(random_range(1, 15));
+    reg_write(REG_ENABLE, {4'h0, rearm});
+    reg_write(REG_CONTROL, 8'h01);
+    wait_end_words(400000);
+    core_wait(4);
+    run_compare(1, "aborted search");
+    wait_status(8'h0D, 8'h04, status);
+    for (int channel = 0; channel < channel_count; channel++)
+      state_mirror[channel] = rearm[channel] ? ARMED : READY;
+    check_states("arm during search");
+    u_memory.search_active = 0;
+    hit_expected = 0;
+    check_line("arm aborts the search", errors_before, $sformatf("armed %04b", rearm));
+
+    // The armed channels capture again, the others keep their records
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 30;
+    begin
+      int beats [4];
+      int post [4];
+      for (int channel = 0; channel < channel_count; channel++) begin
+        beats[channel] = 700 + 13 * channel;
+        post[channel]  = 2;
+        if (rearm[channel])
+          random_record(channel, beats[channel], 20, cfg[channel]);
+      end
+      capture(rearm, beats, post);
+    end
+    run_search(4'hF, "search after the abort", 400000);
+
+    // Command while BUSY
+    errors_before = error_count;
+    start_search(4'hF, 1);
+    finish_search("search with an overrun", 400000);
+    reg_read(REG_STATUS, status);
+    if (status[5] !== 1'b1 || status[1] !== 1'b0)
+      fail($sformatf("STATUS %02h, expected OVERRUN and not REFUSED", status));
+    reg_write(REG_STATUS, 8'h20);
+    reg_read(REG_STATUS, status);
+    if (status[5] !== 1'b0)
+      fail($sformatf("STATUS %02h after clearing OVERRUN", status));
+    reg_read(REG_SEARCH_NUMBER, number);
+    if (number !== number_mirror)
+      fail($sformatf("SEARCH_NUMBER %0d after an ignored command, expected %0d", number, number_mirror));
+    check_line("command while busy", errors_before, "");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Refused search with another configuration
+  // --------------------------------------------------------------------------
+
+  task automatic test_refused();
+    channel_config_t cfg [4];
+    channel_config_t other;
+    bit [7:0] status;
+    int errors_before;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    dense_records(4'hF, 1536, cfg);
+
+    u_memory.ready_percent = 60;
+    u_memory.latency_min   = 20;
+    u_memory.latency_max   = 60;
+    start_search(4'b0111);
+
+    // New thresholds, kinds and enable while the search runs
+    errors_before = error_count;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      other = cfg[channel];
+      other.low   = cfg[channel].low - 8'd20;
+      other.high  = cfg[channel].high + 8'd20;
+      other.kinds = ~cfg[channel].kinds | 4'h1;
+      program_channel(channel, other);
+    end
+    reg_write(REG_ENABLE, 8'h0F);
+    reg_write(REG_CONTROL, 8'h02);
+    wait_not_busy(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("search during a search: STATUS %02h, expected REFUSED", status));
+    check_line("refused during a search", errors_before, "");
+    finish_search("running search keeps its setup", 400000);
+
+    // The refused copy leaves nothing behind
+    u_memory.ready_percent = 90;
+    run_search(4'hF, "search with the new setup", 400000);
+
+    // Other refusals
+    reg_write(8'h10 + 8 * 2, 8'h80);
+    reg_write(8'h11 + 8 * 2, 8'h80);
+    expect_refused("refused for LOW equal to HIGH", 8'h02);
+    reg_write(REG_ENABLE, 8'h00);
+    expect_refused("refused with no channel", 8'h02);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Segment start on every stream around an aborting arm
+  // --------------------------------------------------------------------------
+
+  task automatic test_abort_segment();
+    channel_config_t cfg [4];
+    bit [7:0] status;
+    int beats [4];
+    int post [4];
+    int errors_before;
+    longint last_end;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    dense_records(4'hF, 1024, cfg);
+
+    u_memory.ready_percent = 60;
+    u_memory.latency_min   = 10;
+    u_memory.latency_max   = 60;
+    start_search(4'hF);
+    core_wait(random_range(200, 1200));
+
+    // Arm twice with hit_ready low, a segment start on every beat meanwhile
+    errors_before = error_count;
+    hit_ready_hold     = 1;
+    idle_valid_percent = 100;
+    for (int channel = 0; channel < channel_count; channel++)
+      idle_seg_percent[channel] = 100;
+    reg_write(REG_ENABLE, 8'h03);
+    reg_write(REG_CONTROL, 8'h01);
+    wait_not_busy(status);
+    reg_write(REG_ENABLE, 8'h0F);
+    reg_write(REG_CONTROL, 8'h01);
+    wait_not_busy(status);
+    core_wait(2000);
+    check_states("abort waits for hit_ready");
+
+    // Release, then one segment start on all four streams
+    for (int channel = 0; channel < channel_count; channel++)
+      idle_seg_percent[channel] = 0;
+    core_wait(8);
+    hit_ready_hold = 0;
+    wait_end_words(400000);
+    last_end = last_end_cycle;
+    run_compare(1, "abort under hit_ready low");
+    u_memory.search_active = 0;
+    hit_expected = 0;
+    while (core_cycle < last_end + 40)
+      @(posedge core_clk);
+    state_mirror = '{ARMED, ARMED, ARMED, ARMED};
+    for (int channel = 0; channel < channel_count; channel++) begin
+      beats[channel] = 300;
+      post[channel]  = 1;
+      random_record(channel, beats[channel], 12, cfg[channel]);
+    end
+    capture(4'hF, beats, post);
+    check_line("all channels armed together", errors_before, "");
+    run_search(4'hF, "same segment on every channel", 400000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    channel_config_t cfg [4];
+    bit [7:0] status;
+    int beats [4];
+    int post [4];
+    int errors_before;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    program_all(cfg);
+    idle_valid_percent = 90;
+
+    // Odd count: one arm, reset while BUILDING
+    errors_before = error_count;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      beats[channel] = 4000;
+      post[channel]  = 1;
+      random_record(channel, beats[channel], 40, cfg[channel]);
+    end
+    arm(4'hF);
+    feed_records(4'hF, beats, post);
+    core_wait(1500);
+    #(period_ns * 0.3);
+    assert_core_reset();
+    for (int channel = 0; channel < channel_count; channel++)
+      feed_mode[channel] = FEED_IDLE;
+    core_wait(12);
+    release_core_reset();
+
+    // An arm written at once waits for the handshake to clear
+    reg_write(REG_ENABLE, 8'h05);
+    reg_write(REG_CONTROL, 8'h01);
+    wait_not_busy(status);
+    if (status[5:3] !== 3'b000)
+      fail($sformatf("after a core reset with no command pending: STATUS %02h", status));
+    resync_number("core reset while building");
+    state_mirror = '{ARMED, IDLE, ARMED, IDLE};
+    check_states("arm after core reset");
+    core_wait(300);
+    check_states("no command repeated");
+    check_readback("core reset keeps ring registers");
+    check_line("core reset, odd commands", errors_before, "");
+
+    // Even count: second arm done, reset during a search
+    errors_before = error_count;
+    arm(4'hF);
+    for (int channel = 0; channel < channel_count; channel++)
+      beats[channel] = 600 + channel;
+    for (int channel = 0; channel < channel_count; channel++)
+      random_record(channel, beats[channel], 30, cfg[channel]);
+    capture(4'hF, beats, post);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    start_search(4'hF);
+    core_wait(random_range(50, 400));
+    #(period_ns * 0.6);
+    assert_core_reset();
+    core_wait(6);
+    release_core_reset();
+    core_wait(100);
+    wait_not_busy(status);
+    if (status[5:3] !== 3'b000)
+      fail($sformatf("after a core reset during a search: STATUS %02h", status));
+    resync_number("core reset during a search");
+    check_states("core reset stops the search");
+    core_wait(300);
+    check_states("no command repeated");
+    check_readback("core reset keeps ring registers");
+    expect_refused("search of discarded records", 8'h02);
+    check_line("core reset, even commands", errors_before, "");
+
+    // Command in flight at the reset
+    errors_before = error_count;
+    reg_write(REG_ENABLE, 8'h0F);
+    u_ring.start_transfer(frame_bytes(8'h31, REG_CONTROL, 8'h01), -1);
+    wait (u_ring.request_sent == 3);
+    @(posedge ring_clk);
+    core_wait(random_range(0, 6));
+    #(period_ns * 0.3);
+    assert_core_reset();
+    core_wait(5);
+    release_core_reset();
+    u_ring.finish_transfer();
+    wait_not_busy(status);
+    resync_number("command in flight");
+
+    // Either dropped and reported, or executed once after the reset
+    if (status[4] !== 1'b1)
+      state_mirror = '{ARMED, ARMED, ARMED, ARMED};
+    $display("INFO command in flight at the core reset was %s", status[4] ? "dropped" : "executed");
+    check_states("command in flight");
+    reg_write(REG_STATUS, 8'h10);
+    reg_read(REG_STATUS, status);
+    if (status[4] !== 1'b0)
+      fail($sformatf("STATUS %02h after clearing DROPPED", status));
+    core_wait(300);
+    check_states("no command invented");
+    check_line("command dropped by core reset", errors_before, "");
+
+    // Normal operation afterwards
+    if (state_mirror[0] == IDLE)
+      arm(4'hF);
+    for (int channel = 0; channel < channel_count; channel++)
+      random_record(channel, beats[channel], 30, cfg[channel]);
+    capture(4'hF, beats, post);
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 10;
+    run_search(4'hF, "search after core resets", 400000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_ring_reset();
+    channel_config_t cfg [4];
+    bit [7:0] status;
+    bit [7:0] value;
+    int beats [4];
+    int post [4];
+    int errors_before;
+    byte_queue_t frame;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    dense_records(4'hF, 1024, cfg);
+
+    // Odd count: reset in the middle of a search
+    errors_before = error_count;
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 50;
+    start_search(4'hF);
+    core_wait(random_range(100, 600));
+
+    // Cut a read frame short
+    u_ring.start_transfer(frame_bytes(8'h31, 8'h08, 8'h00), -1);
+    repeat (2) @(posedge ring_clk);
+    #7;
+    assert_ring_reset();
+    u_ring.finish_transfer();
+    repeat (3) @(posedge ring_clk);
+    release_ring_reset();
+    u_ring.stray_byte(8'h31);
+
+    // First accepted byte is the third edge
+    u_ring.write_register(8'h10, 8'h5A);
+    ring_mirror[8'h10] = 8'h5A;
+    finish_search("search runs through ring reset", 400000);
+    check_readback("ring reset values");
+    reg_read(REG_SEARCH_NUMBER, value);
+    if (value !== number_mirror)
+      fail($sformatf("SEARCH_NUMBER %0d after ring reset, expected %0d", value, number_mirror));
+    check_line("ring reset, odd commands", errors_before, "");
+
+    // Even count: second command was the search above plus an arm
+    errors_before = error_count;
+    program_all(cfg);
+    arm(4'h6);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      beats[channel] = 500;
+      post[channel]  = 1;
+      if (channel == 1 || channel == 2)
+        random_record(channel, beats[channel], 20, cfg[channel]);
+    end
+    feed_records(4'h6, beats, post);
+    core_wait(200);
+    @(negedge ring_clk);
+    assert_ring_reset();
+    repeat (2) @(posedge ring_clk);
+    release_ring_reset();
+    repeat (2) @(posedge ring_clk);
+    u_ring.read_register(REG_STATUS, status);
+    if (status[7:6] !== 2'b00 || (status[0] === 1'b1 && status !== 8'h01))
+      fail($sformatf("STATUS %02h in the first access after ring reset", status));
+    wait_feeds(4'h6);
+    check_states("ring reset keeps channel states");
+    check_readback("ring reset values");
+    program_all(cfg);
+    run_search(4'hF, "search after ring resets", 400000);
+    check_line("ring reset, even commands", errors_before, "");
+
+    // Frames that must pass without effect
+    errors_before = error_count;
+    frame = frame_bytes(8'h21, 8'h10, 8'h77);
+    u_ring.send_frame(frame);
+    frame = frame_bytes(8'h31, 8'h10, 8'h77);
+    void'(frame.pop_back());
+    u_ring.send_frame(frame);
+    frame = frame_bytes(8'h31, 8'h10, 8'h77);
+    frame.push_back(8'h77);
+    u_ring.send_frame(frame);
+    frame = frame_bytes(8'h30, 8'h10, 8'h00);
+    frame.push_back(8'h00);
+    u_ring.send_frame(frame);
+    check_readback("foreign frames");
+    reg_read(8'h08, value);
+    if (value !== 8'h00)
+      fail($sformatf("unlisted register 08 reads %02h", value));
+    reg_read(REG_CONTROL, value);
+    if (value !== 8'h00)
+      fail($sformatf("CONTROL reads %02h", value));
+    check_line("foreign and odd frames", errors_before, $sformatf("%0d ring bytes checked", u_ring.bytes_checked));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    channel_config_t cfg [4];
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    idle_valid_percent = 60;
+    gap_percent        = 30;
+    dense_records(4'hF, 3000, cfg);
+    u_memory.ready_percent = 30;
+    u_memory.latency_min   = 1;
+    u_memory.latency_max   = 40;
+    hit_ready_percent      = 40;
+    run_search(4'hF, "backpressure on both ports", 600000);
+    u_memory.ready_percent = 100;
+    u_memory.latency_min   = 1;
+    u_memory.latency_max   = 3;
+    hit_ready_percent      = 15;
+    run_search(4'hF, "slow hit receiver", 600000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End-of-search words
+  // --------------------------------------------------------------------------
+
+  task automatic test_end_words();
+    channel_config_t cfg [4];
+    int beats [4];
+    int post [4];
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel] = '{8'h40, 8'hC0, 4'h3, 24'(24'hFF_FF00 + channel * 24'h1_0000)};
+      beats[channel] = 256;
+      post[channel]  = 8;
+      for (int beat = 0; beat < beats[channel] + post[channel]; beat++)
+        record_data[channel][beat] = 64'hF00A_E01B_D02C_C03D;
+    end
+    program_all(cfg);
+    arm(4'hF);
+    capture(4'hF, beats, post);
+    run_search(4'hF, "alternating record", 200000);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      if (expected_counts[channel].hits != 2047)
+        fail($sformatf("alternating record predicts %0d hits", expected_counts[channel].hits));
+      cfg[channel].kinds = 4'hC;
+      program_channel(channel, cfg[channel]);
+    end
+    run_search(4'hF, "runts only, no hits", 200000);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  longint watchdog_ns = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("INFO test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
+
+    bring_up();
+    case (test_name)
+      "workload":       test_workload();
+      "edges":          test_edges();
+      "record_ends":    test_record_ends();
+      "overlap":        test_overlap();
+      "refused":        test_refused();
+      "abort_segment":  test_abort_segment();
+      "core_reset":     test_core_reset();
+      "ring_reset":     test_ring_reset();
+      "backpressure":   test_backpressure();
+      "end_words":      test_end_words();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_wait(50);
+
+    $display("CHECK %s %s %0d cycles, %0d beats, %0d mismatches", padded("passthrough latency", 32),
+             passthrough_errors == 0 ? "PASS" : "FAIL", cycles_checked, beats_checked, passthrough_errors);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  // Simulated time allowed per test, about twice a passing run
+  initial begin
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
+      watchdog_ns = (name == "workload" || name == "record_ends") ? 6_000_000 : 3_000_000;
+    #(watchdog_ns * 1.0ns);
+    $display("ERROR watchdog expired at %0.1f ns", $realtime);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
