@@ -171,6 +171,6 @@ module snare_tree
   // --------------------------------------------------------------------------
 
   // Reads and writes never share a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
 
 endmodule
