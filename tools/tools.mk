@@ -70,3 +70,24 @@ run_top_picture = \
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_MACROS).lef $(3)" \
 	openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+SIM_EXE := poppy
+
+# Four-state run of testbench $(1) on files $(2) with more arguments $(3).
+# The run exits 1 on $error or a failed assertion.
+run_sim = \
+	$(SIM_EXE) sim --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) $(2) $(3)
+
+# The same on a netlist with the kit's cell models, whose timing is left out
+run_gate_sim = \
+	$(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) $(2) $(3)
+
+# Verilog netlist $(2) of the placed DEF $(1), with the LEF files $(3) of its
+# macros and partitions
+run_def_netlist = \
+	NETLIST_DEF=$(1) NETLIST_VERILOG=$(2) \
+	NETLIST_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(3)" \
+	$(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/def_netlist.tcl
