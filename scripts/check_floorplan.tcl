@@ -189,6 +189,24 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$shortest > 0 && ($longest - $shortest) <= 0.05 * $longest}] \
     "$::env(SCAN_CHAINS) scan chains of $lengths flops"
 
+# The synchronizer stages stay plain flops, so that no chain starts or ends
+# on one.
+set kept 0
+set scanned {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*dfrbp* $master]} continue
+    foreach pattern $::env(SCAN_SKIP_INSTANCES) {
+        if {![string match $pattern [$inst getName]]} continue
+        incr kept
+        if {[string match sg13g2_sdfrbp* $master]} {
+            lappend scanned [$inst getName]
+        }
+    }
+}
+verdict [expr {$kept > 0 && [llength $scanned] == 0}] \
+    "$kept synchronizer flops off the chains, [llength $scanned] scanned"
+
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1

@@ -37,7 +37,7 @@ export PDN_TCL             = $(FLOW_CHANNEL)/pdn.tcl
 
 # Keep-out around each SRAM, in um
 export MACRO_PLACE_HALO = 8 8
-# Height of the register channel between the two SRAMs of a level, in um
+# Height of the channel between the two SRAMs of a level, in um
 export SRAM_CHANNEL_L0 = 64
 export SRAM_CHANNEL_L1 = 48
 
@@ -46,14 +46,63 @@ export SRAM_CHANNEL_L1 = 48
 export PIN_LAYER = Metal4
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Flops that stay plain and off the chains: the stages of the reset
+# synchronizer, the partition's only synchronizer.
+export SCAN_CHAINS         = 8
+export SCAN_SKIP_INSTANCES = u_reset_sync.*
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.68
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_CHANNEL)/scan_stitch.tcl
-export SCAN_CHAINS            = 8
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree's leaves too. Skew and sink
+# slew are bounded, because the tree builder otherwise spends skew on data
+# paths. The slew aim at the slow corner leaves the typical corner under
+# 0.15 ns at the register pins.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.20 -max_slew 0.18 \
+                  -repair_clock_nets
+
+# The SRAM clock pins come off the tree before it is built, and are hung
+# afterwards on a tap that reaches them ahead of the flops, for the 512x64
+# read path and the SRAM input hold. Aim and limit of the advance in ns.
+export PRE_CTS_TCL            = $(FLOW_CHANNEL)/sram_clock_detach.tcl
+export SRAM_CLOCK_ADVANCE     = 0.35
+export SRAM_CLOCK_ADVANCE_MAX = 0.45
+
+# Repair follows in the hook, once the port budgets have been read again
+# against the built tree. The hold margin covers the SRAM inputs. The setup
+# margin holds for repair at the tree and at global routing, because the
+# extracted layout read 0.24 ns worse than the global routes.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_CHANNEL)/clock_tree_repair.tcl
+export CHANNEL_SDC_FILE       = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.10
+export SETUP_SLACK_MARGIN     = 0.30
+export REPAIR_MAX_SLEW        = 0.60
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# Tracks and layer adjustments are those of both levels (tracks.tcl and
+# fastroute.tcl). The flow adds antenna diodes after global routing.
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CHANNEL)/global_route_report.tcl
+
+# Decap cells break Metal1 spacing, so the rows get plain fillers alone.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+# Static drop is judged at sign-off, from the real supply taps.
+export PWR_NETS_VOLTAGES    =
+export GND_NETS_VOLTAGES    =
+export POST_FINAL_REPORT_TCL = $(FLOW_CHANNEL)/final_report.tcl

@@ -42,6 +42,7 @@ set levels [list \
 
 # Column, from the north edge down
 set top $core_y_high
+set channels {}
 foreach {pair channel} $levels {
     if {[llength $pair] != 2} {
         utl::error FLW 911 "expected two SRAMs of a level, found [llength $pair]"
@@ -56,6 +57,7 @@ foreach {pair channel} $levels {
     set y_lower [snap [expr {$y_upper - $channel - $height}] $row_height $core_y_low]
     place_macro -macro_name $upper -location [list $x $y_upper] -orientation R0
     place_macro -macro_name $lower -location [list $x $y_lower] -orientation MX
+    lappend channels [list $x [expr {$y_lower + $height}] [expr {$x + $width}] $y_upper]
 
     # The next level's upper macro turns its back to this pair's lower one.
     set top [snap [expr {$y_lower - 2 * $halo_y}] $row_height $core_y_low]
@@ -70,4 +72,17 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block \
         [expr {[$box xMin] - int($halo_x * $dbu)}] [expr {[$box yMin] - int($halo_y * $dbu)}] \
         [expr {[$box xMax] + int($halo_x * $dbu)}] [expr {[$box yMax] + int($halo_y * $dbu)}]
+}
+
+# Channels
+# A soft blockage keeps the placer from filling each pair's channel with
+# logic whose nets would leave through the channel's two mouths, which
+# overflowed global routing there. The channel then carries the wires of
+# its pair's pins, and the legalizer may still put cells into it.
+foreach channel $channels {
+    lassign $channel x_low y_low x_high y_high
+    set blockage [odb::dbBlockage_create $block \
+        [expr {int($x_low * $dbu)}] [expr {int(($y_low + $halo_y) * $dbu)}] \
+        [expr {int($x_high * $dbu)}] [expr {int(($y_high - $halo_y) * $dbu)}]]
+    $blockage setSoft
 }

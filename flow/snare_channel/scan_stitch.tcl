@@ -60,9 +60,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $previous
     }
-    set buffer [port_buffer $previous in]
-    if {$buffer ne ""} {
-        set previous [[$buffer findITerm X] getNet]
+    set input_buffer [port_buffer $previous in]
+    if {$input_buffer ne ""} {
+        set previous [[$input_buffer findITerm X] getNet]
     }
 
     foreach flop [lindex $order $chain] {
@@ -95,6 +95,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {[llength [$old_net getITerms]] == 0} {
             odb::dbNet_destroy $old_net
         }
+    }
+
+    # A scan input that the netlist leaves open got no buffer from the flow,
+    # so the chain puts its own at the port.
+    if {$input_buffer eq ""} {
+        set port [get_ports "scan_in\[$chain\]"]
+        set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+        set x [expr {[$pin_box xMin] / double([$block getDefUnits])}]
+        set y [expr {[[$block getCoreArea] yMin] / double([$block getDefUnits])}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $port] \
+            -location [list $x $y] -buffer_name scan_in_buffer -net_name scan_in_net
     }
 }
 

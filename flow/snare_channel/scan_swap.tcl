@@ -14,11 +14,23 @@ set scan_twin {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Synchronizer stages keep their plain flops and stay off the chains, so
+# that no chain starts or ends on a synchronizer's first stage.
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
-    if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
-        lappend flops $inst
+    if {![dict exists $scan_twin [[$inst getMaster] getName]]} continue
+    set skip 0
+    foreach pattern $::env(SCAN_SKIP_INSTANCES) {
+        if {[string match $pattern [$inst getName]]} {
+            set skip 1
+        }
     }
+    if {$skip} {
+        incr kept
+        continue
+    }
+    lappend flops $inst
 }
 
 # Swap
@@ -45,4 +57,4 @@ foreach flop $flops {
     [$scan_flop findITerm SCD] connect [[$scan_flop findITerm Q] getNet]
 }
 
-utl::info FLW 902 "[llength $flops] flops replaced by scan flops"
+utl::info FLW 902 "[llength $flops] flops replaced by scan flops, $kept synchronizer flops kept"
