@@ -63,7 +63,18 @@
     "instance": "dut.u_channel0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges +seed=1",
+      "+test=edges +seed=2",
+      "+test=record_ends",
+      "+test=overlap +seed=3",
+      "+test=refused +seed=4",
+      "+test=abort_segment +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=end_words",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

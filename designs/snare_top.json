@@ -89,7 +89,8 @@
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=backpressure +seed=8",
-      "+test=end_words"
+      "+test=end_words",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

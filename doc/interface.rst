@@ -183,7 +183,10 @@ again.
 ---------
 
 An arm during a search stops every walker, issues no new memory request and
-waits until every outstanding read has returned. Hits that have not yet
+waits until every outstanding read has returned. A request that the channels
+had already handed to the top's request register and its spare entry (two at
+most) is still presented on ``mem_req_*`` after the abort, and its return is
+waited for. Hits that have not yet
 reached the hit buffer are discarded. Hits already in the buffer are delivered,
 followed by the end-of-search words of every channel in E with the aborted bit
 set. Every delivered hit of an aborted search is a hit of the same search run

@@ -52,3 +52,43 @@ input_ns  = [0.1, 2.6]
 output_ns = [0.0, 2.6]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# The top's hit buffer sits in the bench around the partition.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Structure, crossings and scan
+# ----------------------------------------------------------------------------
+
+# A scanner holds four reads, so bit 2 of the slot field is 0 in every
+# request tag and nothing reads it on the way back.
+[[allow]]
+what   = "unread_input"
+names  = ["fetch_ret_tag[2]"]
+reason = "four reads per scanner leave the top bit of the three-bit slot field at 0"
+
+# The core reset is asserted at once and released through the partition's
+# own two-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stages"]
+reason = "asynchronous assertion, release through two flops in the partition"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the eight chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The functional peak of the top's workload: all channels streaming and
+# every walker fetching.
+[power]
+workload = "test=workload"
+from_ns  = "peak_from_ns"
+to_ns    = "peak_to_ns"

@@ -28,6 +28,13 @@ module snare_memory_model
   int latency_min    = 2;
   int latency_max    = 6;
   bit any_order      = 1;
+  bit checking       = 1;
+
+  // Requests after an aborting arm has been executed are counted, and none
+  // may follow the end-of-search words of the aborted search.
+  bit aborting       = 0;
+  bit closed         = 0;
+  int late_requests  = 0;
 
   // Requests are checked against the record of each channel in the running
   // search. The window holds while search_active is set.
@@ -130,6 +137,11 @@ module snare_memory_model
             fail($sformatf("channel %0d reads word %0d of a record of %0d words (address %06h)",
                            channel, offset, search_beats[channel], mem_req_addr));
         end
+        if (aborting)
+          late_requests++;
+        if (closed)
+          fail($sformatf("memory request tag %02h address %06h after the end of an aborted search",
+                         mem_req_tag, mem_req_addr));
         if (tag_busy[mem_req_tag])
           fail($sformatf("tag %02h issued again while outstanding", mem_req_tag));
         tag_busy[mem_req_tag] = 1;
@@ -182,7 +194,7 @@ module snare_memory_model
 
   // Request valid must stay low in reset, checked after the reset has acted
   always @(posedge clk)
-    if (!rst_n && mem_req_valid !== 1'b0)
+    if (checking && !rst_n && mem_req_valid !== 1'b0)
       fail("mem_req_valid not low during core reset");
 
 endmodule

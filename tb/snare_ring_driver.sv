@@ -23,6 +23,7 @@ module snare_ring_driver
   // segment, whose value the ring replaces.
   logic in_read_slot;
   bit   trace = 0;
+  bit   checking = 1;
 
   initial trace = $test$plusargs("ring_trace");
 
@@ -50,9 +51,9 @@ module snare_ring_driver
 
     // Byte sampled two edges ago
     expect_valid = sent_valid[1] && high_edges >= 4 && ring_rst_n;
-    if (ring_out_valid !== expect_valid) begin
+    if (checking && ring_out_valid !== expect_valid) begin
       fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expect_valid));
-    end else if (expect_valid) begin
+    end else if (checking && expect_valid) begin
       bytes_checked++;
       if (sent_read[1]) begin
         read_value = ring_out_data;

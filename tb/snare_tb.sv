@@ -203,8 +203,8 @@ module snare_tb;
     bit accepted;
     bit expect_valid;
 
-    // Five-cycle passthrough
-    if (core_cycle > 8) begin
+    // Five-cycle passthrough, functional mode only
+    if (core_cycle > 8 && !test_mode) begin
       cycles_checked++;
       for (int channel = 0; channel < 4; channel++) begin
         accepted     = core_high_edges >= 8 && core_rst_n;
@@ -247,6 +247,8 @@ module snare_tb;
   task automatic drive_beat(int channel);
     bit valid;
     int position;
+    if (test_mode)
+      return;
     if (feed_mode[channel] == FEED_RECORD) begin
       valid = !chance(gap_percent);
       in_valid[channel] = valid;
@@ -287,9 +289,9 @@ module snare_tb;
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       hit_waiting = 0;
-      if (hit_valid !== 1'b0)
+      if (hit_valid !== 1'b0 && !test_mode)
         fail("hit_valid not low during core reset");
-    end else if (core_high_edges > 2) begin
+    end else if (core_high_edges > 2 && !test_mode) begin
       if (hit_valid !== 1'b0 && hit_valid !== 1'b1)
         fail("hit_valid unknown");
       if (hit_waiting && (hit_valid !== 1'b1 || hit_data !== hit_held))
@@ -810,17 +812,33 @@ module snare_tb;
     core_rst_n = 1;
   endtask
 
-  // The search number may restart from zero or be kept across a core reset,
-  // and the next search must follow the value read back.
+  // The search number restarts from zero after a core reset
   task automatic resync_number(string context_text);
     bit [7:0] status;
     bit [7:0] number;
     wait_not_busy(status);
     reg_read(REG_SEARCH_NUMBER, number);
-    if (number !== 8'h00 && number !== number_mirror)
-      fail($sformatf("%s: SEARCH_NUMBER %0d, expected 0 or %0d", context_text, number, number_mirror));
-    $display("INFO SEARCH_NUMBER reads %0d after the core reset (%0d before)", number, number_mirror);
-    number_mirror = number;
+    if (number !== 8'h00)
+      fail($sformatf("%s: SEARCH_NUMBER %0d, expected 0", context_text, number));
+    number_mirror = 0;
+  endtask
+
+  // Core-side status read while the core reset is still asserted
+  task automatic check_core_side_cleared(string context_text);
+    bit [7:0] status;
+    bit [7:0] value;
+    repeat (4) @(posedge ring_clk);
+    reg_read(REG_STATUS, status);
+    if (status[3:1] !== 3'b000)
+      fail($sformatf("%s: STATUS %02h, REFUSED, ABORTED and SEARCHING must read 0", context_text, status));
+    reg_read(REG_SEARCH_NUMBER, value);
+    if (value !== 8'h00)
+      fail($sformatf("%s: SEARCH_NUMBER %0d, expected 0", context_text, value));
+    for (int channel = 0; channel < channel_count; channel++) begin
+      reg_read(8'h04 + channel, value);
+      if (value !== 8'h00)
+        fail($sformatf("%s: CH_STATE %0d reads %0d, expected 0", context_text, channel, value));
+    end
   endtask
 
   task automatic assert_ring_reset();
@@ -984,6 +1002,7 @@ module snare_tb;
     int level_span [4] = '{512, 4096, 32768, 262144};
     int errors_before;
     bit [3:0] subset;
+    int short_beats [4];
 
     idle_valid_percent = 90;
     gap_percent        = 5;
@@ -1022,6 +1041,13 @@ module snare_tb;
 
       // Record ending low
       place_event(channel, beats[channel] * 8 - 20, beats[channel] * 8 - 1, 1, cfg[channel]);
+
+      // Events in every segment of the L0 word in which the next, shorter
+      // record ends
+      short_beats[channel] = 4096 + 64 * random_range(0, 6) + random_range(1, 63);
+      for (int index = (short_beats[channel] / 512) * 4096; index < (short_beats[channel] / 512 + 1) * 4096;
+           index += 64)
+        place_event(channel, index, index + random_range(2, 30), random_range(0, 3), cfg[channel]);
     end
     program_all(cfg);
     arm(4'hF);
@@ -1039,6 +1065,14 @@ module snare_tb;
 
     subset = 4'(random_range(1, 14));
     run_search(subset, "channel subset", 400000);
+
+    // Shorter records over the old ones. Children past the new end still
+    // hold the old envelopes and must count as empty.
+    for (int channel = 0; channel < channel_count; channel++)
+      random_record(channel, short_beats[channel], 20, cfg[channel]);
+    arm(4'hF);
+    capture(4'hF, short_beats, post);
+    run_search(4'hF, "short records over old ones", 400000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1069,6 +1103,12 @@ module snare_tb;
         set_sample(channel, 7, low_value(cfg[channel]));
       end
     end
+
+    // A lone low sample at the end of root children 0 to 6. Only root child 7
+    // holds a high sample, so a root child that took its pair would send the
+    // rising-edge search into the subtree on its left.
+    for (int root = 1; root < 8; root++)
+      set_sample(0, root * 262144 - 1 - random_range(0, 400), low_value(cfg[0]));
     feed_seg_always[2] = 1;
 
     program_all(cfg);
@@ -1188,6 +1228,44 @@ module snare_tb;
     if (number !== number_mirror)
       fail($sformatf("SEARCH_NUMBER %0d after an ignored command, expected %0d", number, number_mirror));
     check_line("command while busy", errors_before, "");
+
+    // Aborts while requests wait on a stalled memory port and earlier reads
+    // are still outstanding. The arm enables no channel, so the records stay
+    // and every round searches them again with the walkers the start picks.
+    u_memory.latency_min = 120;
+    u_memory.latency_max = 250;
+    for (int round = 0; round < 12; round++) begin
+      u_memory.ready_percent = 50;
+      start_search(4'hF);
+      core_wait(random_range(0, 300));
+      u_memory.ready_percent = 0;
+      core_wait(random_range(4, 40));
+      reg_write(REG_ENABLE, 8'h00);
+      reg_write(REG_CONTROL, 8'h01);
+      wait_not_busy(status);
+      u_memory.aborting = 1;
+      core_wait(random_range(0, 60));
+      u_memory.ready_percent = 70;
+      wait_end_words(400000);
+      u_memory.closed = 1;
+      if (u_memory.outstanding() != 0)
+        fail($sformatf("end-of-search words with %0d reads outstanding", u_memory.outstanding()));
+      core_wait(4);
+      run_compare(1, $sformatf("abort on a stalled port %0d", round));
+      wait_status(8'h0D, 8'h04, status);
+      state_mirror = '{READY, READY, READY, READY};
+      check_states("abort on a stalled port");
+      u_memory.aborting      = 0;
+      u_memory.closed        = 0;
+      u_memory.search_active = 0;
+      hit_expected           = 0;
+    end
+    $display("INFO %0d memory requests accepted after the aborting arms had been executed",
+             u_memory.late_requests);
+    u_memory.ready_percent = 80;
+    u_memory.latency_min   = 2;
+    u_memory.latency_max   = 30;
+    run_search(4'hF, "search after the stalled aborts", 400000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1335,7 +1413,7 @@ module snare_tb;
     reg_write(REG_ENABLE, 8'h05);
     reg_write(REG_CONTROL, 8'h01);
     wait_not_busy(status);
-    if (status[5:3] !== 3'b000)
+    if (status[5:1] !== 5'b00000)
       fail($sformatf("after a core reset with no command pending: STATUS %02h", status));
     resync_number("core reset while building");
     state_mirror = '{ARMED, IDLE, ARMED, IDLE};
@@ -1356,14 +1434,20 @@ module snare_tb;
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
     start_search(4'hF);
+
+    // A refused second search leaves REFUSED set for the reset to clear
+    reg_write(REG_CONTROL, 8'h02);
+    wait_not_busy(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("second search before the core reset: STATUS %02h, expected REFUSED", status));
     core_wait(random_range(50, 400));
     #(period_ns * 0.6);
     assert_core_reset();
-    core_wait(6);
+    check_core_side_cleared("core reset held");
     release_core_reset();
     core_wait(100);
     wait_not_busy(status);
-    if (status[5:3] !== 3'b000)
+    if (status[5:1] !== 5'b00000)
       fail($sformatf("after a core reset during a search: STATUS %02h", status));
     resync_number("core reset during a search");
     check_states("core reset stops the search");
@@ -1386,6 +1470,8 @@ module snare_tb;
     release_core_reset();
     u_ring.finish_transfer();
     wait_not_busy(status);
+    if (status[3:1] !== 3'b000)
+      fail($sformatf("after a core reset with a command in flight: STATUS %02h", status));
     resync_number("command in flight");
 
     // Either dropped and reported, or executed once after the reset
@@ -1537,6 +1623,9 @@ module snare_tb;
     channel_config_t cfg [4];
     int beats [4];
     int post [4];
+    int runt_child;
+    int arm_index;
+    int runt_children [6] = '{0, 1, 2, 3, 4, 7};
     for (int channel = 0; channel < channel_count; channel++) begin
       cfg[channel] = '{8'h40, 8'hC0, 4'h3, 24'(24'hFF_FF00 + channel * 24'h1_0000)};
       beats[channel] = 256;
@@ -1555,6 +1644,191 @@ module snare_tb;
       program_channel(channel, cfg[channel]);
     end
     run_search(4'hF, "runts only, no hits", 200000);
+
+    // Negative runts only, over two root children. A child that holds
+    // nothing but high samples qualifies only through a right neighbour with
+    // a sample below HIGH. Children 5 and 6 of L0 words 1 to 4 are all high,
+    // and so are L0 words 5 and 6, and a runt sits in one other child of
+    // each of those words. A runt across the root-child boundary completes
+    // 300 samples into root child 1, ahead of a runt there that completes at
+    // 1100, so the hits of the two walkers must interleave by index.
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg[channel]       = '{8'h40, 8'hC0, 4'h8, 24'(24'hFF_0000 + channel * 24'h40_0000)};
+      beats[channel]     = 2 * 32768;
+      post[channel]      = 8;
+      fill_mid(channel, beats[channel] + post[channel], cfg[channel]);
+      for (int root = 0; root < 2; root++) begin
+        for (int word = 1; word <= 4; word++) begin
+          runt_child = runt_children[(root * 4 + word - 1) % 6];
+          fill_value(channel, root * 32768 + word * 512 + 5 * 64, 128, high_value(cfg[channel]));
+          arm_index = root * 262144 + word * 4096 + runt_child * 512 + random_range(10, 400);
+          place_event(channel, arm_index, arm_index + random_range(2, 60), 3, cfg[channel]);
+        end
+        fill_value(channel, root * 32768 + 5 * 512, 1024, high_value(cfg[channel]));
+      end
+      place_event(channel, 262143, 262144 + 300, 3, cfg[channel]);
+      place_event(channel, 262144 + 1050, 262144 + 1100, 3, cfg[channel]);
+      program_channel(channel, cfg[channel]);
+    end
+    arm(4'hF);
+    capture(4'hF, beats, post);
+
+    // Each search hands the two root children to two walkers picked by the
+    // slot frame at its start, so repeats reach every walker.
+    for (int round = 0; round < 8; round++)
+      run_search(4'hF, $sformatf("negative runts beside high children %0d", round), 200000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shift and capture clocking seen on the streams
+  // --------------------------------------------------------------------------
+
+  typedef bit [65:0] stream_word_t;
+
+  bit           capture_watch = 0;
+  stream_word_t capture_last [4];
+  stream_word_t capture_seen [4][$];
+
+  function automatic stream_word_t stream_out(int channel);
+    return {out_seg_start[channel], out_valid[channel], out_data[channel]};
+  endfunction
+
+  // The stream registers only move on capture pulses while the scan enable
+  // is low, so every change of an east port in that window is one pulse.
+  always @(negedge core_clk) begin
+    if (capture_watch) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (stream_out(channel) !== capture_last[channel]) begin
+          capture_seen[channel].push_back(stream_out(channel));
+          capture_last[channel] = stream_out(channel);
+        end
+      end
+    end
+  end
+
+  // Shift periods are counted on scan_ph0. A value driven after edge n is
+  // taken by the west register at edge n+1. Channel 0 lies wholly on phase 0,
+  // so its east port shows that value four edges later. The other channels
+  // take it on their own phase in the same period, one edge sooner. Two
+  // capture pulses move every stream two places on.
+  function automatic int shift_delay(int channel);
+    return (channel == 0) ? 5 : 4;
+  endfunction
+
+  task automatic test_test_mode();
+    stream_word_t driven [4][$];
+    bit           enabled [$];
+    stream_word_t value;
+    stream_word_t wanted;
+    int           periods;
+    int           burst;
+    int           last_shift;
+    int           shift_checks;
+    int           capture_checks;
+    int           shift_errors;
+    int           errors_before;
+    int           rounds;
+
+    // Schedule: idle, then bursts of 8 to 14 shift periods with gaps of 12
+    rounds = 10;
+    repeat (4)
+      enabled.push_back(0);
+    for (int round = 0; round < rounds; round++) begin
+      burst = random_range(8, 14);
+      repeat (burst)
+        enabled.push_back(1);
+      repeat (12)
+        enabled.push_back(0);
+    end
+    enabled.push_back(1);
+    periods = enabled.size();
+
+    // Other ports are not judged in test mode
+    u_memory.ready_percent = 0;
+    u_memory.checking      = 0;
+    u_ring.checking        = 0;
+
+    @(negedge core_clk);
+    test_mode = 1;
+    scan_en   = 0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      in_valid[channel]     = 0;
+      in_seg_start[channel] = 0;
+    end
+
+    errors_before  = error_count;
+    shift_errors   = 0;
+    shift_checks   = 0;
+    capture_checks = 0;
+    last_shift     = -1;
+
+    for (int period = 0; period < periods; period++) begin
+      @(posedge scan_ph0);
+      #1;
+
+      // Resets asserted for the second half, which test mode must override
+      if (period == periods / 2) begin
+        core_rst_n = 0;
+        ring_rst_n = 0;
+      end
+
+      for (int channel = 0; channel < channel_count; channel++) begin
+        value = stream_out(channel);
+
+        // Shift
+        if (period >= 6 && enabled[period] && enabled[period - 1] && enabled[period - 2] &&
+            enabled[period - 3] && enabled[period - 4] && enabled[period - 5]) begin
+          wanted = driven[channel][period - shift_delay(channel)];
+          shift_checks++;
+          if (value !== wanted) begin
+            shift_errors++;
+            fail($sformatf("shift period %0d: out%0d %017h, expected %017h", period, channel, value, wanted));
+          end
+        end
+
+        // Capture window ends one period before the next burst
+        if (last_shift >= 0 && period + 1 < periods && enabled[period + 1] && !enabled[period]) begin
+          capture_checks++;
+          if (capture_seen[channel].size() != 2)
+            fail($sformatf("capture after shift period %0d: out%0d changed %0d times, expected 2",
+                           last_shift, channel, capture_seen[channel].size()));
+          else begin
+            for (int pulse = 0; pulse < 2; pulse++) begin
+              wanted = driven[channel][last_shift + 1 + pulse - shift_delay(channel)];
+              if (capture_seen[channel][pulse] !== wanted)
+                fail($sformatf("capture pulse %0d after shift period %0d: out%0d %017h, expected %017h",
+                               pulse + 1, last_shift, channel, capture_seen[channel][pulse], wanted));
+            end
+          end
+        end
+      end
+
+      // Watch the capture window that follows the last shift edge
+      if (period > 0 && enabled[period - 1] && !enabled[period]) begin
+        last_shift = period - 1;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          capture_seen[channel].delete();
+          capture_last[channel] = stream_out(channel);
+        end
+        capture_watch = 1;
+      end
+      if (period + 1 < periods && enabled[period + 1])
+        capture_watch = 0;
+
+      // Next values, taken at the next phase 0 edge
+      for (int channel = 0; channel < channel_count; channel++) begin
+        in_data[channel]      = {$urandom, $urandom};
+        in_valid[channel]     = 1'($urandom);
+        in_seg_start[channel] = 1'($urandom);
+        driven[channel].push_back({in_seg_start[channel], in_valid[channel], in_data[channel]});
+      end
+      scan_en = (period + 1 < periods) ? enabled[period + 1] : 1'b0;
+    end
+
+    $display("CHECK %s %s %0d port checks over %0d shift bursts", padded("shift edges on every phase", 32),
+             shift_errors == 0 ? "PASS" : "FAIL", shift_checks, rounds);
+    check_line("two capture pulses per root", errors_before + shift_errors,
+               $sformatf("%0d capture windows on four streams", capture_checks / 4));
   endtask
 
   // ==========================================================================
@@ -1581,6 +1855,7 @@ module snare_tb;
       "ring_reset":     test_ring_reset();
       "backpressure":   test_backpressure();
       "end_words":      test_end_words();
+      "test_mode":      test_test_mode();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(50);
