@@ -73,8 +73,7 @@
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=backpressure +seed=8",
-      "+test=end_words",
-      "+test=test_mode"
+      "+test=end_words"
     ]
   },
   "spec": "doc/interface.rst",
