@@ -192,9 +192,16 @@ module snare_memory_model
     mem_req_ready = next_ready && rst_n;
   end
 
-  // Request valid must stay low in reset, checked after the reset has acted
-  always @(posedge clk)
-    if (checking && !rst_n && mem_req_valid !== 1'b0)
+  // Request valid must stay low in reset, checked after the reset has acted.
+  // A start from random state has no reset edge, so the first edge in reset
+  // is where it acts.
+  bit reset_acted = 0;
+
+  always @(posedge clk) begin
+    if (checking && reset_acted && !rst_n && mem_req_valid !== 1'b0)
       fail("mem_req_valid not low during core reset");
+    if (!rst_n)
+      reset_acted = 1;
+  end
 
 endmodule

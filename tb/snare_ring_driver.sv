@@ -46,12 +46,20 @@ module snare_ring_driver
   bit [7:0] read_value;
   bit       read_done = 0;
 
+  // A start from random state has no reset edge, so nothing is judged before
+  // the first edge in reset.
+  bit       reset_acted = 0;
+
+  always @(posedge ring_clk)
+    if (!ring_rst_n)
+      reset_acted <= 1;
+
   always @(posedge ring_clk) begin
     bit expect_valid;
 
     // Byte sampled two edges ago
     expect_valid = sent_valid[1] && high_edges >= 4 && ring_rst_n;
-    if (checking && ring_out_valid !== expect_valid) begin
+    if (checking && reset_acted && ring_out_valid !== expect_valid) begin
       fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expect_valid));
     end else if (checking && expect_valid) begin
       bytes_checked++;

@@ -286,11 +286,14 @@ module snare_tb;
   bit        hit_waiting       = 0;
   bit [63:0] hit_held;
 
+  bit core_reset_acted = 0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       hit_waiting = 0;
-      if (hit_valid !== 1'b0 && !test_mode)
+      if (hit_valid !== 1'b0 && !test_mode && core_reset_acted)
         fail("hit_valid not low during core reset");
+      core_reset_acted = 1;
     end else if (core_high_edges > 2 && !test_mode) begin
       if (hit_valid !== 1'b0 && hit_valid !== 1'b1)
         fail("hit_valid unknown");
