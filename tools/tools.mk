@@ -91,3 +91,56 @@ run_def_netlist = \
 	NETLIST_DEF=$(1) NETLIST_VERILOG=$(2) \
 	NETLIST_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(3)" \
 	$(PNR_EXE) -no_init -threads $(THREADS) -exit scripts/def_netlist.tcl
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+EQ_EXE := eqcheck
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+# Warnings of the layout tool for a constraint that names an object the
+# design lacks, or that is left with nothing to act on
+LAYOUT_UNMATCHED := WARNING STA-[0-9]+\].*( not found|does nothing)
+
+# Hook of the flow gate that counts opens in the routed wires
+LAYOUT_WIRING_CHECK := $(abspath tools/wiring_check.tcl)
+
+# Equivalence reference of level $(1) from RTL $(2), with libraries $(3),
+# black boxes $(4) and without the outputs $(5), as $(6)
+run_eq_reference = \
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) \
+	$(foreach box,$(4),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) \
+	--findings $(6).findings -o $(6) $(2)
+
+# Job file $(1) of level $(2), with libraries $(3), clocks $(4) and inputs
+# held at 0 $(5). The reference and netlist lie in in/ beside the job.
+# control_rule is off, because with it the check stops at a preset register
+# of the channel's scanners that has no partner of its own in the
+# reference. Glitches on clocks and resets then go unseen.
+write_eq_job = \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(call comma_list,$(foreach lib,$(3),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call comma_list,$(foreach clock,$(4),'$(clock)'))]"; \
+	  echo "constants: {$(subst :,: ,$(call comma_list,$(foreach input,$(5),$(input):0)))}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'out/report.json'"; \
+	  echo "log_file: 'out/eqcheck.log'"; \
+	} > $(1)
+
+# Equivalence run in folder $(1), which must be a real path; only exit 0
+# is a pass
+run_eq = \
+	cd $(1) && mkdir -p out && $(EQ_EXE) --config job.yaml
