@@ -366,3 +366,152 @@ scan-shift-top: scan-shift
 	$(call run_gate_sim,scan_shift_top_tb,$(KIT_MODELS) $(TOP_MODELS) $(call SCAN_WORK,scan)/snare_channel.v \
 		$(call SCAN_WORK,scan_top)/snare_top.v tests/scan/scan_shift_top_tb.sv,-f $(call SCAN_WORK,scan_top)/lengths.f) \
 		2>&1 | tee $(call SCAN_WORK,scan_top)/shift.log
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 4
+
+CI_PARTS := bench \
+            channel-flow channel-gate channel-equivalence channel-early channel-floorplan test-modes \
+            top-flow top-gate top-equivalence top-early
+
+.PHONY: ci $(addprefix ci-,$(CI_PARTS)) $(addprefix ci-run-,$(CI_PARTS))
+
+# Every part runs in a make of its own, with its log and its exit status
+# and seconds under $(CI_DIR). The parts of a level wait for its flow, and
+# the top's flow waits for the partition's views. A part whose flow failed
+# leaves no status and counts as failed.
+ci:
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	date +%s > $(CI_DIR)/start
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-,$(CI_PARTS)) || true
+	@total=$$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); passed=0; failed=0; \
+	echo; echo "Continuous integration, $$total s"; \
+	for part in $(CI_PARTS); do \
+		if [ -f $(CI_DIR)/$$part.status ]; then read status seconds < $(CI_DIR)/$$part.status; \
+		else status=none; seconds=0; fi; \
+		if [ "$$status" = 0 ]; then verdict=PASS; passed=$$((passed + 1)); \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		[ "$$status" = none ] && note="not run" || note="$(CI_DIR)/$$part.log"; \
+		printf "%-4s  %-20s %5d s  %s\n" $$verdict $$part $$seconds "$$note"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(addprefix ci-,$(CI_PARTS)): ci-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-run-$* > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.status; \
+	echo "ci: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-channel-gate ci-channel-equivalence ci-channel-early ci-channel-floorplan ci-test-modes ci-top-flow: ci-channel-flow
+ci-top-gate ci-top-equivalence ci-top-early: ci-top-flow
+
+# Testbench, mutants and coverage
+# The verdict line must be there; SIGNOFF FAIL and ERROR exit non-zero.
+ci-run-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench \
+		| tee $(CI_DIR)/bench.verdict
+	grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $(CI_DIR)/bench.verdict
+
+# Flows at full size
+ci-run-channel-flow: snare_channel-views
+ci-run-top-flow: snare_top
+
+ci-run-channel-gate: snare_channel-gate
+ci-run-top-gate: snare_top-gate
+ci-run-channel-equivalence: snare_channel-equivalence
+ci-run-top-equivalence: snare_top-equivalence
+ci-run-channel-early: snare_channel-early
+ci-run-top-early: snare_top-early
+ci-run-channel-floorplan: snare_channel-check
+ci-run-test-modes: test-modes
+
+# ---------------------------------------------------------------------------
+# Flow gate
+# ---------------------------------------------------------------------------
+# The routed stage of a level is loaded once with the flow's constraints
+# and extraction, and each constraint set of the level is read alone. The
+# gate then judges those facts, the router's DRC report and the pending
+# rows. Every session runs, so that a missing report fails in the gate.
+GATE_STAGE := 6_final
+
+# Session $(3) of level $(1) in its build folder $(2), with more settings $(4)
+gate_session = \
+	$(4) CHECK_STAGE=$(GATE_STAGE) CHECK_REPORT=$(abspath $(2))/reports/ihp-sg13g2/$(1)/base/$(3).rpt \
+	$(call run_flow,$(1),run RUN_SCRIPT=$(abspath scripts/flow_checks.tcl) RUN_LOG_NAME_STEM=$(3))
+
+GATE_REPORTS = $(2)/reports/ihp-sg13g2/$(1)/base
+
+# Sessions of level $(1) in build folder $(2) with constraint sets $(3),
+# environment $(4), report stem $(5) and more settings $(6)
+define gate_sessions
+	rm -f $(GATE_REPORTS)/$(5)* $(2)/logs/ihp-sg13g2/$(1)/base/$(5)*
+	-$(call gate_session,$(1),$(2),$(5),$(4) CHECK_SPEF=$(GATE_STAGE).spef CHECK_WIRING=$(LAYOUT_WIRING_CHECK) $(6))
+	-$(foreach set,$(3),$(call gate_session,$(1),$(2),$(5)_$(set),$(4) CHECK_SDC="$(abspath constraints/$(1)_$(set).sdc constraints/$(1)_ports.sdc)");)
+endef
+
+# Verdict on those sessions, with the router's DRC report $(6)
+gate_verdict = \
+	python3 scripts/flow_gate.py --level $(1) --facts $(GATE_REPORTS)/$(5).rpt \
+		--constraints $(foreach set,$(3),$(GATE_REPORTS)/$(5)_$(set).rpt) \
+		--logs $(2)/logs/ihp-sg13g2/$(1)/base --drc $(6) --unmatched '$(LAYOUT_UNMATCHED)' \
+		| tee $(GATE_REPORTS)/$(5).gate
+
+.PHONY: snare_channel-gate snare_top-gate flow-gate-bad
+snare_channel-gate: $(CHANNEL_FINISH_DONE)
+	$(call gate_sessions,$(CHANNEL),$(CHANNEL_BUILD),func shift capture,,flow_checks)
+	$(call gate_verdict,$(CHANNEL),$(CHANNEL_BUILD),func shift capture,,flow_checks,$(CHANNEL_REPORTS)/5_route_drc.rpt)
+
+# The top's flow times the merged functional and shift constraints.
+snare_top-gate: $(TOP_FINAL_DONE)
+	$(call gate_sessions,$(TOP),$(TOP_BUILD),func shift capture flow,$(TOP_FLOW_ENV),flow_checks)
+	$(call gate_verdict,$(TOP),$(TOP_BUILD),func shift capture flow,,flow_checks,$(TOP_REPORTS)/5_route_drc.rpt)
+
+# The bad case damages the routed partition once for every check, so the
+# gate must fail each of them.
+GATE_CHECKS := unconstrained unmatched macros supply unrouted drc setup hold
+GATE_BAD    := $(CHANNEL_REPORTS)/flow_checks_bad
+
+flow-gate-bad: $(CHANNEL_FINISH_DONE)
+	$(call gate_sessions,$(CHANNEL),$(CHANNEL_BUILD),func,,flow_checks_bad,CHECK_CASE=$(abspath tests/cases/flow_gate_bad.tcl))
+	! $(call gate_verdict,$(CHANNEL),$(CHANNEL_BUILD),func,,flow_checks_bad,$(GATE_BAD).rpt.drc)
+	for check in $(GATE_CHECKS); do \
+		grep "^FAIL  *$$check " $(GATE_BAD).gate | grep -qv "cannot judge" \
+			|| { echo "the bad case passed $$check"; exit 1; }; \
+	done
+	@echo "the flow gate failed every check on the bad case"
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# The last netlist of each flow is compared with its RTL, with SRAMs and
+# partitions compared at their pins. The scan outputs leave the reference
+# and a copy of the netlist, and scan_en is held at 0, so that the chains
+# stitched in layout drop out. At the top, the scan enable reaches the
+# flops through the test controller, so test_mode is held at 0 as well, and
+# the test modes are left to the test-mode checks.
+EQ_DIR  = $(CI_DIR)/equivalence/$(1)
+EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+          $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+json_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
+
+# Equivalence of level $(1) with RTL $(2), netlist $(3), macros $(4), black
+# boxes $(5) and inputs held at 0 $(6)
+define equivalence
+	rm -rf $(call EQ_DIR,$(1)) && mkdir -p $(call EQ_DIR,$(1))/in
+	$(call run_eq_reference,$(1),$(2),$(call EQ_LIBS,$(4)),$(5),scan_out,$(call EQ_DIR,$(1))/in/reference.v)
+	python3 scripts/drop_ports.py $(3) $(call EQ_DIR,$(1))/in/netlist.v --module $(1) --port scan_out
+	$(call write_eq_job,$(call EQ_DIR,$(1))/job.yaml,$(1),$(call EQ_LIBS,$(4)),$(call json_clocks,designs/$(1).json),$(6))
+	$(call run_eq,"$$(realpath $(call EQ_DIR,$(1)))")
+endef
+
+.PHONY: snare_channel-equivalence snare_top-equivalence
+snare_channel-equivalence: $(CHANNEL_FINISH_DONE)
+	$(call equivalence,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_RESULTS)/6_final.v,$(CHANNEL_MACROS),,scan_en)
+
+snare_top-equivalence: $(TOP_FINAL_DONE)
+	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_RESULTS)/6_final.v,$(TOP_MACROS),$(TOP_BLACKBOXES),scan_en test_mode)

@@ -34,6 +34,10 @@ set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GCLK]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is low in capture, so every scan flop loads its D input.
 set_case_analysis 0 [get_ports scan_en]
+# The scan-enable flop that opens the phase gates holds that low too, so
+# the gates stay closed. Their clock is the divider, on which no clock is
+# created, so their enable is held here rather than timed.
+set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
 # Port clocks

@@ -28,6 +28,9 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode low holds the divider, its synchronizer and the scan-enable
 # flops in reset, so scan_clk reaches nothing that can change.
 set_case_analysis 0 [get_ports scan_clk]
+# The same reset holds the phase gates' enable low, and their clock, the
+# divider, stands still, so the gates have no check to make.
+set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
 # Port clocks

@@ -55,6 +55,10 @@ set_case_analysis 0 [get_pins u_test_ctrl.u_capture_gate.u_cell/GCLK]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high for the whole shift, so every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The scan-enable flop that opens the phase gates holds that high too. The
+# gates' clock is the divider, on which no clock is created, so their
+# enable is held here rather than timed.
+set_case_analysis 1 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
 # Port clocks
@@ -73,6 +77,26 @@ set scan_head      shift_ph0
 set scan_tail      shift_ph3
 set scan_in_delay  8.0
 set scan_out_delay 12.0
+
+# ----------------------------------------------------------------------------
+# Functional ways between phases
+# ----------------------------------------------------------------------------
+
+# Every flop loads its scan input in shift, so nothing that crosses from one
+# partition's phase to another's through the partitions' functional pins
+# is captured, and a 5 ns phase step cannot hold a partition's clock-to-
+# output and input setup. Setup is left out on these ways. Hold stays, and
+# the scan ways between the phases, through the lockup latches and the
+# scan pins, keep both checks.
+set functional_pins [get_pins {u_channel*/in_* u_channel*/out_* u_channel*/fetch_* u_channel*/hit_*
+                               u_channel*/cfg_* u_channel*/cmd_* u_channel*/stat_*}]
+foreach from {0 1 2 3} {
+    foreach to {0 1 2 3} {
+        if {$from == $to} continue
+        set_false_path -setup -from [get_clocks shift_ph$from] -to [get_clocks shift_ph$to] \
+            -through $functional_pins
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Shift and core crossing

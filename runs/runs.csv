@@ -8,3 +8,20 @@ snare_channel_sram_clock,2026-12-21,snare_channel,final,0.113,0.000,0.068,37,0,6
 snare_channel_route,2026-12-21,snare_channel,final,0.514,0.000,0.058,28,0,608824,setup margin 0.3 ns; sign-off setup 0.255 ns and scan_in[6:7] without port buffer
 snare_channel_route,2026-12-21,snare_channel,final,0.167,0.000,0.046,,0,608982,own buffer on every scan input; slow edges on long nets
 snare_channel_route,2026-12-21,snare_channel,final,0.442,0.000,0.095,30,0,624489,repair slew limit 0.6 ns; sign-off slack and electrical pass (setup 0.356 ns hold 0.091 ns)
+snare_top_place,2026-12-21,snare_top,place,0.527,0.000,,,,,first placement from make; no scan; netlist read moved to the floorplan rule
+snare_top_place,2026-12-21,snare_top,place,-1.413,-35.576,,,,,scan and regions: east port buffers left beside their registers
+snare_top_place,2026-12-21,snare_top,place,-0.381,-1.450,,,,,port buffers moved onto their pins; regions apart
+snare_top_grt_strip,2026-12-21,snare_top,grt,,,,184455,,,strip 300 um: cells in the vertical gaps and port buffers pushed out of the regions
+snare_top_grt_strip,2026-12-21,snare_top,grt,,,,119529,,,gaps blocked; Metal3 and Metal5 adjustments 0.20 and 0.10
+snare_top_grt_strip,2026-12-21,snare_top,grt,,,,18044,,,strip 460 um with regions kept
+snare_top_grt_strip,2026-12-21,snare_top,grt,0.163,0.000,0.099,78,,193890,strip 460 um; regions released after global placement
+snare_top_grt_strip,2026-12-21,snare_top,grt,,,,30770,,,strip 300 um; regions released; GRT-0116
+snare_top_grt_strip,2026-12-21,snare_top,grt,,,,3016,,,strip 380 um
+snare_top_grt_strip,2026-12-21,snare_top,grt,0.207,0.000,0.051,1088,,209536,strip 400 um kept
+snare_top_clock_levels,2026-12-21,snare_top,cts,,,,,,,insertion read as 2.10 ns (table maximum): top roots delayed to 3.33 ns
+snare_top_clock_levels,2026-12-21,snare_top,cts,0.192,0.000,0.054,,,189893,insertion 1.35 ns at 0.1 ns slew: tree builder's own balance within 0.03 ns
+snare_top_route,2026-12-21,snare_top,final,0.114,0.000,0.074,,0,213675,repair at global route: hold cells 3.1%; report without wires had read hold -0.448
+snare_top_route,2026-12-21,snare_top,final,0.028,0.000,0.054,1862,0,201008,repair on extracted routes only: hold cells 1.75%; sign-off setup func -0.223 shift -3.189 capture -1.721 hold -0.116
+snare_top_route,2026-12-21,snare_top,final,-0.187,-0.709,0.066,,0,200609,functional scan budgets; shift cross-phase setup out; balance behind the muxes; sign-off hold +0.003 func setup -0.431
+snare_top_route,2026-12-21,snare_top,final,-0.131,-0.206,0.066,,0,203322,strong buffers at the partitions' clk pins; sign-off func setup -0.173 capture -0.812 hold +0.004; one pin 301.9 fF over 300
+snare_top_route,2026-12-21,snare_top,final,-0.094,-0.097,0.073,,0,200827,slew and capacitance margin 15%: sign-off func setup -0.227 at an SRAM output over its 64 fF; taken back

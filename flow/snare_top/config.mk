@@ -17,16 +17,17 @@ include $(FLOW_COMMON)/platform.mk
 # ---------------------------------------------------------------------------
 # Channel partition
 # ---------------------------------------------------------------------------
-# The partition is placed four times as a hardened block. Until it has a
-# placed layout, its abstract comes from its floorplan and gives the outline
-# and pins alone.
+# The partition is placed four times as a hardened block, from the LEF,
+# Liberty and GDS views that its own flow writes.
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/snare_channel/views
-export CHANNEL_LEF = $(CHANNEL_VIEWS)/snare_channel.lef
+export CHANNEL_LEF      = $(CHANNEL_VIEWS)/snare_channel.lef
+export CHANNEL_SLOW_LIB = $(CHANNEL_VIEWS)/snare_channel_slow.lib
+export CHANNEL_FAST_LIB = $(CHANNEL_VIEWS)/snare_channel_fast.lib
 
 export ADDITIONAL_LEFS += $(CHANNEL_LEF)
-ifneq ($(wildcard $(CHANNEL_VIEWS)/snare_channel_slow.lib),)
-export SLOW_LIB_FILES += $(CHANNEL_VIEWS)/snare_channel_slow.lib
-export FAST_LIB_FILES += $(CHANNEL_VIEWS)/snare_channel_fast.lib
+ifneq ($(wildcard $(CHANNEL_SLOW_LIB)),)
+export SLOW_LIB_FILES += $(CHANNEL_SLOW_LIB)
+export FAST_LIB_FILES += $(CHANNEL_FAST_LIB)
 export TYP_LIB_FILES  += $(CHANNEL_VIEWS)/snare_channel_typ.lib
 endif
 
@@ -35,8 +36,12 @@ endif
 # ---------------------------------------------------------------------------
 # Two partitions above and two below a horizontal strip, in um. The die is
 # the four outlines, the strip, the three gaps between them and a margin
-# for the supply taps on the north and south edges.
-STRIP_HEIGHT  = 300
+# for the supply taps on the north and south edges. About 2,100 nets cross
+# the middle of the strip lengthwise (streams, fetch, hits and status of
+# the channels across the middle), and only Metal3 and Metal5 run that way
+# there, so the strip is 400 um high rather than the first 300. Global
+# routing overflowed at 300 and 380 um.
+STRIP_HEIGHT  = 400
 PARTITION_GAP = 40
 DIE_MARGIN    = 30.24
 
@@ -73,9 +78,54 @@ export PIN_LAYERS_VERTICAL   = Metal2 Metal4
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
+# The top's four chains run from scan_in[8] to scan_in[11].
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
+export SCAN_CHAINS           = 4
+export SCAN_FIRST_PORT       = 8
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The liberty fanout limit of 8 binds the tree's leaves too. Port budgets
+# follow the tree, so timing is repaired in the hook, after the
+# constraints are read again.
+# The tree builder would balance the partitions' insertion delay with
+# chains ahead of the clock muxes' functional inputs, which capture and
+# shift bypass (0.7 ns apart in capture). The tree is built without it,
+# and the hook balances the levels behind the muxes, for every mode.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_TOP)/cts.tcl
+export FLOW_SDC_FILE          = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.sdc
+export SETUP_SLACK_MARGIN     = 0.3
+export HOLD_SLACK_MARGIN      = 0.05
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # TopMetal2 carries only the supply mesh.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Global routes read the tree up to 0.9 ns later than the extracted wires,
+# so hold repaired there mostly pads paths that the routed design meets.
+# Setup and hold are repaired on the extracted routes instead, after
+# detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export FASTROUTE_TCL           = $(FLOW_TOP)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_TOP)/partition_antennas.tcl
+export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/route_repair.tcl
+
+# Decap cells break Metal1 spacing beside the rails, so only fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# The partition's GDS is merged where it exists. Before that, the top's
+# layout leaves the partitions empty.
+ifneq ($(wildcard $(CHANNEL_VIEWS)/snare_channel.gds),)
+export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/snare_channel.gds
+else
+export GDS_ALLOW_EMPTY = snare_channel
+endif

@@ -100,3 +100,21 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - int($border_x * $dbu)}] [expr {[$box yMin] - int($border_y * $dbu)}] \
         [expr {[$box xMax] + int($border_x * $dbu)}] [expr {[$box yMax] + int($border_y * $dbu)}]
 }
+
+# Vertical gaps
+# The gaps between the columns carry the north ports' wires and the
+# partitions' supply straps, and a cell there blocks the few tracks that
+# the strip's traffic has around it. Both gaps are kept free of cells, but
+# for a short stretch under the north ports for their buffers.
+set port_room 30.0
+foreach {y_low y_high} [list $core_y_low $strip_low $strip_high [expr {$core_y_high - $port_room}]] {
+    odb::dbBlockage_create $block \
+        [expr {int($gap_x_low * $dbu)}] [expr {int($y_low * $dbu)}] \
+        [expr {int($gap_x_high * $dbu)}] [expr {int($y_high * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Logic regions
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,0 +1,108 @@
+# ============================================================================
+# snare_top_flow.sdc
+# Merged functional and shift constraints for layout
+# ============================================================================
+
+# The layout is repaired against one set of constraints. test_mode and
+# scan_en are left free, so every flop sees both its functional clock and
+# its shift phase, and the flow repairs setup and hold of the functional
+# and shift modes together. Sign-off times each mode alone.
+
+# ----------------------------------------------------------------------------
+# Functional clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 5.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# Phase k rises on scan_clk edge 1+2k, as in the shift mode. Each phase is
+# created on its gate's output, ahead of the OR gates and clock muxes.
+foreach k {0 1 2 3} {
+    set edges [list [expr {1 + 2 * $k}] [expr {5 + 2 * $k}] [expr {9 + 2 * $k}]]
+    create_generated_clock -name shift_ph$k -source [get_ports scan_clk] -edges $edges \
+        [get_pins u_test_ctrl.g_phase_gate?$k?.u_gate.u_cell/GCLK]
+    set_clock_uncertainty -setup 0.23 [get_clocks shift_ph$k]
+    set_clock_uncertainty -hold  0.05 [get_clocks shift_ph$k]
+}
+
+# The capture pulses take core_clk through the capture gate and the OR
+# gates, a second way to the same flops. It is held low here, so that the
+# functional clock is timed along its own way only, and capture is left to
+# sign-off.
+set_case_analysis 0 [get_pins u_test_ctrl.u_capture_gate.u_cell/GCLK]
+
+# A clock mux passes either its functional clock or its phase, never both.
+set_clock_groups -physically_exclusive \
+    -group [get_clocks {core_clk ring_clk}] \
+    -group [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
+
+# In shift every flop loads its scan input, so the functional ways between
+# partitions on different phases carry nothing that is captured. Their
+# setup is left out, because a 5 ns phase step cannot hold a partition's
+# clock-to-output and input setup. Their hold stays, so that the flow
+# repairs it, and the scan ways between phases keep both checks.
+set functional_pins [get_pins {u_channel*/in_* u_channel*/out_* u_channel*/fetch_* u_channel*/hit_*
+                               u_channel*/cfg_* u_channel*/cmd_* u_channel*/stat_*}]
+foreach from {0 1 2 3} {
+    foreach to {0 1 2 3} {
+        if {$from == $to} continue
+        set_false_path -setup -from [get_clocks shift_ph$from] -to [get_clocks shift_ph$to] \
+            -through $functional_pins
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets follow in snare_top_ports.sdc. Every port keeps its
+# functional budget. For the scan ports that is the tighter one: 3.1 ns
+# after core_clk for an output, against 8 ns after its phase in shift.
+set stream_clock   core_clk
+set ring_clock     ring_clk
+set ring_in_delay  16.0
+set ring_out_delay 16.0
+set scan_head      core_clk
+set scan_tail      core_clk
+set scan_in_delay  3.125
+set scan_out_delay 4.6875
+
+# scan_en is applied within 8 ns of the rise of phase 0 and taken only on
+# the falling scan_clk edge of divider state 00, 17.5 ns after that rise,
+# so the path has four scan_clk periods to settle. The hold check stays on
+# the falling edge before the launch.
+set_multicycle_path -setup -end 4 -from [get_ports scan_en]
+set_multicycle_path -hold  -end 3 -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Ring and core cross by the toggle handshake of the functional mode, and
+# the flops' scan enable reaches the capture controller through its
+# synchronizer, both bounded by one core period without a hold check.
+set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks scan_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
+
+# ring_clk reaches the ring only while test_mode is low, and test_mode low
+# holds the scan-enable flops on scan_clk in reset, so nothing launched on
+# scan_clk is ever captured on ring_clk.
+set_false_path -from [get_clocks scan_clk] -to [get_clocks ring_clk]

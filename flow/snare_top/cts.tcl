@@ -1,0 +1,26 @@
+# ============================================================================
+# cts.tcl
+# Port budgets, level balance and repair after the tree
+# ============================================================================
+
+set here [file dirname [info script]]
+
+# Constraints behind the tree
+# The port budgets count from the tree's mean arrival, so the constraints
+# are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Level balance
+source $here/level_balance.tcl
+
+# Repair
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Clock report
+source $here/clock_report.tcl

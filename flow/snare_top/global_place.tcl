@@ -1,0 +1,25 @@
+# ============================================================================
+# global_place.tcl
+# Port buffers, scan chains and region release after global placement
+# ============================================================================
+
+set here [file dirname [info script]]
+
+source $here/port_buffers.tcl
+source $here/scan_stitch.tcl
+
+# Regions
+# The regions have steered global placement. The detailed placer would
+# push every later cell out of them, port, clock, repair and hold buffers
+# alike, so they are removed before it runs and the groups stay where the
+# global placer put them.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}

@@ -1,0 +1,99 @@
+# ============================================================================
+# level_balance.tcl
+# Top tree balanced to the partitions' insertion delay
+# ============================================================================
+
+source [file join [file dirname [info script]] clock_latency.tcl]
+
+# The top's registers and each partition's registers must see core_clk
+# within a fraction of the 0.3 ns allowed between the levels. A
+# partition's registers are taken at its clk pin plus the insertion delay
+# of its Liberty view. Whichever side is early gets delay cells right
+# behind its clock root, at the slow corner, one at a time. Small steps
+# use a strong buffer, because the last cell drives the partition's clk
+# pin and the partition's own arcs grow with the slew there.
+set insertion [::partition_insertion $::env(CHANNEL_SLOW_LIB) clk]
+if {$insertion eq ""} {
+    utl::warn FLW 1001 "no insertion delay in $::env(CHANNEL_SLOW_LIB), so the levels are not balanced"
+    return
+}
+
+set block     [ord::get_db_block]
+set tolerance 0.1
+set corner    slow
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set step_cell  [[ord::get_db] findMaster sg13g2_buf_8]
+
+set registers {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    if {[string match u_test_ctrl.* [get_full_name [$pin instance]]]} continue
+    lappend registers $pin
+}
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "snare_channel"} {
+        lappend partitions [$inst getName]
+    }
+}
+
+# Delays one net by a cell behind its driver
+set ::level_delays 0
+proc ::delay_net {net cell} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$driver getLocation] x y
+    set dbu [[ord::get_db_block] getDefUnits]
+    set name "level_delay_$::level_delays"
+    insert_buffer -buffer_cell [$cell getName] -net [get_nets [$net getName]] \
+        -buffer_name $name -net_name "${name}_net" \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr ::level_delays
+}
+
+proc ::top_latency {registers corner} {
+    lindex [::latency_spread $registers core_clk $corner] 0
+}
+
+# The ring root is delayed with the core root, so that both top trees
+# keep shifting together on phase 0.
+set top_roots {u_test_ctrl.u_core_mux.u_mux u_test_ctrl.u_ring_mux.u_mux}
+for {set round 0} {$round < 12} {incr round} {
+    set top [::top_latency $registers $corner]
+    set late $top
+    set levels {}
+    foreach name $partitions {
+        set level [expr {[::pin_latency $name/clk core_clk $corner] + $insertion}]
+        dict set levels $name $level
+        set late [expr {max($late, $level)}]
+    }
+    utl::info FLW 1002 [format "round %d: top %.3f ns, partitions %s ns" $round $top \
+        [join [lmap {name level} $levels {format %.3f $level}] " "]]
+
+    set changed 0
+    if {$late - $top > $tolerance} {
+        set cell [expr {$late - $top > 0.4 ? $delay_cell : $step_cell}]
+        foreach root $top_roots {
+            ::delay_net [[[$block findInst $root] findITerm X] getNet] $cell
+        }
+        set changed 1
+    }
+    dict for {name level} $levels {
+        if {$late - $level > $tolerance} {
+            set cell [expr {$late - $level > 0.4 ? $delay_cell : $step_cell}]
+            ::delay_net [[[$block findInst $name] findITerm clk] getNet] $cell
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+
+if {$::level_delays > 0} {
+    set_dont_touch [get_cells level_delay_*]
+}
+utl::info FLW 1003 [format "%d delay cells put behind the clock roots, partition insertion %.3f ns" $::level_delays $insertion]

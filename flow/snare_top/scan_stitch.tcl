@@ -1,0 +1,266 @@
+# ============================================================================
+# scan_stitch.tcl
+# Top scan chains stitched by placed location
+# ============================================================================
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set chains $::env(SCAN_CHAINS)
+set first_port $::env(SCAN_FIRST_PORT)
+
+# Clock root of a pin
+# The clock is followed back through buffers and inverters to the cell
+# that drives it, the clock mux of its domain.
+proc ::clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net NULL
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} {
+                set net [$term getNet]
+                break
+            }
+        }
+    }
+    return none
+}
+
+# Driver of a net, as an instance, "port" or ""
+proc ::net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return port
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+
+# In shift both roots carry phase 0, but through their own muxes, so a
+# chain that passes from the core clock to the ring clock gets a lockup
+# latch there.
+set core_root u_test_ctrl.u_core_mux.u_mux
+set ring_root u_test_ctrl.u_ring_mux.u_mux
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    set root [::clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    if {$root eq $core_root} {
+        lappend core_flops [list $inst $x $y]
+    } elseif {$root eq $ring_root} {
+        lappend ring_flops [list $inst $x $y]
+    } else {
+        utl::error FLW 981 "scan flop [$inst getName] is clocked from $root, not from a clock root"
+    }
+}
+
+# A flop is a synchronizer's first stage when its data comes from a port,
+# a tie cell or a flop of the other domain.
+proc ::first_stage {inst} {
+    set driver [::net_driver [[$inst findITerm D] getNet]]
+    if {$driver eq "port" || $driver eq ""} {
+        return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+        return 1
+    }
+    if {[string match sg13g2_*df* $master]} {
+        return [expr {[::clock_root [$driver findITerm CLK]] ne [::clock_root [$inst findITerm CLK]]}]
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# Each domain's flops are cut into vertical stripes of equal count, one a
+# chain. A stripe is walked in columns of about one flop pitch, up one
+# column and down the next, starting at the end nearest the north gap.
+proc ::stripes {flops count start_x} {
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set result {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        if {[llength $stripe] == 0} {
+            lappend result {}
+            continue
+        }
+        set x_low  [lindex $stripe 0 1]
+        set x_high [lindex $stripe end 1]
+        set y_values [lsort -integer [lmap entry $stripe {lindex $entry 2}]]
+        set height [expr {max(1, [lindex $y_values end] - [lindex $y_values 0])}]
+        set width  [expr {max(1, $x_high - $x_low)}]
+        set column [expr {max(1, int(sqrt(double($width) * $height / [llength $stripe])))}]
+        set reverse [expr {abs($x_high - $start_x) < abs($x_low - $start_x)}]
+        set keyed {}
+        foreach entry $stripe {
+            lassign $entry inst x y
+            set index [expr {($x - $x_low) / $column}]
+            if {$reverse} {
+                set index [expr {($x_high - $x_low) / $column - $index}]
+            }
+            set along [expr {$index % 2 ? -$y : $y}]
+            lappend keyed [list $inst $index $along]
+        }
+        lappend result [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+    }
+    return $result
+}
+
+set core [$block getCoreArea]
+set gap_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_order [::stripes $core_flops $chains $gap_x]
+set ring_order [::stripes $ring_flops $chains $gap_x]
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# A port that the flow has buffered is joined behind its buffer, and the
+# tie cell that held a scan output in the netlist is removed.
+proc ::port_buffer {net direction} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            if {$direction eq "in" && [$iterm isInputSignal]} { return $inst }
+            if {$direction eq "out" && [$iterm isOutputSignal]} { return $inst }
+        }
+    }
+    return ""
+}
+
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master   [$db findMaster sg13g2_tiehi]
+set lengths {}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port     [expr {$first_port + $chain}]
+    set scan_in  [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+        $scan_in connect $previous
+    }
+    set buffer [::port_buffer $previous in]
+    if {$buffer ne ""} {
+        set previous [[$buffer findITerm X] getNet]
+    }
+
+    # A chain never ends on a synchronizer's first stage, so such a flop
+    # at the end trades places with the flop before it.
+    set core_part [lindex $core_order $chain]
+    set ring_part [lindex $ring_order $chain]
+    set order [concat $core_part $ring_part]
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [::first_stage [lindex $order $last]]} {
+        incr last -1
+    }
+    if {$last != [llength $order] - 1} {
+        set moved [lindex $order $last]
+        set order [lreplace $order $last $last]
+        lappend order $moved
+    }
+
+    set domain core
+    foreach flop $order {
+        set flop_domain [expr {[::clock_root [$flop findITerm CLK]] eq $ring_root ? "ring" : "core"}]
+        if {$flop_domain ne $domain} {
+            # Lockup latch
+            # It is open while the core clock is low, so the ring flop
+            # after it takes the bit that the core flop launched on the
+            # same phase edge, whatever the skew between the two roots.
+            set driver [::net_driver $previous]
+            set name "scan_lockup_$chain"
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[[lindex $core_part end] findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block "scan_lockup_q_$chain"]
+            [$latch findITerm Q] connect $previous
+            if {$driver ne "" && $driver ne "port"} {
+                lassign [$driver getLocation] x y
+                foreach cell [list $latch $tie] {
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus PLACED
+                }
+            }
+            set_dont_touch [get_cells $name]
+            set domain $flop_domain
+        }
+        set scan_data [$flop findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$flop findITerm Q] getNet]
+    }
+    lappend lengths [llength $order]
+
+    set old_net [$scan_out getNet]
+    set buffer [::port_buffer $old_net out]
+    if {$buffer ne ""} {
+        set buffer_input [$buffer findITerm A]
+        set old_net [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+    } else {
+        $scan_out disconnect
+        $scan_out connect $previous
+    }
+
+    if {[llength [$old_net getBTerms]] == 0} {
+        set iterms [$old_net getITerms]
+        if {[llength $iterms] == 1} {
+            set driver [[lindex $iterms 0] getInst]
+            if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {[llength [$old_net getITerms]] == 0} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+
+# Balance
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest > 1.05 * $shortest} {
+    utl::error FLW 982 "scan chains of $shortest to $longest flops are not within 5%"
+}
+utl::info FLW 983 "[llength $core_flops] core and [llength $ring_flops] ring flops in $chains chains of $shortest to $longest"
