@@ -210,6 +210,13 @@ that scan enable, then four more core cycles, and passes exactly two core
 pulses. Because ``scan_clk`` runs freely while ``test_mode`` is high, every
 phase gate has closed before the first capture pulse.
 
+The gates of phases 2 and 3 cannot load their enable while ``test_mode`` is
+low, because the held divider keeps those phases high. Their outputs are
+therefore unknown until the divider has run for one shift period after
+``test_mode`` rises. No shift edge is taken before then, because the sampled
+scan enable is still low, but the tester must allow one shift period after the
+divider starts before it raises ``scan_en``.
+
 5 Floorplan
 ===========
 
@@ -220,10 +227,16 @@ Each partition is designed as the north-row copy (R0) with all its pins on the
 south edge, which faces the strip: ``in_*`` at the west end, ``out_*`` at the
 east end and the rest between. The four SRAMs lie along the north edge,
 unrotated, because their Metal4 supply pins must be crossed by Metal5 straps.
-Each pair faces a shared channel (one R0 with pins down, one MX with pins up)
-that holds the level's address, write and read-data registers. The walkers lie
-between the SRAM channels and the fetch and hit logic, and ingest and the
-pass-through run along the pin edge.
+Each pair faces a shared channel (one R0 with pins down, one MX with pins up).
+The channels are 64 um (L0) and 48 um (L1) wide and carry a soft placement
+blockage: with logic placed in them, global routing overflowed by about 2,900
+tracks at their mouths. The level's address, write and read-data registers
+therefore sit at the channel mouths, within about 100 um of the pins. The
+walkers lie between the SRAM column and the fetch and hit logic, and ingest
+and the pass-through run along the pin edge.
+
+The partition outline is 1,289.28 x 1,258.74 um (1.623 mm2), set from the
+first synthesis with scan flops for 62% utilization.
 
 5.2 Top
 -------
@@ -231,7 +244,9 @@ pass-through run along the pin edge.
 Channels 0 and 1 sit above the strip (west and east, R0), and channels 2 and 3
 below it (MX), so that every copy's pin edge faces the strip and west stays
 west. Gaps between partitions, and between a partition and the strip, are at
-most 50 um. The north ports sit over the vertical gap between channels 0 and 1,
+most 50 um. The strip is 400 um high. At the planned 300 um the strip's global
+routing did not close (overflow 30,770 tracks), because the pins of all four
+partitions face it. The die is therefore 2,679 x 3,058 um (8.19 mm2). The north ports sit over the vertical gap between channels 0 and 1,
 the west and east ports within the strip's height. The five clock roots sit
 together under the north gap.
 
@@ -254,9 +269,20 @@ All macros           .              1.704      1.46       18
 ==================== ============== ========== ========== ===========
 
 The 64x64 macro is 2.5 times the estimate because its periphery does not
-shrink with the array. The die is therefore above the owner's estimate of
-5.9 mm2. The outline is fixed from the first synthesis at 62% partition
-utilization, and its figures are given in the Run Records.
+shrink with the array. The partitions' logic is also larger than estimated,
+because every flip-flop is a scan flip-flop with a reset (63 to 69 um2). The
+die is therefore 8.19 mm2, above the owner's estimate of 5.9 mm2. The table
+below gives how it divides.
+
+==================== ============ ===============================================
+Part                 Area (mm2)   Basis
+==================== ============ ===============================================
+Partition            4 x 1.623    0.401 mm2 of SRAM and 0.624 mm2 of cells at
+                                  63% after routing
+Strip                1.07         2,679 x 400 um
+Gaps and margins     0.63         at most 50 um between blocks, and the die edge
+Die                  8.19         2,679 x 3,058 um
+==================== ============ ===============================================
 
 6.2 Throughput
 --------------
@@ -280,6 +306,13 @@ may be advanced by up to 0.5 ns to relieve this path and their input hold time
 
 6.4 Budgets
 -----------
+
+The clock pins of the partition's SRAMs are fed from a tap of the tree
+through two buffers, 0.33 to 0.34 ns ahead of the registers at the slow
+corner. The top's tree is built without its own insertion balance, and delay
+cells behind the five clock muxes bring it within 0.06 ns of the partition's
+insertion delay (1.308 ns slow and 0.621 ns fast, from its Liberty views), in
+every mode.
 
 The table below gives the budgets shared between the levels.
 
