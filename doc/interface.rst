@@ -443,8 +443,9 @@ capture  1         0        two core_clk pulses                     forced on  i
 ``test_mode`` is static. ``scan_clk`` runs freely with a 5 ns period whenever
 ``test_mode`` is high. The shift-phase divider is held in its first state while
 ``test_mode`` is low, and starts on the third ``scan_clk`` rising edge after
-``test_mode`` rises. Phase k rises 5*k ns after phase 0 and each phase has a
-20 ns period. ``scan_ph0`` carries phase 0 to the tester, which times
+``test_mode`` rises. ``scan_en`` must stay low until one full period of
+``scan_ph0`` has passed after that. Phase k rises 5*k ns after phase 0 and
+each phase has a 20 ns period. ``scan_ph0`` carries phase 0 to the tester, which times
 ``scan_in``, ``scan_en`` and ``scan_out`` against its rising edge.
 
 ``scan_en`` is sampled once per shift period, on the falling edge of
