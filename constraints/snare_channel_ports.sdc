@@ -27,13 +27,20 @@ set_load 0.010 [all_outputs]
 #
 #   ports                      top register               wire       input  output
 #   in_*, out_*                strip, under the pins      <150 um    1.0    1.0
-#   fetch_*, hit_*, cmd_*,     strip, east end            <2 mm      2.6    2.6
+#   fetch_*, cmd_*,            strip, east end            <2 mm      2.6    2.6
 #   cfg_*, stat_*
+#   hit_* (merge loop)         merger, east end           <2 mm      5.0    5.0
 #   scan_in, scan_out          lockup latch in the strip             40% of period
 #
 # A short wire with one buffer takes about 0.35 ns, and 2 mm of buffered
 # Metal5 about 1.2 ns. Minimum input delays are the fast corner's
 # clock-to-output of the strip registers.
+#
+# The hit ports close a loop through the top in one cycle: the merger
+# compares the four partitions' hit registers and returns hit_ready. Each
+# partition therefore drives its hit outputs straight from registers and
+# takes hit_ready into a short select, and its budgets leave the top about
+# 2.6 ns for the wires both ways and the compare.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 
@@ -44,12 +51,19 @@ set_input_delay  {*}$outside -min 0.1 $stream_inputs
 set_output_delay {*}$outside -max 1.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
-set strip_inputs  [get_ports {fetch_req_ready fetch_ret_* hit_ready cfg_* cmd_*}]
-set strip_outputs [get_ports {fetch_req_valid fetch_req_addr[*] fetch_req_tag[*] hit_valid hit_index[*] hit_arm_index[*] hit_kind[*] hit_value[*] hit_watermark[*] stat_*}]
+set strip_inputs  [get_ports {fetch_req_ready fetch_ret_* cfg_* cmd_*}]
+set strip_outputs [get_ports {fetch_req_valid fetch_req_addr[*] fetch_req_tag[*] stat_*}]
 set_input_delay  {*}$outside -max 2.6 $strip_inputs
 set_input_delay  {*}$outside -min 0.1 $strip_inputs
 set_output_delay {*}$outside -max 2.6 $strip_outputs
 set_output_delay {*}$outside -min 0.0 $strip_outputs
+
+set hit_inputs  [get_ports hit_ready]
+set hit_outputs [get_ports {hit_valid hit_index[*] hit_arm_index[*] hit_kind[*] hit_value[*] hit_watermark[*]}]
+set_input_delay  {*}$outside -max 5.0 $hit_inputs
+set_input_delay  {*}$outside -min 0.1 $hit_inputs
+set_output_delay {*}$outside -max 5.0 $hit_outputs
+set_output_delay {*}$outside -min 0.0 $hit_outputs
 
 set scan_budget [expr {0.4 * $period}]
 set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_in[*]}]

@@ -34,6 +34,11 @@ set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GCLK]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is low in capture, so every scan flop loads its D input.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds ring_in_valid low in test mode, so no frame ends during
+# capture. The frame decode behind it is built for ring_clk and cannot
+# settle within one core period, and registering it would move the
+# register writes a ring cycle past the edge after the data byte.
+set_case_analysis 0 [get_ports ring_in_valid]
 # The scan-enable flop that opens the phase gates holds that low too, so
 # the gates stay closed. Their clock is the divider, on which no clock is
 # created, so their enable is held here rather than timed.

@@ -441,8 +441,9 @@ capture  1         0        two core_clk pulses                     forced on  i
 -------------------
 
 ``test_mode`` is static. ``scan_clk`` runs freely with a 5 ns period whenever
-``test_mode`` is high. The shift-phase divider is held in its first state while
-``test_mode`` is low, and starts on the third ``scan_clk`` rising edge after
+``test_mode`` is high. ``ring_in_valid`` must be held low while ``test_mode``
+is high, so no ring frame is sent in the test modes. The shift-phase divider
+is held in its first state while ``test_mode`` is low, and starts on the third ``scan_clk`` rising edge after
 ``test_mode`` rises. ``scan_en`` must stay low until one full period of
 ``scan_ph0`` has passed after that. Phase k rises 5*k ns after phase 0 and
 each phase has a 20 ns period. ``scan_ph0`` carries phase 0 to the tester, which times
@@ -515,4 +516,6 @@ Port                     Dir   Width Function
 ``cfg_*`` are held by the top from the search command until the channel
 leaves SEARCHING. ``hit_watermark`` is a lower bound of the index of every hit
 that the channel will present after the current one. When ``hit_valid`` is high
-``hit_index`` is at most every later hit's index.
+``hit_index`` is at most every later hit's index. Every ``hit_*`` output comes
+straight from a register, and ``hit_ready`` only selects the head of a two-entry
+output buffer, so the top's merge can run between the two within one cycle.

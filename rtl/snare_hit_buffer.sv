@@ -27,6 +27,7 @@ module snare_hit_buffer
   logic [8:0]  count;
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
+  logic        fetched;
   logic        held;
   logic        empty;
   logic        full;
@@ -35,17 +36,20 @@ module snare_hit_buffer
   logic        bypass;
   logic        write_now;
   logic [63:0] read_data;
+  logic [63:0] read_word;
 
   assign empty    = (count == 9'd0);
   assign full     = count[8];
   assign out_free = ~hit_valid | hit_ready;
 
-  // A read takes the single port whenever words wait and none is held on the
-  // macro outputs, and pushes wait for the next cycle. push_ready therefore
-  // depends on flip-flops only.
-  assign read_now   = ~empty & ~held;
-  assign push_ready = (empty | held) & ~full;
-  assign bypass     = push_valid & empty & ~held & out_free;
+  // A read word reaches the macro outputs one cycle after the read (fetched)
+  // and the read register one cycle later (held). The next read may go while
+  // a word is held only if the output register is empty, because that word
+  // then leaves in the same cycle. Reads and push_ready depend on
+  // flip-flops only.
+  assign read_now   = ~empty & ~fetched & (~held | ~hit_valid);
+  assign push_ready = ~read_now & ~full;
+  assign bypass     = push_valid & empty & ~fetched & ~held & out_free;
   assign write_now  = push_valid & push_ready & ~bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,6 +57,7 @@ module snare_hit_buffer
       count         <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
+      fetched       <= 1'b0;
       held          <= 1'b0;
     end else begin
       count <= count + 9'(write_now) - 9'(read_now);
@@ -62,7 +67,8 @@ module snare_hit_buffer
       if (read_now) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      held <= read_now | (held & ~out_free);
+      fetched <= read_now;
+      held    <= fetched | (held & ~out_free);
     end
   end
 
@@ -70,8 +76,9 @@ module snare_hit_buffer
   // Storage
   // --------------------------------------------------------------------------
 
-  // A read word may wait on the macro outputs for several cycles. This relies
-  // on the outputs holding through writes, which keep A_REN low.
+  // A held word stays on the macro outputs, and so in the read register,
+  // until the next read. This relies on the outputs holding through writes,
+  // which keep A_REN low.
   logic       select;
   logic [7:0] address;
 
@@ -97,8 +104,14 @@ module snare_hit_buffer
   );
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Read and output registers
   // --------------------------------------------------------------------------
+
+  // The macro outputs go straight into the read register, with no logic
+  // between them.
+  always_ff @(posedge clk) begin
+    read_word <= read_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +123,7 @@ module snare_hit_buffer
 
   always_ff @(posedge clk) begin
     if (out_free && (bypass || held)) begin
-      hit_data <= held ? read_data : push_data;
+      hit_data <= held ? read_word : push_data;
     end
   end
 

@@ -23,12 +23,27 @@ module snare_hit_collector
   output logic [INDEX_BITS-1:0]                 hit_arm_index,
   output logic [1:0]                            hit_kind,
   output logic [7:0]                            hit_value,
-  output logic [MARK_BITS-1:0]                  hit_watermark
+  output logic [MARK_BITS-1:0]                  hit_watermark,
+  output logic                                  busy
 );
 
   localparam logic [MARK_BITS-1:0] MARK_NONE = MARK_BITS'(1) << INDEX_BITS;
 
   logic                                   searching;
+  logic                                   merged_valid;
+  logic [INDEX_BITS-1:0]                  merged_index;
+  logic [INDEX_BITS-1:0]                  merged_arm_index;
+  logic [1:0]                             merged_kind;
+  logic [7:0]                             merged_value;
+  logic [MARK_BITS-1:0]                   merged_mark;
+  logic [1:0]                             count;
+  logic                                   push;
+  logic                                   pop;
+  logic [INDEX_BITS-1:0]                  second_index;
+  logic [INDEX_BITS-1:0]                  second_arm_index;
+  logic [1:0]                             second_kind;
+  logic [7:0]                             second_value;
+  logic [MARK_BITS-1:0]                   next_mark;
   logic [WALKERS-1:0][MARK_BITS:0]        key;
   logic [WALKERS-1:0]                     lowest;
   logic [MARK_BITS-1:0]                   lowest_mark;
@@ -66,7 +81,7 @@ module snare_hit_collector
     end
   end
 
-  assign output_free     = !hit_valid || hit_ready;
+  assign output_free     = !merged_valid || push;
   assign walker_hit_take = (output_free && searching && !abort) ? (lowest & walker_hit_valid) : '0;
   assign take_any        = walker_hit_take != '0;
 
@@ -98,37 +113,109 @@ module snare_hit_collector
     end
   end
 
-  // Output register
+  // Merge register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_valid     <= 1'b0;
-      hit_watermark <= MARK_NONE;
+      merged_valid <= 1'b0;
+      merged_mark  <= MARK_NONE;
     end else begin
       if (abort) begin
-        hit_valid <= 1'b0;
+        merged_valid <= 1'b0;
       end else if (output_free) begin
-        hit_valid <= take_any;
+        merged_valid <= take_any;
       end
 
       // Marks are not yet valid in the start cycle, so nothing is ruled out
       if (abort) begin
-        hit_watermark <= MARK_NONE;
+        merged_mark <= MARK_NONE;
       end else if (start) begin
-        hit_watermark <= '0;
+        merged_mark <= '0;
       end else if (searching) begin
-        hit_watermark <= lowest_mark;
+        merged_mark <= lowest_mark;
       end else begin
-        hit_watermark <= MARK_NONE;
+        merged_mark <= MARK_NONE;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_any) begin
-      hit_index     <= take_index;
-      hit_arm_index <= take_arm_index;
-      hit_kind      <= take_kind;
-      hit_value     <= take_value;
+      merged_index     <= take_index;
+      merged_arm_index <= take_arm_index;
+      merged_kind      <= take_kind;
+      merged_value     <= take_value;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output buffer
+  // --------------------------------------------------------------------------
+
+  // Two entries, head first. A hit moves in only while the buffer holds
+  // fewer than two, which depends on flip-flops alone, so hit_ready from the
+  // top reaches nothing but the head select.
+  assign push      = merged_valid && count != 2'd2;
+  assign pop       = hit_valid && hit_ready;
+  assign hit_valid = count != 2'd0;
+  assign busy      = merged_valid || hit_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else if (abort) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  // Head
+  always_ff @(posedge clk) begin
+    if (pop && count == 2'd2) begin
+      hit_index     <= second_index;
+      hit_arm_index <= second_arm_index;
+      hit_kind      <= second_kind;
+      hit_value     <= second_value;
+    end else if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
+      hit_index     <= merged_index;
+      hit_arm_index <= merged_arm_index;
+      hit_kind      <= merged_kind;
+      hit_value     <= merged_value;
+    end
+  end
+
+  // Second entry
+  always_ff @(posedge clk) begin
+    if (push && count == 2'd1 && !pop) begin
+      second_index     <= merged_index;
+      second_arm_index <= merged_arm_index;
+      second_kind      <= merged_kind;
+      second_value     <= merged_value;
+    end
+  end
+
+  // The watermark bounds every hit after the head: the second entry, else
+  // the merge register's hit or mark. It is registered, and one cycle late
+  // it can only be lower, because the bound never falls during a search.
+  always_comb begin
+    if (count == 2'd2) begin
+      next_mark = {1'b0, second_index};
+    end else if (merged_valid) begin
+      next_mark = {1'b0, merged_index};
+    end else begin
+      next_mark = merged_mark;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_watermark <= MARK_NONE;
+    end else if (abort) begin
+      hit_watermark <= MARK_NONE;
+    end else if (start) begin
+      hit_watermark <= '0;
+    end else begin
+      hit_watermark <= next_mark;
     end
   end
 

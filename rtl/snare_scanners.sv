@@ -48,6 +48,7 @@ module snare_scanners
   logic [WALKERS-1:0]                   ret_valid;
   logic [1:0]                           ret_slot;
   logic [WALKERS-1:0]                   walker_hit_valid;
+  logic                                 collector_busy;
   logic [WALKERS-1:0]                   walker_hit_take;
   logic [WALKERS-1:0][20:0]             walker_hit_index;
   logic [WALKERS-1:0][20:0]             walker_hit_arm_index;
@@ -139,6 +140,7 @@ module snare_scanners
     .walker_hit_value     (walker_hit_value),
     .walker_watermark     (walker_watermark),
     .hit_valid            (hit_valid),
+    .busy                 (collector_busy),
     .hit_ready            (hit_ready),
     .hit_index            (hit_index),
     .hit_arm_index        (hit_arm_index),
@@ -147,6 +149,6 @@ module snare_scanners
     .hit_watermark        (hit_watermark)
   );
 
-  assign scan_idle = walker_idle == '1 && !fetch_req_valid && !hit_valid;
+  assign scan_idle = walker_idle == '1 && !fetch_req_valid && !collector_busy;
 
 endmodule
