@@ -161,7 +161,7 @@ CHANNEL_GDS      := $(wildcard $(CHANNEL_VIEWS)/snare_channel.gds)
 
 TOP_SYNTH_KEY     := $(call content_key,$(TOP_RTL) $(TOP_SDC) designs/$(TOP).json tools/synth.tcl tools/tools.mk)
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW) $(TOP_FLOW_SDC) $(wildcard $(CHANNEL_ABSTRACT)) $(CHANNEL_TIMING) $(addprefix flow/$(TOP)/,floorplan.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl pdn.tcl taps.tcl),$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl scan_stitch.tcl) flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl) flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call content_key,flow/$(TOP)/partition_antennas.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl,$(TOP_GRT_KEY))
@@ -400,9 +400,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# A part runs its own steps one at a time, because several stages of the
+# flow go to one make call, which would otherwise run them side by side.
 $(addprefix ci-,$(CI_PARTS)): ci-%:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-run-$* > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	$(MAKE) -j1 --no-print-directory ci-run-$* > $(CI_DIR)/$*.log 2>&1; status=$$?; \
 	echo "$$status $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.status; \
 	echo "ci: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status

@@ -6,6 +6,7 @@
 set here [file dirname [info script]]
 
 source $here/port_buffers.tcl
+source $here/partition_buffers.tcl
 source $here/scan_stitch.tcl
 
 # Regions
