@@ -52,6 +52,16 @@ module snare_hit_buffer
   assign bypass     = push_valid & empty & ~fetched & ~held & out_free;
   assign write_now  = push_valid & push_ready & ~bypass;
 
+  // hit_ready arrives late from the port, so the count is formed for both of
+  // its values and hit_ready only selects one.
+  logic [8:0] count_stalled;
+  logic [8:0] count_free;
+  logic       write_free;
+
+  assign write_free    = push_valid & push_ready & ~(empty & ~fetched & ~held);
+  assign count_stalled = count + 9'(push_valid & push_ready) - 9'(read_now);
+  assign count_free    = count + 9'(write_free) - 9'(read_now);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count         <= '0;
@@ -60,7 +70,7 @@ module snare_hit_buffer
       fetched       <= 1'b0;
       held          <= 1'b0;
     end else begin
-      count <= count + 9'(write_now) - 9'(read_now);
+      count <= out_free ? count_free : count_stalled;
       if (write_now) begin
         write_pointer <= write_pointer + 8'd1;
       end

@@ -155,11 +155,12 @@ module snare_ring
   logic       command_written;
   logic       command_taken;
   logic       command_done;
+  logic       copy_pending;
 
   assign control_write   = frame_write && (frame_address == ADDR_CONTROL);
   assign command_written = control_write && (in_data[0] || in_data[1]);
   assign command_taken   = command_written && (held == HELD_NONE);
-  assign command_issue   = (held == HELD_WAITING) && link_clear;
+  assign command_issue   = (held == HELD_WAITING) && link_clear && !copy_pending;
   assign command_done    = (held == HELD_FLIGHT) && status_arrived && command_executed;
 
   // A core reset drops a waiting or issued command. A command written in the
@@ -177,11 +178,25 @@ module snare_ring
   end
 
   // Copy of the configuration
-  // No reset, so that a ring reset leaves a command in flight intact while
+  // The copy is loaded one edge after the CONTROL write, from a flop, because
+  // in capture the ring runs on core_clk and the frame decode cannot also
+  // drive 181 enables within one core period. No frame can write a register
+  // in that edge, so the copy equals the configuration at the write. It has
+  // no reset, so that a ring reset leaves a command in flight intact while
   // the core may still be sampling it.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      copy_pending <= 1'b0;
+    end else begin
+      copy_pending <= command_taken;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (command_taken) begin
-      copy_arm    <= in_data[0];
+      copy_arm <= in_data[0];
+    end
+    if (copy_pending) begin
       copy_enable <= enable;
       copy_low    <= low;
       copy_high   <= high;
