@@ -156,16 +156,24 @@ module snare_hit_collector
   // top reaches nothing but the head select.
   assign push      = merged_valid && count != 2'd2;
   assign pop       = hit_valid && hit_ready;
-  assign hit_valid = count != 2'd0;
   assign busy      = merged_valid || hit_valid;
+
+  // hit_valid is a flop of its own beside the count, so the port is driven
+  // straight from a register.
+  logic [1:0] count_next;
+
+  assign count_next = count + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      count     <= 2'd0;
+      hit_valid <= 1'b0;
     end else if (abort) begin
-      count <= 2'd0;
+      count     <= 2'd0;
+      hit_valid <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count     <= count_next;
+      hit_valid <= count_next != 2'd0;
     end
   end
 
