@@ -25,3 +25,9 @@ snare_top_route,2026-12-21,snare_top,final,0.028,0.000,0.054,1862,0,201008,repai
 snare_top_route,2026-12-21,snare_top,final,-0.187,-0.709,0.066,,0,200609,functional scan budgets; shift cross-phase setup out; balance behind the muxes; sign-off hold +0.003 func setup -0.431
 snare_top_route,2026-12-21,snare_top,final,-0.131,-0.206,0.066,,0,203322,strong buffers at the partitions' clk pins; sign-off func setup -0.173 capture -0.812 hold +0.004; one pin 301.9 fF over 300
 snare_top_route,2026-12-21,snare_top,final,-0.094,-0.097,0.073,,0,200827,slew and capacitance margin 15%: sign-off func setup -0.227 at an SRAM output over its 64 fF; taken back
+snare_top_hit_merger,2026-12-21,snare_top,synth,0.060,,,,,264730,input stages and SRAM read register: 7969 cells 2414 registers; testbench 12 of 12
+snare_top_hit_merger,2026-12-21,snare_top,grt,-0.397,-0.838,0.051,14148,,235431,strip 400 um: GRT-0116 in the strip middle at the input stages; 234 partition outputs buffered
+snare_top_hit_merger,2026-12-21,snare_top,grt,-0.545,-1.001,0.053,23779,,242634,strip 440 um: GRT-0116; taken back
+snare_top_hit_merger,2026-12-21,snare_top,final,-0.103,-0.103,0.030,264,0,,partition output buffer in the collector; sign-off hit_ready into the buffer count -0.103
+snare_top_hit_merger,2026-12-21,snare_top,final,-0.005,-0.005,0.022,,0,,count formed for both hit_ready values; ring copy a ring edge later; sign-off hit_valid decode -0.005
+snare_top_hit_merger,2026-12-21,snare_top,final,0.050,0.000,0.032,,0,,hit_valid from its own flop; sign-off slack and electrical pass in every mode and corner
