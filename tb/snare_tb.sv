@@ -961,6 +961,8 @@ module snare_tb;
     $display("INFO node words %0d, walk cycles %0d, search cycles %0d (channel 0), mean %0d per kcycle",
              eos_node_words[0], eos_walk_cycles[0], eos_search_cycles[0], mean / 4);
     $display("FIGURE node_words_per_kcycle %0d", figure);
+    if (figure < 900)
+      fail($sformatf("walk-bound search reads %0d node words per kcycle, below the required 900", figure));
     check_line("walk-bound figure", errors_before, $sformatf("%0d node words per kcycle", figure));
 
     // Fetching search with streams running
@@ -1082,19 +1084,99 @@ module snare_tb;
   // Record ends
   // --------------------------------------------------------------------------
 
+  // Mark values of the full record in channel 0, all between its background
+  // and HIGH. Root child c > 0 starts with four samples of root_mark(c), L1
+  // words 2, 4 and 6 of every root child with four of level_mark, and root
+  // child 0 holds four samples of inner_mark. The order from low to high is
+  // level_mark, root_mark(1), inner_mark, root_mark(2) to root_mark(7).
+  function automatic bit [7:0] root_mark(channel_config_t cfg, int root);
+    return (root == 1) ? cfg.high - 8'd8 : cfg.high - 8'd8 + 8'(root);
+  endfunction
+
+  function automatic bit [7:0] inner_mark(channel_config_t cfg);
+    return cfg.high - 8'd7;
+  endfunction
+
+  function automatic bit [7:0] level_mark(channel_config_t cfg);
+    return cfg.high - 8'd9;
+  endfunction
+
+  function automatic void place_root_marks(channel_config_t cfg);
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int root = 0; root < 8; root++) begin
+        if (root > 0)
+          set_sample(0, root * 262144 + offset, root_mark(cfg, root));
+        for (int word = 2; word < 8; word += 2)
+          set_sample(0, root * 262144 + word * 32768 + offset, level_mark(cfg));
+      end
+      set_sample(0, 100000 + offset, inner_mark(cfg));
+    end
+  endfunction
+
+  // Search k takes root_mark(k) as its only mid value. Root children 0 to
+  // k-1 then hold nothing above LOW, and root child k-1 qualifies only
+  // through the 'above' flag of its right neighbour. Search 3 runs first,
+  // straight after a search of a record that held root child 0 alone, so its
+  // first claim must already use the new length. Search 2 also takes
+  // inner_mark as mid, and root child 0 must qualify on its own there. The
+  // last search takes level_mark as mid, so L1 words 1, 3 and 5 of every root
+  // child qualify only through their right neighbour, and each is read after
+  // a sibling in the same L2 word.
+  task automatic root_mark_searches(channel_config_t cfg);
+    channel_config_t search_cfg;
+    int order [6] = '{3, 2, 4, 5, 6, 7};
+    search_cfg       = cfg;
+    search_cfg.kinds = 4'h4;
+    foreach (order[index]) begin
+      search_cfg.low  = root_mark(cfg, order[index] - 1);
+      search_cfg.high = (order[index] < 7) ? root_mark(cfg, order[index] + 1) : cfg.high;
+      program_channel(0, search_cfg);
+      run_search(4'h1, $sformatf("runts into root child %0d", order[index]), 200000);
+    end
+    search_cfg.low  = level_mark(cfg) - 8'd1;
+    search_cfg.high = root_mark(cfg, 1);
+    program_channel(0, search_cfg);
+    run_search(4'h1, "runts into L1 words", 400000);
+  endtask
+
   task automatic test_record_ends();
     channel_config_t cfg [4];
+    channel_config_t band;
     int beats [4];
     int post [4];
     int length;
 
     for (int channel = 0; channel < channel_count; channel++)
       cfg[channel] = random_config(channel);
+
+    // Short record of channel 0 first, ending on an event in its last beat.
+    // The walker that takes it follows the slot frame at the start, so the
+    // search is repeated.
+    program_channel(0, cfg[0]);
+    beats = '{100, 0, 0, 0};
+    post  = '{4, 0, 0, 0};
+    fill_mid(0, beats[0] + post[0], cfg[0]);
+    place_event(0, 200, 230, 2, cfg[0]);
+    place_event(0, 600, 640, 3, cfg[0]);
+    place_event(0, 8 * beats[0] - 25, 8 * beats[0] - 1, 1, cfg[0]);
+    arm(4'h1);
+    capture(4'h1, beats, post);
+    for (int round = 0; round < 4; round++)
+      run_search(4'h1, $sformatf("event in the last beat %0d", round), 100000);
+
     beats = '{RECORD_BEATS, 125, 1, 4096 * 2 + 200};
     post  = '{0, 64, 64, 64};
 
-    for (int channel = 0; channel < channel_count; channel++) begin
+    // The full record of channel 0 keeps its background nine codes below
+    // HIGH, so that the values between can act as marks for the root-level
+    // searches below while every original search still sees them as mid.
+    band      = cfg[0];
+    band.high = cfg[0].high - 8'd9;
+    fill_mid(0, beats[0], band);
+    for (int channel = 1; channel < channel_count; channel++)
       fill_mid(channel, beats[channel], cfg[channel]);
+
+    for (int channel = 0; channel < channel_count; channel++) begin
       fill_value(channel, beats[channel], post[channel], 8'hFF);
       length = beats[channel] * 8;
       if (length > 8) begin
@@ -1113,11 +1195,17 @@ module snare_tb;
     for (int root = 1; root < 8; root++)
       set_sample(0, root * 262144 - 1 - random_range(0, 400), low_value(cfg[0]));
     feed_seg_always[2] = 1;
+    place_root_marks(cfg[0]);
 
     program_all(cfg);
     arm(4'hF);
     capture(4'hF, beats, post);
     idle_seg_percent[2] = 100;
+
+    // Positive runts across the root boundaries of channel 0
+    root_mark_searches(cfg[0]);
+    program_channel(0, cfg[0]);
+
     run_search(4'hF, "records ending low", 400000);
 
     for (int channel = 0; channel < channel_count; channel++) begin
