@@ -65,10 +65,24 @@ set pin_cell   sg13g2_buf_4
 set feed_delay 0.22
 set wire_delay 0.0003
 
-proc best_tap {taps pin_x pin_y feed_delay wire_delay target earliest} {
+# Loads of a tap's net, leaving out the feed's own buffer. A tap that
+# already drives eight is passed over, because the kit's fanout limit of 8
+# binds the clock tree too.
+proc tap_loads {net feed} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $feed} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc best_tap {taps pin_x pin_y feed_delay wire_delay target earliest {feed ""}} {
     set best {}
     foreach tap $taps {
         lassign $tap net arrival x y
+        if {[tap_loads $net $feed] >= 8} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set foretold [expr {$arrival + $feed_delay + $wire_delay * $distance}]
         if {$foretold < $earliest} continue
@@ -135,7 +149,7 @@ foreach entry $::sram_clock_pins {
     set tried {}
     for {set round 0} {$round < 3} {incr round} {
         lassign [best_tap $taps $pin_x $pin_y [expr {$feed_delay + $correction}] \
-            $wire_delay $target $earliest] net tap_x tap_y foretold
+            $wire_delay $target $earliest $buffer_inst] net tap_x tap_y foretold
         if {[lsearch -index 1 $tried $net] >= 0} break
         move_buffer $buffer_inst $net $tap_x $tap_y
         estimate_parasitics -placement
