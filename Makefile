@@ -375,7 +375,7 @@ CI_JOBS ?= 4
 
 CI_PARTS := bench \
             channel-flow channel-gate channel-equivalence channel-early channel-floorplan test-modes \
-            top-flow top-gate top-equivalence top-early
+            top-flow top-gate top-equivalence top-early top-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_PARTS)) $(addprefix ci-run-,$(CI_PARTS))
 
@@ -410,7 +410,7 @@ $(addprefix ci-,$(CI_PARTS)): ci-%:
 	exit $$status
 
 ci-channel-gate ci-channel-equivalence ci-channel-early ci-channel-floorplan ci-test-modes ci-top-flow: ci-channel-flow
-ci-top-gate ci-top-equivalence ci-top-early: ci-top-flow
+ci-top-gate ci-top-equivalence ci-top-early ci-top-floorplan: ci-top-flow
 
 # Testbench, mutants and coverage
 # The verdict line must be there; SIGNOFF FAIL and ERROR exit non-zero.
@@ -430,6 +430,7 @@ ci-run-top-equivalence: snare_top-equivalence
 ci-run-channel-early: snare_channel-early
 ci-run-top-early: snare_top-early
 ci-run-channel-floorplan: snare_channel-check
+ci-run-top-floorplan: snare_top-check
 ci-run-test-modes: test-modes
 
 # ---------------------------------------------------------------------------
@@ -517,3 +518,278 @@ snare_channel-equivalence: $(CHANNEL_FINISH_DONE)
 
 snare_top-equivalence: $(TOP_FINAL_DONE)
 	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_RESULTS)/6_final.v,$(TOP_MACROS),$(TOP_BLACKBOXES),scan_en test_mode)
+
+# ===========================================================================
+# Checks of the routed levels
+# ===========================================================================
+# Flat timing and core clock skew across the levels, utilization and hold
+# cells, and the static drop under the shift load. Each check prints PASS or
+# FAIL lines against the specification's limits and fails when an input is
+# missing.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_JOBS ?= 4
+
+CHECK_TECH_LEF    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CHECK_CHANNEL_LEF := $(CHECK_TECH_LEF) $(CHANNEL_MACRO_LEF)
+CHECK_TOP_LEF     := $(CHECK_TECH_LEF) $(TOP_MACRO_LEF)
+CHECK_MACROS      := $(CHANNEL_MACROS) $(TOP_MACROS)
+
+.PHONY: checks checks-bad flat-timing flat-timing-bad area-shares area-shares-bad \
+        shift-ir shift-ir-bad
+
+checks: flat-timing area-shares shift-ir
+checks-bad: flat-timing-bad area-shares-bad shift-ir-bad
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# Both levels are extracted from their final DEF at the max and min RC
+# corners, by OpenROAD.
+check_extract = \
+	mkdir -p $(dir $(1)) && \
+	RC_LEFS="$(3)" RC_DEF=$(2) RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	RC_SPEF_MAX=$(dir $(1))max.spef RC_SPEF_MIN=$(dir $(1))min.spef \
+	openroad -no_init -no_splash -threads 1 -exit scripts/extract_rc.tcl > $(dir $(1))extract.log 2>&1
+
+$(CHECKS_DIR)/$(CHANNEL)/max.spef $(CHECKS_DIR)/$(CHANNEL)/min.spef &: $(CHANNEL_RESULTS)/6_final.def scripts/extract_rc.tcl
+	$(call check_extract,$@,$<,$(CHECK_CHANNEL_LEF))
+
+$(CHECKS_DIR)/$(TOP)/max.spef $(CHECKS_DIR)/$(TOP)/min.spef &: $(TOP_RESULTS)/6_final.def scripts/extract_rc.tcl
+	$(call check_extract,$@,$<,$(CHECK_TOP_LEF))
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+# Each mode and corner is a session of its own in OpenSTA, on the top's
+# final netlist with the partition's linked under every copy.
+FLAT_DIR      := $(CHECKS_DIR)/flat
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+FLAT_SPEFS    := $(foreach level,$(CHANNEL) $(TOP),$(foreach rc,max min,$(CHECKS_DIR)/$(level)/$(rc).spef))
+
+flat_rc        = $(if $(filter slow,$(1)),max,min)
+flat_cell_libs = $(if $(filter slow,$(1)),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib)
+flat_sram_libs = $(foreach m,$(CHECK_MACROS),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib)
+
+# Session of mode $(1) at corner $(2), with more settings $(3)
+flat_session = \
+	$(3) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_LIBS="$(call flat_cell_libs,$(2)) $(call flat_sram_libs,$(2))" \
+	FLAT_SDC="constraints/$(TOP)_$(1).sdc constraints/$(TOP)_ports.sdc" \
+	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_CHANNEL_NETLIST=$(CHANNEL_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(CHECKS_DIR)/$(TOP)/$(call flat_rc,$(2)).spef \
+	FLAT_CHANNEL_SPEF=$(CHECKS_DIR)/$(CHANNEL)/$(call flat_rc,$(2)).spef \
+	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+# Every session runs, and the verdict needs each one's closing line.
+flat-timing: $(FLAT_SPEFS)
+	mkdir -p $(FLAT_DIR)
+	-$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+		grep -h '^\(PASS\|FAIL\|INFO\)' $(FLAT_DIR)/$$session.log 2>/dev/null | grep -v ' sink '; \
+		grep -q '^flat/.*: 0 failed$$' $(FLAT_DIR)/$$session.log 2>/dev/null || failed=$$((failed + 1)); \
+	done; \
+	echo "flat timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; \
+	[ $$failed -eq 0 ]
+
+flat-session-%:
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $(FLAT_DIR)/$*.log 2>&1
+
+# The bad case delays channel 0's clock root by about 2 ns, which the hold,
+# skew, level balance and west-input checks must each fail.
+flat-timing-bad: $(FLAT_SPEFS)
+	mkdir -p $(FLAT_DIR)
+	! $(call flat_session,func,fast,FLAT_CASE=$(abspath tests/cases/flat_timing_bad.tcl)) > $(FLAT_DIR)/func_fast_bad.log 2>&1
+	for check in 'hold ' 'core_clk skew' 'core_clk level means' 'west inputs'; do \
+		grep "^FAIL  flat/func/fast $$check" $(FLAT_DIR)/func_fast_bad.log \
+			|| { echo "the bad case passed $$check"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Utilization and hold cells
+# ---------------------------------------------------------------------------
+# The partition's band is one point below the target and two above, because
+# the clock tree, repair and hold cells added after placement come to about
+# 3% of its cell area.
+CHANNEL_UTILIZATION := 62
+AREA_BAND           := --utilization $(CHANNEL_UTILIZATION) --below 1 --above 2
+
+area-shares:
+	python3 scripts/area_shares.py --level $(CHANNEL) --def $(CHANNEL_RESULTS)/6_final.def \
+		--lef $(CHECK_CHANNEL_LEF) $(AREA_BAND) --hold-limit 2; channel=$$?; \
+	python3 scripts/area_shares.py --level $(TOP) --def $(TOP_RESULTS)/6_final.def \
+		--lef $(CHECK_TOP_LEF) --hold-limit 2; top=$$?; \
+	[ $$channel -eq 0 ] && [ $$top -eq 0 ]
+
+area-shares-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/area_shares.py --level $(CHANNEL) --def tests/cases/area_shares_bad.def \
+		--lef $(CHECK_CHANNEL_LEF) $(AREA_BAND) --hold-limit 2 | tee $(CHECKS_DIR)/area_shares_bad.log
+	grep -q '^FAIL  .* utilization' $(CHECKS_DIR)/area_shares_bad.log
+	grep -q '^FAIL  .* hold cells' $(CHECKS_DIR)/area_shares_bad.log
+
+# ---------------------------------------------------------------------------
+# Static drop under the shift load
+# ---------------------------------------------------------------------------
+# Each level is analysed by OpenROAD at the typical corner with its own
+# shift-mode constraints. The top draws each partition's power from the
+# partition's own run.
+IR_DIR := $(CHECKS_DIR)/ir
+
+CHANNEL_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(foreach m,$(CHANNEL_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+TOP_TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                    $(CHANNEL_VIEWS)/snare_channel_typ.lib
+
+# Session of level $(1) with its limit in percent $(2), shift clock $(3),
+# layout files $(4), libraries $(5) and more settings $(6)
+shift_ir_session = \
+	IR_OUT=$(IR_DIR)/$(1) IR_LEVEL=$(1) IR_LIMIT_PCT=$(2) IR_SHIFT_CLOCK=$(3) \
+	IR_LEFS="$(4)" IR_DEF=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.def IR_LIBS="$(5)" \
+	IR_SDC="constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc" IR_SPEF=$(CHECKS_DIR)/$(1)/max.spef \
+	$(6) openroad -no_init -no_splash -threads 1 -exit scripts/shift_ir.tcl
+
+shift-ir: $(FLAT_SPEFS)
+	mkdir -p $(IR_DIR)/$(CHANNEL) $(IR_DIR)/$(TOP)
+	-$(call shift_ir_session,$(CHANNEL),0.6,shift_clk,$(CHECK_CHANNEL_LEF),$(CHANNEL_TYP_LIBS),IR_POWER_OUT=$(IR_DIR)/$(CHANNEL)/power.txt) \
+		> $(IR_DIR)/$(CHANNEL).log 2>&1
+	-$(call shift_ir_session,$(TOP),1.0,shift_ph0,$(CHECK_TOP_LEF),$(TOP_TYP_LIBS),IR_PARTITION_POWER=$(IR_DIR)/$(CHANNEL)/power.txt) \
+		> $(IR_DIR)/$(TOP).log 2>&1
+	@failed=0; for level in $(CHANNEL) $(TOP); do \
+		grep -h '^\(PASS\|FAIL\|INFO\)' $(IR_DIR)/$$level.log; \
+		grep -q '^ir/.*: 0 failed$$' $(IR_DIR)/$$level.log || failed=$$((failed + 1)); \
+	done; \
+	echo "shift drop: $$failed of 2 levels failed"; \
+	[ $$failed -eq 0 ]
+
+# The bad case feeds the partition from one supply strap per rail and
+# clocks every flop on each scan_clk edge, which both rails must fail.
+shift-ir-bad: $(CHECKS_DIR)/$(CHANNEL)/max.spef
+	mkdir -p $(IR_DIR)/$(CHANNEL)_bad
+	! $(call shift_ir_session,$(CHANNEL),0.6,shift_clk,$(CHECK_CHANNEL_LEF),$(CHANNEL_TYP_LIBS),IR_CASE=$(abspath tests/cases/shift_ir_bad.tcl) IR_OUT=$(IR_DIR)/$(CHANNEL)_bad) \
+		> $(IR_DIR)/$(CHANNEL)_bad.log 2>&1
+	grep '^FAIL  ir/$(CHANNEL) VDD' $(IR_DIR)/$(CHANNEL)_bad.log
+	grep '^FAIL  ir/$(CHANNEL) VSS' $(IR_DIR)/$(CHANNEL)_bad.log
+
+# ===========================================================================
+# Top checks, hand-off and sign-off
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Top floorplan and scan
+# ---------------------------------------------------------------------------
+TOP_CHECK_ENV = $(TOP_FLOW_ENV) CHECK_ODB=$(abspath $(TOP_RESULTS)/3_place.odb) \
+                CHECK_LIMITS=$(abspath signoff/$(TOP).limits.toml)
+
+.PHONY: snare_top-check snare_top-check-bad
+snare_top-check: $(TOP_PLACE_DONE)
+	$(TOP_CHECK_ENV) $(call run_layout_script,$(TOP),scripts/check_floorplan_top.tcl)
+
+# The bad case turns channel 2 to R0, moves in0_valid above the strip and
+# takes out the lockup latch of chain 8, and each must fail on its own line.
+snare_top-check-bad: $(TOP_PLACE_DONE)
+	! $(TOP_CHECK_ENV) CHECK_CASE=$(abspath tests/cases/check_floorplan_top_bad.tcl) \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath scripts/check_floorplan_top.tcl) RUN_LOG_NAME_STEM=check_floorplan_top_bad)
+	grep '^FAIL  u_channel2 .* expected south-west MX' $(TOP_LOGS)/check_floorplan_top_bad.log
+	grep '^FAIL  .* west ports .*(in0_valid)' $(TOP_LOGS)/check_floorplan_top_bad.log
+	grep '^FAIL  chain 8: .* launching clock 0$$' $(TOP_LOGS)/check_floorplan_top_bad.log
+
+# ---------------------------------------------------------------------------
+# Top views
+# ---------------------------------------------------------------------------
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl,$(TOP_FINAL_KEY))
+TOP_VIEWS_DONE := $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
+
+.PHONY: snare_top-views
+snare_top-views: $(TOP_VIEWS_DONE)
+
+# Each corner is written in a session of its own, from the functional
+# constraints without their driving cells, as at the partition.
+$(TOP_VIEWS_DONE): | $(TOP_FINAL_DONE)
+	mkdir -p $(TOP_VIEWS)
+	grep -hv '^set_driving_cell' $(TOP_SDC) > $(TOP_RESULTS)/views.sdc
+	for corner in fast typ slow; do \
+		TOP_VIEWS=$(abspath $(TOP_VIEWS)) VIEWS_STAGE=6_final $(TOP_FLOW_ENV) \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath flow/$(TOP)/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) \
+		|| exit 1; \
+	done
+	rm -f $(TOP_STAMPS)/views.* && touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# One extraction serves every corner in the flow, so each level hands off
+# the one SPEF that its flow writes. The top's GDS holds the partitions'.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+
+# Views of level $(1) from its views folder $(2), GDS $(3) and results $(4)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(3) $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(foreach corner,slow typ fast,$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(4)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(4)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) constraints/$(1)_ports.sdc $(HANDOFF)/$(1)/
+endef
+
+.PHONY: handoff
+handoff: $(CHANNEL_VIEWS_DONE) $(TOP_VIEWS_DONE)
+	$(call handoff_level,$(CHANNEL),$(CHANNEL_VIEWS),$(CHANNEL_VIEWS)/$(CHANNEL).gds,$(CHANNEL_RESULTS))
+	$(call handoff_level,$(TOP),$(TOP_VIEWS),$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS))
+	@echo "Hand-off views in $(HANDOFF):"
+	@cd $(HANDOFF) && find . -type f | sort | xargs du -h --apparent-size
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels are rebuilt from nothing to GDS, the partition with its views,
+# each in a make of its own, so that the top's stage keys see the new views.
+# The command then runs whole on the partition and on the top, in that
+# order, because the top's level check reads the partition's run. The
+# project's own checks follow. Every part runs even when one before it has
+# failed, and the run closes with a line for each. The command reads the
+# build folder that its configuration names, so BUILD keeps its default
+# here.
+SIGNOFF_LOGS := $(BUILD)/signoff_parts
+SIGNOFF_ARGS ?=
+
+# The project's own checks, each a target of this Makefile
+SIGNOFF_CHECKS := test-modes scan-shift-top snare_channel-check snare_top-check \
+                  flat-timing area-shares shift-ir
+
+SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare_top-signoff $(SIGNOFF_CHECKS)
+
+.PHONY: signoff snare_channel-signoff snare_top-signoff
+signoff:
+	rm -rf $(CHANNEL_BUILD) $(TOP_BUILD) $(SIGNOFF_LOGS)
+	-$(MAKE) --no-print-directory -k -j1 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+	@passed=0; failed=0; \
+	echo; echo "Sign-off of $$(git describe --always --dirty 2>/dev/null)"; \
+	for part in $(SIGNOFF_PARTS); do \
+		if [ -f $(SIGNOFF_LOGS)/$$part.status ]; then read status seconds < $(SIGNOFF_LOGS)/$$part.status; \
+		else status=none; seconds=0; fi; \
+		if [ "$$status" = 0 ]; then verdict=PASS; passed=$$((passed + 1)); \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		note=$(SIGNOFF_LOGS)/$$part.log; \
+		[ -f $(SIGNOFF_LOGS)/$$part.verdict ] && note="$$(tail -n 1 $(SIGNOFF_LOGS)/$$part.verdict)"; \
+		[ "$$status" = none ] && note="not run"; \
+		printf "%-4s  %-22s %6d s  %s\n" $$verdict $$part $$seconds "$$note"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-part-%:
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log; status=$$?; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$*.status; \
+	echo "signoff: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A whole run of the command on one level. Only SIGNOFF PASS passes here;
+# OPEN still leaves rows of the pending list to close.
+snare_channel-signoff snare_top-signoff: %-signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_LOGS)/$*-signoff.verdict
+	tail -n 1 $(SIGNOFF_LOGS)/$*-signoff.verdict | grep -q '^SIGNOFF PASS'

@@ -1,0 +1,120 @@
+.. ============================================================================
+.. flat_timing.rst
+.. Flat hold, setup and clock skew across both levels
+.. ============================================================================
+
+=====================================
+Flat timing across the two levels
+=====================================
+
+1 Method
+========
+
+``make flat-timing`` times the top's final netlist with the partition's
+final netlist linked under ``u_channel0`` to ``u_channel3``, in OpenSTA. Both
+levels are extracted from their final DEF by OpenROAD with the flow's RC
+rules (``scripts/extract_rc.tcl``), with the capacitance 12% up for the max
+RC corner and 12% down for the min RC corner, and every copy reads the
+partition's parasitics with ``read_spef -path``. Each mode (``func``,
+``shift``, ``capture``) is read from its mode file and the ports file, with
+their 5% derates, at the slow corner with max RC and at the fast corner
+with min RC, one session each. Setup binds at the slow corner and hold at
+both. The functional sessions also measure the core clock over every
+core-clock sink (flops, latches and SRAM clock pins of all levels) and the
+west inputs of channel 0, the case of review finding R6.
+
+The timer keeps the brackets of escaped Verilog names with a backslash, so
+the shift constraints' ``g_phase_gate?0?`` patterns match nothing as
+written. The script retries a ``get_pins`` pattern that matches nothing
+with each ``?`` taking two characters. Of about 350,000 nets, 8 drivers are
+left without parasitics (antenna diodes, which the Verilog netlists leave
+out).
+
+2 Hold and setup
+================
+
+The table below gives the first run on the routed databases of both
+levels, in ns.
+
+======== ======= ============ ============= =========== ============
+Mode     Corner  Setup WNS    Setup TNS     Hold WNS    Hold TNS
+======== ======= ============ ============= =========== ============
+func     slow    -0.030       -0.058        0.268       0
+func     fast    1.945        0             0.056       0
+shift    slow    -5.576       -47,530       0.253       0
+shift    fast    -0.732       -223          0.056       0
+capture  slow    -2.586       -3,593        0.232       0
+capture  fast    1.712        0             -0.001      -0.002
+======== ======= ============ ============= =========== ============
+
+Hold is met in the functional and shift modes at both corners. Setup in
+shift misses at the fast corner too (-0.732 ns), on the same scan-enable
+paths as at the slow corner. The
+tightest functional hold at the fast corner is the release of channel 2's
+reset synchronizer (0.231 ns on the partition's own registers), and the
+tightest in shift are the SRAM data inputs of the 512x64 macros::
+
+    u_channel0/u_tree.g_l0[0].u_sram.u_macro/A_DIN[29]    4.743    5.025    0.282 (MET)
+    u_channel1/u_tree.g_l0[0].u_sram.u_macro/A_DIN[29]    8.939    9.221    0.282 (MET)
+
+Capture misses hold by 1 ps on the stream relays of channel 2 at the fast
+corner::
+
+    g_channel[2].u_relay.west_seg_start$_DFF_PP0_/D       1.166    1.165   -0.001 (VIOLATED)
+
+3 Setup misses
+==============
+
+The functional miss is a path from channel 3's hit watermark through the
+top's hit merger (``u_hit_merger.merge_data[43]``, -0.030 ns). Each level
+meets its own budget, and the path shows only when both are timed
+together.
+
+The shift and capture misses end at the scan-enable pins (``SCE``) of
+every partition flop. In shift the flip-flops' scan enable is launched on
+the falling ``scan_clk`` edge and reaches channel 2 about 12.5 ns later,
+against the next phase edge::
+
+    u_channel2/u_stream.beat_min[0]$_DFF_P_/SCE           12.578   18.155   -5.576 (VIOLATED)
+
+In capture the same net misses the one-period bound that the capture
+constraints put on the ``scan_clk`` to ``core_clk`` crossing by 2.586 ns.
+The scan enable changes only at the start and end of a shift, and the
+test controller holds it one ``scan_clk`` period beyond phase 3's last
+edge. The constraints do not say so yet, so these paths are timed as
+single-cycle paths. The scan-enable tree also takes about 10 ns to reach
+every flop. Either the constraints must state the intended cycles with a
+written reason, or the tree must be made faster.
+
+4 Core clock
+============
+
+The table below gives the core-clock arrivals in the functional mode, in
+ns. The sinks are every flop, latch and SRAM clock pin on ``core_clk``.
+
+================================ ============= =============
+Figure                           Slow          Fast
+================================ ============= =============
+Skew over every sink             2.025 FAIL    0.829 FAIL
+Skew behind the five clock roots 1.447         0.605
+Partition mean                   2.300         0.932
+Top mean                         2.111         0.901
+Levels apart (limit 0.3)         0.189 PASS    0.030 PASS
+West inputs of u_channel0, hold  0.432 PASS    0.180 PASS
+================================ ============= =============
+
+The earliest sinks are the capture controller's own flops
+(``u_test_ctrl.u_enable_sync``, ``capture_count``), which take
+``core_clk`` ahead of the roots at 0.48 ns (slow). Channel 2's registers
+arrive 0.13 ns later than the other copies' at the slow corner. The limit
+of 0.8 ns is missed at both corners over every sink, and at the slow
+corner also behind the roots. The top's 66 west registers of channel 0
+lead the partition's input registers by 0.145 ns (slow), and hold on
+those paths is met with 0.43 ns.
+
+5 Not checked
+=============
+
+Setup at the fast corner is given for reference only. The flat figures rest on the project's own extraction, which is
+not sign-off's, and the SRAM timing is the kit's Liberty. Flat timing of
+the ring and shift clocks' skew was not measured.

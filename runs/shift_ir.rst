@@ -1,0 +1,88 @@
+.. ============================================================================
+.. shift_ir.rst
+.. Static drop of both levels under the shift load
+.. ============================================================================
+
+===================================
+Static drop under the shift load
+===================================
+
+1 Load and method
+=================
+
+The shift load is every scan chain toggling half its flops on each shift
+edge at 50 MHz. ``scripts/shift_ir.tcl`` gives every register output and
+every input 0.5 transitions per 20 ns against the level's shift clock
+(``shift_clk`` in the partition, ``shift_ph0`` at the top) and lets the
+power tool carry the activity through the logic, at the typical corner
+and with the parasitics of the max RC corner. Each instance is then
+charged 1.25 times its power, and OpenROAD's ``analyze_power_grid`` solves
+each rail from the level's own supply pins: the 17 TopMetal1 straps of the
+partition, and the six TopMetal2 taps of each rail at the top. At the top
+each partition is a block drawing the power of the partition's own run.
+``make shift-ir`` runs both levels, and ``make shift-ir-bad`` shows the
+check failing on ``tests/cases/shift_ir_bad.tcl``.
+
+The levels' shares of the 24 mV limit are those of the functional peak,
+0.6% for the partition and 1.0% for the top. They are applied here to the
+drop at 1.25 times the load, which is the stricter reading.
+
+2 Results
+=========
+
+The table below gives the first run on the routed databases of both
+levels.
+
+============== ============ ============== ============== ======= =======
+Level          Shift power  VDD drop       VSS drop       Limit   Verdict
+               (1.0x, mW)   (1.25x)        (1.25x)
+============== ============ ============== ============== ======= =======
+snare_channel  50.7         1.52 mV 0.13%  1.52 mV 0.13%  0.6%    PASS
+snare_top      279.1        481 mV 40.1%   149 mV 12.4%   1.0%    FAIL
+============== ============ ============== ============== ======= =======
+
+The partition's shift power splits as below (typical corner, 1.0 times)::
+
+    Sequential             2.38e-02   2.51e-03   4.14e-06   2.63e-02  52.0%
+    Combinational          3.62e-03   9.65e-03   3.47e-06   1.33e-02  26.2%
+    Clock                  8.60e-04   2.12e-03   2.31e-07   2.98e-03   5.9%
+    Macro                  8.09e-03   0.00e+00   8.91e-07   8.10e-03  16.0%
+    Total                  3.64e-02   1.43e-02   8.74e-06   5.07e-02 100.0%
+
+The shift load is the larger of the two loads in the partition. The
+sign-off run of the partition gave 32.1 mW and a drop of 1.23 mV (0.103%)
+on VSS and 1.22 mV on VDD at the functional peak, at 1.0 times, on the
+database before the last partition run. No sign-off report of the top
+exists yet, so its functional-peak drop is not known.
+
+3 Top level
+===========
+
+The top fails by far, and the drop sits in the strip, not at the
+partitions. The solver reports::
+
+    Net              : VDD
+    Total power      : 3.49e-01 W
+    Worstcase voltage: 7.19e-01 V
+    Average voltage  : 7.88e-01 V
+    Worstcase IR drop: 4.81e-01 V
+
+The supply pins of the four partitions stay between 1.149 and 1.176 V on
+VDD and at 36 mV on VSS, while the cells of the strip lie between 0.719
+and 0.859 V. The strip's own 95 mW at 1.25 times thus meets about 5 ohm
+between the taps and its rows, so the rows of the strip are fed through
+long rails rather than through straps from the TopMetal2 mesh above them.
+The top's grid needs straps and vias from the mesh down to the strip's
+rows. The partitions' pins also lie 24 to 51 mV below the supply, above the
+top's share, through the six taps alone. Note that the solver sees each
+partition only through its abstract, so current cannot spread along the
+partitions' own TopMetal1 straps, which makes the top's figure somewhat
+pessimistic.
+
+4 Not checked
+=============
+
+The drop was not analysed flat. The partition figure assumes its pins at
+the ideal supply, as the level's share does. Glitches, the clock tree's
+share of the activity during the shift-to-capture change, and current
+density were not checked.
