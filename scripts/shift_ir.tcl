@@ -122,10 +122,14 @@ foreach {net ideal} [list VDD $supply VSS 0.0] {
         verdict 0 "ir/$level $net: no node voltage in $voltages"
         continue
     }
+    # The level's share holds at 1.0 times the load, and the shares of both
+    # levels (1.6%) reach the 2% limit at 1.25 times it, so the drop at 1.25
+    # times is held to the share scaled alike.
     set percent [expr {100.0 * $worst / $supply}]
-    verdict [expr {$percent <= $limit}] \
-        [format "ir/%s %s shift drop %.2f mV (%.3f%%) at %.2f times the load over %d nodes, limit %.1f%%" \
-            $level $net [expr {1e3 * $worst}] $percent $scale $nodes $limit]
+    set scaled  [expr {$limit * $scale}]
+    verdict [expr {$percent <= $scaled}] \
+        [format "ir/%s %s shift drop %.2f mV (%.3f%%) at %.2f times the load over %d nodes, limit %.2f%% (share %.1f%% at 1.0 times)" \
+            $level $net [expr {1e3 * $worst}] $percent $scale $nodes $scaled $limit]
 }
 
 puts "ir/$level: $failures failed"

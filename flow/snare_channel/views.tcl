@@ -31,7 +31,59 @@ write_timing_model -scene $corner -library_name snare_channel_$corner \
     $views/snare_channel_$corner.lib
 
 # Abstract
-write_abstract_lef -bloat_occupied_layers $views/snare_channel.lef
+# The signal layers are blocked whole, so the top routes nothing across the
+# partition below TopMetal1. TopMetal1 and up are blocked only at the
+# partition's own shapes, so the top can draw its supply straps between the
+# partition's straps. Both abstracts are written and their obstructions are
+# merged by layer, because the writer bloats every layer alike.
+set exact_layers {TopMetal1 TopMetal2}
+set abstract     $views/snare_channel.lef
+set exact        $views/snare_channel.exact.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+write_abstract_lef -bloat_factor 0 $exact
+
+proc obstruction_layers {path} {
+    set layers [dict create]
+    set inside 0
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^  OBS} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^  END} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer]} {
+            dict set layers $layer [list $line]
+        } elseif {$inside} {
+            dict lappend layers $layer $line
+        }
+    }
+    close $stream
+    return $layers
+}
+
+set bloated [obstruction_layers $abstract]
+set shapes  [obstruction_layers $exact]
+set merged  {}
+dict for {layer lines} $bloated {
+    if {$layer ni $exact_layers} {
+        lappend merged {*}$lines
+    }
+}
+dict for {layer lines} $shapes {
+    if {$layer in $exact_layers} {
+        lappend merged {*}$lines
+    }
+}
+
+set stream [open $abstract]
+set text   [split [read -nonewline $stream] \n]
+close $stream
+set first [lsearch -regexp $text {^  OBS}]
+set last  [lsearch -regexp -start $first $text {^  END}]
+set stream [open $abstract w]
+puts $stream [join [concat [lrange $text 0 $first] $merged [lrange $text $last end]] \n]
+close $stream
+file delete $exact
 
 # Clock pins at this corner
 set worst_slew 0.0

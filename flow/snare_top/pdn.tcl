@@ -14,23 +14,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Partition keep-outs on TopMetal1
-# TopMetal1 over a partition holds the partition's own supply straps, so
-# the top keeps its TopMetal1 straps and signals off it.
-set block    [ord::get_db_block]
-set topmetal [[ord::get_db_tech] findLayer TopMetal1]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "snare_channel"} continue
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $topmetal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 # Mesh
 # TopMetal2 runs east to west over the whole die and feeds the partitions.
-# TopMetal1 runs north to south only where the top has cells, in the strip
-# and the gaps. One pair of wide TopMetal1 straps runs the whole height of
-# the centre gap, so that the strip is fed from the mesh above and below it
-# and not through the ends of its own straps. The rails of the top's rows
+# This grid's TopMetal1 runs north to south where the top has cells, in the
+# strip and the gaps, and the partitions' grids below add their own. One
+# pair of wide TopMetal1 straps runs the whole height of the centre gap, so
+# that the strip is fed from the mesh above and below it and not through
+# the ends of its own straps. The rails of the top's rows
 # rise straight to TopMetal1.
 #
 # The strip's TopMetal1 straps cannot cross the partitions' outline, and
@@ -38,6 +28,7 @@ foreach inst [$block getInsts] {
 # only where a TopMetal2 strap spans a partition edge. The TopMetal2 pitch
 # is set so that a VSS strap spans the south row's edge and a VDD strap the
 # north row's, 7.5 pitches apart.
+set block      [ord::get_db_block]
 set core       [$block getCoreArea]
 set north_edge [$core yMax]
 set south_edge [$core yMin]
@@ -66,9 +57,44 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions
 # Each partition brings its supply pins up on TopMetal1, and the mesh joins
-# them only by vias where its TopMetal2 straps cross them.
-define_pdn_grid -name partitions -macro -cells {snare_channel} -grid_over_boundary
-add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+# them by vias where its TopMetal2 straps cross them. The top adds its own
+# TopMetal1 straps over the partition, one midway in every gap between the
+# partition's straps (VDD after a VSS strap, VSS after a VDD strap), so that
+# the current from the edge taps reaches the middle of the die on wide
+# metal. The positions come from the partition's pins and are kept per
+# instance, because the two columns of partitions lie in different phases
+# of the strap pitch. Over an instance the offset places a strap's centre
+# line, not its edge.
+set partition_width 20.00
+set master [[ord::get_db] findMaster snare_channel]
+foreach net_name {VDD VSS} {
+    set edges($net_name) {}
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+            lappend edges($net_name) [list [$box xMin] [$box xMax]]
+        }
+    }
+    set edges($net_name) [lsort -integer -index 0 $edges($net_name)]
+}
+set strap_pitch  [expr {([lindex $edges(VSS) 1 0] - [lindex $edges(VSS) 0 0]) / double($dbu)}]
+set gap_centre   [expr {([lindex $edges(VSS) 0 1] + [lindex $edges(VDD) 0 0]) / 2.0 / $dbu}]
+set strap_offset [expr {fmod($gap_centre, $strap_pitch)}]
+set pair_spacing [expr {$strap_pitch / 2.0 - $partition_width}]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "snare_channel"} continue
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MX}} {
+        utl::error FLW 956 "$name is not placed R0 or MX, so its straps would not match the pins"
+    }
+    utl::info FLW 957 [format "%s TopMetal1 straps %.2f um wide at a pitch of %.2f um, first centre at %.2f um" \
+        $name $partition_width $strap_pitch [expr {[[$inst getBBox] xMin] / double($dbu) + $strap_offset}]]
+    define_pdn_grid -name partition_$name -macro -instances $name -grid_over_boundary
+    add_pdn_stripe -grid partition_$name -layer TopMetal1 -width $partition_width -spacing $pair_spacing \
+        -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+    add_pdn_connect -grid partition_$name -layers {TopMetal1 TopMetal2}
+}
 
 # SRAMs
 # The SRAMs' supply pins run upright on Metal4, so horizontal Metal5 straps
