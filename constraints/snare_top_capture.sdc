@@ -39,9 +39,9 @@ set_case_analysis 0 [get_ports scan_en]
 # settle within one core period, and registering it would move the
 # register writes a ring cycle past the edge after the data byte.
 set_case_analysis 0 [get_ports ring_in_valid]
-# The scan-enable flop that opens the phase gates holds that low too, so
-# the gates stay closed. Their clock is the divider, on which no clock is
-# created, so their enable is held here rather than timed.
+# The register that opens the phase gates holds that low too, so the gates
+# stay closed. Their clock is the divider, on which no clock is created, so
+# their enable is held here rather than timed.
 set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
@@ -71,3 +71,13 @@ set scan_out_delay 4.6875
 # asynchronous clocks.
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks scan_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
+
+# The same scan enable reaches the SE pin of every top flop and the
+# partitions' scan_en pins through a tree of about 10 ns. The first capture
+# pulse comes at least four core cycles after it falls, so those paths are
+# bounded by 31.25 ns instead. The test-control unit testbench proves the
+# distance with its assertion capture_after_enable. The synchronizer keeps
+# its one core period by name, which outranks the bound by clock.
+set scan_enable_flops [get_cells u_test_ctrl.shift_on*]
+set_max_delay -ignore_clock_latency 31.25  -from $scan_enable_flops -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 7.8125 -from $scan_enable_flops -to [get_pins u_test_ctrl.u_enable_sync.first*/D]

@@ -106,3 +106,22 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
 # holds the scan-enable flops on scan_clk in reset, so nothing launched on
 # scan_clk is ever captured on ring_clk.
 set_false_path -from [get_clocks scan_clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The flip-flops' scan enable keeps the exceptions of the shift and capture
+# modes, so that its tree to the SE pins is not buffered for the 2.5 ns
+# from a falling scan_clk edge to the next phase edge, nor for the one
+# core period of the crossing above. The phase gates open one shift period
+# after it rises (assertion enable_leads_shift of the test-control unit
+# testbench), and the first capture pulse comes at least four core cycles
+# after it falls (assertion capture_after_enable). The synchronizer keeps
+# its one core period by name.
+set scan_enable_flops [get_cells u_test_ctrl.shift_on*]
+set shift_phases      [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
+set_multicycle_path -setup 2 -end -from $scan_enable_flops -to $shift_phases
+set_multicycle_path -hold  1 -end -from $scan_enable_flops -to $shift_phases
+set_max_delay -ignore_clock_latency 31.25  -from $scan_enable_flops -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 7.8125 -from $scan_enable_flops -to [get_pins u_test_ctrl.u_enable_sync.first*/D]

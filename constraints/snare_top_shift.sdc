@@ -55,9 +55,9 @@ set_case_analysis 0 [get_pins u_test_ctrl.u_capture_gate.u_cell/GCLK]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high for the whole shift, so every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# The scan-enable flop that opens the phase gates holds that high too. The
-# gates' clock is the divider, on which no clock is created, so their
-# enable is held here rather than timed.
+# The register that opens the phase gates holds that high too. The gates'
+# clock is the divider, on which no clock is created, so their enable is
+# held here rather than timed.
 set_case_analysis 1 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
@@ -97,6 +97,24 @@ foreach from {0 1 2 3} {
             -through $functional_pins
     }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The flip-flops' scan enable leaves shift_on and shift_on_delayed on a
+# falling scan_clk edge and reaches the SE pin of every top flop and the
+# partitions' scan_en pins through a tree of about 10 ns. The phase gates
+# open only on the next sample, one shift period after it rises, so setup
+# is checked against the phase edge one period later than the timer's
+# default. Hold stays on its usual edge, because the scan enable falls
+# only after the gates have closed. The test-control unit testbench proves
+# the period with its assertion enable_leads_shift, and the fall with its
+# check that every shift edge sees the scan enable high.
+set scan_enable_flops [get_cells u_test_ctrl.shift_on*]
+set shift_phases      [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
+set_multicycle_path -setup 2 -end -from $scan_enable_flops -to $shift_phases
+set_multicycle_path -hold  1 -end -from $scan_enable_flops -to $shift_phases
 
 # ----------------------------------------------------------------------------
 # Shift and core crossing

@@ -452,9 +452,14 @@ each phase has a 20 ns period. ``scan_ph0`` carries phase 0 to the tester, which
 ``scan_en`` is sampled once per shift period, on the falling edge of
 ``scan_clk`` that lies between the rising edges of phase 3 and phase 0. Every
 phase therefore sees the same number of shift edges. The flip-flops' scan
-enable stays high until one ``scan_clk`` period after the last shift edge of
-phase 3. The first capture pulse comes at least four core cycles after that,
-and exactly two pulses reach every clock root.
+enable rises with the first high sample, and the phase gates open on the
+second. The first shift edge is therefore the rising edge of phase 0 that
+follows the second high sample, one shift period after the phase 0 edge
+that follows the first. A run of n + 1 high samples gives n shift edges on every phase.
+The phase gates close on the first low sample, and the flip-flops' scan
+enable falls 7.5 ns after the last shift edge of phase 3. The first capture
+pulse comes at least four core cycles after that, and exactly two pulses
+reach every clock root.
 
 Chains 0 to 7 pass through channels 0, 1, 2 and 3 in that order, with a lockup
 latch at each hop. Chains 8 to 11 lie in the top level, on phase 0.

@@ -202,13 +202,25 @@ synchronized into ``scan_clk``, so its phases are known from power-up and the
 tester can count from ``scan_ph0``. ``scan_en`` is sampled on the falling
 ``scan_clk`` edge between the rising edges of phase 3 and phase 0. At that
 instant phase 3's gate has just closed its latch and phase 0's is still open, so
-all four phase gates take the new value before their next edge and every
-partition sees the same number of shift edges. The flip-flops' scan enable is
-that sample ORed with its copy one ``scan_clk`` period later, so it stays high
-through phase 3's last shift edge. The OCC waits for the synchronized fall of
-that scan enable, then four more core cycles, and passes exactly two core
-pulses. Because ``scan_clk`` runs freely while ``test_mode`` is high, every
-phase gate has closed before the first capture pulse.
+all four phase gates take a new enable before their next edge and every
+partition sees the same number of shift edges.
+
+The flip-flops' scan enable rises with the first high sample. The phase gates
+open only when two consecutive samples are high, because a second register
+loads ``scan_en`` AND the previous sample on the same edge, and they close on
+the first low sample. The scan enable reaches the scan flops through a buffer
+tree of about 10 ns, which would not settle in the 2.5 ns between the sample
+and the next phase 0 edge. With the second sample it has a whole shift period
+(20 ns) before the first shift edge, and the shift constraints give its paths
+to the scan-enable pins that period. The scan enable is the first sample ORed
+with its copy one ``scan_clk`` period later, so it falls 7.5 ns after phase
+3's last shift edge, once every phase gate has closed.
+
+The OCC waits for the synchronized fall of that scan enable, then four more
+core cycles, and passes exactly two core pulses. The capture constraints bound
+the scan-enable tree by that distance (31.25 ns). Because ``scan_clk`` runs
+freely while ``test_mode`` is high, every phase gate has closed before the
+first capture pulse.
 
 The gates of phases 2 and 3 cannot load their enable while ``test_mode`` is
 low, because the held divider keeps those phases high. Their outputs are

@@ -62,14 +62,23 @@ module snare_test_ctrl
   // state 00 (after phase 3 rises, before phase 0 rises). Every phase gate
   // then sees the new value before its next rising edge, so all phases get
   // the same number of shift edges.
+  //
+  // The phase gates open only on the second high sample and close on the
+  // first low one, while the flip-flops' scan enable follows the first. The
+  // scan enable therefore rises a whole shift period ahead of the first
+  // shift edge, and its buffer tree to the scan flops has that period to
+  // settle.
   logic shift_on;
   logic shift_on_delayed;
+  logic phase_enable;
 
   always_ff @(negedge scan_clk or negedge test_mode) begin
     if (!test_mode) begin
-      shift_on <= 1'b0;
+      shift_on     <= 1'b0;
+      phase_enable <= 1'b0;
     end else if (divider == 2'b00) begin
-      shift_on <= scan_en;
+      shift_on     <= scan_en;
+      phase_enable <= scan_en & shift_on;
     end
   end
 
@@ -92,7 +101,7 @@ module snare_test_ctrl
   for (genvar k = 0; k < 4; k++) begin : g_phase_gate
     snare_clock_gate u_gate (
       .clk       (phase[k]),
-      .enable    (shift_on),
+      .enable    (phase_enable),
       .test_mode (1'b0),
       .gclk      (shift_clock[k])
     );

@@ -13,6 +13,7 @@ module test_ctrl_tb;
   localparam real SCAN_PERIOD    = 5.0;
   localparam real PHASE_PERIOD   = 20.0;
   localparam real CAPTURE_MARGIN = 8 * CORE_HALF;
+  localparam real ENABLE_TAIL    = 1.5 * SCAN_PERIOD;
   localparam int  ROOTS          = 6;
   localparam int  SHIFT_PERIODS  = 4;
 
@@ -89,6 +90,7 @@ module test_ctrl_tb;
   bit  in_test = 1'b0;
   real scan_rise_time = -1.0;
   real core_rise_time = -1.0;
+  real enable_rise_time = -1.0;
   real enable_fall_time = -1.0;
 
   int  shift_edges   [ROOTS];
@@ -98,6 +100,7 @@ module test_ctrl_tb;
 
   always @(posedge scan_clk) scan_rise_time = $realtime;
   always @(posedge core_clk) core_rise_time = $realtime;
+  always @(posedge scan_enable) enable_rise_time = $realtime;
   always @(negedge scan_enable) enable_fall_time = $realtime;
 
   task automatic clear_log();
@@ -119,6 +122,14 @@ module test_ctrl_tb;
             errors++;
             $error("root %0d: shift edge at %0.3f ns with scan enable %b", root, $realtime, scan_enable);
           end
+          // The scan enable must reach every flop a whole shift period
+          // before the first shift edge.
+          enable_leads_shift: assert ($realtime - enable_rise_time >= PHASE_PERIOD)
+            else begin
+              errors++;
+              $error("root %0d: shift edge %0.3f ns after the scan enable rises", root,
+                     $realtime - enable_rise_time);
+            end
         end else if ($realtime == core_rise_time) begin
           capture_edges[root]++;
           if (first_capture[root] < 0.0) begin
@@ -203,6 +214,8 @@ module test_ctrl_tb;
   // One shift window and its capture, with scan_en rising and falling at
   // the given offsets from a rising edge of scan_ph0
   task automatic check_window(real rise_offset, real fall_offset);
+    int enable_periods;
+
     clear_log();
     @(posedge scan_ph0);
     #(rise_offset);
@@ -216,7 +229,7 @@ module test_ctrl_tb;
     #(12 * PHASE_PERIOD);
 
     for (int root = 0; root < ROOTS; root++) begin
-      if (shift_edges[root] != shift_edges[0] || shift_edges[root] < SHIFT_PERIODS - 1) begin
+      if (shift_edges[root] != shift_edges[0] || shift_edges[root] < SHIFT_PERIODS - 2) begin
         errors++;
         $error("scan_en %0.1f/%0.1f ns: root %0d got %0d shift edges, root 0 got %0d",
                rise_offset, fall_offset, root, shift_edges[root], shift_edges[0]);
@@ -226,16 +239,28 @@ module test_ctrl_tb;
         $error("scan_en %0.1f/%0.1f ns: root %0d got %0d capture edges",
                rise_offset, fall_offset, root, capture_edges[root]);
       end
-      if (first_capture[root] >= 0.0 && first_capture[root] - enable_fall_time < CAPTURE_MARGIN) begin
-        errors++;
-        $error("scan_en %0.1f/%0.1f ns: root %0d captures %0.3f ns after the scan enable falls",
-               rise_offset, fall_offset, root, first_capture[root] - enable_fall_time);
-      end
+      capture_after_enable: assert (first_capture[root] < 0.0 ||
+                                    first_capture[root] - enable_fall_time >= CAPTURE_MARGIN)
+        else begin
+          errors++;
+          $error("scan_en %0.1f/%0.1f ns: root %0d captures %0.3f ns after the scan enable falls",
+                 rise_offset, fall_offset, root, first_capture[root] - enable_fall_time);
+        end
     end
 
-    // The flip-flops' scan enable outlasts phase 3's last shift edge by a
-    // scan_clk period.
-    if (enable_fall_time - last_shift[3] < SCAN_PERIOD) begin
+    // The gates open on the second high sample, so the scan enable stays
+    // high for one shift period and one scan_clk period beyond the shift.
+    enable_periods = $rtoi((enable_fall_time - enable_rise_time - SCAN_PERIOD) / PHASE_PERIOD + 0.5);
+    if (shift_edges[0] != enable_periods - 1) begin
+      errors++;
+      $error("scan_en %0.1f/%0.1f ns: %0d shift edges while the scan enable is high for %0.3f ns",
+             rise_offset, fall_offset, shift_edges[0], enable_fall_time - enable_rise_time);
+    end
+
+    // The flip-flops' scan enable falls one and a half scan_clk periods
+    // after phase 3's last shift edge, once every phase gate has closed.
+    if (enable_fall_time - last_shift[3] < ENABLE_TAIL - 0.001 ||
+        enable_fall_time - last_shift[3] > ENABLE_TAIL + 0.001) begin
       errors++;
       $error("scan_en %0.1f/%0.1f ns: scan enable falls %0.3f ns after phase 3's last shift edge",
              rise_offset, fall_offset, enable_fall_time - last_shift[3]);
