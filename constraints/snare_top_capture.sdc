@@ -20,6 +20,15 @@ create_clock -name scan_clk -period 5.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
+# The divider keeps running too, and scan_ph0 forwards its phase 0 to the
+# tester as in shift, created once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name scan_ph0_out -source [get_ports scan_clk] -edges {1 5 9} \
+        [get_ports scan_ph0]
+    set_clock_uncertainty -setup 0.23 [get_clocks scan_ph0_out]
+    set_clock_uncertainty -hold  0.05 [get_clocks scan_ph0_out]
+}
+
 # The phase gates close within one shift period of the fall of scan_en and
 # stay closed until the next shift, well before the first capture pulse, so
 # their outputs are held low and the roots see only the capture pulses.

@@ -31,6 +31,10 @@ set_case_analysis 0 [get_ports scan_clk]
 # The same reset holds the phase gates' enable low, and their clock, the
 # divider, stands still, so the gates have no check to make.
 set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
+# The divider stands in state 00, so phase 0 and the forwarded scan_ph0 are
+# low. The timer does not carry a held reset through a flop, so the
+# divider's phase-0 output is held here.
+set_case_analysis 0 [get_pins u_test_ctrl.divider?0?*/Q]
 
 # ----------------------------------------------------------------------------
 # Port clocks

@@ -122,6 +122,18 @@ module snare_hit_merger
   logic       next_exists;
 
   assign all_done = search_active & (|search_enables) & (&(stat_done | ~search_enables)) & ~(|live);
+
+  // The channels' done and watermarks come from the partitions across the
+  // strip, so the sequence starts one cycle after they all agree.
+  logic all_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_done_q <= 1'b0;
+    end else begin
+      all_done_q <= all_done;
+    end
+  end
   assign eos_load = eos_running & merge_free & ~emit;
 
   always_comb begin
@@ -154,7 +166,7 @@ module snare_hit_merger
     end else if (!search_active) begin
       eos_running  <= 1'b0;
       eos_finished <= 1'b0;
-    end else if (!eos_running && !eos_finished && all_done) begin
+    end else if (!eos_running && !eos_finished && all_done_q) begin
       eos_running <= 1'b1;
       eos_channel <= first_channel;
       eos_second  <= 1'b0;

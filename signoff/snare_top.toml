@@ -93,6 +93,14 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
+# In capture the divider keeps running and scan_ph0 forwards its phase 0,
+# a quarter of scan_clk.
+[[timing.clock]]
+name           = "scan_ph0_out"
+modes          = ["capture"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.23]
+
 # scan_clk keeps running through capture.
 [[timing.clock]]
 name           = "scan_clk"

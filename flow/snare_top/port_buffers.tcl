@@ -24,6 +24,10 @@ foreach bterm [$block getBTerms] {
     set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # Timing repair would otherwise take a late input's buffer out and
+    # leave the port driving logic directly.
+    $buffer setDoNotTouch 1
     incr moved
 }
 
