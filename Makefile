@@ -262,13 +262,13 @@ TOP_MODELS     := $(CHANNEL_MODELS) $(foreach m,$(TOP_MACROS),tb/models/$(m).sv)
 CELL_MODELS    := $(addprefix tb/models/,sg13g2_dllrq_1.sv sg13g2_mux2_2.sv sg13g2_or2_2.sv sg13g2_slgcp_1.sv)
 
 CHANNEL_NETLIST   ?= $(CHANNEL_RESULTS)/1_2_yosys.v
-CHANNEL_PLACED    ?= $(CHANNEL_RESULTS)/3_place.def
-TOP_PLACED        ?= $(TOP_RESULTS)/3_place.def
+CHANNEL_ROUTED    ?= $(CHANNEL_RESULTS)/6_final.v
+TOP_ROUTED        ?= $(TOP_RESULTS)/6_final.v
 CHANNEL_MACRO_LEF := $(foreach m,$(CHANNEL_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 TOP_MACRO_LEF     := $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(CHANNEL_ABSTRACT)
 
 .PHONY: test-modes test-modes-bad test-ctrl test-ctrl-bad reset-check reset-check-bad \
-        scan-shift scan-shift-bad scan-shift-top
+        scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad shift-capture shift-capture-bad
 
 test-modes: test-ctrl reset-check scan-shift
 test-modes-bad: test-ctrl-bad reset-check-bad scan-shift-bad
@@ -317,8 +317,8 @@ reset-check-bad:
 		2>&1 | tee $(TEST_WORK)/reset_channel_bad.log
 
 # Scan shift
-# The chains are traced in the netlist for their lengths and then shifted
-# in the simulator. Both steps run even when the first fails, so that a
+# The chains are traced in the routed netlist for their lengths and then
+# shifted in the simulator. Both steps run even when the first fails, so that a
 # broken chain shows in both. Chains 0 to 7 of the top are then shifted
 # through four copies of the partition, with the top's RTL between them.
 SCAN_WORK      = $(TEST_WORK)/$(1)
@@ -336,17 +336,15 @@ scan_chains = \
 
 scan-shift:
 	mkdir -p $(call SCAN_WORK,scan)
-	$(call run_def_netlist,$(CHANNEL_PLACED),$(call SCAN_WORK,scan)/snare_channel.v,$(CHANNEL_MACRO_LEF)) \
-		> $(call SCAN_WORK,scan)/netlist.log
-	$(call scan_chains,$(call SCAN_WORK,scan)/snare_channel.v,$(call SCAN_WORK,scan))
+	$(call scan_chains,$(CHANNEL_ROUTED),$(call SCAN_WORK,scan))
 
-# The bad case leaves one scan input of the placed netlist open, and the
+# The bad case leaves one scan input of the routed netlist open, and the
 # trace and both shifts must each fail on it.
 SCAN_BAD = $(call SCAN_WORK,scan_bad)
 
 scan-shift-bad: scan-shift
 	mkdir -p $(SCAN_BAD)
-	python3 tests/cases/scan_cut_link.py $(call SCAN_WORK,scan)/snare_channel.v $(SCAN_BAD)/snare_channel.v
+	python3 tests/cases/scan_cut_link.py $(CHANNEL_ROUTED) $(SCAN_BAD)/snare_channel.v
 	! python3 scripts/scan_chains.py $(SCAN_BAD)/snare_channel.v --module snare_channel --chains 8 \
 		--lengths $(SCAN_BAD)/lengths.f | tee $(SCAN_BAD)/chains.log
 	! $(call run_gate_sim,scan_shift_tb,$(KIT_MODELS) $(CHANNEL_MODELS) $(SCAN_BAD)/snare_channel.v \
@@ -354,18 +352,65 @@ scan-shift-bad: scan-shift
 	! $(call run_gate_sim,scan_shift_top_tb,$(SCAN_TOP_FILES) $(SCAN_BAD)/snare_channel.v tests/scan/scan_shift_top_tb.sv, \
 		-f $(call SCAN_WORK,scan)/lengths.f +chains=8 +copies=4) 2>&1 | tee $(SCAN_BAD)/shift_top.log
 
-# All twelve chains of the placed top, through the partition's netlist
+# All twelve chains of the routed top, with four copies of the routed
+# partition. The trace takes the partition's lengths from scan-shift.
+SCAN_TOP     = $(call SCAN_WORK,scan_top)
+SCAN_TOP_BAD = $(call SCAN_WORK,scan_top_bad)
+
+scan_top_files = $(KIT_MODELS) $(TOP_MODELS) $(CHANNEL_ROUTED) $(1) tests/scan/scan_shift_top_tb.sv
+scan_top_trace = \
+	python3 scripts/scan_chains.py $(1) --module snare_top --chains 12 \
+		--partition snare_channel=$(call SCAN_WORK,scan)/lengths.f --lengths $(2)/lengths.f
+
 scan-shift-top: scan-shift
-	test -f $(TOP_PLACED) || { echo "no placed top at $(TOP_PLACED)"; exit 1; }
-	mkdir -p $(call SCAN_WORK,scan_top)
-	$(call run_def_netlist,$(TOP_PLACED),$(call SCAN_WORK,scan_top)/snare_top.v,$(TOP_MACRO_LEF)) \
-		> $(call SCAN_WORK,scan_top)/netlist.log
-	python3 scripts/scan_chains.py $(call SCAN_WORK,scan_top)/snare_top.v --module snare_top --chains 12 \
-		--partition snare_channel=$(call SCAN_WORK,scan)/lengths.f --lengths $(call SCAN_WORK,scan_top)/lengths.f \
-		| tee $(call SCAN_WORK,scan_top)/chains.log
-	$(call run_gate_sim,scan_shift_top_tb,$(KIT_MODELS) $(TOP_MODELS) $(call SCAN_WORK,scan)/snare_channel.v \
-		$(call SCAN_WORK,scan_top)/snare_top.v tests/scan/scan_shift_top_tb.sv,-f $(call SCAN_WORK,scan_top)/lengths.f) \
-		2>&1 | tee $(call SCAN_WORK,scan_top)/shift.log
+	test -f $(TOP_ROUTED) || { echo "no routed top at $(TOP_ROUTED)"; exit 1; }
+	mkdir -p $(SCAN_TOP)
+	status=0; \
+	$(call scan_top_trace,$(TOP_ROUTED),$(SCAN_TOP)) | tee $(SCAN_TOP)/chains.log || status=1; \
+	$(call run_gate_sim,scan_shift_top_tb,$(call scan_top_files,$(TOP_ROUTED)),-f $(SCAN_TOP)/lengths.f) \
+		2>&1 | tee $(SCAN_TOP)/shift.log || status=1; \
+	exit $$status
+
+# The bad case leaves one scan input of the routed top open, on one of
+# chains 8 to 11, and the trace and the shift must each fail on it.
+scan-shift-top-bad: scan-shift-top
+	mkdir -p $(SCAN_TOP_BAD)
+	python3 tests/cases/scan_cut_link.py $(TOP_ROUTED) $(SCAN_TOP_BAD)/snare_top.v
+	! $(call scan_top_trace,$(SCAN_TOP_BAD)/snare_top.v,$(SCAN_TOP_BAD)) | tee $(SCAN_TOP_BAD)/chains.log
+	grep -q 'chain cut' $(SCAN_TOP_BAD)/chains.log
+	! $(call run_gate_sim,scan_shift_top_tb,$(call scan_top_files,$(SCAN_TOP_BAD)/snare_top.v),-f $(SCAN_TOP)/lengths.f) \
+		2>&1 | tee $(SCAN_TOP_BAD)/shift.log
+
+# Shift to capture
+# The clock roots and the scan-enable nets are found in the routed top by
+# name and by driver, and the top then runs through 25 shift and capture
+# windows with the routed partitions in place.
+CAPTURE     = $(TEST_WORK)/capture
+CAPTURE_BAD = $(TEST_WORK)/capture_bad
+
+capture_probes = python3 scripts/clock_probes.py $(1) --output $(2)/shift_capture_probes.svh | tee $(2)/probes.log
+capture_files  = $(KIT_MODELS) $(TOP_MODELS) $(CHANNEL_ROUTED) $(1) tests/test_ctrl/shift_capture_tb.sv
+
+shift-capture:
+	test -f $(TOP_ROUTED) || { echo "no routed top at $(TOP_ROUTED)"; exit 1; }
+	mkdir -p $(CAPTURE)
+	$(call capture_probes,$(TOP_ROUTED),$(CAPTURE))
+	$(call run_gate_sim,shift_capture_tb,$(call capture_files,$(TOP_ROUTED)),+incdir+$(CAPTURE)) \
+		2>&1 | tee $(CAPTURE)/shift_capture.log
+
+# The bad cases hold the capture gate open, and then the gate of phase 2,
+# each in a copy of the routed top.
+shift-capture-bad:
+	mkdir -p $(CAPTURE_BAD)
+	$(call capture_probes,$(TOP_ROUTED),$(CAPTURE_BAD))
+	python3 tests/cases/clock_gate_tie.py $(TOP_ROUTED) $(CAPTURE_BAD)/snare_top.v u_capture_gate
+	! $(call run_gate_sim,shift_capture_tb,$(call capture_files,$(CAPTURE_BAD)/snare_top.v),+incdir+$(CAPTURE_BAD)) \
+		2>&1 | tee $(CAPTURE_BAD)/capture_gate.log
+	grep -q 'core edges in capture' $(CAPTURE_BAD)/capture_gate.log
+	python3 tests/cases/clock_gate_tie.py $(TOP_ROUTED) $(CAPTURE_BAD)/snare_top.v 'g_phase_gate[2]'
+	! $(call run_gate_sim,shift_capture_tb,$(call capture_files,$(CAPTURE_BAD)/snare_top.v),+incdir+$(CAPTURE_BAD)) \
+		2>&1 | tee $(CAPTURE_BAD)/phase_gate.log
+	grep -q 'root g_root\[2\]: phase edge .* with the scan enable low' $(CAPTURE_BAD)/phase_gate.log
 
 # ===========================================================================
 # Continuous integration
@@ -756,7 +801,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_parts
 SIGNOFF_ARGS ?=
 
 # The project's own checks, each a target of this Makefile
-SIGNOFF_CHECKS := test-modes scan-shift-top snare_channel-check snare_top-check \
+SIGNOFF_CHECKS := test-modes scan-shift-top shift-capture snare_channel-check snare_top-check \
                   flat-timing area-shares shift-ir
 
 SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare_top-signoff $(SIGNOFF_CHECKS)
@@ -793,3 +838,19 @@ snare_channel-signoff snare_top-signoff: %-signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_LOGS)/$*-signoff.verdict
 	tail -n 1 $(SIGNOFF_LOGS)/$*-signoff.verdict | grep -q '^SIGNOFF PASS'
+
+# ===========================================================================
+# Pictures
+# ===========================================================================
+# The small picture of the placed top that the README shows, at 6 um a
+# pixel, drawn by OpenROAD from the DEF.
+run_scaled_picture = \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_MACROS).lef $(3)" \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture_scaled.tcl
+
+.PHONY: pictures
+pictures: runs/snare_top_place_small.png
+
+runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
+	PICTURE_RESOLUTION=6.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))

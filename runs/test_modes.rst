@@ -16,31 +16,40 @@ Section 11.5). A Johnson divider on ``scan_clk`` gives four shift phases,
 ``core_clk`` pulses for capture. Three checks cover it. A unit testbench
 runs ``snare_test_ctrl`` on its own. A reset testbench runs the top and the
 partition from an unknown state through reset. A shift simulation drives a
-pattern through every chain of the placed partition, alone and as four
-copies threaded by the top's lockup latches. Every check runs in the
-simulator in four states and has a bad input that it must reject.
+pattern through every chain of the routed partition, alone and as four
+copies threaded by the top's lockup latches, and then through all twelve
+chains of the routed top. A shift-to-capture simulation of the routed top
+counts the edges at its clock roots. Every check runs in the simulator in
+four states and has a bad input that it must reject.
 
 2 Checks
 ========
 
-The make targets are given below. Each passes in under ten seconds on four
-threads. ``TEST_WORK`` (``build/tests`` by default) holds the logs, the
-netlists written for the scan check and the bad copies.
+The make targets are given below. Each passes in under fifteen seconds on
+four threads. ``TEST_WORK`` (``build/tests`` by default) holds the logs, the
+generated files and the bad copies. The scan and capture targets read the
+routed netlists (``6_final.v``) of the build, or the files that
+``CHANNEL_ROUTED`` and ``TOP_ROUTED`` name.
 
-================== ===================================== ===============================================
-Target             Testbench or script                   What is checked
-================== ===================================== ===============================================
-``test-ctrl``      ``tests/test_ctrl/test_ctrl_tb.sv``   Divider start, shift edge counts, capture
-                                                         pulses, flip-flop scan enable, functional roots
-``reset-check``    ``tests/reset/reset_top_tb.sv``,      Control outputs low at reset assertion and
-                   ``tests/reset/reset_channel_tb.sv``   known on every edge after release
-``scan-shift``     ``scripts/scan_chains.py``,           Chain lengths, cover and balance from the
-                   ``tests/scan/scan_shift_tb.sv``,      netlist, then a pattern through every chain
-                   ``tests/scan/scan_shift_top_tb.sv``
-``scan-shift-top`` as above, with the top's netlist      All 12 chains of the placed top
-``test-modes``     .                                     The first three together
-``test-modes-bad`` .                                     The bad cases of section 5 together
-================== ===================================== ===============================================
+=================== ======================================== ===============================================
+Target              Testbench or script                      What is checked
+=================== ======================================== ===============================================
+``test-ctrl``       ``tests/test_ctrl/test_ctrl_tb.sv``      Divider start, shift edge counts, capture
+                                                             pulses, flip-flop scan enable, functional roots
+``reset-check``     ``tests/reset/reset_top_tb.sv``,         Control outputs low at reset assertion and
+                    ``tests/reset/reset_channel_tb.sv``      known on every edge after release
+``scan-shift``      ``scripts/scan_chains.py``,              Chain lengths, cover and balance from the
+                    ``tests/scan/scan_shift_tb.sv``,         routed partition, then a pattern through
+                    ``tests/scan/scan_shift_top_tb.sv``      every chain
+``scan-shift-top``  as above, with the top's netlist         All 12 chains of the routed top
+``shift-capture``   ``scripts/clock_probes.py``,             Edges at the clock roots of the routed top
+                    ``tests/test_ctrl/shift_capture_tb.sv``  from shift into capture
+``test-modes``      .                                        The first three together
+``test-modes-bad``  .                                        The bad cases of section 5 together
+=================== ======================================== ===============================================
+
+``scan-shift-top`` and ``shift-capture`` have ``-bad`` targets of their own,
+given in section 8.3.
 
 2.1 Test control unit
 ---------------------
@@ -90,12 +99,13 @@ edges after release.
 2.3 Scan shift
 --------------
 
-The placed DEF of the partition is written out as a Verilog netlist
-(``scripts/def_netlist.tcl``). ``scripts/scan_chains.py`` walks each chain
-back from ``scan_out[k]`` through scan flops, buffers, lockup latches and
-partitions to ``scan_in[k]``. It fails on an open or foreign link, a flop on
-two chains, a scan flop on no chain, an odd number of inverters, or a spread
-of lengths above 5%. The lengths go to the simulator as plusargs.
+``scripts/scan_chains.py`` walks each chain of the routed partition back
+from ``scan_out[k]`` through scan flops, buffers, hold delay cells, lockup
+latches and partitions to ``scan_in[k]``. It fails on an open or foreign
+link, a flop on two chains, a scan flop on no chain, an odd number of
+inverters, or a spread of lengths above 5%. At the top the spread is taken
+separately over chains 0 to 7, which pass through the partitions, and over
+chains 8 to 11. The lengths go to the simulator as plusargs.
 
 The partition is simulated with ``test_mode``, ``scan_en`` and ``rst_n``
 high and a 20 ns shift clock. The chains are first filled with ones, then a
@@ -107,7 +117,45 @@ test control running. Chains 0 to 7 then pass through all four partitions
 and the three hops of lockup latches. ``scan_in`` is applied 4 ns after a
 rising edge of ``scan_ph0`` and ``scan_out`` is read 8 ns after the rising
 edge of phase 3, so each chain must show the pattern after four times the
-partition's length.
+partition's length. ``scan-shift-top`` runs the same testbench on the routed
+top with four copies of the routed partition, and compares chains 8 to 11
+8 ns after the rising edge of phase 0.
+
+Both top runs start from power-up with every register unknown.
+``test_mode`` is driven low at 0.5 ns and rises at 10.5 ns, and ``scan_en``
+rises 4 ns after the second rising edge of ``scan_ph0``, one full period
+after the divider starts.
+
+2.4 Shift to capture
+--------------------
+
+``scripts/clock_probes.py`` finds the six clock roots in the routed top by
+the names of their muxes (``u_test_ctrl.g_root[0..3].u_mux``,
+``u_core_mux`` and ``u_ring_mux``) and takes the nets that they drive. It
+also collects every net at a scan-enable pin, that is the ``SCE`` pin of
+each scan flop and the ``scan_en`` pin of each partition, and writes both
+sets as an include file of the testbench. The flops' scan enable counts as
+high when every one of these nets is high, and as low when every one is low.
+
+The clocks are those of the unit testbench (``core_clk`` 7.812 ns from an
+odd picosecond, ``scan_clk`` 5 ns), so that each root edge is assigned to the
+clock that rose in the same instant. The run starts from power-up with
+``test_mode`` driven low at 0.5 ns. ``test_mode`` rises 1.3 ns after a
+``scan_clk`` rising edge, and ``scan_ph0`` must first rise on the third
+``scan_clk`` rising edge after it. One full period of ``scan_ph0`` later, 25
+windows follow, with ``scan_en`` high for six periods of ``scan_ph0``. It
+rises and falls at 0.5, 4.5, 8.5, 12.5 and 16.5 ns after a rising edge of
+``scan_ph0``. The capture window runs from the fall of the flops' scan enable
+for 240 ns. The checks are:
+
+* ``scan_ph0`` is never unknown after ``test_mode`` is driven low,
+* no root and no scan-enable net is unknown from the first window on,
+* in shift, every root gets the same number of phase edges, at least four,
+  each with the scan enable high, and no edge from ``core_clk``,
+* in capture, every root gets exactly two edges from ``core_clk`` and none
+  from the phases, the first at least 31.248 ns (four ``core_clk`` periods)
+  after the scan enable falls,
+* no root edge comes from neither clock.
 
 3 Inputs
 ========
@@ -217,3 +265,135 @@ The following is not checked by these runs:
 * a reset of one domain alone, and any traffic after reset, because the
   inputs stay idle,
 * ``ready`` outputs, of which neither the top nor the partition has any.
+
+8 Routed netlists
+=================
+
+The scan checks were moved from the placed partition to the routed
+netlists of both levels, and the shift-to-capture simulation was added.
+``scan-shift``, ``scan-shift-top`` and ``shift-capture`` were run on the
+netlists below, copied from the build at the time of the run.
+
+==================================== ======== ==========================================
+File                                 Stage    SHA-1
+==================================== ======== ==========================================
+``snare_channel/.../6_final.v``      Routed   12274e7db6feeb5282372e4eccf45721df37e564
+``snare_top/.../6_final.v``          Routed   8e3cae2e271245a218e52a885d5890411f06bc7f
+==================================== ======== ==========================================
+
+8.1 Changes
+-----------
+
+The first trace of the routed partition stopped on chains 1, 2 and 3 at
+hold delay cells that the router had placed on their first links::
+
+    ERROR: chain 1: reached sg13g2_dlygate4sd1_1 hold16237 pin X from net15407
+
+The tracer now passes through ``sg13g2_dlygate*`` cells as it does through
+buffers. The first trace of the routed top then found every link but gave a
+spread of 83.8%, because it compared chains 0 to 7, which run through four
+partitions, with chains 8 to 11 of the top. Both sets are now balanced each
+among their own, as the specification asks for eight chains per partition
+and four at the top.
+
+The top shift testbench raised ``scan_en`` together with ``test_mode``. It now
+follows the tester protocol. It starts from power-up, lets the divider start
+and waits one full period of ``scan_ph0`` before it raises ``scan_en``.
+
+The table below gives the trace of the routed netlists before and after
+these changes.
+
+============================== ================================ =================
+Trace                          Before                           After
+============================== ================================ =================
+Partition, 8 chains            3 chains stopped at delay cells  PASS, 0.14%
+Top, 12 chains                 Spread 83.8%                     PASS, 0.14% and
+                                                                0.43%
+============================== ================================ =================
+
+8.2 Results
+-----------
+
+Every check passed. The results are given below.
+
+=================== ==================================================== ========
+Target              Result                                               Time
+=================== ==================================================== ========
+``scan-shift``      8 chains of 714 and 715 flops (5,713 scan flops),    10.8 s
+                    spread 0.14%, 2,048 bits through the partition and
+                    2,048 through the RTL top with four partitions
+``scan-shift-top``  Chains 0 to 7 of 2,856 and 2,860 stages, spread      5.4 s
+                    0.14%, chains 8 to 11 of 463 and 465 flops, spread
+                    0.43%, 1,856 scan flops of the top on a chain, 3,072
+                    bits compared
+``shift-capture``   25 windows at 6 roots, two ``core_clk`` edges and    4.4 s
+                    no phase edge in each capture, first capture edge
+                    31.941 ns after the scan enable falls at the closest
+=================== ==================================================== ========
+
+The chain report of the routed top reads::
+
+    snare_top: 1856 scan flops, 24708 shift stages in 12 chains
+    chain  length
+        0    2856
+    ...
+        7    2860
+        8     463
+        9     465
+       10     463
+       11     465
+    spread 0.14% through partitions
+    spread 0.43% in the level
+    scan_chains: PASS
+
+and the testbenches end with::
+
+    scan_shift_tb: PASS, 8 chains, longest 715, 2048 bits compared
+    scan_shift_top_tb: PASS, 8 chains, longest 2860, 2048 bits compared
+    scan_shift_top_tb: PASS, 12 chains, longest 2860, 3072 bits compared
+    shift_capture_tb: PASS, 25 windows at 6 roots, 5 shift edges in the last,
+        first capture 31.941 ns after the scan enable falls at the closest
+
+The capture check found the six clock muxes by name and 324 scan-enable
+nets, the leaves of the scan-enable tree at the top's flops and the four
+partition pins. ``scan_ph0`` first rose on the third ``scan_clk`` edge after
+``test_mode`` and was never unknown after power-up.
+
+8.3 Bad inputs
+--------------
+
+Each new check was seen to fail on a bad copy of the routed top. The
+``-bad`` targets pass only when the check fails, and each looks for the
+expected message. The table below gives the cases.
+
+======================== ============================================= ==================================================
+Target                   Bad input                                     Failure
+======================== ============================================= ==================================================
+``scan-shift-bad``       ``scan_cut_link.py`` on the routed partition  Trace: chain 3 cut at 183 flops, 531 flops on no
+                                                                       chain. Partition and RTL top: 257 of 2,048 bits
+                                                                       wrong
+``scan-shift-top-bad``   ``scan_cut_link.py`` on the routed top: the   Trace: chain 9 cut at 128 flops, 337 flops on no
+                         1000th scan input left open                   chain. Shift: 257 of 3,072 bits of chain 9
+                                                                       unknown
+``shift-capture-bad``    ``clock_gate_tie.py``: enable of the capture  1,895 errors, for example "root g_root[0] got 30
+                         gate tied high                                core edges in capture and 15 others"
+``shift-capture-bad``    ``clock_gate_tie.py``: enable of the gate of  390 errors, for example "root g_root[2]: phase
+                         phase 2 tied high                             edge at 147.500 ns with the scan enable low"
+======================== ============================================= ==================================================
+
+8.4 Notes
+---------
+
+The routed top gives each tie cell of its lockup latches the name of the
+net that it drives (``scan_lockup_tie_0`` to ``scan_lockup_tie_3``). The
+simulator warns that the name is used twice and runs the netlist as written.
+
+Of the items in section 7, the chains 8 to 11, the shift-to-capture
+simulation of R5 and the shift through the routed partition are now covered.
+The following is still not checked:
+
+* any timing, because both netlists run without their delays. The margin of
+  31.941 ns is the one of the logic and holds no clock-tree or scan-enable
+  tree delay, which the capture constraints bound instead,
+* capture of data into the flops, because the functional inputs stay open,
+* the reset check on the routed netlists.

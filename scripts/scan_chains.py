@@ -118,11 +118,13 @@ def main():
     # buffers, lockup latches and partitions to its scan input.
     errors = []
     lengths = []
+    through_partition = []
     chained = {}
     for chain in range(arguments.chains):
         net = f"scan_out[{chain}]"
         length = 0
         inversions = 0
+        crossed = False
         while net != f"scan_in[{chain}]":
             if net in aliases:
                 net = aliases[net]
@@ -138,13 +140,14 @@ def main():
                     break
                 chained[name] = chain
                 net = pins.get("SCD", "")
-            elif cell.startswith("sg13g2_dllrq") or cell.startswith("sg13g2_buf"):
+            elif cell.startswith(("sg13g2_dllrq", "sg13g2_buf", "sg13g2_dlygate")):
                 net = pins.get("D", pins.get("A", ""))
             elif cell.startswith("sg13g2_inv"):
                 inversions += 1
                 net = pins["A"]
             elif cell in partitions and pin == "scan_out":
                 length += partitions[cell][bit]
+                crossed = True
                 net = net_bits(pins["scan_in"])[::-1][bit]
             else:
                 errors.append(f"chain {chain}: reached {cell} {name} pin {pin} from {net}")
@@ -152,15 +155,25 @@ def main():
         if inversions % 2:
             errors.append(f"chain {chain}: inverted")
         lengths.append(length)
+        through_partition.append(crossed)
 
     # Cover and balance
     unchained = scan_flops - set(chained)
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain, for example {sorted(unchained)[0]}")
-    longest = max(lengths)
-    spread = (longest - min(lengths)) / longest if longest else 1.0
-    if spread > BALANCE_LIMIT:
-        errors.append(f"chains differ by {100 * spread:.1f}%, limit {100 * BALANCE_LIMIT:.0f}%")
+    # Chains through the partitions and those of the level itself are
+    # balanced each among their own, because they shift on different phases.
+    spreads = {}
+    for group in (True, False):
+        members = [length for length, crossed in zip(lengths, through_partition) if crossed == group]
+        if not members:
+            continue
+        longest = max(members)
+        spread = (longest - min(members)) / longest if longest else 1.0
+        label = "through partitions" if group else "in the level"
+        spreads[label] = spread
+        if spread > BALANCE_LIMIT:
+            errors.append(f"chains {label} differ by {100 * spread:.1f}%, limit {100 * BALANCE_LIMIT:.0f}%")
 
     with open(arguments.lengths, "w") as output:
         for chain, length in enumerate(lengths):
@@ -170,7 +183,8 @@ def main():
     print("chain  length")
     for chain, length in enumerate(lengths):
         print(f"{chain:5d}  {length:6d}")
-    print(f"spread {100 * spread:.2f}%")
+    for label, spread in spreads.items():
+        print(f"spread {100 * spread:.2f}% {label}")
     for error in errors:
         print(f"ERROR: {error}")
     print("scan_chains: " + ("FAIL" if errors else "PASS"))

@@ -207,7 +207,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set name "scan_lockup_$chain"
             set latch [odb::dbInst_create $block $latch_master $name]
             set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
-            set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous

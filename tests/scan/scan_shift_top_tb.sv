@@ -47,7 +47,7 @@ module scan_shift_top_tb;
 
   logic        core_clk  = 1'b0;
   logic        scan_clk  = 1'b0;
-  logic        test_mode = 1'b0;
+  logic        test_mode;
   logic        scan_en   = 1'b0;
   logic [11:0] scan_in   = '0;
   logic [11:0] scan_out;
@@ -59,16 +59,17 @@ module scan_shift_top_tb;
   // Functional inputs stay open, because the flops take only their scan
   // inputs while scan_en is high.
   snare_top dut (
-    .core_clk   (core_clk),
-    .core_rst_n (1'b1),
-    .ring_clk   (1'b0),
-    .ring_rst_n (1'b1),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_clk   (scan_clk),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .scan_ph0   (scan_ph0)
+    .core_clk      (core_clk),
+    .core_rst_n    (1'b1),
+    .ring_clk      (1'b0),
+    .ring_rst_n    (1'b1),
+    .ring_in_valid (1'b0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_clk      (scan_clk),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_ph0      (scan_ph0)
   );
 
   // ==========================================================================
@@ -105,9 +106,17 @@ module scan_shift_top_tb;
       pattern[bit_number] = bit_number == 0 ? '0 : 12'($urandom);
     end
 
-    #10.3;
+    // Power-up
+    // test_mode is driven low shortly after time zero, so that the divider
+    // sees the edge of its asynchronous clear. The tester then waits for
+    // the divider to start and for one full period of scan_ph0.
+    #0.5;
+    test_mode = 1'b0;
+    #10.0;
     test_mode = 1'b1;
-    scan_en   = 1'b1;
+    repeat (2) @(posedge scan_ph0);
+    #(APPLY_DELAY);
+    scan_en = 1'b1;
     repeat (4) @(posedge scan_ph0);
 
     for (int shift = -longest; shift <= longest + PATTERN_BITS; shift++) begin
