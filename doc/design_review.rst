@@ -54,7 +54,7 @@ The findings of the first review are given below.
      - A stopped ``scan_clk`` left phase gates open and lost the capture pulses
      - Serious
      - ``scan_clk`` free-running in test; first capture pulse at least four core cycles after the scan enable falls
-     - Test-control unit bench (two pulses at every root, none from the phases); bench run ``test_mode``. Gate-level shift-to-capture simulation: open
+     - Test-control unit bench (two pulses at every root, none from the phases); bench run ``test_mode``; gate-level shift-to-capture run on the routed top (``make shift-capture``)
    * - R6
      - Five clock roots balanced apart: hold missed on every ``in_*`` bit of channels 0 and 2
      - Serious
@@ -84,7 +84,7 @@ The findings of the first review are given below.
      - The divider's start state was undefined
      - Moderate
      - Divider held in state 00 while ``test_mode`` is low, release synchronized to ``scan_clk``
-     - Test-control unit bench (start on the third ``scan_clk`` edge); scan shift simulation through every chain
+     - Test-control unit bench (start on the third ``scan_clk`` edge); gate-level scan shift through every chain of the routed levels from power-up
    * - R12
      - The first outline did not hold 62%
      - Moderate
@@ -115,7 +115,7 @@ The second review's cases are given below.
    * - S2
      - ``scan_en`` changing between phase edges gave the phases unequal shift counts
      - Serious
-     - ``scan_en`` sampled on the falling ``scan_clk`` edge between phase 3 and phase 0; flip-flop scan enable held one more period
+     - ``scan_en`` sampled on the falling ``scan_clk`` edge between phase 3 and phase 0; phase gates open after two high samples, so the flip-flops' scan enable leads the first shift edge by 22.5 ns and falls 7.5 ns after the last
      - Test-control unit bench (``scan_en`` swept over every 0.5 ns of a shift period)
    * - S3
      - A ring reset alone could create a command in the core
