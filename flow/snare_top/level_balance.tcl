@@ -93,7 +93,50 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 
+utl::info FLW 1003 [format "%d delay cells put behind the clock roots, partition insertion %.3f ns" $::level_delays $insertion]
+
+# ----------------------------------------------------------------------------
+# Test clocks
+# ----------------------------------------------------------------------------
+
+# In capture the roots take core_clk through the capture gate and the OR
+# gates instead. The OR gate of phase 0 feeds three muxes, the core, ring
+# and channel 0 roots, and gets a tree of its own, so its muxes saw the
+# capture pulses 0.4 ns after those of the other three roots. The test
+# inputs of the muxes are balanced here in capture, with test_mode held
+# high and the capture gate freed for the measurement only. Only the OR
+# outputs are delayed, so the functional levels above stay as they are.
+set capture_gate [get_pins u_test_ctrl.u_capture_gate.u_cell/GCLK]
+unset_case_analysis $capture_gate
+set_case_analysis 1 [get_ports test_mode]
+
+set test_delays $::level_delays
+set test_step_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+for {set round 0} {$round < 12} {incr round} {
+    set arrivals {}
+    foreach k {0 1 2 3} {
+        dict set arrivals $k [::pin_latency u_test_ctrl.g_root\[$k\].u_mux.u_mux/A1 core_clk $corner]
+    }
+    set late [tcl::mathfunc::max {*}[dict values $arrivals]]
+    utl::info FLW 1004 [format "test round %d: test inputs %s ns" $round \
+        [join [lmap {k arrival} $arrivals {format %.3f $arrival}] " "]]
+
+    set changed 0
+    dict for {k arrival} $arrivals {
+        if {$late - $arrival > $tolerance / 2} {
+            set cell [expr {$late - $arrival > 0.2 ? $test_step_cell : $step_cell}]
+            ::delay_net [[[$block findInst u_test_ctrl.g_root\[$k\].u_or.u_or] findITerm X] getNet] $cell
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 $capture_gate
+utl::info FLW 1005 [format "%d delay cells put behind the OR gates" [expr {$::level_delays - $test_delays}]]
+
 if {$::level_delays > 0} {
     set_dont_touch [get_cells level_delay_*]
 }
-utl::info FLW 1003 [format "%d delay cells put behind the clock roots, partition insertion %.3f ns" $::level_delays $insertion]
