@@ -154,3 +154,15 @@ reason = "the top chains are stitched by location after global placement"
 workload = "test=workload"
 from_ns  = "peak_from_ns"
 to_ns    = "peak_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Each chain that passes from one shift phase to the next, or from the core
+# clock's flops to the ring clock's, goes through a lockup latch, open while
+# the launching clock is low.
+[[allow]]
+what   = "latch"
+names  = ["g_hop*.u_lockup.u_latch", "scan_lockup_*"]
+reason = "lockup latches of the scan chains between phases and clock roots"

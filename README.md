@@ -1,0 +1,74 @@
+# Snare-PDS
+
+Snare-PDS is the min/max decimation search engine of a four-channel
+oscilloscope acquisition chip, in IHP SG13G2 at 128 MHz. Each channel brings
+eight 8-bit samples per cycle (1.024 GS/s), which pass from the west edge to
+the east edge unchanged, exactly five cycles later, while the engine folds
+each record into a min/max summary tree. On command it searches the records
+for edges with hysteresis and runts, fetches the candidate 512-sample
+segments back from the acquisition memory and reports the exact sample index
+of every event, in sample order, on a 64-bit hit stream. The channel
+partition `snare_channel` is hardened once and placed four times around a
+central strip that holds the top level `snare_top`.
+
+![Top level, placed: four partitions around the strip, hit-buffer SRAMs at its east end](runs/snare_top_place_small.png)
+
+## Targets and results
+
+The table gives the specification's targets against the latest measured
+figures, with the run that gave each one. Commits are those whose files
+produced the figure.
+
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | open (see Status) | `signoff run` of each level: partition at effda06, top at 48e3893 |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.325 ns | func, shift +0.050 ns or better; capture -0.090 ns | same runs; top: runs/snare_top_hit_merger.rst |
+| Hold, slow and fast, every mode | >= 0 | +0.067 ns | func, shift met; capture -0.016 ns | same runs |
+| Node words per thousand cycles | >= 900 | 981 | | bench `test=workload` |
+| Static IR drop, functional peak | 0.6% partition, 1.0% top (2% at 1.25x in all) | 0.103% | open | partition sign-off `ir` |
+| Static IR drop, shift load at 1.25x | 0.75% partition, 1.25% top | 0.127% | 1.11% / 1.17% (VDD / VSS) | `make shift-ir`, runs/shift_ir.rst, runs/snare_top_grid.rst |
+| Partition utilization | 62% | 61.3% placed, 63.8% routed | | runs/snare_channel_route.rst, `make area-shares` |
+| Hold buffers | 2% of cell area | 0.11% | 2.01% | `make area-shares` |
+| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | open: 1.96 ns flat; levels 0.19 ns | `make flat-timing`, runs/flat_timing.rst |
+| Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463-465; 0-7 through the partitions 2,856-2,860 | `make scan-shift`, `make scan-shift-top`, runs/test_modes.rst |
+| Coverage | 90% lines and branches | 98.9% / 98.6% | passed | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | clean | open | partition sign-off `drc`, `lvs` |
+| Cells | about 30,000 per partition | 29,883 synthesized | 7,976 synthesized | runs/cell_counts.rst |
+
+## Status
+
+Not signed off. The partition gives SIGNOFF PASS. The top is routed with the
+four partitions' GDS merged; its open items are listed, each with its figure
+and reason, in `signoff/pending`, and the runs that found them are recorded
+in `runs/`. RTL freeze is not declared.
+
+## Building and testing
+
+`make` builds every result from the committed files: synthesis, floorplan,
+placement, clock tree, routing and views of the partition, then the same
+for the top against the partition's views. A stage restarts from the
+database of the stage before, and is redone when the content of its inputs
+changes. `make handoff` collects the hand-off views of both levels (GDS, LEF,
+Liberty per corner, netlist, SPEF and SDC per mode) under `build/handoff/`.
+`make signoff` rebuilds both levels from a clean checkout and runs the
+sign-off command on the partition, then on the top, then every check of the
+project's own.
+
+The test command is `make ci`. It runs the testbench, coverage and mutants,
+the flow at both levels through detailed routing with a gate on the flow's
+reports, the equivalence check of each level's routed netlist, the early
+sign-off of each level, the floorplan and scan checks and the test-mode
+checks, and ends with one line per part and `N passed, M failed`.
+
+Required tools: the machine's `signoff` command, which is the project's
+sign-off, OpenROAD-flow-scripts with the IHP SG13G2 kit, and the synthesis,
+layout, simulation and equivalence tools named in `tools/README.rst`.
+
+## Documents
+
+- `doc/spec.rst`: the design specification, floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, registers, words and test modes.
+- `doc/design_review.rst`: faults found in the plan, their fixes and tests.
+- `runs/`: run table (`runs.csv`), sign-off figures (`signoff.csv`) and run
+  records.
