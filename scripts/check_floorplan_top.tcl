@@ -297,9 +297,11 @@ verdict [expr {[llength $misplaced(north)] == 0 && $placed(north) > 0}] \
 
 # Supply taps
 # Three taps of each rail lie near the north edge and three near the south
-# edge, on the locked supply layer.
+# edge, on the locked supply layer. The rails' TopMetal2 straps alternate
+# at a 64 um pitch, so one rail's outermost strap lies up to one pitch
+# further in than the other's, and the reach allows for it.
 set supply_layer [limit top_supply_layer]
-set tap_reach 50.0
+set tap_reach 100.0
 foreach net_name {VDD VSS} {
     set north 0
     set south 0

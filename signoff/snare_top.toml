@@ -166,3 +166,78 @@ to_ns    = "peak_to_ns"
 what   = "latch"
 names  = ["g_hop*.u_lockup.u_latch", "scan_lockup_*"]
 reason = "lockup latches of the scan chains between phases and clock roots"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Test modes come first: test_mode holds both resets inactive there.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+to     = ["u_core_reset.stages", "u_ring_reset.stages"]
+modes  = ["shift", "capture"]
+reason = "test_mode holds the resets inactive in shift and capture"
+
+# The flops' scan enable comes from scan_clk flops. The OCC takes its fall
+# through a two-flop synchronizer, and the capture flops see it settled,
+# because the first capture pulse comes at least four core cycles after
+# that synchronized fall.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_test_ctrl.shift_on", "u_test_ctrl.shift_on_delayed"]
+to     = ["u_test_ctrl.u_enable_sync.first"]
+modes  = ["shift", "capture"]
+reason = "scan enable into the OCC's two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_test_ctrl.shift_on", "u_test_ctrl.shift_on_delayed"]
+modes  = ["shift", "capture"]
+reason = "the flops' scan enable is static from four core cycles before the first capture pulse; shift-capture run and test-control unit bench"
+
+# Resets are asserted at once and released through two flops in their own
+# domain.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stages"]
+modes  = ["func"]
+reason = "core reset, asynchronous assertion, two-flop release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stages"]
+modes  = ["func"]
+reason = "ring reset, asynchronous assertion, two-flop release"
+
+# Command, status and reset-clear handshakes between the ring and core
+# domains cross as toggles and levels through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command.u_cdc.command_toggle", "u_command.u_cdc.core_answer", "u_command.u_cdc.core_request", "u_command.u_cdc.ring_answer", "u_command.u_cdc.ring_request", "u_command.u_cdc.status_expected", "u_command.u_cdc.status_toggle"]
+reason = "toggle and four-phase handshakes through two-flop synchronizers"
+
+# The configuration copy and the status word are held from before their
+# toggle changes until it has been seen, and are taken under the
+# synchronized toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command.u_ring.copy_arm", "u_command.u_ring.copy_enable", "u_command.u_ring.copy_high", "u_command.u_ring.copy_low", "u_command.u_ring.copy_kinds", "u_command.u_ring.copy_base"]
+reason = "configuration copy held while its command toggle crosses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command.u_cdc.status_snapshot"]
+reason = "status word held while its toggle crosses"
+
+# A chain that ends on ring-clock flops reaches scan_out, whose budget is
+# the core clock's in func; scan_en is low there, so the path carries
+# nothing, and the tester reads scan_out only in shift.
+[[crossing]]
+scheme = "other"
+from   = ["u_command.u_ring.copy_base", "u_command.u_ring.base", "u_command.u_cdc.u_ring_core_answer.second"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan chain ends, static with scan_en low"
