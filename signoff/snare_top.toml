@@ -184,17 +184,27 @@ reason = "test_mode holds the resets inactive in shift and capture"
 # because the first capture pulse comes at least four core cycles after
 # that synchronized fall.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from   = ["u_test_ctrl.shift_on", "u_test_ctrl.shift_on_delayed"]
 to     = ["u_test_ctrl.u_enable_sync.first"]
 modes  = ["shift", "capture"]
-reason = "scan enable into the OCC's two-flop synchronizer on core_clk"
+reason = "scan enable into the OCC's two-flop synchronizer on core_clk; the OR of the two flops cannot glitch, because they change on different falling scan_clk edges, one period apart"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_test_ctrl.shift_on", "u_test_ctrl.shift_on_delayed"]
 modes  = ["shift", "capture"]
 reason = "the flops' scan enable is static from four core cycles before the first capture pulse; shift-capture run and test-control unit bench"
+
+# A chain that ends on ring-clock flops reaches scan_out, whose budget is
+# the core clock's in func; scan_en is low there, so the path carries
+# nothing, and the tester reads scan_out only in shift.
+[[crossing]]
+scheme = "other"
+from   = ["u_command.u_ring.copy_base", "u_command.u_ring.base", "u_command.u_cdc.u_ring_core_answer.second"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan chain ends, static with scan_en low"
 
 # Resets are asserted at once and released through two flops in their own
 # domain.
@@ -231,13 +241,3 @@ reason = "configuration copy held while its command toggle crosses"
 scheme = "qualified"
 from   = ["u_command.u_cdc.status_snapshot"]
 reason = "status word held while its toggle crosses"
-
-# A chain that ends on ring-clock flops reaches scan_out, whose budget is
-# the core clock's in func; scan_en is low there, so the path carries
-# nothing, and the tester reads scan_out only in shift.
-[[crossing]]
-scheme = "other"
-from   = ["u_command.u_ring.copy_base", "u_command.u_ring.base", "u_command.u_cdc.u_ring_core_answer.second"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan chain ends, static with scan_en low"
