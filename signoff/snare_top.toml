@@ -139,10 +139,10 @@ channel_views = "build/snare_channel/views"
 # The top's four chains are stitched after global placement, so their
 # ports only reach flops in the layout.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
 stage  = "layout"
-reason = "the top chains are stitched by location after global placement"
+reason = "the top chains are stitched by location after global placement; compared in functional mode, with scan_en and test_mode low"
 
 # ----------------------------------------------------------------------------
 # Power
