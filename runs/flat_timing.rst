@@ -118,3 +118,26 @@ those paths is met with 0.43 ns.
 Setup at the fast corner is given for reference only. The flat figures rest on the project's own extraction, which is
 not sign-off's, and the SRAM timing is the kit's Liberty. Flat timing of
 the ring and shift clocks' skew was not measured.
+
+6 Latest run
+============
+
+After the scan-enable change, the capture balance and the last repairs
+(commit 48e3893 and later, layout of 10:08), ``make flat-timing`` gave the
+figures below, in ns.
+
+=========================== ============= ============= =============
+Figure                      func          shift         capture
+=========================== ============= ============= =============
+Setup WNS, slow             -0.068 FAIL   passes        -0.058 FAIL
+Hold WNS, slow              0.250         passes        0.233
+Hold WNS, fast              0.055         passes        0.026
+=========================== ============= ============= =============
+
+Both setup misses lie on the hit path from a partition into the merger;
+the top's own sign-off, which reads the partition through its views, gives
++0.009 ns there. Core-clock skew over every sink is 1.951 ns at the slow
+corner (1.396 ns behind the roots) and the levels lie 0.103 ns apart. The
+partitions' mean arrival is 2.233 ns and the top's 2.129 ns. Hold at
+channel 0's west inputs is 0.455 ns (slow) and 0.160 ns (fast). The misses
+stand in signoff/pending.

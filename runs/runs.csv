@@ -34,3 +34,4 @@ snare_top_hit_merger,2026-12-21,snare_top,final,0.050,0.000,0.032,,0,,hit_valid 
 snare_top_grid,2026-12-21,snare_top,final,0.276,0.000,0.073,1584,0,,TopMetal2 straps span the partition edges; shift drop 54.7/55.7 mV at 1.25x, top share 12 mV
 snare_top_grid,2026-12-21,snare_top,final,0.201,0.000,0.076,1279,0,202099,20 um TopMetal1 straps between the partition straps; abstract exact on TopMetal1; shift drop 13.3/14.0 mV at 1.25x; top share 12 mV
 snare_top_capture,2026-12-21,snare_top,final,0.009,0.000,0.011,1863,0,202952,OR-gate test clocks balanced in capture; capture repair stage after routing; sign-off slack and electrical pass in every mode and corner; hold cells 2.12%
+snare_top_final,2026-12-21,snare_top,final,0.009,0.000,0.011,,0,202952,sign-off slack and electrical pass in every mode and corner; flat func -0.068 and capture -0.058 with own extraction; hold cells 2.12%

@@ -86,3 +86,22 @@ The drop was not analysed flat. The partition figure assumes its pins at
 the ideal supply, as the level's share does. Glitches, the clock tree's
 share of the activity during the shift-to-capture change, and current
 density were not checked.
+
+5 Latest run
+============
+
+After the top's grid was joined to the die and laid between the
+partitions' own straps (runs/snare_top_grid.rst), ``make shift-ir`` gave
+the drops below at 1.25 times the shift load. Each level's share of the
+2% limit holds at 1.0 times the load, so at 1.25 times it is the share
+scaled alike.
+
+============== ======== ======== ================
+Level          VDD      VSS      Limit at 1.25x
+============== ======== ======== ================
+snare_channel  0.122%   0.130%   0.75%
+snare_top      1.173%   1.217%   1.25%
+============== ======== ======== ================
+
+Added, the two levels drop 16.2 mV at 1.25 times the shift load, against
+24 mV.
