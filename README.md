@@ -16,32 +16,41 @@ central strip that holds the top level `snare_top`.
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures, with the run that gave each one. Commits are those whose files
-produced the figure.
+figures, with the run that gave each one. Sign-off runs are named by their
+configuration; the partition's whole run was made on the layout of commit
+effda06, and the top's on that of commit 00d6943 with its later sign-off
+configuration. Figures of the project's own scripts come from the make
+targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | open (see Status) | `signoff run` of each level: partition at effda06, top at 48e3893 |
-| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.325 ns | func, shift +0.050 ns or better; capture -0.090 ns | same runs; top: runs/snare_top_hit_merger.rst |
-| Hold, slow and fast, every mode | >= 0 | +0.067 ns | func, shift met; capture -0.016 ns | same runs |
+| Sign-off | SIGNOFF PASS | PASS | open, see Status | `signoff run` of each level (runs/signoff_*.rst) |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.325 ns | +0.009 ns | sign-off `slack` |
+| Hold, slow and fast corners, every mode | >= 0 | +0.067 ns | +0.011 ns | sign-off `slack` |
+| Flat timing across the levels | >= 0 | | func -0.068 ns, capture -0.058 ns, shift met | `make flat-timing` (runs/flat_timing.rst) |
 | Node words per thousand cycles | >= 900 | 981 | | bench `test=workload` |
-| Static IR drop, functional peak | 0.6% partition, 1.0% top (2% at 1.25x in all) | 0.103% | open | partition sign-off `ir` |
-| Static IR drop, shift load at 1.25x | 0.75% partition, 1.25% top | 0.127% | 1.11% / 1.17% (VDD / VSS) | `make shift-ir`, runs/shift_ir.rst, runs/snare_top_grid.rst |
-| Partition utilization | 62% | 61.3% placed, 63.8% routed | | runs/snare_channel_route.rst, `make area-shares` |
-| Hold buffers | 2% of cell area | 0.11% | 2.01% | `make area-shares` |
-| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | open: 1.96 ns flat; levels 0.19 ns | `make flat-timing`, runs/flat_timing.rst |
-| Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463-465; 0-7 through the partitions 2,856-2,860 | `make scan-shift`, `make scan-shift-top`, runs/test_modes.rst |
-| Coverage | 90% lines and branches | 98.9% / 98.6% | passed | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | clean | open | partition sign-off `drc`, `lvs` |
-| Cells | about 30,000 per partition | 29,883 synthesized | 7,976 synthesized | runs/cell_counts.rst |
+| Static IR drop, functional peak | 0.6% partition, 1.0% top | 0.10% | passes | sign-off `ir` |
+| Static IR drop, shift load at 1.25x | 0.75% partition, 1.25% top | 0.13% | 1.22% | `make shift-ir` (runs/shift_ir.rst) |
+| Partition utilization | 62% | 61.3% placed, 63.5% routed | | `make area-shares` |
+| Hold buffers | 2% of cell area | 0.11% | 2.12% | `make area-shares` |
+| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 1.95 ns; levels 0.10 ns | `make flat-timing` |
+| Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463-465 | `make scan-shift scan-shift-top` (runs/test_modes.rst) |
+| Coverage | 90% lines and branches | 98.9% / 98.6% | passes | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | passes | sign-off `mutants` |
+| LVS, DRC | clean | clean | LVS clean | sign-off `lvs`, `drc` |
+| Cells, synthesized | about 30,000 a partition | 29,883 | 7,976 | runs/cell_counts.rst |
+| Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.19 mm2 | doc/spec.rst, section 6.1 |
 
 ## Status
 
 Not signed off. The partition gives SIGNOFF PASS. The top is routed with the
-four partitions' GDS merged; its open items are listed, each with its figure
-and reason, in `signoff/pending`, and the runs that found them are recorded
-in `runs/`. RTL freeze is not declared.
+four partitions' GDS merged, and passes timing in every mode and corner,
+electrical rules, LVS, IR, equivalence and crossings. Its open items stand
+in `signoff/pending` with their figures: flat setup on the merge path,
+flat core-clock skew, the top's hold-cell share and the routed-netlist
+simulation from a random start. RTL freeze is declared at commit 48e3893. From it on, an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in
+`runs/`.
 
 ## Building and testing
 
