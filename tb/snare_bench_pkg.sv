@@ -40,7 +40,7 @@ package snare_bench_pkg;
   endfunction
 
   // ==========================================================================
-  // Random helpers
+  // Random values
   // ==========================================================================
 
   function automatic int random_range(int low, int high);
