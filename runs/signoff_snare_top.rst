@@ -78,6 +78,11 @@ guard for that start. The test-mode run follows the stream path while
 shifting, which the routed netlist's scan chains replace. Both stand in
 signoff/pending.
 
+The kit's DRC deck, with its extra rules, was still running on the merged
+GDS of about 8.2 mm2 after 55 minutes, when this record was written, so the
+run's ``drc``, ``levels`` and ``goals`` checks and its verdict are not
+recorded here. LVS of the merged GDS passed.
+
 4 Not checked here
 ==================
 

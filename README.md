@@ -37,7 +37,7 @@ targets named, on the same layouts.
 | Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463-465 | `make scan-shift scan-shift-top` (runs/test_modes.rst) |
 | Coverage | 90% lines and branches | 98.9% / 98.6% | passes | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | passes | sign-off `mutants` |
-| LVS, DRC | clean | clean | LVS clean | sign-off `lvs`, `drc` |
+| LVS, DRC | clean | clean | LVS clean; DRC not finished | sign-off `lvs`, `drc` (runs/signoff_snare_top.rst) |
 | Cells, synthesized | about 30,000 a partition | 29,883 | 7,976 | runs/cell_counts.rst |
 | Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.19 mm2 | doc/spec.rst, section 6.1 |
 
