@@ -170,7 +170,15 @@ module snare_tree
   // Checks
   // --------------------------------------------------------------------------
 
-  // Reads and writes never share a cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
+  // Reads and writes never share a cycle. The check starts at the first
+  // clock edge that sees the reset, since a start from a random state holds
+  // random requests until the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
 
 endmodule

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. rtl_changes.rst
+.. RTL changes after the freeze, with their reasons
+.. ============================================================================
+
+==============================
+RTL changes after the freeze
+==============================
+
+RTL freeze stands at commit 48e3893. Each later change is listed below
+with the report that called for it.
+
+1 Tree check from a random start
+================================
+
+The top's whole sign-off run (runs/signoff_snare_top.rst) failed gate-level
+simulation on the routed netlist from the third random start of every
+bench run::
+
+    [4000] %Error: snare_tree.sv:174: Assertion failed in snare_tb.dut.u_u_channel0.u_tree: 'assert' failed.
+
+A random start holds random requests in the partition's pipeline, and the
+partition's synchronized reset may read high at the first clock edge. The
+read/write check in ``snare_tree`` was disabled only while the reset was
+low or unknown, so it judged state that no reset had set. The check now
+starts at the first clock edge that sees the reset low. The register that
+records this feeds only the assertion, and synthesis removes it: the
+partition's synthesized netlist is the same as before, line for line.
+
+``signoff run signoff/snare_top.toml --only gatesim`` on the same routed
+top then gave 23 of 24 runs passing. The one left is the test-mode run,
+which stands in signoff/pending.
