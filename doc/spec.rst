@@ -240,7 +240,7 @@ south edge, which faces the strip: ``in_*`` at the west end, ``out_*`` at the
 east end and the rest between. The four SRAMs lie along the north edge,
 unrotated, because their Metal4 supply pins must be crossed by Metal5 straps.
 Each pair faces a shared channel (one R0 with pins down, one MX with pins up).
-The channels are 64 um (L0) and 48 um (L1) wide and carry a soft placement
+The channels are 64 um (L0) and 56 um (L1) wide and carry a soft placement
 blockage: with logic placed in them, global routing overflowed by about 2,900
 tracks at their mouths. The level's address, write and read-data registers
 therefore sit at the channel mouths, within about 100 um of the pins. The

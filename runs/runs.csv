@@ -35,3 +35,7 @@ snare_top_grid,2026-12-21,snare_top,final,0.276,0.000,0.073,1584,0,,TopMetal2 st
 snare_top_grid,2026-12-21,snare_top,final,0.201,0.000,0.076,1279,0,202099,20 um TopMetal1 straps between the partition straps; abstract exact on TopMetal1; shift drop 13.3/14.0 mV at 1.25x; top share 12 mV
 snare_top_capture,2026-12-21,snare_top,final,0.009,0.000,0.011,1863,0,202952,OR-gate test clocks balanced in capture; capture repair stage after routing; sign-off slack and electrical pass in every mode and corner; hold cells 2.12%
 snare_top_final,2026-12-21,snare_top,final,0.009,0.000,0.011,,0,202952,sign-off slack and electrical pass in every mode and corner; flat func -0.068 and capture -0.058 with own extraction; hold cells 2.12%
+snare_channel_overflow,2026-12-21,snare_channel,final,0.507,0.000,0.229,7,0,,Metal3 adjustment 0.35: overflow 7 at the SRAM column corners
+snare_channel_overflow,2026-12-21,snare_channel,final,0.427,0.000,0.213,29,0,,Metal2 adjustment 0.50: mouth overflow back; taken back
+snare_channel_overflow,2026-12-21,snare_channel,final,0.540,0.000,0.194,4,0,,L1 channel 56 um with Metal2 0.55
+snare_channel_overflow,2026-12-21,snare_channel,final,0.471,0.000,0.172,0,0,,Metal4 adjustment 0.05: no overflow before detailed routing

@@ -68,3 +68,38 @@ channel. Detailed routing ended with no violation.
 =============
 
 The count of edges without a free track for the 80 um run was not kept.
+
+5 Overflow removed
+==================
+
+The 30 tracks over the derated capacity lay at the L1 channel's east mouth
+(x = 990 to 1,045 um, y = 600 to 720 um), mostly on Metal3. The channel's
+wires leave its mouths horizontally, and the derating kept half of Metal3
+for pin access that the mouths do not need. The runs below were each taken
+to routed views, and the overflow is that left after the repairs at global
+route.
+
+=============================================== ========= ========= =========
+Run                                             Overflow  Setup WNS Hold WNS
+                                                (tracks)  slow (ns) slow (ns)
+=============================================== ========= ========= =========
+Metal3 0.50, Metal2 0.65 (before)               83        +0.364    +0.208
+Metal3 0.35                                     7         +0.507    +0.229
+Metal3 0.35, Metal2 0.50                        29        +0.427    +0.213
+Metal3 0.35, Metal2 0.55, L1 channel 56 um      4         +0.540    +0.194
+Same, Metal4 0.05                               0         +0.471    +0.172
+=============================================== ========= ========= =========
+
+With Metal3 at 0.35 the horizontal overflow went, and Metal2 vertical
+overflow remained at the corners of the SRAM column. A Metal2 reserve of
+0.50 changed the placement and brought the mouth's overflow back, so
+Metal2 stays at 0.55. The L1 channel was widened from 48 to 56 um, which
+the soft blockage keeps free of logic. The last four tracks ran down the
+west side of the column, beside a TopMetal1 strap whose via stacks close
+Metal2 and Metal4 there. Metal4 carries no pin access, so its reserve
+went from 0.15 to 0.05, and global routing then ended with no overflow.
+Detailed routing ended with no violation, and utilization stayed at 62.1%.
+
+A region adjustment on Metal2 over the SRAM keep-outs and 60 congestion
+iterations in place of 30 were tried as well. Neither changed the result,
+and both were taken back.

@@ -39,7 +39,7 @@ export PDN_TCL             = $(FLOW_CHANNEL)/pdn.tcl
 export MACRO_PLACE_HALO = 8 8
 # Height of the channel between the two SRAMs of a level, in um
 export SRAM_CHANNEL_L0 = 64
-export SRAM_CHANNEL_L1 = 48
+export SRAM_CHANNEL_L1 = 56
 
 # Pins lie on the south edge, on the first vertical layer above the cells'
 # own pin layer, so that the strip's wires reach them straight.
