@@ -72,8 +72,9 @@ The count of edges without a free track for the 80 um run was not kept.
 5 Overflow removed
 ==================
 
-The 30 tracks over the derated capacity lay at the L1 channel's east mouth
-(x = 990 to 1,045 um, y = 600 to 720 um), mostly on Metal3. The channel's
+On the layout signed off first, global routing left 83 tracks over the
+derated capacity after its repairs. They lay at the L1 channel's east
+mouth (x = 990 to 1,045 um, y = 600 to 720 um), mostly on Metal3. The channel's
 wires leave its mouths horizontally, and the derating kept half of Metal3
 for pin access that the mouths do not need. The runs below were each taken
 to routed views, and the overflow is that left after the repairs at global
