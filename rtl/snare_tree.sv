@@ -172,13 +172,14 @@ module snare_tree
 
   // Reads and writes never share a cycle. The check starts at the first
   // clock edge that sees the reset, since a start from a random state holds
-  // random requests until the reset has acted.
+  // random requests until the reset has acted. It is off in test mode,
+  // where the scan chains drive the partition's command inputs.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst_n === 1'b0) reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || test_mode) !(rd_en && (l0_write || l1_write || l2_write || root_write)));
 
 endmodule

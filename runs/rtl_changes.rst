@@ -30,3 +30,15 @@ partition's synthesized netlist is the same as before, line for line.
 ``signoff run signoff/snare_top.toml --only gatesim`` on the same routed
 top then gave 23 of 24 runs passing. The one left is the test-mode run,
 which stands in signoff/pending.
+
+2 Tree check in test mode
+=========================
+
+The test-mode bench run, rewritten to shift through the scan chains of the
+routed top, failed on the same tree check in every start: with the top's
+chains in place, the partitions' command inputs carry chain data while
+shifting, so the partition receives arbitrary commands. The check is now
+also off while ``test_mode`` is high, which the partition already takes
+as a port. The synthesized netlist is again unchanged. The routed top then
+passed the test-mode run from all four starts (Verilator, sign-off's
+options, on the routed top with the partitions' RTL).
