@@ -281,7 +281,7 @@ TOP_ROUTED        ?= $(TOP_RESULTS)/6_final.v
 CHANNEL_MACRO_LEF := $(foreach m,$(CHANNEL_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 TOP_MACRO_LEF     := $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(CHANNEL_ABSTRACT)
 
-.PHONY: test-modes test-modes-bad test-ctrl test-ctrl-bad reset-check reset-check-bad \
+.PHONY: test-modes test-modes-bad test-ctrl test-ctrl-bad walkers walkers-bad reset-check reset-check-bad \
         scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad shift-capture shift-capture-bad
 
 test-modes: test-ctrl reset-check scan-shift
@@ -304,6 +304,30 @@ test-ctrl-bad:
 		tests/cases/test_ctrl_every_edge.patch
 	! $(call run_sim,test_ctrl_tb,$(subst rtl/snare_test_ctrl.sv,$(TEST_WORK)/test_ctrl_bad/snare_test_ctrl.sv,$(TEST_CTRL_FILES))) \
 		2>&1 | tee $(TEST_WORK)/test_ctrl_bad.log
+
+# Walkers with a fifth walker
+# The walkers take their number from the package, so they are compiled
+# with a copy of it that sets WALKERS = 5.
+WALKERS_WORK    := $(TEST_WORK)/walkers
+WALKERS_RTL     := $(addprefix rtl/,snare_walker_flags.sv snare_qualify.sv snare_claim.sv snare_walker.sv)
+walkers_package  = sed 's/WALKERS = 4;/WALKERS = 5;/' rtl/snare_pkg.sv > $(1)/snare_pkg.sv && grep -q 'WALKERS = 5;' $(1)/snare_pkg.sv
+walkers_files    = $(1)/snare_pkg.sv $(WALKERS_RTL) $(2) tests/walkers/walkers_tb.sv
+
+walkers:
+	mkdir -p $(WALKERS_WORK)
+	$(call walkers_package,$(WALKERS_WORK))
+	$(call run_sim,walkers_tb,$(call walkers_files,$(WALKERS_WORK),rtl/snare_walkers.sv)) 2>&1 | tee $(WALKERS_WORK)/walkers.log
+
+# The bad case grants slot 0 to walker 4 whenever it asks, so walkers 0 and
+# 4 read and claim in one cycle when both ask.
+walkers-bad:
+	mkdir -p $(WALKERS_WORK)/bad
+	$(call walkers_package,$(WALKERS_WORK)/bad)
+	patch -s -o - rtl/snare_walkers.sv tests/cases/walkers_two_claims.patch > $(WALKERS_WORK)/bad/snare_walkers.sv
+	! $(call run_sim,walkers_tb,$(call walkers_files,$(WALKERS_WORK)/bad,$(WALKERS_WORK)/bad/snare_walkers.sv)) \
+		2>&1 | tee $(WALKERS_WORK)/walkers_bad.log
+	grep -q 'read in one slot' $(WALKERS_WORK)/walkers_bad.log
+	grep -q 'claim at once' $(WALKERS_WORK)/walkers_bad.log
 
 # Reset of the top and of the partition, RTL and netlist
 RESET_TOP_FILES     := $(TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) tests/reset/reset_top_tb.sv
@@ -473,7 +497,7 @@ ci-top-gate ci-top-equivalence ci-top-early ci-top-floorplan: ci-top-flow
 
 # Testbench, mutants and coverage
 # The verdict line must be there; SIGNOFF FAIL and ERROR exit non-zero.
-ci-run-bench:
+ci-run-bench: walkers
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench \
 		| tee $(CI_DIR)/bench.verdict
 	grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $(CI_DIR)/bench.verdict

@@ -74,7 +74,7 @@ The findings of the first review are given below.
      - With five walkers two claimed in one cycle
      - Moderate
      - Walkers that share a slot arbitrate for it
-     - Walker unit bench with WALKERS = 5 (at most one read and one claim per cycle); not in the repository's bench
+     - Walker unit bench with WALKERS = 5 (``make walkers``): 1,000 random searches, at most one read and one claim per cycle, no walker refused twice in a row, leaves and node words as the reference walk gives; ``make walkers-bad`` lets both walkers through and must fail
    * - R10
      - The end-of-search word did not fit
      - Moderate

@@ -1771,10 +1771,18 @@ module snare_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Shift and capture clocking seen on the streams
+  // Shift and capture clocking seen on the streams and the scan chains
   // --------------------------------------------------------------------------
 
-  typedef bit [65:0] stream_word_t;
+  typedef bit [65:0]      stream_word_t;
+  typedef bit [3:0][65:0] stream_row_t;
+
+  localparam int CHAINS      = 12;
+  localparam int STREAM_BITS = 66;
+  localparam int FIRST_BURST = 3072;
+  localparam int GAP         = 12;
+  localparam int LOCK_BITS   = 48;
+  localparam int PLACES      = 4096;
 
   bit           capture_watch = 0;
   stream_word_t capture_last [4];
@@ -1806,33 +1814,257 @@ module snare_tb;
     return (channel == 0) ? 5 : 4;
   endfunction
 
-  task automatic test_test_mode();
-    stream_word_t driven [4][$];
-    bit           enabled [$];
-    stream_word_t value;
+  // Ports after every phase 0 edge of the run
+  bit          scan_schedule [$];
+  bit   [11:0] scan_driven   [$];
+  logic [11:0] scan_seen     [$];
+  stream_row_t stream_driven [$];
+  stream_row_t stream_seen   [$];
+
+  // Chains and the chain places of the east stream registers
+  bit          chains_found = 0;
+  int          chain_length [CHAINS];
+  int          bit_chain    [4][STREAM_BITS];
+  int          bit_place    [4][STREAM_BITS];
+  bit   [63:0] pulse_place  [4][2][STREAM_BITS][CHAINS][PLACES / 64];
+  bit          place_missed [4][2];
+  int          shift_checks  = 0;
+  int          shift_errors  = 0;
+  int          unload_checks = 0;
+
+  // Chains 0 to 7 end on phase 3 and are seen after the next phase 0 edge,
+  // chains 8 to 11 after their own edge.
+  function automatic logic chain_out(int chain, int period);
+    return scan_seen[period + ((chain < 8) ? 1 : 0)][chain];
+  endfunction
+
+  // A place k of a chain holds, after shift edge p, the bit driven after
+  // edge p-k. scan_out is place chain_length.
+  function automatic int find_length(int chain, int first, int last);
+    bit match;
+    for (int length = 1; length <= last - first + 1 - LOCK_BITS; length++) begin
+      match = 1;
+      for (int period = first + length - 1; period <= last && match; period++)
+        match = chain_out(chain, period) === scan_driven[period - length][chain];
+      if (match)
+        return length;
+    end
+    return 0;
+  endfunction
+
+  function automatic void find_place(int channel, int index, int first, int last);
+    bit match;
+    bit_chain[channel][index] = -1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int place = 1; place <= chain_length[chain]; place++) begin
+        match = 1;
+        for (int period = first + place - 1; period <= last && match; period++)
+          match = stream_seen[period][channel][index] === scan_driven[period - place][chain];
+        if (match) begin
+          bit_chain[channel][index] = chain;
+          bit_place[channel][index] = place;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // Chain lengths from the first burst. An output that stays low has no
+  // chain behind it, as with partitions in RTL, whose scan_out is tied low.
+  function automatic void find_chains(int first, int last);
+    bit    low;
+    int    chained;
+    string lengths;
+    chained = 0;
+    lengths = "";
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      low = 1;
+      for (int period = 0; period <= last + 1; period++)
+        low = low && chain_out(chain, period) === 1'b0;
+      chain_length[chain] = low ? 0 : find_length(chain, first, last);
+      if (!low && chain_length[chain] == 0)
+        fail($sformatf("scan_out[%0d] moves but repeats scan_in[%0d] at no latency up to %0d edges",
+                       chain, chain, last - first + 1 - LOCK_BITS));
+      if (chain_length[chain] > 0) begin
+        chained++;
+        lengths = {lengths, $sformatf(" %0d:%0d", chain, chain_length[chain])};
+      end
+    end
+    chains_found = chained > 0;
+    if (!chains_found)
+      return;
+
+    // The top's own chains must all be there, the partitions' all or none
+    for (int chain = 8; chain < CHAINS; chain++)
+      if (chain_length[chain] == 0)
+        fail($sformatf("no chain found from scan_in[%0d] to scan_out[%0d]", chain, chain));
+    for (int chain = 1; chain < 8; chain++)
+      if ((chain_length[chain] == 0) != (chain_length[0] == 0))
+        fail($sformatf("chains 0 and %0d differ: one found, one low", chain));
+    $display("INFO scan chains (output:edges)%s%s", lengths,
+             chain_length[0] == 0 ? ", outputs 0 to 7 low" : "");
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int index = 0; index < STREAM_BITS; index++) begin
+        find_place(channel, index, first, last);
+        if (bit_chain[channel][index] < 0)
+          fail($sformatf("out%0d bit %0d follows no chain place in shift", channel, index));
+      end
+    end
+  endfunction
+
+  // Every bit that a chain or an east port shows in a burst must be the
+  // driven bit at one latency, and nothing moves on the period before or
+  // after the burst. A missing or extra edge shifts all that follows.
+  function automatic void check_chains(int first, int last);
+    int length;
+    int chain;
+    int place;
+    for (int chain_index = 0; chain_index < CHAINS; chain_index++) begin
+      length = chain_length[chain_index];
+      if (length == 0)
+        continue;
+      for (int period = first + length - 1; period <= last; period++) begin
+        shift_checks++;
+        if (chain_out(chain_index, period) !== scan_driven[period - length][chain_index]) begin
+          shift_errors++;
+          fail($sformatf("shift edge %0d: scan_out[%0d] %b, expected scan_in[%0d] of %0d edges before",
+                         period, chain_index, chain_out(chain_index, period), chain_index, length));
+        end
+      end
+      if (chain_out(chain_index, first - 1) !== chain_out(chain_index, first - 2) ||
+          chain_out(chain_index, last + 1) !== chain_out(chain_index, last)) begin
+        shift_errors++;
+        fail($sformatf("scan_out[%0d] moved next to the burst of edges %0d to %0d", chain_index, first, last));
+      end
+    end
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int index = 0; index < STREAM_BITS; index++) begin
+        chain = bit_chain[channel][index];
+        place = bit_place[channel][index];
+        if (chain < 0)
+          continue;
+        for (int period = first + place - 1; period <= last; period++) begin
+          shift_checks++;
+          if (stream_seen[period][channel][index] !== scan_driven[period - place][chain]) begin
+            shift_errors++;
+            fail($sformatf("shift edge %0d: out%0d bit %0d, expected place %0d of chain %0d",
+                           period, channel, index, place, chain));
+          end
+        end
+      end
+      if (stream_seen[first - 1][channel] !== stream_seen[first - 2][channel] ||
+          stream_seen[last + 1][channel] !== stream_seen[last][channel]) begin
+        shift_errors++;
+        fail($sformatf("out%0d moved next to the burst of edges %0d to %0d", channel, first, last));
+      end
+    end
+  endfunction
+
+  // Without chains every stream register keeps its function in shift, and
+  // the east port shows what the west port took five edges before.
+  function automatic void check_streams(int first, int last);
     stream_word_t wanted;
-    int           periods;
+    for (int period = first + 4; period <= last; period++) begin
+      for (int channel = 0; channel < channel_count; channel++) begin
+        wanted = stream_driven[period - shift_delay(channel)][channel];
+        shift_checks++;
+        if (stream_seen[period][channel] !== wanted) begin
+          shift_errors++;
+          fail($sformatf("shift period %0d: out%0d %017h, expected %017h", period, channel,
+                         stream_seen[period][channel], wanted));
+        end
+      end
+    end
+  endfunction
+
+  // With chains, each capture pulse must give every east bit the content of
+  // one chain place, the same place in every window. The second pulse's value
+  // must then come out of the chain in the next burst.
+  function automatic void check_pulse_places(int last, bit first_window);
+    bit value;
+    bit found;
+    int word;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        for (int index = 0; index < STREAM_BITS; index++) begin
+          value = capture_seen[channel][pulse][index];
+          found = 0;
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            for (int place = 1; chain_length[chain] > 0 && place <= chain_length[chain] + 2; place++) begin
+              word = place / 64;
+              if (first_window)
+                pulse_place[channel][pulse][index][chain][word][place % 64] = 1'b1;
+              if (scan_driven[last - place][chain] != value)
+                pulse_place[channel][pulse][index][chain][word][place % 64] = 1'b0;
+              found = found || pulse_place[channel][pulse][index][chain][word][place % 64];
+            end
+          end
+          if (!found && !place_missed[channel][pulse]) begin
+            place_missed[channel][pulse] = 1;
+            fail($sformatf("capture pulse %0d after shift edge %0d: out%0d bit %0d matches no chain place",
+                           pulse + 1, last, channel, index));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_unload(int first, stream_word_t captured [4], int last_shift);
+    int   chain;
+    int   place;
+    int   length;
+    logic seen;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int index = 0; index < STREAM_BITS; index++) begin
+        chain = bit_chain[channel][index];
+        if (chain < 0)
+          continue;
+        place  = bit_place[channel][index];
+        length = chain_length[chain];
+        seen   = chain_out(chain, first + length - place - 1);
+        unload_checks++;
+        if (seen !== captured[channel][index])
+          fail($sformatf("capture after shift edge %0d: out%0d bit %0d %b, scan_out[%0d] unloads %b",
+                         last_shift, channel, index, captured[channel][index], chain, seen));
+      end
+    end
+  endfunction
+
+  task automatic test_test_mode();
+    stream_word_t wanted;
+    stream_word_t captured [4];
+    int           burst_first [$];
+    int           burst_last  [$];
     int           burst;
+    int           bursts_checked;
     int           last_shift;
-    int           shift_checks;
     int           capture_checks;
-    int           shift_errors;
     int           errors_before;
     int           rounds;
+    int           longest;
+    stream_row_t  row;
+    bit           unload_due;
+    bit           window;
+    bit           pulses_seen;
+    bit           places_started;
+    int           reset_period;
+    string        shift_detail;
+    string        capture_detail;
 
-    // Schedule: idle, then bursts of 8 to 14 shift periods with gaps of 12
+    // Schedule: idle, a first burst long enough to find every chain, then
+    // bursts of 8 to 14 shift periods with gaps of 12. With chains, each
+    // later burst also runs through the longest chain.
     rounds = 10;
     repeat (4)
-      enabled.push_back(0);
-    for (int round = 0; round < rounds; round++) begin
-      burst = random_range(8, 14);
-      repeat (burst)
-        enabled.push_back(1);
-      repeat (12)
-        enabled.push_back(0);
-    end
-    enabled.push_back(1);
-    periods = enabled.size();
+      scan_schedule.push_back(0);
+    repeat (FIRST_BURST)
+      scan_schedule.push_back(1);
+    repeat (GAP)
+      scan_schedule.push_back(0);
+    burst_first.push_back(5);
+    burst_last.push_back(4 + FIRST_BURST - 1);
 
     // Other ports are not judged in test mode
     u_memory.ready_percent = 0;
@@ -1848,54 +2080,102 @@ module snare_tb;
     end
 
     errors_before  = error_count;
-    shift_errors   = 0;
-    shift_checks   = 0;
     capture_checks = 0;
+    bursts_checked = 0;
     last_shift     = -1;
+    unload_due     = 0;
+    places_started = 0;
+    reset_period   = -1;
+    for (int channel = 0; channel < 4; channel++)
+      place_missed[channel] = '{0, 0};
 
-    for (int period = 0; period < periods; period++) begin
+    for (int period = 0; period < scan_schedule.size(); period++) begin
       @(posedge scan_ph0);
       #1;
 
       // Resets asserted for the second half, which test mode must override
-      if (period == periods / 2) begin
+      if (reset_period >= 0 && period == reset_period) begin
         core_rst_n = 0;
         ring_rst_n = 0;
       end
 
-      for (int channel = 0; channel < channel_count; channel++) begin
-        value = stream_out(channel);
+      scan_seen.push_back(scan_out);
+      for (int channel = 0; channel < channel_count; channel++)
+        row[channel] = stream_out(channel);
+      stream_seen.push_back(row);
 
-        // Shift
-        if (period >= 6 && enabled[period] && enabled[period - 1] && enabled[period - 2] &&
-            enabled[period - 3] && enabled[period - 4] && enabled[period - 5]) begin
-          wanted = driven[channel][period - shift_delay(channel)];
-          shift_checks++;
-          if (value !== wanted) begin
-            shift_errors++;
-            fail($sformatf("shift period %0d: out%0d %017h, expected %017h", period, channel, value, wanted));
-          end
+      // Chains found after the first burst, and the rest of the schedule
+      if (period == burst_last[0] + 2) begin
+        find_chains(burst_first[0], burst_last[0]);
+        longest = 0;
+        for (int chain = 0; chain < CHAINS; chain++)
+          if (chain_length[chain] > longest)
+            longest = chain_length[chain];
+        for (int round = 0; round < rounds; round++) begin
+          burst = random_range(8, 14) + (chains_found ? longest + 2 : 0);
+          burst_first.push_back(scan_schedule.size() + 1);
+          burst_last.push_back(scan_schedule.size() + burst - 1);
+          repeat (burst)
+            scan_schedule.push_back(1);
+          repeat (GAP)
+            scan_schedule.push_back(0);
         end
+        if (chains_found) begin
+          burst_first.push_back(scan_schedule.size() + 1);
+          burst_last.push_back(scan_schedule.size() + longest + 9);
+          repeat (longest + 10)
+            scan_schedule.push_back(1);
+          repeat (4)
+            scan_schedule.push_back(0);
+        end else begin
+          scan_schedule.push_back(1);
+        end
+        reset_period = scan_schedule.size() / 2;
+      end
 
-        // Capture window ends one period before the next burst
-        if (last_shift >= 0 && period + 1 < periods && enabled[period + 1] && !enabled[period]) begin
+      // Shift, judged once a burst and the two periods after it are seen
+      if (bursts_checked < burst_last.size() && period == burst_last[bursts_checked] + 2) begin
+        if (chains_found) begin
+          check_chains(burst_first[bursts_checked], burst_last[bursts_checked]);
+          if (unload_due)
+            check_unload(burst_first[bursts_checked], captured, last_shift);
+        end else begin
+          check_streams(burst_first[bursts_checked], burst_last[bursts_checked]);
+        end
+        bursts_checked++;
+      end
+
+      // Capture window ends one period before the next burst
+      window = last_shift >= 0 && period + 1 < scan_schedule.size() && scan_schedule[period + 1] &&
+               !scan_schedule[period];
+      if (window) begin
+        pulses_seen = 1;
+        for (int channel = 0; channel < channel_count; channel++) begin
           capture_checks++;
-          if (capture_seen[channel].size() != 2)
+          if (capture_seen[channel].size() != 2) begin
+            pulses_seen = 0;
             fail($sformatf("capture after shift period %0d: out%0d changed %0d times, expected 2",
                            last_shift, channel, capture_seen[channel].size()));
-          else begin
+          end else if (!chains_found) begin
             for (int pulse = 0; pulse < 2; pulse++) begin
-              wanted = driven[channel][last_shift + 1 + pulse - shift_delay(channel)];
+              wanted = stream_driven[last_shift + 1 + pulse - shift_delay(channel)][channel];
               if (capture_seen[channel][pulse] !== wanted)
                 fail($sformatf("capture pulse %0d after shift period %0d: out%0d %017h, expected %017h",
                                pulse + 1, last_shift, channel, capture_seen[channel][pulse], wanted));
             end
           end
         end
+        if (chains_found && pulses_seen) begin
+          check_pulse_places(last_shift, !places_started);
+          places_started = 1;
+          for (int channel = 0; channel < channel_count; channel++)
+            captured[channel] = capture_seen[channel][1];
+        end
+        unload_due = chains_found && pulses_seen;
       end
 
       // Watch the capture window that follows the last shift edge
-      if (period > 0 && enabled[period - 1] && !enabled[period]) begin
+      if (period > 0 && scan_schedule[period - 1] && !scan_schedule[period]) begin
         last_shift = period - 1;
         for (int channel = 0; channel < channel_count; channel++) begin
           capture_seen[channel].delete();
@@ -1903,7 +2183,7 @@ module snare_tb;
         end
         capture_watch = 1;
       end
-      if (period + 1 < periods && enabled[period + 1])
+      if (period + 1 < scan_schedule.size() && scan_schedule[period + 1])
         capture_watch = 0;
 
       // Next values, taken at the next phase 0 edge
@@ -1911,15 +2191,25 @@ module snare_tb;
         in_data[channel]      = {$urandom, $urandom};
         in_valid[channel]     = 1'($urandom);
         in_seg_start[channel] = 1'($urandom);
-        driven[channel].push_back({in_seg_start[channel], in_valid[channel], in_data[channel]});
+        row[channel]          = {in_seg_start[channel], in_valid[channel], in_data[channel]};
       end
-      scan_en = (period + 1 < periods) ? enabled[period + 1] : 1'b0;
+      stream_driven.push_back(row);
+      scan_in = 12'($urandom);
+      scan_driven.push_back(scan_in);
+      scan_en = (period + 1 < scan_schedule.size()) ? scan_schedule[period + 1] : 1'b0;
     end
 
-    $display("CHECK %s %s %0d port checks over %0d shift bursts", padded("shift edges on every phase", 32),
-             shift_errors == 0 ? "PASS" : "FAIL", shift_checks, rounds);
-    check_line("two capture pulses per root", errors_before + shift_errors,
-               $sformatf("%0d capture windows on four streams", capture_checks / 4));
+    if (chains_found) begin
+      shift_detail   = $sformatf("%0d chain and port checks over %0d shift bursts", shift_checks, bursts_checked);
+      capture_detail = $sformatf("%0d capture windows on four streams, %0d bits unloaded",
+                                 capture_checks / 4, unload_checks);
+    end else begin
+      shift_detail   = $sformatf("%0d port checks over %0d shift bursts", shift_checks, bursts_checked);
+      capture_detail = $sformatf("%0d capture windows on four streams", capture_checks / 4);
+    end
+    $display("CHECK %s %s %s", padded("shift edges on every phase", 32), shift_errors == 0 ? "PASS" : "FAIL",
+             shift_detail);
+    check_line("two capture pulses per root", errors_before + shift_errors, capture_detail);
   endtask
 
   // ==========================================================================
