@@ -15,15 +15,26 @@ set_propagated_clock [all_clocks]
 
 # Repair
 # Sign-off extracts the final layout with its metal fill and read capture
-# setup 0.27 ns worse than this extraction, so setup keeps a margin of
-# 0.35 ns. Cells are sized before any buffer is added, and hold is repaired
-# only at the ends that miss, because hold cells already take about 2% of
-# the cell area.
+# setup 0.27 ns worse than this extraction, and flat timing another
+# 0.08 ns worse on the hit paths, so setup keeps a margin of 0.45 ns.
+# Hold keeps a margin of 0.05 ns, because sign-off read the west input
+# registers' hold in capture 0.035 ns worse than this extraction. Cells are
+# sized before any buffer is added, and hold is repaired only at the ends
+# under the margin, to keep the hold cells under 2% of the cell area.
+# Channel 0's west registers take the chip's stream inputs, whose budgets
+# count from the mean clock arrival. Flat timing read their hold in capture
+# 0.09 ns worse than this extraction, so they keep 0.1 ns more.
+set west_inputs [get_pins -quiet g_channel?0?.u_relay.west_*/CLK]
+if {[llength $west_inputs] == 0} {
+    utl::error FLW 1010 "no west input register of channel 0 was found"
+}
+set_clock_uncertainty -hold 0.15 $west_inputs
+
 remove_fillers
-repair_routed_timing -rounds 2 -setup_margin 0.35 -hold_margin 0.01 \
+repair_routed_timing -rounds 2 -setup_margin 0.45 -hold_margin 0.05 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -repair_args [list -sequence "size,swap,buffer" -skip_gate_cloning] \
-    -hold_args [list -hold_missed_only -max_buffer_percent 1]
+    -hold_args [list -hold_missed_only -max_buffer_percent 1 -warn_on_max_buffer_count]
 filler_placement $::env(FILL_CELLS)
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -5,6 +5,19 @@
 
 # Setup and hold are repaired once more on extracted parasitics, and the
 # changed nets are routed again. Sign-off's own extraction read setup
-# 0.25 ns worse than this one, so the setup margin covers that.
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# 0.25 ns worse than this one, and flat timing across the levels another
+# 0.08 ns worse on the hit paths, so the setup margin covers both. Hold is
+# repaired only at the ends under the margin: padding the ends above it
+# had added 229 hold cells for one end that missed by 2 ps.
+# Channel 0's west registers take the chip's stream inputs, whose budgets
+# count from the mean clock arrival. Flat timing read their hold in capture
+# 0.09 ns worse than this extraction, so they keep 0.1 ns more.
+set west_inputs [get_pins -quiet g_channel?0?.u_relay.west_*/CLK]
+if {[llength $west_inputs] == 0} {
+    utl::error FLW 1010 "no west input register of channel 0 was found"
+}
+set_clock_uncertainty -hold 0.15 $west_inputs
+
+repair_routed_timing -setup_margin 0.45 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -hold_args [list -hold_missed_only]
