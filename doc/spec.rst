@@ -256,9 +256,10 @@ first synthesis with scan flops for 62% utilization.
 Channels 0 and 1 sit above the strip (west and east, R0), and channels 2 and 3
 below it (MX), so that every copy's pin edge faces the strip and west stays
 west. Gaps between partitions, and between a partition and the strip, are at
-most 50 um. The strip is 400 um high. At the planned 300 um the strip's global
+most 50 um. The strip is 440 um high. At the planned 300 um the strip's global
 routing did not close (overflow 30,770 tracks), because the pins of all four
-partitions face it. The die is therefore 2,679 x 3,058 um (8.19 mm2). The north ports sit over the vertical gap between channels 0 and 1,
+partitions face it, and at 400 um it still left up to 15 tracks. The die is
+therefore 2,679 x 3,098 um (8.30 mm2). The north ports sit over the vertical gap between channels 0 and 1,
 the west and east ports within the strip's height. The five clock roots sit
 together under the north gap.
 
@@ -283,7 +284,7 @@ All macros           .              1.704      1.46       18
 The 64x64 macro is 2.5 times the estimate because its periphery does not
 shrink with the array. The partitions' logic is also larger than estimated,
 because every flip-flop is a scan flip-flop with a reset (63 to 69 um2). The
-die is therefore 8.19 mm2, above the owner's estimate of 5.9 mm2. The table
+die is therefore 8.30 mm2, above the owner's estimate of 5.9 mm2. The table
 below gives how it divides.
 
 ==================== ============ ===============================================
@@ -291,9 +292,9 @@ Part                 Area (mm2)   Basis
 ==================== ============ ===============================================
 Partition            4 x 1.623    0.401 mm2 of SRAM and 0.624 mm2 of cells at
                                   63% after routing
-Strip                1.07         2,679 x 400 um
+Strip                1.18         2,679 x 440 um
 Gaps and margins     0.63         at most 50 um between blocks, and the die edge
-Die                  8.19         2,679 x 3,058 um
+Die                  8.30         2,679 x 3,098 um
 ==================== ============ ===============================================
 
 6.2 Throughput

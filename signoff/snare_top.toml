@@ -6,6 +6,10 @@
 include = "signoff/snare_top.limits.toml"
 design  = "designs/snare_top.json"
 
+# The kit's DRC deck with its extra rules runs on one core over the whole
+# merged die; its latch-up rules alone took over an hour.
+patience = 4
+
 [files]
 synth = "build/snare_top/results/ihp-sg13g2/snare_top/base/1_2_yosys.v"
 def   = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.def"

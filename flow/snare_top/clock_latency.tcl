@@ -15,9 +15,12 @@ proc ::pin_latency {pin clock corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# Insertion delay of the partition's clock pin from its Liberty view, in
-# ns, midway between its min_clock_tree_path and max_clock_tree_path rise
-# values at a clock slew of 0.1 ns; empty where the view has none.
+# Insertion delay of the partition's registers from its Liberty view, in
+# ns: the max_clock_tree_path rise value at a clock slew of 0.1 ns; empty
+# where the view has none. The min_clock_tree_path value belongs to the
+# SRAM clock pins, which the partition's tree advances on purpose, so a
+# midpoint of the two would put the top's registers ahead of the
+# partition's.
 proc ::partition_insertion {liberty pin {slew 0.1}} {
     if {![file exists $liberty]} {
         return ""
@@ -35,7 +38,7 @@ proc ::partition_insertion {liberty pin {slew 0.1}} {
     }
     set number {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?}
     set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
+    foreach kind {max_clock_tree_path} {
         set arc [string first $kind $block]
         if {$arc < 0} {
             return ""
@@ -53,7 +56,7 @@ proc ::partition_insertion {liberty pin {slew 0.1}} {
         }
         lappend values [::interpolate $index $table $slew]
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+    lindex $values 0
 }
 
 # Linear interpolation in a one-dimensional table

@@ -39,9 +39,10 @@ endif
 # for the supply taps on the north and south edges. About 2,100 nets cross
 # the middle of the strip lengthwise (streams, fetch, hits and status of
 # the channels across the middle), and only Metal3 and Metal5 run that way
-# there, so the strip is 400 um high rather than the first 300. Global
-# routing overflowed at 300 and 380 um.
-STRIP_HEIGHT  = 400
+# there, so the strip is 440 um high rather than the first 300. Global
+# routing overflowed at 300 and 380 um, and at 400 um it still left up to
+# 15 tracks, as the placement moved.
+STRIP_HEIGHT  = 440
 PARTITION_GAP = 40
 DIE_MARGIN    = 30.24
 
@@ -76,9 +77,14 @@ export PIN_LAYERS_VERTICAL   = Metal2 Metal4
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY = 0.60
+# The strip's logic gathers where the four partitions' buses meet. At a
+# density of 0.6 that cluster overflowed global routing, and at 0.35 the
+# longer wires across the strip did.
+export PLACE_DENSITY = 0.45
 
-# The top's four chains run from scan_in[8] to scan_in[11].
+# The top's four chains run from scan_in[8] to scan_in[11]. The reset
+# synchronizers stay off them, as in the partition.
+export SCAN_SKIP_INSTANCES   = u_core_reset.* u_ring_reset.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_PORT       = 8
@@ -98,7 +104,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TOP)/cts.tcl
 export FLOW_SDC_FILE          = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.sdc
 export SETUP_SLACK_MARGIN     = 0.3
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Hold after the tree is repaired only where it misses, and a margin just
+# under zero keeps the repair from padding near misses. The repair on the
+# extracted routes keeps the real margin.
+export HOLD_SLACK_MARGIN      = -0.01
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -8,10 +8,10 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 # The top's registers and each partition's registers must see core_clk
 # within a fraction of the 0.3 ns allowed between the levels. A
 # partition's registers are taken at its clk pin plus the insertion delay
-# of its Liberty view. Whichever side is early gets delay cells right
-# behind its clock root, at the slow corner, one at a time. Small steps
-# use a strong buffer, because the last cell drives the partition's clk
-# pin and the partition's own arcs grow with the slew there.
+# of its Liberty view. Whichever side is early gets a strong buffer right
+# behind its clock root, at the slow corner, one at a time. The last
+# buffer drives the partition's clk pin, whose own arcs grow with the slew
+# there.
 set insertion [::partition_insertion $::env(CHANNEL_SLOW_LIB) clk]
 if {$insertion eq ""} {
     utl::warn FLW 1001 "no insertion delay in $::env(CHANNEL_SLOW_LIB), so the levels are not balanced"
@@ -20,8 +20,18 @@ if {$insertion eq ""} {
 
 set block     [ord::get_db_block]
 set tolerance 0.1
+
+# The top's registers are aimed 0.1 ns ahead of the partitions'. The relay
+# registers take the partitions' stream outputs straight from their
+# registers, and a later top clock cost about 220 hold cells there, while
+# the hit paths into the merger have setup slack to give.
+set top_lead 0.1
 set corner    slow
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# Balancing is done in strong buffers, not delay cells, so that the levels
+# stay together at the fast corner too. Delay cells balanced at the slow
+# corner left the top's registers 0.08 ns behind the partitions' at the
+# fast corner, where the west inputs of channel 0 then missed hold.
 set step_cell  [[ord::get_db] findMaster sg13g2_buf_8]
 
 set registers {}
@@ -62,9 +72,9 @@ proc ::top_latency {registers corner} {
 # The ring root is delayed with the core root, so that both top trees
 # keep shifting together on phase 0.
 set top_roots {u_test_ctrl.u_core_mux.u_mux u_test_ctrl.u_ring_mux.u_mux}
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
     set top [::top_latency $registers $corner]
-    set late $top
+    set late [expr {$top + $top_lead}]
     set levels {}
     foreach name $partitions {
         set level [expr {[::pin_latency $name/clk core_clk $corner] + $insertion}]
@@ -75,17 +85,15 @@ for {set round 0} {$round < 12} {incr round} {
         [join [lmap {name level} $levels {format %.3f $level}] " "]]
 
     set changed 0
-    if {$late - $top > $tolerance} {
-        set cell [expr {$late - $top > 0.4 ? $delay_cell : $step_cell}]
+    if {$late - $top - $top_lead > $tolerance} {
         foreach root $top_roots {
-            ::delay_net [[[$block findInst $root] findITerm X] getNet] $cell
+            ::delay_net [[[$block findInst $root] findITerm X] getNet] $step_cell
         }
         set changed 1
     }
     dict for {name level} $levels {
         if {$late - $level > $tolerance} {
-            set cell [expr {$late - $level > 0.4 ? $delay_cell : $step_cell}]
-            ::delay_net [[[$block findInst $name] findITerm clk] getNet] $cell
+            ::delay_net [[[$block findInst $name] findITerm clk] getNet] $step_cell
             set changed 1
         }
     }
@@ -94,6 +102,72 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 utl::info FLW 1003 [format "%d delay cells put behind the clock roots, partition insertion %.3f ns" $::level_delays $insertion]
+
+# ----------------------------------------------------------------------------
+# Lockup latches and capture controller
+# ----------------------------------------------------------------------------
+
+# The lockup latches of each hop take the clock of the partition before
+# them at its clk pin, and the capture controller's flops take core_clk
+# ahead of the clock roots. Both would lead every other core-clock sink by
+# over a nanosecond. Delay cells ahead of their clock pins bring the
+# latches to their partition's registers and the controller's flops to the
+# top's, one cell at a time.
+proc ::delay_pins {pins target cell_name name} {
+    set cell [[ord::get_db] findMaster $cell_name]
+    set step_cell [[ord::get_db] findMaster sg13g2_buf_8]
+
+    # A strong buffer drives the pins of each net, and the delay cells go
+    # ahead of it, so that the clock pins keep a sharp slew.
+    set loads {}
+    foreach pin $pins {
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set inputs {}
+    foreach {net net_pins} $loads {
+        set buffer "level_delay_$::level_delays"
+        insert_buffer -buffer_cell [$step_cell getName] -load_pins $net_pins \
+            -buffer_name $buffer -net_name "${buffer}_net"
+        incr ::level_delays
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $net_pins 0]] -filter "direction == output"]
+        lappend inputs [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+    estimate_parasitics -placement
+
+    for {set round 0} {$round < 12} {incr round} {
+        set latency [lindex [::latency_spread $pins core_clk slow] 0]
+        set gap [expr {$target - $latency}]
+        utl::info FLW 1006 [format "%s round %d: %.3f ns, aim %.3f ns" $name $round $latency $target]
+        if {$gap <= $::tolerance} break
+        set master [expr {$gap > 0.6 ? $cell : $step_cell}]
+        foreach input $inputs {
+            set buffer "level_delay_$::level_delays"
+            insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $input] \
+                -buffer_name $buffer -net_name "${buffer}_net"
+            incr ::level_delays
+        }
+        estimate_parasitics -placement
+    }
+}
+set ::tolerance $tolerance
+
+foreach partition $partitions {
+    regexp {[0-9]+$} $partition index
+    set pins [get_pins -quiet "g_hop?$index?.g_chain*.u_lockup.u_latch/GATE_N"]
+    if {[llength $pins] == 0} continue
+    set target [expr {[::pin_latency $partition/clk core_clk $corner] + $insertion}]
+    ::delay_pins $pins $target sg13g2_dlygate4sd3_1 "lockups of $partition"
+}
+
+set controller {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match u_test_ctrl.* [get_full_name [$pin instance]]]} {
+        lappend controller $pin
+    }
+}
+if {[llength $controller] > 0} {
+    ::delay_pins $controller [::top_latency $registers $corner] sg13g2_dlygate4sd3_1 "capture controller"
+}
 
 # ----------------------------------------------------------------------------
 # Test clocks

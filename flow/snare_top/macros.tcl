@@ -59,7 +59,7 @@ foreach {name x y orientation} $partitions {
 # block of buffer logic. A column at the east end stays free for the output
 # registers at the pins.
 set east_column 80.0
-set sram_space  20.0
+set sram_space  40.0
 
 set srams [instances_of RM_IHPSG13_1P_256x32_*]
 if {[llength $srams] != 2} {

@@ -51,14 +51,21 @@ proc clock_source {iterm} {
 # Only flops behind a clock root are scanned. The divider, the scan-enable
 # retiming flops and the capture controller take scan_clk or core_clk
 # straight from their ports, because they make the shift and capture
-# clocks themselves.
+# clocks themselves. The reset synchronizers' stages stay off the chains
+# too, because the reset ports clear them directly, also while shifting.
 set flops {}
 set kept  {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $scan_twin $master]} continue
+    set skip 0
+    foreach pattern $::env(SCAN_SKIP_INSTANCES) {
+        if {[string match $pattern [$inst getName]]} {
+            set skip 1
+        }
+    }
     set source [clock_source [$inst findITerm CLK]]
-    if {$source eq "port" || $source eq "none"} {
+    if {$skip || $source eq "port" || $source eq "none"} {
         lappend kept [$inst getName]
     } else {
         lappend flops $inst
@@ -102,4 +109,4 @@ foreach flop $flops {
     [$scan_flop findITerm SCD] connect [[$scan_flop findITerm Q] getNet]
 }
 
-utl::info FLW 962 "[llength $flops] flops replaced by scan flops, [llength $kept] test-control flops kept"
+utl::info FLW 962 "[llength $flops] flops replaced by scan flops, [llength $kept] test-control and synchronizer flops kept"

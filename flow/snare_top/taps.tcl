@@ -13,6 +13,11 @@ set die        [$block getDieArea]
 set tap_layer  [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [expr {int(20.0 * $dbu)}]
 
+# The pins' edges must lie on the manufacturing grid, as the die's width
+# divides into sixths off it.
+set grid       [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+set tap_length [expr {$tap_length / (2 * $grid) * 2 * $grid}]
+
 foreach {net_name type} {VDD POWER VSS GROUND} {
     set net [$block findNet $net_name]
 
@@ -43,7 +48,7 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
 
     foreach strap [list $north $south] {
         foreach share {1 3 5} {
-            set x [expr {([$die xMin] + [$die xMax]) * $share / 6}]
+            set x [expr {([$die xMin] + [$die xMax]) * $share / 6 / $grid * $grid}]
             set pin [odb::dbBPin_create $bterm]
             odb::dbBox_create $pin $tap_layer \
                 [expr {$x - $tap_length / 2}] [$strap yMin] [expr {$x + $tap_length / 2}] [$strap yMax]

@@ -39,7 +39,7 @@ targets named, on the same layouts.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | passes | sign-off `mutants` |
 | LVS, DRC | clean | clean | LVS clean; DRC not finished | sign-off `lvs`, `drc` (runs/signoff_snare_top.rst) |
 | Cells, synthesized | about 30,000 a partition | 29,883 | 7,976 | runs/cell_counts.rst |
-| Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.19 mm2 | doc/spec.rst, section 6.1 |
+| Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.30 mm2 | doc/spec.rst, section 6.1 |
 
 ## Status
 
