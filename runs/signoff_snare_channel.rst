@@ -11,62 +11,69 @@ Sign-off of the channel partition
 =====
 
 ``signoff run signoff/snare_channel.toml --record`` ran on the partition built
-by ``make snare_channel-views`` from commit effda06 (RTL as of 3af10fc, SRAM
-clock feed with the fanout guard). It checked the testbench on RTL and on the
-synthesized and routed netlists, coverage and mutants, equivalence with the
-RTL, crossings, timing in func, shift and capture at the slow, typical and
-fast corners with extracted parasitics, slew, capacitance and fanout, the
-grid and static drop at the workload's peak window, DRC and LVS. Its
-figures are in runs/signoff.csv.
+by ``make snare_channel-views`` from commit 0afab26 (layer reserves and the
+56 um L1 channel, runs/snare_channel_grt_channels.rst; tree check from
+runs/rtl_changes.rst, which leaves the netlist as it was). It checked the
+testbench on RTL and on the synthesized and routed netlists, coverage and
+mutants, equivalence with the RTL, crossings, timing in func, shift and
+capture at the slow, typical and fast corners with extracted parasitics,
+slew, capacitance and fanout, the grid and static drop at the workload's
+peak window, DRC with the kit's extra rules, and LVS. Its figures are in
+runs/signoff.csv.
 
 2 Result
 ========
 
-The run gave SIGNOFF PASS. Its summary lines are given below.
+The run gave SIGNOFF PASS, with setup slack +0.462 ns, hold slack
++0.045 ns and 32.6 mW at the peak window. Its summary lines are given
+below, in the order the checks finished.
 
 ::
 
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 5 s
-    PASS  placement    3 of 3 items passed, 12 s
-    PASS  structure    7 of 7 items passed, 19 s
-    PASS  grid         7 of 7 items passed, 21 s
-    PASS  antenna      1 of 1 items passed, 33 s
-    PASS  bench        14 of 14 items passed, 56 s
-    PASS  equiv        6 of 6 items passed, 61 s
-    PASS  macros       11 of 11 items passed, 81 s
-    PASS  parasitics   3 of 3 items passed, 81 s
-    PASS  crossings    5 of 5 items passed, 82 s
-    PASS  electrical   28 of 28 items passed, 83 s
-    PASS  corners      15 of 15 items passed, 85 s
-    PASS  slack        57 of 57 items passed, 87 s
-    PASS  rtl          6 of 6 items passed, 122 s
-    PASS  coverage     3 of 3 items passed, 125 s
-    PASS  exceptions   3 of 3 items passed, 176 s
-    PASS  constrained  26 of 26 items passed, 189 s
-    PASS  clocks       15 of 15 items passed, 189 s
-    PASS  sdc          29 of 29 items passed, 203 s
-    PASS  routing      6 of 6 items passed, 272 s
-    PASS  lvs          11 of 11 items passed, 608 s
-    PASS  gatesim      22 of 22 items passed, 701 s
-    PASS  mutants      2 of 2 items passed, 811 s
-    PASS  power        3 of 3 items passed, 1011 s
-    PASS  ir           2 of 2 items passed, 1054 s
-    PASS  drc          3 of 3 items passed, 1148 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 20 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 43 s
+    PASS  crossings    5 of 5 items passed, 102 s
+    PASS  bench        14 of 14 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 106 s
+    PASS  macros       11 of 11 items passed, 107 s
+    PASS  parasitics   3 of 3 items passed, 126 s
+    PASS  electrical   28 of 28 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    PASS  corners      15 of 15 items passed, 130 s
+    PASS  slack        57 of 57 items passed, 132 s
+    PASS  rtl          6 of 6 items passed, 254 s
+    PASS  exceptions   3 of 3 items passed, 283 s
+    PASS  clocks       15 of 15 items passed, 283 s
+    PASS  constrained  26 of 26 items passed, 284 s
+    PASS  sdc          29 of 29 items passed, 326 s
+    PASS  routing      6 of 6 items passed, 456 s
+    PASS  lvs          11 of 11 items passed, 663 s
+    PASS  gatesim      22 of 22 items passed, 1058 s
+    PASS  mutants      2 of 2 items passed, 1235 s
+    PASS  power        3 of 3 items passed, 1603 s
+    PASS  drc          3 of 3 items passed, 1649 s
+    PASS  ir           2 of 2 items passed, 1660 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
-    figures: bench_node_words_per_kcycle=981 bench_peak_from_ns=2.0738e+06 bench_peak_to_ns=2.2593e+06 synth_cells=29883 die_area_um2=1.6229e+06 core_area_um2=1.5843e+06 cell_area_um2=6.3011e+05 wire_leng
     SIGNOFF PASS snare_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The run before it, on the layout of commit effda06, also gave SIGNOFF PASS
+(setup +0.325 ns, hold +0.067 ns). Its global route had left 83 tracks of
+overflow, which the layout of this run removed.
 
 3 Before
 ========
 
-The two runs before it failed. The first (RTL at d9ca103) failed the bench
+The first three runs failed. The first (RTL at d9ca103) failed the bench
 build, because the partition's configuration did not name the top's
 hit-buffer SRAM, and failed equivalence for want of the inserted scan ports.
 After those entries the second run failed only ``gatesim`` (the bench judged
