@@ -9,12 +9,13 @@
 # 0.08 ns worse on the hit paths, so the setup margin covers both. Hold is
 # repaired only at the ends under the margin: padding the ends above it
 # had added 229 hold cells for one end that missed by 2 ps.
-# Channel 0's west registers take the chip's stream inputs, whose budgets
-# count from the mean clock arrival. Flat timing read their hold in capture
-# 0.09 ns worse than this extraction, so they keep 0.1 ns more.
-set west_inputs [get_pins -quiet g_channel?0?.u_relay.west_*/CLK]
+# The relays' west registers take the chip's stream inputs, whose budgets
+# count from the mean clock arrival. Sign-off and flat timing read their
+# hold in capture up to 0.09 ns worse than this extraction, so they keep
+# 0.1 ns more.
+set west_inputs [get_pins -quiet g_channel*.u_relay.west_*/CLK]
 if {[llength $west_inputs] == 0} {
-    utl::error FLW 1010 "no west input register of channel 0 was found"
+    utl::error FLW 1010 "no west input register of a relay was found"
 }
 set_clock_uncertainty -hold 0.15 $west_inputs
 
