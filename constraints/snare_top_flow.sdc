@@ -125,3 +125,12 @@ set_multicycle_path -setup 2 -end -from $scan_enable_flops -to $shift_phases
 set_multicycle_path -hold  1 -end -from $scan_enable_flops -to $shift_phases
 set_max_delay -ignore_clock_latency 31.25  -from $scan_enable_flops -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 7.8125 -from $scan_enable_flops -to [get_pins u_test_ctrl.u_enable_sync.first*/D]
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# The hit buffer's SRAM data outputs allow 64 fF. Sign-off's max RC corner
+# reads about 12% more than the layout's own extraction, and one output
+# reached 68 fF there, so the layout holds them to 50 fF.
+set_max_capacitance 0.050 [get_pins -hierarchical */A_DOUT*]

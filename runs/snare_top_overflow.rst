@@ -63,8 +63,29 @@ changed the placement, so the strip was raised to 440 um. Four runs at
 ended global routing with no overflow. The die grows from 8.19 to
 8.30 mm2.
 
-3 Not checked
+3 Drop under the shift load
+==========================
+
+The narrower stacks put more resistance between the rails and the
+straps. ``make shift-ir`` gave the drops below at 1.25 times the shift
+load, against 1.25% for the top, each on a layout of the strip at 440 um.
+
+================================================ ========== ========== ==========
+Rail via stacks, TopMetal1 pitch                 VDD        VSS        Overflow
+================================================ ========== ========== ==========
+As wide as the strap, 75.6 um                    1.113%     1.215%     15 to 27
+Four cut columns, 75.6 um                        1.411%     1.514%     0
+Eight cut columns, 75.6 um                       1.227%     1.258%     0
+Single cuts split on every second track          12.98%     11.00%     0
+Four cut columns, 37.8 um                        1.137%     1.131%     0
+================================================ ========== ========== ==========
+
+The split cuts left most rails unjoined and were dropped at once. The
+strip's TopMetal1 straps now stand at 37.8 um with stacks of four cut
+columns, which keeps both the routing and the drop within their limits.
+
+4 Not checked
 =============
 
-The effect of the narrower via stacks on the rails' current density is
-judged by sign-off's grid and IR checks only (runs/signoff_snare_top.rst).
+Current density in the narrower stacks is judged by sign-off's grid and
+IR checks only (runs/signoff_snare_top.rst).

@@ -50,11 +50,15 @@ utl::info FLW 955 [format "TopMetal2 straps at a pitch of %.2f um from %.2f um" 
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1    -width 0.44  -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 6.00  -spacing 4.00 -pitch 75.60 -offset 19.00
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.00  -spacing 4.00 -pitch 37.80 -offset 19.00
 add_pdn_stripe -grid top -layer TopMetal2 -width 20.00 -pitch $tm2_pitch -offset $tm2_offset
-# The rails rise to TopMetal1 through narrow via stacks, so that Metal2
-# and Metal4 keep most of their tracks under each strap, where the strip's
-# vertical wires would otherwise find a wall every 75.6 um.
+
+# The rails rise to TopMetal1 through via stacks of four cut columns, so
+# that Metal2 and Metal4 keep most of their tracks under each strap. Stacks
+# as wide as the strap closed those layers over it, and the strip's
+# vertical wires overflowed there. The straps stand at 37.8 um, half the
+# first pitch, so that the shift load's drop stays within the top's share
+# through the narrower stacks.
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
