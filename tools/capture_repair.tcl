@@ -17,19 +17,19 @@ set_propagated_clock [all_clocks]
 # Sign-off extracts the final layout with its metal fill and read capture
 # setup 0.27 ns worse than this extraction, and flat timing another
 # 0.08 ns worse on the hit paths, so setup keeps a margin of 0.45 ns.
-# Hold keeps a margin of 0.05 ns, because sign-off read the west input
-# registers' hold in capture 0.035 ns worse than this extraction. Cells are
-# sized before any buffer is added, and hold is repaired only at the ends
-# under the margin, to keep the hold cells under 2% of the cell area.
-# The relays' west registers take the chip's stream inputs, whose budgets
-# count from the mean clock arrival. Sign-off and flat timing read their
-# hold in capture up to 0.09 ns worse than this extraction, so they keep
-# 0.1 ns more.
-set west_inputs [get_pins -quiet g_channel*.u_relay.west_*/CLK]
+# Hold keeps a margin of 0.05 ns. Cells are sized before any buffer is
+# added, and hold is repaired only at the ends under the margin, to keep
+# the hold cells near 2% of the cell area.
+
+# The relays' west registers and the fetch arbiter's return registers
+# take the chip's inputs, whose budgets count from the mean clock arrival.
+# Sign-off and flat timing read their hold in capture up to 0.06 ns worse
+# than this extraction, so they keep 0.07 ns more.
+set west_inputs [get_pins -quiet {g_channel*.u_relay.west_*/CLK u_fetch_arbiter.fetch_ret_*/CLK}]
 if {[llength $west_inputs] == 0} {
-    utl::error FLW 1010 "no west input register of a relay was found"
+    utl::error FLW 1010 "no register behind the chip's inputs was found"
 }
-set_clock_uncertainty -hold 0.15 $west_inputs
+set_clock_uncertainty -hold 0.12 $west_inputs
 
 remove_fillers
 repair_routed_timing -rounds 2 -setup_margin 0.45 -hold_margin 0.05 \
