@@ -201,10 +201,12 @@ reason = "the flops' scan enable is static from four core cycles before the firs
 
 # A chain that ends on ring-clock flops reaches scan_out, whose budget is
 # the core clock's in func; scan_en is low there, so the path carries
-# nothing, and the tester reads scan_out only in shift.
+# nothing, and the tester reads scan_out only in shift. Every ring-clock
+# flop lies in the command block, and which of them end the chains
+# follows the placement.
 [[crossing]]
 scheme = "other"
-from   = ["u_command.u_ring.copy_base", "u_command.u_ring.base", "u_command.u_cdc.u_ring_core_answer.second"]
+from   = ["u_command.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan chain ends, static with scan_en low"

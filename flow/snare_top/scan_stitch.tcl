@@ -100,6 +100,36 @@ proc ::first_stage {inst} {
     return 0
 }
 
+# A flop launches a crossing when its output reaches a flop of the other
+# domain through logic alone, as the request and answer flops of the
+# handshakes do. The search stops at flops and after a few cells.
+proc ::crossing_source {inst} {
+    set root [::clock_root [$inst findITerm CLK]]
+    set nets [list [[$inst findITerm Q] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match sg13g2_*df* [[$load getMaster] getName]]} {
+                    if {[::clock_root [$load findITerm CLK]] ne $root} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
@@ -180,13 +210,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$buffer findITerm X] getNet]
     }
 
-    # A chain never ends on a synchronizer's first stage, so such a flop
-    # at the end trades places with the flop before it.
+    # A chain never ends on a synchronizer's first stage or on a flop that
+    # launches a crossing, whose only loads must be the synchronizer. Such a
+    # flop at the end trades places with the nearest flop before it.
     set core_part [lindex $core_order $chain]
     set ring_part [lindex $ring_order $chain]
     set order [concat $core_part $ring_part]
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [::first_stage [lindex $order $last]]} {
+    while {$last > 0 && ([::first_stage [lindex $order $last]] || [::crossing_source [lindex $order $last]])} {
         incr last -1
     }
     if {$last != [llength $order] - 1} {
