@@ -119,8 +119,8 @@ Setup at the fast corner is given for reference only. The flat figures rest on t
 not sign-off's, and the SRAM timing is the kit's Liberty. Flat timing of
 the ring and shift clocks' skew was not measured.
 
-6 Latest run
-============
+6 Run of the first routed layout
+================================
 
 After the scan-enable change, the capture balance and the last repairs
 (commit 48e3893 and later, layout of 10:08), ``make flat-timing`` gave the
@@ -141,3 +141,44 @@ corner (1.396 ns behind the roots) and the levels lie 0.103 ns apart. The
 partitions' mean arrival is 2.233 ns and the top's 2.129 ns. Hold at
 channel 0's west inputs is 0.455 ns (slow) and 0.160 ns (fast). The misses
 stand in signoff/pending.
+
+7 Latest run
+============
+
+The layout of commit 14ba071 changed the clock structure of the top. The
+level balance now aims the top's registers at the partitions' registers
+(the view's max_clock_tree_path, 1.40 ns at the slow corner) less 0.1 ns,
+in strong buffers rather than delay cells, so that the levels stay
+together at the fast corner too. The lockup latches of each hop and the
+capture controller's flops, which had taken their clock 1.2 to 1.9 ns
+ahead of every other sink, get delay cells behind a strong buffer that
+bring them to their partition's and the top's registers. ``make
+flat-timing`` then gave the figures below, in ns.
+
+=========================== ============= ============= =============
+Figure                      func          shift         capture
+=========================== ============= ============= =============
+Setup WNS, slow             0.346         1.099         0.352
+Hold WNS, slow              0.209         0.134         0.208
+Hold WNS, fast              0.018         0.018         0.018
+=========================== ============= ============= =============
+
+Every figure passes. The table below gives the core clock over every
+sink in the functional mode, in ns.
+
+================================ ============= =============
+Figure                           Slow          Fast
+================================ ============= =============
+Skew over every sink (0.8)       0.683 PASS    0.255 PASS
+Partition means                  2.291 to 2.419
+Top mean                         2.336
+Levels apart (0.3)               0.023 PASS    -0.041 PASS
+West inputs of u_channel0, hold  0.476 PASS    0.199 PASS
+================================ ============= =============
+
+The earliest sinks are now the partitions' SRAM clock pins (1.874 ns), which
+the partition advances on purpose (R13), and the latest are partition
+registers (2.557 ns). The hit path into the merger, which missed by
+0.068 ns before, gains from the top's repair aiming at 0.45 ns of setup
+margin and from the strip no longer routing round congestion.
+
