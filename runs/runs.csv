@@ -39,3 +39,10 @@ snare_channel_overflow,2026-12-21,snare_channel,final,0.507,0.000,0.229,7,0,,Met
 snare_channel_overflow,2026-12-21,snare_channel,final,0.427,0.000,0.213,29,0,,Metal2 adjustment 0.50: mouth overflow back; taken back
 snare_channel_overflow,2026-12-21,snare_channel,final,0.540,0.000,0.194,4,0,,L1 channel 56 um with Metal2 0.55
 snare_channel_overflow,2026-12-21,snare_channel,final,0.471,0.000,0.172,0,0,,Metal4 adjustment 0.05: no overflow before detailed routing
+snare_top_overflow,2026-12-21,snare_top,grt,,,,1863,,,before: layout of 00d6943
+snare_top_overflow,2026-12-21,snare_top,grt,,,,633,,,density 0.45; Metal3 0.10 and Metal5 0.05 reserves
+snare_top_overflow,2026-12-21,snare_top,grt,,,,55,,,Metal2 0.35 Metal3 0.05 Metal4 0.10 Metal5 0; SRAM gap 40 um
+snare_top_overflow,2026-12-21,snare_top,grt,,,,15,,,strip 440 um with full rail via stacks
+snare_top_overflow,2026-12-21,snare_top,final,,,,0,0,,rail via stacks of four cut columns; shift drop 1.514% fails
+snare_top_overflow,2026-12-21,snare_top,final,,,,0,0,,straps at 37.8 um with four-column stacks; shift drop 1.131%
+snare_top_final,2026-12-21,snare_top,final,0.404,0.000,0.035,0,0,206208,sign-off slack all modes; flat setup +0.346 hold +0.018; skew 0.683 ns; hold cells 2.24%

@@ -105,3 +105,21 @@ snare_top      1.173%   1.217%   1.25%
 
 Added, the two levels drop 16.2 mV at 1.25 times the shift load, against
 24 mV.
+
+6 Run of the layout without overflow
+====================================
+
+The strip's straps were moved to a pitch of 37.8 um with rail via stacks
+of four cut columns (runs/snare_top_overflow.rst), and the partition was
+routed again with lighter layer reserves. ``make shift-ir`` on the layouts
+of commit 14ba071 gave the drops below at 1.25 times the shift load.
+
+============== ======== ======== ================
+Level          VDD      VSS      Limit at 1.25x
+============== ======== ======== ================
+snare_channel  0.148%   0.122%   0.75%
+snare_top      1.125%   1.132%   1.25%
+============== ======== ======== ================
+
+Added, the two levels drop 15.4 mV at 1.25 times the shift load, against
+24 mV.
