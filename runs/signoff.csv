@@ -15,3 +15,20 @@ snare_channel,setup_slack_ns,0.462413
 snare_channel,synth_cells,29883
 snare_channel,timed_endpoints,37414
 snare_channel,wire_length_um,2.15762e+06
+snare_top,bench_node_words_per_kcycle,981
+snare_top,bench_peak_from_ns,2.07378e+06
+snare_top,bench_peak_to_ns,2.25927e+06
+snare_top,cell_area_um2,206208
+snare_top,core_area_um2,7.94773e+06
+snare_top,die_area_um2,8.29956e+06
+snare_top,excepted_endpoints,10339
+snare_top,exceptions,29
+snare_top,hold_slack_ns,0.034515
+snare_top,max_delays_ns,39.0625
+snare_top,multicycles,3
+snare_top,period_ns,7.8125
+snare_top,power_mw,154.156
+snare_top,setup_slack_ns,0.404275
+snare_top,synth_cells,6145
+snare_top,timed_endpoints,18255
+snare_top,wire_length_um,2.71956e+06

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. signoff_snare_top.rst
-.. Whole sign-off run of the top level
+.. Whole sign-off runs of the top level
 .. ============================================================================
 
 ============================
@@ -10,52 +10,85 @@ Sign-off of the top level
 1 Run
 =====
 
-``signoff run signoff/snare_top.toml`` ran on the top built by ``make
-snare_top-final`` from commit 00d6943 (capture balance and repair stage,
-lockup-latch tie nets renamed), with the partition's views of commit
-effda06, whose own whole run passed (runs/signoff_snare_channel.rst). The
-top's configuration then gained the lockup latches under ``[[allow]]``.
+``signoff run signoff/snare_top.toml --record`` ran on the top built by
+``make snare_top-final`` from commit 14ba071, with the partition's views
+of the same commit, whose own whole run passed
+(runs/signoff_snare_channel.rst). It checked the testbench on RTL and on
+the synthesized and routed netlists (the partitions simulated from their
+RTL), coverage and mutants, equivalence with ``scan_en`` and ``test_mode``
+low, crossings, timing in func, shift and capture at the slow, typical and
+fast corners with the partition's Liberty views, slew, capacitance and
+fanout, clock-pin slew and port skew, the grid and static drop from the six
+TopMetal2 taps of each rail at the workload's peak window, DRC and LVS of
+the merged GDS with the partitions as checked black boxes, and the levels
+and goals. Its figures are in runs/signoff.csv.
+
+DRC ran the kit's main rules only (``[decks] extra_rules = false``, as a
+release does above 10,000 cells). An earlier run on the layout of commit
+00d6943 ran the extra rules as well: every deck but the latch-up rules
+ended without a marker, and the latch-up deck, on one core, had not ended
+after three hours when it was stopped. That run's back-end rules also
+found 32 markers of ``topmetal2_pin_Offgrid`` at the supply taps, whose
+x positions were sixths of the die width off the 5 nm grid. The taps are
+now placed on the grid (``flow/snare_top/taps.tcl``).
 
 2 Result
 ========
 
-The summary lines of the run are given below, in the order the checks
-finished.
+The run gave SIGNOFF PASS, with setup slack +0.404 ns and hold slack
++0.035 ns over every mode and corner, and 154.2 mW at the peak window.
+Its summary lines are given below, in the order the checks finished.
 
 ::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 2 s
     PASS  design       14 of 14 items passed, 3 s
-    PASS  structure    7 of 7 items passed, 11 s
-    PASS  placement    3 of 3 items passed, 39 s
-    PASS  antenna      1 of 1 items passed, 150 s
-    PASS  grid         7 of 7 items passed, 179 s
-    PASS  bench        17 of 17 items passed, 203 s
-    FAIL  crossings    3 of 6 items passed, 219 s
-    PASS  routing      6 of 6 items passed, 419 s
-    PASS  parasitics   3 of 3 items passed, 428 s
-    PASS  electrical   28 of 28 items passed, 430 s
-    PASS  slack        66 of 66 items passed, 432 s
-    PASS  corners      15 of 15 items passed, 441 s
-    PASS  macros       11 of 11 items passed, 530 s
-    PASS  power        5 of 5 items passed, 539 s
-    PASS  coverage     3 of 3 items passed, 542 s
-    FAIL  gatesim      12 of 24 items passed, 552 s
-    PASS  clocks       18 of 18 items passed, 571 s
-    PASS  constrained  26 of 26 items passed, 572 s
-    PASS  exceptions   3 of 3 items passed, 573 s
-    PASS  sdc          31 of 31 items passed, 576 s
-    FAIL  equiv        5 of 6 items passed, 942 s
-    PASS  ir           2 of 2 items passed, 969 s
-    FAIL  rtl          3 of 6 items passed, 971 s
-    PASS  mutants      2 of 2 items passed, 1110 s
-    PASS  lvs          11 of 11 items passed, 1129 s
+    PASS  structure    7 of 7 items passed, 13 s
+    PASS  equiv        6 of 6 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  antenna      1 of 1 items passed, 105 s
+    PASS  placement    3 of 3 items passed, 119 s
+    PASS  rtl          6 of 6 items passed, 127 s
+    PASS  bench        17 of 17 items passed, 142 s
+    PASS  crossings    15 of 15 items passed, 162 s
+    PASS  parasitics   3 of 3 items passed, 163 s
+    PASS  electrical   28 of 28 items passed, 166 s
+    PASS  slack        66 of 66 items passed, 168 s
+    PASS  corners      15 of 15 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 176 s
+    PASS  routing      6 of 6 items passed, 251 s
+    PASS  clocks       18 of 18 items passed, 336 s
+    PASS  exceptions   3 of 3 items passed, 338 s
+    PASS  constrained  26 of 26 items passed, 338 s
+    PASS  macros       11 of 11 items passed, 341 s
+    PASS  sdc          31 of 31 items passed, 342 s
+    PASS  gatesim      24 of 24 items passed, 352 s
+    PASS  power        5 of 5 items passed, 558 s
+    PASS  ir           2 of 2 items passed, 768 s
+    PASS  mutants      2 of 2 items passed, 912 s
+    PASS  lvs          11 of 11 items passed, 942 s
+    PASS  drc          3 of 3 items passed, 1298 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS snare_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-3 Diagnosis and what followed
-=============================
+3 Runs before it
+================
+
+A run on the layout of commit c508e80 failed only ``crossings``: the
+placement had moved the end of chain 8 onto ``u_command.u_cdc.ring_request``,
+which launches a handshake, so the synchronizer's source reached
+``scan_out[8]``, and the chain-end entry named flops that no longer ended a
+chain. The stitching now keeps such flops off the chain ends, and the
+entry names the command block, whose ring-clock flops end the chains.
+
+The first whole run, on the layout of commit 00d6943, is summarized below
+with what followed it.
 
 ``crossings`` failed because the top's configuration listed no crossing.
 Entries were added for the two resets (test modes first, where test_mode
@@ -75,13 +108,15 @@ routed one in two ways. From the third random start, the tree's read/write
 assertion fires at the first clock edge, before the partition's reset has
 acted, because a random start has no reset edge: the assertion lacks a
 guard for that start. The test-mode run follows the stream path while
-shifting, which the routed netlist's scan chains replace. Both stand in
-signoff/pending.
+shifting, which the routed netlist's scan chains replace. Both were
+closed later: the check now starts at the first reset edge and is off in
+test mode (runs/rtl_changes.rst), and the test-mode run shifts through the
+chains where the netlist has them.
 
 The kit's DRC deck, with its extra rules, was still running on the merged
 GDS of about 8.2 mm2 after 55 minutes, when this record was written, so the
-run's ``drc``, ``levels`` and ``goals`` checks and its verdict are not
-recorded here. LVS of the merged GDS passed.
+run's ``drc``, ``levels`` and ``goals`` checks and its verdict were not
+recorded. LVS of the merged GDS passed.
 
 4 Not checked here
 ==================
@@ -89,3 +124,4 @@ recorded here. LVS of the merged GDS passed.
 Flat timing across the levels, core-clock skew over every sink, the
 hold-cell share, the shift-load drop and the scan chains are the project's
 own scripts (runs/flat_timing.rst, runs/shift_ir.rst, runs/test_modes.rst).
+The kit's extra DRC rules were not run on the final top (section 1).
