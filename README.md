@@ -16,41 +16,44 @@ central strip that holds the top level `snare_top`.
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures, with the run that gave each one. Sign-off runs are named by their
-configuration; the partition's whole run was made on the layout of commit
-effda06, and the top's on that of commit 00d6943 with its later sign-off
-configuration. Figures of the project's own scripts come from the make
-targets named, on the same layouts.
+figures, with the run that gave each one. Both levels' whole sign-off runs
+were made on the layouts of commit 14ba071 (runs/signoff_snare_channel.rst,
+runs/signoff_snare_top.rst). Figures of the project's own scripts come from
+the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | open, see Status | `signoff run` of each level (runs/signoff_*.rst) |
-| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.325 ns | +0.009 ns | sign-off `slack` |
-| Hold, slow and fast corners, every mode | >= 0 | +0.067 ns | +0.011 ns | sign-off `slack` |
-| Flat timing across the levels | >= 0 | | func -0.068 ns, capture -0.058 ns, shift met | `make flat-timing` (runs/flat_timing.rst) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `signoff run` of each level (runs/signoff_*.rst) |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.462 ns | +0.404 ns | sign-off `slack` |
+| Hold, slow and fast corners, every mode | >= 0 | +0.045 ns | +0.035 ns | sign-off `slack` |
+| Flat timing across the levels | >= 0 | | setup +0.346 ns, hold +0.018 ns | `make flat-timing` (runs/flat_timing.rst) |
 | Node words per thousand cycles | >= 900 | 981 | | bench `test=workload` |
-| Static IR drop, functional peak | 0.6% partition, 1.0% top | 0.10% | passes | sign-off `ir` |
-| Static IR drop, shift load at 1.25x | 0.75% partition, 1.25% top | 0.13% | 1.22% | `make shift-ir` (runs/shift_ir.rst) |
-| Partition utilization | 62% | 61.3% placed, 63.5% routed | | `make area-shares` |
-| Hold buffers | 2% of cell area | 0.11% | 2.12% | `make area-shares` |
-| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 1.95 ns; levels 0.10 ns | `make flat-timing` |
-| Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463-465 | `make scan-shift scan-shift-top` (runs/test_modes.rst) |
-| Coverage | 90% lines and branches | 98.9% / 98.6% | passes | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | passes | sign-off `mutants` |
-| LVS, DRC | clean | clean | LVS clean; DRC not finished | sign-off `lvs`, `drc` (runs/signoff_snare_top.rst) |
-| Cells, synthesized | about 30,000 a partition | 29,883 | 7,976 | runs/cell_counts.rst |
+| Static IR drop, functional peak | 0.6% partition, 1.0% top | passes | passes | sign-off `ir` |
+| Static IR drop, shift load at 1.25x | 0.75% partition, 1.25% top | 0.15% | 1.13% | `make shift-ir` (runs/shift_ir.rst) |
+| Partition utilization | 62% | 64.0% routed | | `make area-shares` |
+| Hold buffers | 2% of cell area | 0.18% | 2.24% (open) | `make area-shares` |
+| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.683 ns; levels 0.023 ns | `make flat-timing` |
+| Global-route overflow before detailed routing | 0 | 0 | 0 | flow logs (runs/snare_channel_grt_channels.rst, runs/snare_top_overflow.rst) |
+| Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463 | `make scan-shift scan-shift-top` (runs/test_modes.rst) |
+| Coverage | 90% lines and branches | passes | passes | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | passes | passes | sign-off `mutants` |
+| LVS, DRC | clean | clean | clean (main rules) | sign-off `lvs`, `drc` |
+| Cells, synthesized | about 30,000 a partition | 29,883 | 6,145 | sign-off `size` |
 | Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.30 mm2 | doc/spec.rst, section 6.1 |
 
 ## Status
 
-Not signed off. The partition gives SIGNOFF PASS. The top is routed with the
-four partitions' GDS merged, and passes timing in every mode and corner,
-electrical rules, LVS, IR, equivalence and crossings. Its open items stand
-in `signoff/pending` with their figures: flat setup on the merge path,
-flat core-clock skew, the top's hold-cell share and the routed-netlist
-simulation from a random start. RTL freeze is declared at commit 48e3893. From it on, an RTL change needs a
-reason from a report, a review finding or a failing test, recorded in
-`runs/`.
+Not signed off. Both levels give SIGNOFF PASS, and every script of the
+project's own passes except one: the top's hold cells take 2.24% of its
+cell area against 2%. Most of them are one delay cell at each register
+behind the chip's stream and memory-return inputs, which sign-off's hold
+in capture at the fast corner needs. The top's DRC ran the kit's main rules
+only, as a release does above 10,000 cells, because the latch-up deck of
+the extra rules did not end in three hours on the merged die; the
+partition's runs include the extra rules. The open items stand in
+`signoff/pending` with their figures. RTL freeze is declared at commit
+48e3893. From it on, an RTL change needs a reason from a report, a review
+finding or a failing test, recorded in `runs/` (runs/rtl_changes.rst).
 
 ## Building and testing
 
