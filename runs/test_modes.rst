@@ -397,3 +397,41 @@ The following is still not checked:
   tree delay, which the capture constraints bound instead,
 * capture of data into the flops, because the functional inputs stay open,
 * the reset check on the routed netlists.
+
+9 Layouts of commit 14ba071
+===========================
+
+The top's reset synchronizers now stay off the chains, because the reset
+ports clear their stages directly, also while shifting, and chain 10 then
+read zeros past them in the bench's test-mode run. The top's chains hold
+four flops fewer. Every test-mode check was run again on the routed
+netlists below.
+
+==================================== ======== ==========================================
+File                                 Stage    SHA-1
+==================================== ======== ==========================================
+``snare_channel/.../6_final.v``      Routed   1f1447b0023bc99e31b46b9b848713a45e684975
+``snare_top/.../6_final.v``          Routed   749ef41e8bd94e60138c5e02b90df2d170e657ef
+==================================== ======== ==========================================
+
+The results are given below. Every check passed.
+
+=================== ====================================================
+Target              Result
+=================== ====================================================
+``scan-shift``      8 chains of 714 and 715 flops (5,713 scan flops),
+                    spread 0.14%, 2,048 bits compared
+``scan-shift-top``  Chains 0 to 7 of 2,856 and 2,860 stages, chains 8
+                    to 11 of 463 flops each (1,852 scan flops), spread
+                    0.14% and 0.00%, 3,072 bits compared
+``shift-capture``   25 windows at 6 roots, first capture edge 31.941 ns
+                    after the scan enable falls at the closest
+``reset-check``     Top 464 core and 91 ring cycles after reset, and the
+                    partition 399 cycles, with no unknown control output
+``test-ctrl``       1,600 shift windows
+``walkers``         1,000 searches with five walkers (R9)
+=================== ====================================================
+
+Sign-off's gate-level simulation of the routed top passed all 24 runs,
+the test-mode run among them, which now checks every chain of the netlist
+it is given (runs/signoff_snare_top.rst).
