@@ -462,7 +462,10 @@ pulse comes at least four core cycles after that, and exactly two pulses
 reach every clock root.
 
 Chains 0 to 7 pass through channels 0, 1, 2 and 3 in that order, with a lockup
-latch at each hop. Chains 8 to 11 lie in the top level, on phase 0.
+latch at each hop. Chains 8 to 11 lie in the top level, on phase 0. The
+stages of the reset synchronizers, at both levels, lie on no chain, because
+the reset ports clear them directly, so the tester may hold the resets
+asserted while shifting.
 ``scan_in`` is applied from 0 to 8 ns after a rising edge of ``scan_ph0``, and
 ``scan_out`` is valid 8 ns after the rising edge of the phase that launches it
 (phase 3 for chains 0 to 7, phase 0 for chains 8 to 11).
