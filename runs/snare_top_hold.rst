@@ -21,7 +21,7 @@ the clock tree.
 
 The repair on the routed top now mends only the ends under its margin
 (``-hold_missed_only``), and the repair after the tree only the ends that
-miss. The hold cells fell to 271 (exp1 below). The later clock-tree
+miss. The hold cells fell to 271 (second row below). The later clock-tree
 changes (runs/flat_timing.rst, section 7) moved the top's registers to the
 partitions' registers, and sign-off's hold in capture at the fast corner
 then missed at the registers behind the chip's inputs: the relays' west
@@ -31,18 +31,20 @@ to 0.06 ns worse than the flow's extraction. Those registers now keep
 0.07 ns more hold margin in both repairs, which costs a delay cell at most
 of them. The table gives the runs, each taken to a routed layout.
 
-=================================================== ========= ============ =========
+=================================================== ========= ============ ============
 Run                                                 Hold      Sign-off     Share
                                                     cells     hold (ns)
-=================================================== ========= ============ =========
+=================================================== ========= ============ ============
 Layout of 00d6943                                   509       +0.011       2.12%
-Only ends under the margin                          271       +0.009 (1)   about 1.1%
+Only ends under the margin                          271       +0.000 (1)   not measured
 Clock-tree changes, strip 440 um                    360       +0.016       1.82%
-Same, straps at 37.8 um                             419       -0.009       1.97%
-Extra margin at every relay's west registers        289       -0.007       2.18%
-Same, and at the fetch return registers (final)     369       +0.035       2.24%
-No hold repair after the tree                       283       not run      2.22%
-=================================================== ========= ============ =========
+Same, straps at 37.8 um                             376       +0.000       1.78%
+Same, SRAM data outputs held to 50 fF               402       -0.009       1.79%
+0.1 ns more at every relay's west registers         289       +0.019       2.18%
+0.07 ns more there and at the fetch return          369       +0.035       2.24%
+registers (final)
+No hold repair after the tree, 0.1 ns at the relays 283       not run      2.22%
+=================================================== ========= ============ ============
 
 (1) Setup failed on that layout by 0.047 ns on the hit path into the
 merger, which the later changes closed.
