@@ -1008,6 +1008,8 @@ module snare_tb;
     int errors_before;
     bit [3:0] subset;
     int short_beats [4];
+    channel_config_t first_cfg [4];
+    int last_word;
 
     idle_valid_percent = 90;
     gap_percent        = 5;
@@ -1055,6 +1057,7 @@ module snare_tb;
         place_event(channel, index, index + random_range(2, 30), random_range(0, 3), cfg[channel]);
     end
     program_all(cfg);
+    first_cfg = cfg;
     arm(4'hF);
     capture(4'hF, beats, post);
     run_search(4'hF, "all kinds", 400000);
@@ -1072,9 +1075,16 @@ module snare_tb;
     run_search(subset, "channel subset", 400000);
 
     // Shorter records over the old ones. Children past the new end still
-    // hold the old envelopes and must count as empty.
-    for (int channel = 0; channel < channel_count; channel++)
-      random_record(channel, short_beats[channel], 20, cfg[channel]);
+    // hold the old envelopes and must count as empty. The search takes every
+    // kind and the first thresholds, under which each old child past the end
+    // would qualify, and an edge at the start of the last L0 word makes the
+    // walk read that word.
+    for (int channel = 0; channel < channel_count; channel++) begin
+      random_record(channel, short_beats[channel], 20, first_cfg[channel]);
+      last_word = (short_beats[channel] / 512) * 4096;
+      place_event(channel, last_word + 1, last_word + 3, 0, first_cfg[channel]);
+    end
+    program_all(first_cfg);
     arm(4'hF);
     capture(4'hF, short_beats, post);
     run_search(4'hF, "short records over old ones", 400000);
@@ -1139,9 +1149,17 @@ module snare_tb;
     run_search(4'h1, "runts into L1 words", 400000);
   endtask
 
+  // Walkers seen at the memory port
+  bit [3:0] fetch_walkers;
+
+  always @(posedge core_clk)
+    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
+      fetch_walkers[mem_req_tag[4:3]] = 1'b1;
+
   task automatic test_record_ends();
     channel_config_t cfg [4];
     channel_config_t band;
+    bit [3:0] walkers_seen;
     int beats [4];
     int post [4];
     int length;
@@ -1163,6 +1181,33 @@ module snare_tb;
     capture(4'h1, beats, post);
     for (int round = 0; round < 4; round++)
       run_search(4'h1, $sformatf("event in the last beat %0d", round), 100000);
+
+    // Falling edges from segment 1 into segment 2 and inside segment 2, the
+    // last one. Segment 1 holds only high samples, so for falling edges alone
+    // it qualifies through the low flag of its right neighbour, and segment 2
+    // qualifies on its own flags with an empty neighbour.
+    beats = '{160, 0, 0, 0};
+    band       = cfg[0];
+    band.kinds = 4'h2;
+    fill_mid(0, beats[0] + post[0], band);
+    fill_value(0, 64, 64, high_value(band));
+    set_sample(0, 1024, low_value(band));
+    place_event(0, 1100, 1110, 1, band);
+    program_channel(0, band);
+    arm(4'h1);
+    capture(4'h1, beats, post);
+
+    // Each later round starts one more ring cycle late, which moves the
+    // start across the slot frame, until every walker has fetched the record
+    walkers_seen = '0;
+    for (int round = 0; round < 16 && walkers_seen != 4'hF; round++) begin
+      repeat (round) @(posedge ring_clk);
+      fetch_walkers = '0;
+      run_search(4'h1, $sformatf("fall into segment 2 %0d", round), 100000);
+      walkers_seen |= fetch_walkers;
+    end
+    if (walkers_seen != 4'hF)
+      fail($sformatf("fall into segment 2: fetched by walkers %04b only", walkers_seen));
 
     beats = '{RECORD_BEATS, 125, 1, 4096 * 2 + 200};
     post  = '{0, 64, 64, 64};
