@@ -16,20 +16,20 @@ top 27 of 30 and 20 of 20), and left the survivors below. Each was
 reproduced on sign-off's own mutated netlist (``+signoff_mutant=N``) with
 the bench built as sign-off builds it.
 
-====== ====== ======================================================= ===============
-Level  Number Change                                                  Answer
-====== ====== ======================================================= ===============
-top    6      walkers: case match ``LEVEL_L0`` stuck at 0 in         killed by a new
-              ``read_word`` (channel 2)                               check
-part.  3      qualify: child 2's own low flag inverted in walker      killed by a new
-              3's falling-edge term                                   check
-part.  0      leaf scanner: ``!event_valid`` dropped from ``idle``    no effect
-top    8      tree: ``l0_read`` ignores ``rd_level[1]``               no effect at
-                                                                      the ports
-top    24     SRAM 64x64 wrapper: read enable held during writes      test mode only
-part.  101    walkers: walker 2 decides in the abort cycle            not caught
-part.  7      fetch mux: round robin replaced by fixed priority       not caught
-====== ====== ======================================================= ===============
+========= ====== ======================================================= ===============
+Level     Number Change                                                  Answer
+========= ====== ======================================================= ===============
+top       6      walkers: case match ``LEVEL_L0`` stuck at 0 in         killed by a new
+                 ``read_word`` (channel 2)                               check
+partition 3      qualify: child 2's own low flag inverted in walker      killed by a new
+                 3's falling-edge term                                   check
+partition 0      leaf scanner: ``!event_valid`` dropped from ``idle``    no effect
+top       8      tree: ``l0_read`` ignores ``rd_level[1]``               no effect at
+                                                                         the ports
+top       24     SRAM 64x64 wrapper: read enable held during writes      test mode only
+partition 101    walkers: walker 2 decides in the abort cycle            not caught
+partition 7      fetch mux: round robin replaced by fixed priority       not caught
+========= ====== ======================================================= ===============
 
 2 New checks
 ============
