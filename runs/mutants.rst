@@ -73,4 +73,7 @@ With both checks all 12 bench runs pass on the RTL, and the 12 runs took
   scanners' pending requests, which the ports do not show. It is a
   weakness of the bench, listed here.
 
-These five stay as survivors. The bars pass with them.
+These five stay as survivors. The bars pass with them: the whole runs
+with the new checks caught 28 of 30 at each level, and 19 of 20 and 20 of
+20 in control (partition and top), with survivors 0, 7 and 101 in the
+partition's draw and 8 and 24 in the top's.

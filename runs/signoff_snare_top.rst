@@ -13,7 +13,8 @@ Sign-off of the top level
 ``signoff run signoff/snare_top.toml --record`` ran on the top built by
 ``make snare_top-final`` from commit 14ba071, with the partition's views
 of the same commit, whose own whole run passed
-(runs/signoff_snare_channel.rst). It checked the testbench on RTL and on
+(runs/signoff_snare_channel.rst), and with the RTL and testbench of commit
+08ca422, whose layout is the same. It checked the testbench on RTL and on
 the synthesized and routed netlists (the partitions simulated from their
 RTL), coverage and mutants, equivalence with ``scan_en`` and ``test_mode``
 low, crossings, timing in func, shift and capture at the slow, typical and
@@ -37,44 +38,48 @@ now placed on the grid (``flow/snare_top/taps.tcl``).
 
 The run gave SIGNOFF PASS, with setup slack +0.404 ns and hold slack
 +0.035 ns over every mode and corner, and 154.2 mW at the peak window.
+Mutants were caught 28 of 30, and 20 of 20 in control (runs/mutants.rst).
+A run of the same layout with the testbench before commit 08ca422 gave the
+same verdict and figures, with mutants caught 27 of 30.
 Its summary lines are given below, in the order the checks finished.
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 2 s
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 1 s
     PASS  design       14 of 14 items passed, 3 s
-    PASS  structure    7 of 7 items passed, 13 s
-    PASS  equiv        6 of 6 items passed, 53 s
-    PASS  grid         7 of 7 items passed, 96 s
-    PASS  antenna      1 of 1 items passed, 105 s
-    PASS  placement    3 of 3 items passed, 119 s
-    PASS  rtl          6 of 6 items passed, 127 s
-    PASS  bench        17 of 17 items passed, 142 s
-    PASS  crossings    15 of 15 items passed, 162 s
-    PASS  parasitics   3 of 3 items passed, 163 s
-    PASS  electrical   28 of 28 items passed, 166 s
-    PASS  slack        66 of 66 items passed, 168 s
-    PASS  corners      15 of 15 items passed, 173 s
-    PASS  coverage     3 of 3 items passed, 176 s
-    PASS  routing      6 of 6 items passed, 251 s
-    PASS  clocks       18 of 18 items passed, 336 s
-    PASS  exceptions   3 of 3 items passed, 338 s
-    PASS  constrained  26 of 26 items passed, 338 s
-    PASS  macros       11 of 11 items passed, 341 s
-    PASS  sdc          31 of 31 items passed, 342 s
-    PASS  gatesim      24 of 24 items passed, 352 s
-    PASS  power        5 of 5 items passed, 558 s
-    PASS  ir           2 of 2 items passed, 768 s
-    PASS  mutants      2 of 2 items passed, 912 s
-    PASS  lvs          11 of 11 items passed, 942 s
-    PASS  drc          3 of 3 items passed, 1298 s
+    PASS  structure    7 of 7 items passed, 12 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  equiv        6 of 6 items passed, 44 s
+    PASS  antenna      1 of 1 items passed, 91 s
+    PASS  grid         7 of 7 items passed, 118 s
+    PASS  bench        17 of 17 items passed, 118 s
+    PASS  crossings    15 of 15 items passed, 137 s
+    PASS  rtl          6 of 6 items passed, 163 s
+    PASS  parasitics   3 of 3 items passed, 177 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  electrical   28 of 28 items passed, 178 s
+    PASS  slack        66 of 66 items passed, 179 s
+    PASS  corners      15 of 15 items passed, 182 s
+    PASS  macros       11 of 11 items passed, 215 s
+    PASS  clocks       18 of 18 items passed, 299 s
+    PASS  constrained  26 of 26 items passed, 299 s
+    PASS  exceptions   3 of 3 items passed, 300 s
+    PASS  sdc          31 of 31 items passed, 302 s
+    PASS  gatesim      24 of 24 items passed, 309 s
+    PASS  routing      6 of 6 items passed, 311 s
+    PASS  power        5 of 5 items passed, 336 s
+    PASS  ir           2 of 2 items passed, 665 s
+    PASS  mutants      2 of 2 items passed, 799 s
+    PASS  lvs          11 of 11 items passed, 800 s
+    PASS  drc          3 of 3 items passed, 1074 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_node_words_per_kcycle=981 bench_peak_from_ns=2.0738e+06 bench_peak_to_ns=2.2593e+06 synth_cells=6145 die_area_um2=8.2996e+06 core_area_um2=7.9477e+06 cell_area_um2=2.0621e+05 wire_length_um=2.7196e+06 power_mw=154.16 period_ns=7.8125 setup_slack_ns=0.40427 hold_slack_ns=0.034515 timed_endpoints=18255 exceptions=29 excepted_endpoints=10339 max_delays_ns=39.062 multicycles=3
     SIGNOFF PASS snare_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 3 Runs before it

@@ -17,8 +17,8 @@ central strip that holds the top level `snare_top`.
 
 The table gives the specification's targets against the latest measured
 figures, with the run that gave each one. Both levels' whole sign-off runs
-were made on the layouts of commit 14ba071 (runs/signoff_snare_channel.rst,
-runs/signoff_snare_top.rst). Figures of the project's own scripts come from
+were made on the layouts of commit 14ba071 with the RTL and testbench of
+commit 08ca422 (runs/signoff_snare_channel.rst, runs/signoff_snare_top.rst). Figures of the project's own scripts come from
 the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
@@ -35,8 +35,8 @@ the make targets named, on the same layouts.
 | Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.683 ns; levels 0.023 ns | `make flat-timing` |
 | Global-route overflow before detailed routing | 0 | 0 | 0 | flow logs (runs/snare_channel_grt_channels.rst, runs/snare_top_overflow.rst) |
 | Scan chains | 8 per partition, 4 at top, within 5% | 8 x 714-715 flops | 4 x 463 | `make scan-shift scan-shift-top` (runs/test_modes.rst) |
-| Coverage | 90% lines and branches | passes | passes | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes | passes | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.2% / 98.9% | 99.2% / 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst) |
 | LVS, DRC | clean | clean | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,883 | 6,145 | sign-off `size` |
 | Die | about 5.9 mm2 (estimate) | 1.623 mm2 | 8.30 mm2 | doc/spec.rst, section 6.1 |
