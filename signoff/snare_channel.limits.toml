@@ -25,3 +25,12 @@ name           = "shift_clk"
 modes          = ["shift"]
 period_ns      = 20.0
 uncertainty_ns = [0.05, 0.23]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# 62% utilization of the routed cells (637,085 um2) and the four SRAMs
+# (401,183 um2) gives 1.675 mm2; the bound leaves room for whole rows.
+[[goal]]
+figure = "die_area_um2"
+max    = 1690000

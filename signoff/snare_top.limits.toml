@@ -77,21 +77,36 @@ name       = "ring_out_*"
 modes      = ["func"]
 output_pct = [0, 40]
 
+# The tester sees only the shift phase forwarded at the boundary, so the
+# scan ports are timed at the pins against it.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
 input_pct = [0, 40]
+against   = "pin"
 
 [[timing.port]]
 name       = "scan_out*"
 modes      = ["shift"]
 output_pct = [0, 40]
+against    = "pin"
 
 [[timing.port]]
 name      = "scan_en"
 modes     = ["shift"]
 input_pct = [0, 40]
+against   = "pin"
 
 [[goal]]
 figure = "bench_node_words_per_kcycle"
 min    = 900
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# Four partitions at 62% utilization (1.675 mm2 each), 40 um channels, a
+# 300 um strip for the top's cells and SRAMs (0.305 mm2, 38% of the strip)
+# and the 30 um tap margin give 8.15 mm2.
+[[goal]]
+figure = "die_area_um2"
+max    = 8200000
