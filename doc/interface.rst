@@ -286,6 +286,90 @@ channels at one sample index come in channel order. After the last hit of a
 search come two end-of-search words for each channel in E, in channel order.
 Nothing of the next search comes before them.
 
+5.6 Memory reads
+----------------
+
+Only the leaf scans of section 5.4 read the acquisition memory. Each of the
+four walkers of a channel has its own scanner, which keeps at most four reads
+outstanding, one for each slot of its reorder buffer. A request is transferred
+in a cycle in which ``mem_req_valid`` and ``mem_req_ready`` are both high. Once
+``mem_req_valid`` is high it stays high, and ``mem_req_addr`` and
+``mem_req_tag`` hold, until the request is transferred. ``mem_req_ready`` may
+take any value in any cycle.
+
+The tag names the requester as given below.
+
+====== ====================================================================
+Bits   Field
+====== ====================================================================
+7:6    Channel
+5:3    Walker, 0 to 3
+2      Zero
+1:0    Slot, used in turn by the walker's scanner
+====== ====================================================================
+
+A tag is presented again only after the return of its earlier read has been
+received, so no two outstanding reads share a tag. The memory answers every
+transferred request with one return that carries its tag, after any latency.
+Returns are taken in every cycle and may come back in any order, across
+channels, walkers and slots alike. Bits 7:6 of ``mem_ret_tag`` select the
+channel, bits 5:3 the walker and bits 1:0 the slot, and bit 2 is ignored. A
+scanner scans its words in the order it requested them, so the hits do not
+depend on the order of the returns.
+
+Requests reach the port through two stages, both round robin. In each channel
+the walkers with a request pending compete for the channel's output register,
+which holds one request. In the top the channels whose output register holds
+a request compete for the request register that drives ``mem_req_*`` and its
+spare entry (section 4.3). The table below gives the two stages.
+
+============= ============================= ================================= ==================================
+Stage         Competing                     Takes a request when              Winner
+============= ============================= ================================= ==================================
+Walker select Walkers of the channel with a The output register is empty or   First walker after the last one
+              request pending               is granted in the same cycle      selected: w+1, w+2, w+3, w (mod 4)
+Channel grant Channels whose output         The spare entry is empty, at any  First channel after the last one
+              register holds a request      level of ``mem_req_ready``        granted: c+1, c+2, c+3, c (mod 4)
+============= ============================= ================================= ==================================
+
+After a core reset walker 0 and channel 0 come first. Each stage moves its
+pointer only when it takes a request, and keeps it from one search to the next
+and through an abort. The top sends requests on in the order it granted them,
+so the requests of one channel reach ``mem_req_*`` in the order in which its
+walkers were selected. Of one channel, at most three requests are selected and
+not yet transferred: one in its output register and two in the top.
+
+A walker has a request pending while its scanner has a word left to read and a
+free slot. A slot is free again once its word has returned and been scanned. A
+pending request is withdrawn only by an abort, or when the scan into the next
+segment ends before that word (section 5.4).
+
+Neither stage passes a waiting requester twice. A pending request is therefore
+selected before any other walker of its channel is selected twice, and the
+channel's output register is granted before any other channel is granted
+twice. The longest waits of a pending request are given below, counted from
+the cycle in which it becomes pending.
+
+======================================================= ========
+Wait                                                    Longest
+======================================================= ========
+Selections of other walkers of its channel              3
+Grants of other channels, once it is selected           3
+Requests transferred before it                          21
+Cycles until it is transferred, ``mem_req_ready`` high  20
+======================================================= ========
+
+The 21 requests are the two in the top, the four of its channel that are
+selected first (the one in the output register and one of each other walker),
+and up to three of other channels ahead of each of these and of its own. This
+count holds for any pattern of ``mem_req_ready``. With ``mem_req_ready`` held
+high the spare entry stays empty and one request is transferred in every
+cycle, which gives the 20 cycles. No request is transferred while
+``mem_req_ready`` is low, so the wait in cycles is bounded only by the number
+of low cycles. Beyond these rules the interleaving of walkers and channels on
+``mem_req_*`` is free, as it follows which requests are pending and so the
+record, the memory's latency and ``mem_req_ready``.
+
 6 Hit stream
 ============
 

@@ -16,20 +16,26 @@ top 27 of 30 and 20 of 20), and left the survivors below. Each was
 reproduced on sign-off's own mutated netlist (``+signoff_mutant=N``) with
 the bench built as sign-off builds it.
 
-========= ====== ======================================================= ===============
-Level     Number Change                                                  Answer
-========= ====== ======================================================= ===============
-top       6      walkers: case match ``LEVEL_L0`` stuck at 0 in         killed by a new
-                 ``read_word`` (channel 2)                               check
-partition 3      qualify: child 2's own low flag inverted in walker      killed by a new
-                 3's falling-edge term                                   check
-partition 0      leaf scanner: ``!event_valid`` dropped from ``idle``    no effect
-top       8      tree: ``l0_read`` ignores ``rd_level[1]``               no effect at
-                                                                         the ports
-top       24     SRAM 64x64 wrapper: read enable held during writes      test mode only
-partition 101    walkers: walker 2 decides in the abort cycle            not caught
-partition 7      fetch mux: round robin replaced by fixed priority       not caught
-========= ====== ======================================================= ===============
+Sign-off draws two sets of mutants at each level: the main draw ``all``,
+numbered from 0, and the control draw, numbered from 90. The table below
+gives the draw of each survivor.
+
+========= ======= ====== ======================================================= ===============
+Level     Draw    Number Change                                                  Answer
+========= ======= ====== ======================================================= ===============
+top       all     6      walkers: case match ``LEVEL_L0`` stuck at 0 in         killed by a new
+                         ``read_word`` (channel 2)                               check
+partition all     3      qualify: child 2's own low flag inverted in walker      killed by a new
+                         3's falling-edge term                                   check
+partition all     0      leaf scanner: ``!event_valid`` dropped from ``idle``    no effect
+top       all     8      tree: ``l0_read`` ignores ``rd_level[1]``               no effect at
+                                                                                 the ports
+top       all     24     SRAM 64x64 wrapper: read enable held during writes      test mode only
+partition control 101    walkers: walker 2 decides in the abort cycle            not caught
+partition all     7      fetch mux: round robin replaced by fixed priority       killed by the
+                                                                                 check of
+                                                                                 section 4
+========= ======= ====== ======================================================= ===============
 
 2 New checks
 ============
@@ -68,12 +74,72 @@ With both checks all 12 bench runs pass on the RTL, and the 12 runs took
   mutant adds at most one tree read to an aborted search's counts, which
   the interface bounds from above only. A test would need a cycle-exact
   reference for the abort, which the bench does not have.
-- Survivor 7: hits, counts and their order stay the same, and only the
-  order of walker tags at ``mem_req_tag`` changes. A check would need the
-  scanners' pending requests, which the ports do not show. It is a
-  weakness of the bench, listed here.
 
-These five stay as survivors. The bars pass with them: the whole runs
-with the new checks caught 28 of 30 at each level, and 19 of 20 and 20 of
-20 in control (partition and top), with survivors 0, 7 and 101 in the
-partition's draw and 8 and 24 in the top's.
+These four stay as survivors. Survivor 7 changes only the order of walker
+tags at ``mem_req_tag``, and section 4 gives the check that now answers it.
+
+The bars pass with the survivors. The whole runs with the checks of
+section 2 caught 28 of 30 in the main draw at each level, with survivors 0
+and 7 in the partition's and 8 and 24 in the top's. In the control draws
+they caught 19 of 20 in the partition, with survivor 101, and 20 of 20 in
+the top, where sign-off set mutant 99 (``eos_second`` never reset) aside by
+rule and drew another.
+
+4 Walker order check
+====================
+
+The Interface Specification, Section 5.6, gives the walker order at the
+memory port as round robin. Run ``workload`` now ends with a search of its
+full records for negative runts only. Segment 4 of every L0 word qualifies
+and no runt completes, so all four walkers of every channel keep fetching
+and none waits on the hit merge. After 8,192 reads the bench holds
+``mem_req_ready`` low for 64 cycles, long enough for every outstanding read
+to return and be scanned, so every walker has a request pending at the
+release. Of each channel's requests after the release, the first three may
+have been selected before the hold. Each of the next two runs of four must
+come from four different walkers, and every walker must have fetched before
+the hold. An arm that enables no channel then aborts the search.
+
+Survivor 7 was applied to a copy of the RTL with
+``tests/cases/fetch_mux_fixed_priority.patch``, which holds the pointer of
+``snare_fetch_mux`` at its reset value, as the mutant does:
+
+::
+
+    patch -s -o <copy>/snare_fetch_mux.sv rtl/snare_fetch_mux.sv \
+        tests/cases/fetch_mux_fixed_priority.patch
+
+The bench was built on that copy in Verilator, with the options of
+sign-off's bench build, and in the simulator with the options of
+``run_sim``, and run with ``+test=workload``. Both runs end in
+``BENCH FAIL (12 errors)``. In Verilator walker 2 of every channel made no
+request before the hold, and walker 0 took nearly every grant after it:
+
+::
+
+    ERROR 2401897.0 ns: walker order: only walkers 1011 of channel 0 fetched before the hold
+    ERROR 2402748.6 ns: walker order: channel 0 requests 4 to 7 after the hold come from walkers 0 0 0 | 0 0 0 0 1 0 0 0
+    CHECK walker order after a held port   FAIL walkers 0 0 0 | 0 0 0 0 1 0 0 0, 0 0 0 | 0 0 0 0 0 0 0 0, ...
+
+The bench built as sign-off builds it on the partition's mutated netlist
+gives the same 12 errors with ``+signoff_mutant=7`` and passes with no
+mutant selected. On the unchanged RTL all 12 runs pass in both simulators,
+and the check reads:
+
+::
+
+    CHECK walker order after a held port   PASS walkers 0 1 2 | 3 0 1 2 3 0 1 2, 0 1 2 | 3 0 1 2 3 0 1 2, ...
+
+The table below gives run ``workload`` in Verilator on the unchanged RTL,
+both runs back to back on the same machine. The core cycles are those of
+the run's passthrough check.
+
+============ =========== ========
+Bench        Core cycles Run time
+============ =========== ========
+Before       298,784     4.03 s
+With check   307,924     4.23 s
+============ =========== ========
+
+Sign-off has not yet run with this check, so its mutant figures above are
+those of the earlier bench.

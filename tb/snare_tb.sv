@@ -989,6 +989,124 @@ module snare_tb;
     $display("FIGURE peak_to_ns %0d", longint'(to_ns));
     if (walkers_seen != 16 || to_ns <= from_ns)
       $display("INFO the window in which every walker fetches is empty");
+
+    walker_order_search();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Walker order after a held memory port
+  // --------------------------------------------------------------------------
+
+  localparam int HOLD_CYCLES  = 64;
+  localparam int ORDER_SKIP   = 3;
+  localparam int ORDER_LENGTH = ORDER_SKIP + 8;
+
+  bit       order_recording = 0;
+  bit [3:0] order_seen   [4];
+  int       order_count  [4];
+  bit [2:0] order_walker [4][ORDER_LENGTH];
+
+  always @(posedge core_clk)
+    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1) begin
+      order_seen[mem_req_tag[7:6]][mem_req_tag[4:3]] = 1'b1;
+      if (order_recording && order_count[mem_req_tag[7:6]] < ORDER_LENGTH) begin
+        order_walker[mem_req_tag[7:6]][order_count[mem_req_tag[7:6]]] = mem_req_tag[5:3];
+        order_count[mem_req_tag[7:6]]++;
+      end
+    end
+
+  // Negative runts on the workload records. Segment 4 of every L0 word
+  // holds the F8 mark and qualifies, and no runt completes, so no walker
+  // waits on the hit merge. After 8192 reads mem_req_ready is held low for
+  // 64 cycles, which outlasts every outstanding return and its scan, so each
+  // walker has a request pending at the release. Up to three requests of a
+  // channel were selected before the hold, and each run of four after them
+  // must name all four walkers. An arm that enables no channel then aborts
+  // the search and keeps the records.
+  task automatic walker_order_search();
+    channel_config_t cfg;
+    bit [7:0] status;
+    int errors_before;
+    longint start;
+    bit done;
+    bit [7:0] named;
+    string order_text;
+    string detail;
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      cfg       = mirror_config(channel);
+      cfg.kinds = 4'h8;
+      program_channel(channel, cfg);
+    end
+    foreach (order_seen[channel])
+      order_seen[channel] = '0;
+    start_search(4'hF);
+    errors_before = error_count;
+
+    start = core_cycle;
+    while (u_memory.requests < 8192 && core_cycle - start < 100000)
+      @(posedge core_clk);
+
+    detail = "";
+    if (u_memory.requests < 8192) begin
+      fail($sformatf("walker order: %0d requests after %0d cycles", u_memory.requests, core_cycle - start));
+    end else begin
+      for (int channel = 0; channel < channel_count; channel++)
+        if (order_seen[channel] != 4'hF)
+          fail($sformatf("walker order: only walkers %04b of channel %0d fetched before the hold",
+                         order_seen[channel], channel));
+      u_memory.ready_percent = 0;
+      core_wait(HOLD_CYCLES);
+      if (mem_req_valid !== 1'b1)
+        fail("walker order: no request waits at the end of the hold");
+      foreach (order_count[channel])
+        order_count[channel] = 0;
+      order_recording = 1;
+      u_memory.ready_percent = 100;
+
+      start = core_cycle;
+      done  = 0;
+      while (!done && core_cycle - start < 2000) begin
+        @(posedge core_clk);
+        done = 1;
+        for (int channel = 0; channel < channel_count; channel++)
+          if (order_count[channel] < ORDER_LENGTH)
+            done = 0;
+      end
+      order_recording = 0;
+
+      for (int channel = 0; channel < channel_count; channel++) begin
+        order_text = "";
+        for (int index = 0; index < order_count[channel]; index++)
+          order_text = {order_text, (index == ORDER_SKIP) ? " |" : "", $sformatf(" %0d", order_walker[channel][index])};
+        detail = {detail, (channel > 0) ? "," : "", order_text};
+        if (order_count[channel] < ORDER_LENGTH) begin
+          fail($sformatf("walker order: channel %0d made %0d requests in 2000 cycles after the hold",
+                         channel, order_count[channel]));
+          continue;
+        end
+        for (int first = ORDER_SKIP; first < ORDER_LENGTH; first += 4) begin
+          named = '0;
+          for (int index = first; index < first + 4; index++)
+            named[order_walker[channel][index]] = 1'b1;
+          if (named != 8'h0F)
+            fail($sformatf("walker order: channel %0d requests %0d to %0d after the hold come from walkers%s",
+                           channel, first + 1, first + 4, order_text));
+        end
+      end
+    end
+    check_line("walker order after a held port", errors_before, $sformatf("walkers%s", detail));
+
+    reg_write(REG_ENABLE, 8'h00);
+    reg_write(REG_CONTROL, 8'h01);
+    wait_end_words(400000);
+    core_wait(4);
+    run_compare(1, "runt search aborted after the hold");
+    wait_status(8'h0D, 8'h04, status);
+    state_mirror = '{READY, READY, READY, READY};
+    check_states("runt search aborted after the hold");
+    u_memory.search_active = 0;
+    hit_expected           = 0;
   endtask
 
   // --------------------------------------------------------------------------
