@@ -26,29 +26,33 @@ set_load 0.010 [all_outputs]
 # from the mean clock arrival of the partition's own registers.
 #
 #   ports                      top register               wire       input  output
-#   in_*, out_*                strip, under the pins      <150 um    1.0    1.0
-#   fetch_*, cmd_*,            strip, east end            <2 mm      2.6    2.6
+#   in_*, out_*                strip, under the ports     <2.7 mm    4.0    4.0
+#   fetch_*, cmd_*,            strip, die middle          <1 mm      2.6    2.6
 #   cfg_*, stat_*
-#   hit_* (merge loop)         merger, east end           <2 mm      5.0    5.0
+#   hit_* (merge loop)         merger, die middle         <0.5 mm    5.4    6.2
 #   scan_in, scan_out          lockup latch in the strip             40% of period
 #
 # A short wire with one buffer takes about 0.35 ns, and 2 mm of buffered
-# Metal5 about 1.2 ns. Minimum input delays are the fast corner's
+# Metal5 about 1.2 ns. The sample buses of two copies cross the whole
+# strip, from the west ports to the east copies and from the west copies
+# to the east ports. Minimum input delays are the fast corner's
 # clock-to-output of the strip registers.
 #
 # The hit ports close a loop through the top in one cycle: the merger
 # compares the four partitions' hit registers and returns hit_ready. Each
-# partition therefore drives its hit outputs straight from registers and
-# takes hit_ready into a short select, and its budgets leave the top about
-# 2.6 ns for the wires both ways and the compare.
+# partition drives its hit outputs straight from registers, which reach
+# the pins 0.84 ns after the clock, and takes hit_ready into a short
+# select of 1.4 ns. The budgets give the partition 1.38 ns out and 1.82 ns
+# in, and leave the top 3.79 ns for the wires both ways and the compare
+# (the derivation is in the design specification, section 6.4).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 
 set stream_inputs  [get_ports {in_data[*] in_valid in_seg_start}]
 set stream_outputs [get_ports {out_data[*] out_valid out_seg_start}]
-set_input_delay  {*}$outside -max 1.0 $stream_inputs
+set_input_delay  {*}$outside -max 4.0 $stream_inputs
 set_input_delay  {*}$outside -min 0.1 $stream_inputs
-set_output_delay {*}$outside -max 1.0 $stream_outputs
+set_output_delay {*}$outside -max 4.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 set strip_inputs  [get_ports {fetch_req_ready fetch_ret_* cfg_* cmd_*}]
@@ -60,9 +64,9 @@ set_output_delay {*}$outside -min 0.0 $strip_outputs
 
 set hit_inputs  [get_ports hit_ready]
 set hit_outputs [get_ports {hit_valid hit_index[*] hit_arm_index[*] hit_kind[*] hit_value[*] hit_watermark[*]}]
-set_input_delay  {*}$outside -max 5.0 $hit_inputs
+set_input_delay  {*}$outside -max 5.4 $hit_inputs
 set_input_delay  {*}$outside -min 0.1 $hit_inputs
-set_output_delay {*}$outside -max 5.0 $hit_outputs
+set_output_delay {*}$outside -max 6.2 $hit_outputs
 set_output_delay {*}$outside -min 0.0 $hit_outputs
 
 set scan_budget [expr {0.4 * $period}]

@@ -101,14 +101,15 @@ foreach inst $macros {
 }
 
 # Pins
-# Every signal pin lies on the south edge on the pin layer, with the sample
-# inputs west of all others and the sample outputs east of all others.
+# Every signal pin lies on the south edge on the pin layer. The sample
+# buses take the west end, and the hit pins are the eastmost, nearest the
+# die's middle in every copy.
 set pin_layer $::env(PIN_LAYER)
 set misplaced {}
-set input_east  -1
-set output_west [$die xMax]
-set others_west [$die xMax]
-set others_east -1
+set stream_east  -1
+set others_west  [$die xMax]
+set hit_west     [$die xMax]
+set control_east -1
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -118,21 +119,23 @@ foreach bterm [$block getBTerms] {
                 lappend misplaced $name
             }
             set x [$box xMin]
-            if {[string match in_* $name]} {
-                set input_east [expr {max($input_east, $x)}]
-            } elseif {[string match out_* $name]} {
-                set output_west [expr {min($output_west, $x)}]
+            if {[string match in_* $name] || [string match out_* $name]} {
+                set stream_east [expr {max($stream_east, $x)}]
             } else {
                 set others_west [expr {min($others_west, $x)}]
-                set others_east [expr {max($others_east, $x)}]
+                if {[string match hit_* $name]} {
+                    set hit_west [expr {min($hit_west, $x)}]
+                } else {
+                    set control_east [expr {max($control_east, $x)}]
+                }
             }
         }
     }
 }
 verdict [expr {[llength $misplaced] == 0}] \
     "signal pins on the south edge on $pin_layer ([llength [lsort -unique $misplaced]] elsewhere)"
-verdict [expr {$input_east < $others_west && $output_west > $others_east}] \
-    "in_* at the west end, out_* at the east end"
+verdict [expr {$stream_east < $others_west && $hit_west > $control_east}] \
+    "in_* and out_* at the west end, hit_* at the east end"
 
 set supply_layers {}
 foreach bterm [$block getBTerms] {

@@ -40,11 +40,21 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name     = "in_*"
-input_ns = [0.1, 1.0]
+input_ns = [0.1, 4.0]
 
 [[timing.port]]
 name      = "out_*"
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 4.0]
+
+# The hit loop's budgets leave the top 3.79 ns between the partition's
+# hit outputs and hit_ready.
+[[timing.port]]
+name      = "hit_ready"
+input_ns  = [0.1, 5.4]
+
+[[timing.port]]
+name      = "hit_*"
+output_ns = [0.0, 6.2]
 
 [[timing.port]]
 name      = "*"

@@ -17,13 +17,12 @@ include $(FLOW_COMMON)/platform.mk
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Outline and margin in um. The first synthesis with scan flops gave
-# 588,200 um2 of cells and 401,200 um2 of SRAM. With 3% more cells from
-# placement repair, 62% utilization needs 1.624 mm2, and the first outline
-# of 1,320 x 1,290 um shrinks by 2.3% a side. The height is a whole number
-# of rows inside the margins.
-export PARTITION_WIDTH  = 1289.28
-export PARTITION_HEIGHT = 1258.74
+# Outline and margin in um. The routed partition holds 637,085 um2 of
+# cells and 401,183 um2 of SRAM, so 62% utilization needs 1.675 mm2. The
+# height is a whole number of rows inside the margins, and the width a
+# whole number of sites.
+export PARTITION_WIDTH  = 1312.08
+export PARTITION_HEIGHT = 1277.64
 export CORE_MARGIN      = 7.56
 export DIE_AREA  = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
@@ -40,6 +39,8 @@ export MACRO_PLACE_HALO = 8 8
 # Height of the channel between the two SRAMs of a level, in um
 export SRAM_CHANNEL_L0 = 64
 export SRAM_CHANNEL_L1 = 56
+# Shift of the SRAM column west of the partition's middle, in um
+export SRAM_COLUMN_WEST = 120
 
 # Pins lie on the south edge, on the first vertical layer above the cells'
 # own pin layer, so that the strip's wires reach them straight.
@@ -56,7 +57,10 @@ export SCAN_SKIP_INSTANCES = u_reset_sync.*
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.68
+# The logic is spread at 0.62, just under the utilization, because at 0.68
+# the fetch and hit logic at the east end left global routing a few
+# tracks short beside the SRAM column.
+export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_CHANNEL)/scan_stitch.tcl
 
 # ---------------------------------------------------------------------------

@@ -7,8 +7,10 @@
 # Both SRAM levels are stacked in one column against that edge, because one
 # 784 um macro leaves no room for a second beside it. Each level's pair
 # faces its own register channel: the upper macro is R0 with its pins down,
-# the lower one MX with its pins up. The column is centred, so that the
-# channels open to the walkers on both sides.
+# the lower one MX with its pins up. The column stands near the middle, so
+# that the channels open to the walkers on both sides, and is moved west
+# by SRAM_COLUMN_WEST, because the fetch and hit logic at the east end
+# draws more wires past its east side.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
@@ -51,7 +53,7 @@ foreach {pair channel} $levels {
     set master [[$block findInst $upper] getMaster]
     set width  [expr {[$master getWidth]  / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set x [snap [expr {($core_x_low + $core_x_high - $width) / 2.0}] $site_width $core_x_low]
+    set x [snap [expr {($core_x_low + $core_x_high - $width) / 2.0 - $::env(SRAM_COLUMN_WEST)}] $site_width $core_x_low]
 
     set y_upper [expr {$top - $height}]
     set y_lower [snap [expr {$y_upper - $channel - $height}] $row_height $core_y_low]

@@ -3,20 +3,23 @@
 # Partition pins along the south edge
 # ============================================================================
 
-# The partition is drawn as the north-row copy, so the south edge faces the
-# strip. Sample inputs sit at its west end and sample outputs at its east
-# end. The control, test and clock pins lie in the middle, where the clock
-# roots of both copies of a row are nearest, and the fetch and hit ports lean
-# east towards the arbiter and the hit merger.
+# The partition is drawn as channel 0, the north-west copy, so the south
+# edge faces the strip and the east edge the die's middle. The east copies
+# are mirrored, so every copy's east end meets the others at the middle,
+# where the fetch arbiter, the hit merger and the command block sit. The
+# control pins crowd that end, the hit and clock pins last, and the sample
+# buses take the outer end, next to the west ports of the west copies and
+# the east ports of the east ones.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set layer $::env(PIN_LAYER)
 
-set dbu        [$block getDefUnits]
-set pin_pitch  1.92
-set pin_width  0.30
-set pin_depth  1.00
-set edge_space 20.0
+set dbu           [$block getDefUnits]
+set stream_pitch  1.92
+set control_pitch 1.44
+set pin_width     0.30
+set pin_depth     1.00
+set edge_space    20.0
 
 proc port_names {patterns} {
     set names {}
@@ -27,43 +30,32 @@ proc port_names {patterns} {
     return $names
 }
 
-set west   [port_names {in_valid in_seg_start in_data[*]}]
-set middle [port_names {cfg_* cmd_* scan_in[*] test_mode scan_en clk rst_n scan_out[*] stat_*}]
-set east_control [port_names {hit_* fetch_*}]
-set east   [port_names {out_data[*] out_valid out_seg_start}]
+proc place_row {names x pitch layer y width depth} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [list $width $depth] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
 
-# Placed pins
+set y_pin  [expr {[$die yMin] / double($dbu)}]
 set x_low  [expr {[$die xMin] / double($dbu) + $edge_space}]
 set x_high [expr {[$die xMax] / double($dbu) - $edge_space}]
-set y_pin  [expr {[$die yMin] / double($dbu)}]
 
-set x $x_low
-foreach name $west {
-    place_pin -pin_name $name -layer $layer -location [list $x $y_pin] \
-        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-    set x [expr {$x + $pin_pitch}]
-}
+# Sample buses
+set stream [concat [port_names {in_valid in_seg_start in_data[*]}] \
+                   [port_names {out_data[*] out_valid out_seg_start}]]
+place_row $stream $x_low $stream_pitch $layer $y_pin $pin_width $pin_depth
 
-set x [expr {$x_high - $pin_pitch * ([llength $east] - 1)}]
-set east_start $x
-foreach name $east {
-    place_pin -pin_name $name -layer $layer -location [list $x $y_pin] \
-        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-    set x [expr {$x + $pin_pitch}]
+# Control pins, from the sample buses towards the middle
+set control [port_names {stat_* test_mode scan_en scan_in[*] scan_out[*] cfg_* cmd_*
+                         fetch_* rst_n clk hit_*}]
+set x_start [expr {$x_high - $control_pitch * ([llength $control] - 1)}]
+set x_stream_end [expr {$x_low + $stream_pitch * ([llength $stream] - 1)}]
+if {$x_start < $x_stream_end + $edge_space} {
+    utl::error FLW 902 "the control pins reach the sample buses"
 }
-
-# The control pins share what lies between the two sample buses.
-set inner [concat $middle $east_control]
-set inner_low  [expr {$x_low + $pin_pitch * [llength $west] + $edge_space}]
-set inner_high [expr {$east_start - $edge_space}]
-set step [expr {($inner_high - $inner_low) / ([llength $inner] - 1)}]
-set step [expr {$pin_pitch * floor($step / $pin_pitch)}]
-set x [expr {($inner_low + $inner_high - $step * ([llength $inner] - 1)) / 2.0}]
-foreach name $inner {
-    place_pin -pin_name $name -layer $layer -location [list $x $y_pin] \
-        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-    set x [expr {$x + $step}]
-}
+place_row $control $x_start $control_pitch $layer $y_pin $pin_width $pin_depth
 
 # Every port must have been placed by one of the groups above.
 foreach bterm [$block getBTerms] {

@@ -15,12 +15,12 @@ set views  $::env(CHANNEL_VIEWS)
 file mkdir $views
 
 # Parasitics
-set spef $::env(RESULTS_DIR)/$::env(VIEWS_STAGE).spef
-if {[file exists $spef]} {
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
+# The corner's own extraction, never an estimate from placement
+set spef $::env(VIEWS_SPEF)
+if {![file exists $spef]} {
+    utl::error FLW 962 "no extracted parasitics for the $::env(CORNERS) view: $spef"
 }
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # Timing view
@@ -86,9 +86,23 @@ close $stream
 file delete $exact
 
 # Clock pins at this corner
+# The mean arrival at the flops, from the clk pin, goes beside the view,
+# because the view gives only the earliest and latest clock pins, an SRAM
+# and a flop, and the top balances its own flops to the partition's mean.
 set worst_slew 0.0
+set arrivals {}
 foreach pin [all_registers -clock_pins] {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
+if {[llength $arrivals] == 0} {
+    utl::error FLW 963 "no flop clock pin found for the mean insertion delay"
+}
+set mean_insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set stream [open $views/snare_channel_$corner.insertion w]
+puts $stream [format "mean_insertion_ns %.4f" $mean_insertion]
+close $stream
+utl::info FLW 964 [format "%s mean insertion delay %.3f ns over %d flops" $corner $mean_insertion [llength $arrivals]]
 utl::info FLW 961 [format "%s view written; worst clock-pin slew %.3f ns, setup WNS %.3f ns, hold WNS %.3f ns" \
     $corner $worst_slew [sta::worst_slack -max] [sta::worst_slack -min]]
