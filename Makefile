@@ -39,7 +39,7 @@ CHANNEL_CTS_KEY       := $(call content_key,$(addprefix flow/$(CHANNEL)/,sram_cl
 CHANNEL_GRT_KEY       := $(call content_key,flow/$(CHANNEL)/global_route_report.tcl flow/common/report_timing.tcl,$(CHANNEL_CTS_KEY))
 CHANNEL_ROUTE_KEY     := $(call content_key,,$(CHANNEL_GRT_KEY))
 CHANNEL_FINISH_KEY    := $(call content_key,flow/$(CHANNEL)/final_report.tcl,$(CHANNEL_ROUTE_KEY))
-CHANNEL_VIEWS_KEY     := $(call content_key,flow/$(CHANNEL)/views.tcl,$(CHANNEL_FINISH_KEY))
+CHANNEL_VIEWS_KEY     := $(call content_key,flow/$(CHANNEL)/views.tcl scripts/extract_rc.tcl,$(CHANNEL_FINISH_KEY))
 
 CHANNEL_SYNTH_DONE     := $(CHANNEL_STAMPS)/synth.$(CHANNEL_SYNTH_KEY)
 CHANNEL_FLOORPLAN_DONE := $(CHANNEL_STAMPS)/floorplan.$(CHANNEL_FLOORPLAN_KEY)
@@ -109,16 +109,23 @@ $(CHANNEL_FINISH_DONE): | $(CHANNEL_ROUTE_DONE)
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, from the
-# constraints without their driving cells.
+# constraints without their driving cells and without the test modes'
+# case analysis, so that the views carry the scan and test arcs too. Each
+# corner reads its own extraction: min RC for fast, max RC for slow.
 CHANNEL_VIEWS_STAGE ?= 6_final
+CHANNEL_VIEWS_RC    := $(CHANNEL_BUILD)/views_rc
 $(CHANNEL_VIEWS_DONE): | $(CHANNEL_FINISH_DONE)
-	mkdir -p $(CHANNEL_VIEWS)
-	grep -hv '^set_driving_cell' $(CHANNEL_SDC) > $(CHANNEL_RESULTS)/views.sdc
+	mkdir -p $(CHANNEL_VIEWS) $(CHANNEL_VIEWS_RC)
+	grep -hv '^set_driving_cell\|^set_case_analysis' $(CHANNEL_SDC) > $(CHANNEL_RESULTS)/views.sdc
+	$(call check_extract,$(CHANNEL_VIEWS_RC)/max.spef,$(CHANNEL_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF))
 	for corner in fast typ slow; do \
+		case $$corner in fast) rc=min;; slow) rc=max;; *) rc=typ;; esac; \
 		CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) VIEWS_STAGE=$(CHANNEL_VIEWS_STAGE) \
+		VIEWS_SPEF=$(abspath $(CHANNEL_VIEWS_RC))/$$rc.spef \
 		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) \
 		|| exit 1; \
 	done
+	test -s $(CHANNEL_RESULTS)/6_final.gds
 	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/snare_channel.gds
 	rm -f $(CHANNEL_STAMPS)/views.* && touch $@
 
@@ -154,20 +161,20 @@ TOP_FLOW     := flow/common/platform.mk flow/common/tracks.tcl \
                 flow/$(TOP)/config.mk flow/$(TOP)/fastroute.tcl
 
 # The top takes the partition's outline, pins, timing and layout from its
-# hand-off views.
+# hand-off views. Its stages are keyed by the key of the partition's views
+# stage, which follows the partition's inputs, because the views' own
+# content is not known when make starts.
 CHANNEL_VIEWS    := $(CHANNEL_BUILD)/views
 CHANNEL_ABSTRACT := $(CHANNEL_VIEWS)/snare_channel.lef
-CHANNEL_TIMING   := $(wildcard $(CHANNEL_VIEWS)/snare_channel_*.lib)
-CHANNEL_GDS      := $(wildcard $(CHANNEL_VIEWS)/snare_channel.gds)
 
 TOP_SYNTH_KEY     := $(call content_key,$(TOP_RTL) $(TOP_SDC) designs/$(TOP).json tools/synth.tcl tools/tools.mk)
-TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW) $(TOP_FLOW_SDC) $(wildcard $(CHANNEL_ABSTRACT)) $(CHANNEL_TIMING) $(addprefix flow/$(TOP)/,floorplan.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl pdn.tcl taps.tcl),$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl) flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW) $(TOP_FLOW_SDC) $(addprefix flow/$(TOP)/,floorplan.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl pdn.tcl taps.tcl),$(TOP_SYNTH_KEY) $(CHANNEL_VIEWS_KEY))
+TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl cut_report.tcl) flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call content_key,flow/$(TOP)/partition_antennas.tcl,$(TOP_CTS_KEY))
-TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl,$(TOP_GRT_KEY))
-TOP_ECO_KEY       := $(call content_key,$(TOP_ECO_SDC) tools/capture_repair.tcl,$(TOP_ROUTE_KEY))
-TOP_FINAL_KEY     := $(call content_key,$(CHANNEL_GDS),$(TOP_ECO_KEY))
+TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl,$(TOP_GRT_KEY))
+TOP_ECO_KEY       := $(call content_key,$(TOP_ECO_SDC) tools/capture_repair.tcl tools/hold_repair.tcl,$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY     := $(call content_key,,$(TOP_ECO_KEY))
 
 TOP_SYNTH_DONE     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_DONE := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -211,7 +218,7 @@ $(TOP_SYNTH_DONE):
 # The netlist is read into the database here, because the database holds
 # the partition's outline and pins from its LEF. The layout is repaired
 # against the merged constraints of the functional and shift modes.
-$(TOP_FLOORPLAN_DONE): | $(CHANNEL_ABSTRACT) $(TOP_SYNTH_DONE)
+$(TOP_FLOORPLAN_DONE): | $(CHANNEL_VIEWS_DONE) $(TOP_SYNTH_DONE)
 	cat $(TOP_FLOW_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW_ENV) $(call run_flow,$(TOP),do-1_synth do-floorplan)
 	rm -f $(TOP_STAMPS)/floorplan.* && touch $@
@@ -220,6 +227,7 @@ $(TOP_FLOORPLAN_DONE): | $(CHANNEL_ABSTRACT) $(TOP_SYNTH_DONE)
 $(TOP_PLACE_DONE): | $(TOP_FLOORPLAN_DONE)
 	$(TOP_FLOW_ENV) $(call run_flow,$(TOP),do-place)
 	$(TOP_FLOW_ENV) $(call run_layout_script,$(TOP),flow/common/report_placed.tcl)
+	$(TOP_FLOW_ENV) $(call run_layout_script,$(TOP),flow/$(TOP)/cut_report.tcl)
 	$(call run_top_picture,$(TOP_RESULTS)/3_place.def,$(TOP_REPORTS)/3_place.png,$(CHANNEL_ABSTRACT))
 	rm -f $(TOP_STAMPS)/place.* && touch $@
 
@@ -242,12 +250,23 @@ $(TOP_ROUTE_DONE): | $(TOP_GRT_DONE)
 	rm -f $(TOP_STAMPS)/route.* && touch $@
 
 # Capture repair on the routed top
-# The flow's constraints leave the capture pulses untimed, so setup and
-# hold of capture are repaired here on the extracted routes. The stage
-# starts from the filled database each time and replaces 5_route.odb.
+# The flow's own constraints hold the capture gate low, so setup of capture
+# is repaired here on the extracted routes. Hold of every mode is then
+# repaired one corner a session: at the fast corner against the capture
+# constraints and the flow's merged functional and shift constraints, and
+# at the slow corner against the merged ones, where the scan enable's tree
+# meets the shift phases. Each step starts from the database of the step
+# before and the last one writes 5_route.odb.
 $(TOP_ECO_DONE): | $(TOP_ROUTE_DONE)
 	cat $(TOP_ECO_SDC) > $(TOP_RESULTS)/5_eco.sdc
+	cat $(TOP_FLOW_SDC) > $(TOP_RESULTS)/5_hold.sdc
 	$(TOP_FLOW_ENV) $(call run_layout_script,$(TOP),tools/capture_repair.tcl)
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_4_capture HOLD_SDC=5_eco.sdc HOLD_OUTPUT=5_5_hold_capture \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_capture CORNERS=fast)
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_5_hold_capture HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_6_hold_fast \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_fast CORNERS=fast)
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_6_hold_fast HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_route \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_slow CORNERS=slow)
 	$(TOP_FLOW_ENV) STAGE=5_route $(call run_layout_script,$(TOP),flow/$(TOP)/report_stage.tcl)
 	rm -f $(TOP_STAMPS)/eco.* && touch $@
 
@@ -300,8 +319,8 @@ test-ctrl:
 # The bad case samples scan_en on every falling scan_clk edge.
 test-ctrl-bad:
 	mkdir -p $(TEST_WORK)/test_ctrl_bad
-	patch -s -o $(TEST_WORK)/test_ctrl_bad/snare_test_ctrl.sv rtl/snare_test_ctrl.sv \
-		tests/cases/test_ctrl_every_edge.patch
+	patch -s -o - rtl/snare_test_ctrl.sv tests/cases/test_ctrl_every_edge.patch \
+		> $(TEST_WORK)/test_ctrl_bad/snare_test_ctrl.sv
 	! $(call run_sim,test_ctrl_tb,$(subst rtl/snare_test_ctrl.sv,$(TEST_WORK)/test_ctrl_bad/snare_test_ctrl.sv,$(TEST_CTRL_FILES))) \
 		2>&1 | tee $(TEST_WORK)/test_ctrl_bad.log
 
@@ -346,8 +365,8 @@ reset-check:
 # the flop that drives fetch_req_valid in the netlist.
 reset-check-bad:
 	mkdir -p $(TEST_WORK)/reset_bad
-	patch -s -o $(TEST_WORK)/reset_bad/snare_stream_relay.sv rtl/snare_stream_relay.sv \
-		tests/cases/reset_out_valid.patch
+	patch -s -o - rtl/snare_stream_relay.sv tests/cases/reset_out_valid.patch \
+		> $(TEST_WORK)/reset_bad/snare_stream_relay.sv
 	! $(call run_sim,reset_top_tb,$(subst rtl/snare_stream_relay.sv,$(TEST_WORK)/reset_bad/snare_stream_relay.sv,$(RESET_TOP_FILES))) \
 		2>&1 | tee $(TEST_WORK)/reset_top_bad.log
 	python3 tests/cases/reset_tie_netlist.py $(CHANNEL_NETLIST) $(TEST_WORK)/reset_bad/snare_channel.v fetch_req_valid
@@ -626,12 +645,12 @@ checks-bad: flat-timing-bad area-shares-bad shift-ir-bad
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# Both levels are extracted from their final DEF at the max and min RC
-# corners, by OpenROAD.
+# Both levels are extracted from their final DEF at the max, min and
+# nominal RC corners, by OpenROAD.
 check_extract = \
 	mkdir -p $(dir $(1)) && \
 	RC_LEFS="$(3)" RC_DEF=$(2) RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	RC_SPEF_MAX=$(dir $(1))max.spef RC_SPEF_MIN=$(dir $(1))min.spef \
+	RC_SPEF_MAX=$(dir $(1))max.spef RC_SPEF_MIN=$(dir $(1))min.spef RC_SPEF_TYP=$(dir $(1))typ.spef \
 	openroad -no_init -no_splash -threads 1 -exit scripts/extract_rc.tcl > $(dir $(1))extract.log 2>&1
 
 $(CHECKS_DIR)/$(CHANNEL)/max.spef $(CHECKS_DIR)/$(CHANNEL)/min.spef &: $(CHANNEL_RESULTS)/6_final.def scripts/extract_rc.tcl
@@ -781,7 +800,7 @@ snare_top-check-bad: $(TOP_PLACE_DONE)
 # Top views
 # ---------------------------------------------------------------------------
 TOP_VIEWS      := $(TOP_BUILD)/views
-TOP_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl,$(TOP_FINAL_KEY))
+TOP_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl scripts/extract_rc.tcl,$(TOP_FINAL_KEY))
 TOP_VIEWS_DONE := $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
 
 .PHONY: snare_top-views
@@ -789,11 +808,15 @@ snare_top-views: $(TOP_VIEWS_DONE)
 
 # Each corner is written in a session of its own, from the functional
 # constraints without their driving cells, as at the partition.
+TOP_VIEWS_RC := $(TOP_BUILD)/views_rc
 $(TOP_VIEWS_DONE): | $(TOP_FINAL_DONE)
-	mkdir -p $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS) $(TOP_VIEWS_RC)
 	grep -hv '^set_driving_cell' $(TOP_SDC) > $(TOP_RESULTS)/views.sdc
+	$(call check_extract,$(TOP_VIEWS_RC)/max.spef,$(TOP_RESULTS)/6_final.def,$(CHECK_TOP_LEF))
 	for corner in fast typ slow; do \
+		case $$corner in fast) rc=min;; slow) rc=max;; *) rc=typ;; esac; \
 		TOP_VIEWS=$(abspath $(TOP_VIEWS)) VIEWS_STAGE=6_final $(TOP_FLOW_ENV) \
+		VIEWS_SPEF=$(abspath $(TOP_VIEWS_RC))/$$rc.spef \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath flow/$(TOP)/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) \
 		|| exit 1; \
 	done
@@ -802,27 +825,7 @@ $(TOP_VIEWS_DONE): | $(TOP_FINAL_DONE)
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-# One extraction serves every corner in the flow, so each level hands off
-# the one SPEF that its flow writes. The top's GDS holds the partitions'.
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_MODES := func shift capture
-
-# Views of level $(1) from its views folder $(2), GDS $(3) and results $(4)
-define handoff_level
-	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(3) $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/$(1).lef $(foreach corner,slow typ fast,$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(4)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(4)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) constraints/$(1)_ports.sdc $(HANDOFF)/$(1)/
-endef
-
-.PHONY: handoff
-handoff: $(CHANNEL_VIEWS_DONE) $(TOP_VIEWS_DONE)
-	$(call handoff_level,$(CHANNEL),$(CHANNEL_VIEWS),$(CHANNEL_VIEWS)/$(CHANNEL).gds,$(CHANNEL_RESULTS))
-	$(call handoff_level,$(TOP),$(TOP_VIEWS),$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS))
-	@echo "Hand-off views in $(HANDOFF):"
-	@cd $(HANDOFF) && find . -type f | sort | xargs du -h --apparent-size
+include scripts/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -892,3 +895,4 @@ pictures: runs/snare_top_place_small.png
 
 runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
 	PICTURE_RESOLUTION=6.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
+include scripts/reports.mk

@@ -75,9 +75,9 @@ set middle_y [expr {$die_height / 2.0}]
 
 set expected {
     u_channel0 west north R0
-    u_channel1 east north R0
+    u_channel1 east north MY
     u_channel2 west south MX
-    u_channel3 east south MX
+    u_channel3 east south R180
 }
 
 set count 0

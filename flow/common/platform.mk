@@ -28,6 +28,9 @@ export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro)
 export MAKE_TRACKS   = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
 
+# Repairs on extracted routes set the LEF's cut resistances first.
+export CUT_RESISTANCE_TCL = $(FLOW_COMMON)/cut_resistance.tcl
+
 # ---------------------------------------------------------------------------
 # Synthesis netlist
 # ---------------------------------------------------------------------------

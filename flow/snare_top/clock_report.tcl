@@ -6,11 +6,11 @@
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 # The arrival at a partition's registers is its clk pin's arrival plus the
-# insertion delay of its Liberty view, so flat timing alone confirms it.
+# mean insertion delay of its flops, so flat timing alone confirms it.
 set block     [ord::get_db_block]
 set insertion [dict create \
-    slow [::partition_insertion $::env(CHANNEL_SLOW_LIB) clk] \
-    fast [::partition_insertion $::env(CHANNEL_FAST_LIB) clk]]
+    slow [::partition_mean_insertion $::env(CHANNEL_VIEWS) slow] \
+    fast [::partition_mean_insertion $::env(CHANNEL_VIEWS) fast]]
 set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_cts"}]
 set report    [open $::env(REPORTS_DIR)/${stage}_clock_levels.rpt w]
 
@@ -19,8 +19,7 @@ set report    [open $::env(REPORTS_DIR)/${stage}_clock_levels.rpt w]
 set registers {}
 set west {}
 set controller {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+foreach pin [::flop_clock_pins core_clk] {
     set name [get_full_name [$pin instance]]
     if {[string match u_test_ctrl.* $name]} {
         lappend controller $pin
@@ -46,13 +45,8 @@ foreach corner {slow fast} {
         set pin_arrival [::pin_latency $name/clk core_clk $corner]
         if {$pin_arrival eq ""} continue
         puts $report [format "%-40s %-6s %8.3f" "$name clk pin" $corner $pin_arrival]
-        if {$extra ne ""} {
-            puts $report [format "%-40s %-6s %8.3f" "$name registers (pin + [format %.3f $extra])" $corner [expr {$pin_arrival + $extra}]]
-        }
+        puts $report [format "%-40s %-6s %8.3f" "$name registers (pin + [format %.3f $extra])" $corner [expr {$pin_arrival + $extra}]]
     }
 }
-if {[dict get $insertion slow] eq ""} {
-    puts $report "No Liberty view of snare_channel with an insertion delay: partition registers not estimated."
-}
 close $report
-utl::info FLW 1011 "clock arrivals written to ${stage}_clock_levels.rpt"
+utl::info FLW 1013 "clock arrivals written to ${stage}_clock_levels.rpt"

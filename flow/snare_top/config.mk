@@ -19,36 +19,39 @@ include $(FLOW_COMMON)/platform.mk
 # ---------------------------------------------------------------------------
 # The partition is placed four times as a hardened block, from the LEF,
 # Liberty and GDS views that its own flow writes.
-CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/snare_channel/views
+export CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/snare_channel/views
 export CHANNEL_LEF      = $(CHANNEL_VIEWS)/snare_channel.lef
 export CHANNEL_SLOW_LIB = $(CHANNEL_VIEWS)/snare_channel_slow.lib
 export CHANNEL_FAST_LIB = $(CHANNEL_VIEWS)/snare_channel_fast.lib
 
-export ADDITIONAL_LEFS += $(CHANNEL_LEF)
-ifneq ($(wildcard $(CHANNEL_SLOW_LIB)),)
-export SLOW_LIB_FILES += $(CHANNEL_SLOW_LIB)
-export FAST_LIB_FILES += $(CHANNEL_FAST_LIB)
-export TYP_LIB_FILES  += $(CHANNEL_VIEWS)/snare_channel_typ.lib
+# The top is never laid out without them.
+ifneq ($(shell test -s $(CHANNEL_LEF) && test -s $(CHANNEL_SLOW_LIB) && test -s $(CHANNEL_FAST_LIB) && echo found),found)
+$(error the partition's views are missing in $(CHANNEL_VIEWS): run its flow first)
 endif
+export ADDITIONAL_LEFS += $(CHANNEL_LEF)
+export SLOW_LIB_FILES  += $(CHANNEL_SLOW_LIB)
+export FAST_LIB_FILES  += $(CHANNEL_FAST_LIB)
+export TYP_LIB_FILES   += $(CHANNEL_VIEWS)/snare_channel_typ.lib
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 # Two partitions above and two below a horizontal strip, in um. The die is
 # the four outlines, the strip, the three gaps between them and a margin
-# for the supply taps on the north and south edges. About 2,100 nets cross
-# the middle of the strip lengthwise (streams, fetch, hits and status of
-# the channels across the middle), and only Metal3 and Metal5 run that way
-# there, so the strip is 440 um high rather than the first 300. Global
-# routing overflowed at 300 and 380 um, and at 400 um it still left up to
-# 15 tracks, as the placement moved.
-STRIP_HEIGHT  = 440
-PARTITION_GAP = 40
+# for the supply taps on the north and south edges. The strip's logic sits
+# at the die's middle, where the four partitions' control pins meet, so
+# only the crossing streams, the memory port and the hit stream run the
+# strip's whole length.
+STRIP_HEIGHT  = 300
+PARTITION_GAP = 44
 DIE_MARGIN    = 30.24
 
-CHANNEL_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CHANNEL_LEF) 2>/dev/null)
-CHANNEL_WIDTH  = $(or $(word 1,$(CHANNEL_SIZE)),1320)
-CHANNEL_HEIGHT = $(or $(word 2,$(CHANNEL_SIZE)),1290)
+CHANNEL_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CHANNEL_LEF))
+ifneq ($(words $(CHANNEL_SIZE)),2)
+$(error no SIZE in $(CHANNEL_LEF))
+endif
+CHANNEL_WIDTH  = $(word 1,$(CHANNEL_SIZE))
+CHANNEL_HEIGHT = $(word 2,$(CHANNEL_SIZE))
 
 DIE_WIDTH  := $(shell echo "2 * $(DIE_MARGIN) + 2 * $(CHANNEL_WIDTH) + $(PARTITION_GAP)" | bc)
 DIE_HEIGHT := $(shell echo "2 * $(DIE_MARGIN) + 2 * $(CHANNEL_HEIGHT) + 2 * $(PARTITION_GAP) + $(STRIP_HEIGHT)" | bc)
@@ -77,17 +80,20 @@ export PIN_LAYERS_VERTICAL   = Metal2 Metal4
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# The strip's logic gathers where the four partitions' buses meet. At a
-# density of 0.6 that cluster overflowed global routing, and at 0.35 the
-# longer wires across the strip did.
-export PLACE_DENSITY = 0.45
+# The strip's logic gathers at the die's middle, where the four
+# partitions' control pins meet. At a density of 0.45 that cluster left
+# global routing one track short beside the middle, at 0.35 none.
+export PLACE_DENSITY = 0.35
 
 # The top's four chains run from scan_in[8] to scan_in[11]. The reset
-# synchronizers stay off them, as in the partition.
+# synchronizers stay off them, as in the partition. Each chain ends on a
+# fixed core-domain register that launches no crossing.
 export SCAN_SKIP_INSTANCES   = u_core_reset.* u_ring_reset.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_PORT       = 8
+export SCAN_CHAIN_ENDS       = u_command.u_control.search_number[0] u_command.u_control.search_number[1] \
+                               u_command.u_control.search_number[2] u_command.u_control.search_number[3]
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
@@ -105,10 +111,6 @@ export POST_CTS_TCL           = $(FLOW_TOP)/cts.tcl
 export FLOW_SDC_FILE          = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.sdc
 export SETUP_SLACK_MARGIN     = 0.3
 
-# Hold after the tree is repaired only where it misses, and a margin just
-# under zero keeps the repair from padding near misses. The repair on the
-# extracted routes keeps the real margin.
-export HOLD_SLACK_MARGIN      = -0.01
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -126,16 +128,37 @@ export FASTROUTE_TCL           = $(FLOW_TOP)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_TOP)/partition_antennas.tcl
 export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/route_repair.tcl
 
+# Setup margin of the repairs on the extracted routes, in ns. With the
+# LEF's cut resistances (cut_resistance.tcl) the layout's extraction
+# differs from sign-off's slow corner only by the 12% of capacitance that
+# the max RC corner adds, under 0.1 ns on the longest paths.
+export ROUTE_SETUP_MARGIN = 0.15
+
+# Sign-off's max RC corner reads capacitance 12% above the layout's own
+# extraction, and one repair buffer drove 302 fF there against Liberty's
+# 300, so every repair keeps 15% of the capacitance limit in hand.
+export CAP_MARGIN = 15
+
+# Hold is repaired last, in sessions of one corner each, as sign-off and
+# flat timing read it. With both
+# corners loaded, the driving cell of every input and the reference pin of
+# the port budgets came from the slow corner, and with the platform's cut
+# resistances the routed tree ran up to 0.05 ns faster, so hold at the
+# registers behind the chip's inputs read up to 0.09 ns better than at
+# sign-off. The margin covers the capacitance that sign-off's fast corner
+# takes 12% below the layout's own extraction, about 0.02 ns there, and
+# the credit for common clock paths that flat timing takes differently at
+# the hit buffer's SRAM inputs, 0.03 ns more.
+export HOLD_REPAIR_MARGIN = 0.05
+
 # Decap cells break Metal1 spacing beside the rails, so only fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-# The partition's GDS is merged where it exists. Before that, the top's
-# layout leaves the partitions empty.
-ifneq ($(wildcard $(CHANNEL_VIEWS)/snare_channel.gds),)
-export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/snare_channel.gds
-else
-export GDS_ALLOW_EMPTY = snare_channel
+# The partition's GDS is merged into the top's.
+ifneq ($(shell test -s $(CHANNEL_VIEWS)/snare_channel.gds && echo found),found)
+$(error the partition's GDS is missing or empty in $(CHANNEL_VIEWS))
 endif
+export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/snare_channel.gds

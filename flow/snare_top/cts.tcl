@@ -17,8 +17,12 @@ estimate_parasitics -placement
 source $here/level_balance.tcl
 
 # Repair
+# Setup only: hold is repaired last, on the extracted routes at the fast
+# corner alone, where it is read as sign-off reads it. Hold cells put in
+# here on placement parasitics of both corners came to half the top's
+# hold-cell area and mostly padded ends that the routed layout meets.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 

@@ -26,7 +26,7 @@ set gap $::env(PARTITION_GAP)
 
 # Columns and rows
 set west_x      $core_x_low
-set east_x      [expr {$core_x_low + $channel_width + $gap}]
+set east_x      [expr {$core_x_high - $channel_width}]
 set south_y     $core_y_low
 set north_y     [expr {$core_y_high - $channel_height}]
 set strip_low   [expr {$south_y + $channel_height + $gap}]

@@ -5,9 +5,11 @@
 
 set here [file dirname [info script]]
 
+# The chains are stitched first, so that their scan ports get buffers
+# like every other port.
+source $here/scan_stitch.tcl
 source $here/port_buffers.tcl
 source $here/partition_buffers.tcl
-source $here/scan_stitch.tcl
 
 # Regions
 # The regions have steered global placement. The detailed placer would

@@ -7,24 +7,23 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 
 # The top's registers and each partition's registers must see core_clk
 # within a fraction of the 0.3 ns allowed between the levels. A
-# partition's registers are taken at its clk pin plus the insertion delay
-# of its Liberty view. Whichever side is early gets a strong buffer right
-# behind its clock root, at the slow corner, one at a time. The last
-# buffer drives the partition's clk pin, whose own arcs grow with the slew
-# there.
-set insertion [::partition_insertion $::env(CHANNEL_SLOW_LIB) clk]
-if {$insertion eq ""} {
-    utl::warn FLW 1001 "no insertion delay in $::env(CHANNEL_SLOW_LIB), so the levels are not balanced"
-    return
-}
+# partition's registers are taken at its clk pin plus the mean insertion
+# delay of its flops, which its views stage measures at the slow corner.
+# Whichever side is early gets a strong buffer right behind its clock
+# root, one at a time. The last buffer drives the partition's clk pin,
+# whose own arcs grow with the slew there.
+set insertion [::partition_mean_insertion $::env(CHANNEL_VIEWS) slow]
 
 set block     [ord::get_db_block]
 set tolerance 0.1
 
-# The top's registers are aimed 0.1 ns ahead of the partitions'. The relay
-# registers take the partitions' stream outputs straight from their
-# registers, and a later top clock cost about 220 hold cells there, while
-# the hit paths into the merger have setup slack to give.
+# The top's registers are aimed 0.1 ns ahead of the partitions' at the
+# slow corner, which leaves them level at the fast one, where the
+# partitions' trees are relatively faster. The relay registers take the
+# partitions' stream outputs straight from their registers, and the
+# registers behind the chip's inputs count from the mean of both levels
+# in flat timing, while the hit paths into the merger have setup slack to
+# give.
 set top_lead 0.1
 set corner    slow
 
@@ -35,8 +34,7 @@ set corner    slow
 set step_cell  [[ord::get_db] findMaster sg13g2_buf_8]
 
 set registers {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+foreach pin [::flop_clock_pins core_clk] {
     if {[string match u_test_ctrl.* [get_full_name [$pin instance]]]} continue
     lappend registers $pin
 }
@@ -168,6 +166,72 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
 if {[llength $controller] > 0} {
     ::delay_pins $controller [::top_latency $registers $corner] sg13g2_dlygate4sd3_1 "capture controller"
 }
+
+# ----------------------------------------------------------------------------
+# Forwarded phase 0
+# ----------------------------------------------------------------------------
+
+# scan_ph0 leaves the divider ahead of the phase gates, OR gates, muxes and
+# tree, so the tester would see it about a tree's latency before the
+# registers that it times, and the scan inputs would miss hold by that.
+# Strong buffers ahead of its port buffer bring its rise at the pin to the
+# latest first flop of the chains, whose scan inputs count from it, and a
+# little past it, since the routed tree moved by up to 0.1 ns from this
+# estimate. A partition's first flops are taken at its clk pin plus its
+# mean insertion delay. Buffers rather than delay cells keep the pin with
+# the tree at the fast corner too.
+set forwarded  [get_ports scan_ph0]
+set heads      {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq "snare_channel"} {
+                set latency [::pin_latency [$inst getName]/clk shift_ph0 $corner]
+                if {$latency ne ""} {
+                    lappend heads [expr {$latency + $insertion}]
+                }
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend nets [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {[$inst findITerm CLK] ne "NULL"} {
+                set latency [::pin_latency [$inst getName]/CLK shift_ph0 $corner]
+                if {$latency ne ""} {
+                    lappend heads $latency
+                }
+            }
+        }
+    }
+}
+if {[llength $heads] == 0} {
+    utl::error FLW 1007 "no first flop of a scan chain behind the scan_in ports"
+}
+set phase_target [expr {[tcl::mathfunc::max {*}$heads] + $tolerance / 2}]
+set port_driver [get_pins -of_objects [get_nets -of_objects $forwarded] -filter "direction == output"]
+set port_buffer [get_cells -of_objects $port_driver]
+set port_input  [get_pins -of_objects $port_buffer -filter "direction == input"]
+unset_dont_touch $port_buffer
+for {set round 0} {$round < 40} {incr round} {
+    set latency [::pin_latency $forwarded shift_ph0_out $corner]
+    if {$latency eq ""} {
+        utl::error FLW 1008 "no arrival of shift_ph0_out at scan_ph0"
+    }
+    utl::info FLW 1009 [format "scan_ph0 round %d: %.3f ns, aim %.3f ns" $round $latency $phase_target]
+    if {$phase_target - $latency <= $tolerance / 2} break
+    set buffer "level_delay_$::level_delays"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $port_input \
+        -buffer_name $buffer -net_name "${buffer}_net"
+    incr ::level_delays
+    set new_driver [get_pins -of_objects [get_nets -of_objects $port_input] -filter "direction == output"]
+    set port_input [get_pins -of_objects [get_cells -of_objects $new_driver] -filter "direction == input"]
+    estimate_parasitics -placement
+}
+set_dont_touch $port_buffer
 
 # ----------------------------------------------------------------------------
 # Test clocks

@@ -34,18 +34,19 @@ proc instances_of {pattern} {
 
 # Channels 0 and 1 sit above the strip and 2 and 3 below it, west before
 # east. The south row is mirrored about the x axis, so that every copy's
-# pin edge faces the strip and its sample inputs stay at its west end.
+# pin edge faces the strip, and the east column about the y axis, so that
+# every copy's control pins meet the others' at the die's middle.
 set partitions [list \
     u_channel0 $west_x $north_y R0 \
-    u_channel1 $east_x $north_y R0 \
+    u_channel1 $east_x $north_y MY \
     u_channel2 $west_x $south_y MX \
-    u_channel3 $east_x $south_y MX]
+    u_channel3 $east_x $south_y R180]
 
 foreach {name x y orientation} $partitions {
     if {[$block findInst $name] eq "NULL"} {
         utl::error FLW 952 "partition $name is missing from the netlist"
     }
-    set x [snap $x 0.48 0.0]
+    set x [snap_down $x 0.48]
     set y [snap_down $y 0.42]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }

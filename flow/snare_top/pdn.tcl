@@ -85,21 +85,40 @@ foreach net_name {VDD VSS} {
     set edges($net_name) [lsort -integer -index 0 $edges($net_name)]
 }
 set strap_pitch  [expr {([lindex $edges(VSS) 1 0] - [lindex $edges(VSS) 0 0]) / double($dbu)}]
-set gap_centre   [expr {([lindex $edges(VSS) 0 1] + [lindex $edges(VDD) 0 0]) / 2.0 / $dbu}]
-set strap_offset [expr {fmod($gap_centre, $strap_pitch)}]
 set pair_spacing [expr {$strap_pitch / 2.0 - $partition_width}]
+set master_width [expr {[$master getWidth] / double($dbu)}]
 
+# The east copies are mirrored, so their straps come in the other order
+# and at the mirrored offset.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "snare_channel"} continue
     set name [$inst getName]
-    if {[$inst getOrient] ni {R0 MX}} {
-        utl::error FLW 956 "$name is not placed R0 or MX, so its straps would not match the pins"
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        utl::error FLW 956 "$name is placed $orient, so its straps would not match the pins"
     }
-    utl::info FLW 957 [format "%s TopMetal1 straps %.2f um wide at a pitch of %.2f um, first centre at %.2f um" \
-        $name $partition_width $strap_pitch [expr {[[$inst getBBox] xMin] / double($dbu) + $strap_offset}]]
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach edge [lrange $edges($net_name) 0 1] {
+            lassign $edge low high
+            set low  [expr {$low / double($dbu)}]
+            set high [expr {$high / double($dbu)}]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$master_width - $high}] [expr {$master_width - $low}]] low high
+            }
+            lappend straps [list $net_name $low $high]
+        }
+    }
+    set straps [lsort -real -index 1 $straps]
+    lassign [lindex $straps 0] first_net first_low first_high
+    set gap_centre   [expr {($first_high + [lindex $straps 1 1]) / 2.0}]
+    set strap_offset [expr {fmod($gap_centre, $strap_pitch)}]
+    set first_strap  [expr {$first_net eq "VSS" ? "POWER" : "GROUND"}]
+    utl::info FLW 957 [format "%s TopMetal1 straps %.2f um wide at a pitch of %.2f um, first centre at %.2f um, %s first" \
+        $name $partition_width $strap_pitch [expr {[[$inst getBBox] xMin] / double($dbu) + $strap_offset}] $first_strap]
     define_pdn_grid -name partition_$name -macro -instances $name -grid_over_boundary
     add_pdn_stripe -grid partition_$name -layer TopMetal1 -width $partition_width -spacing $pair_spacing \
-        -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+        -pitch $strap_pitch -offset $strap_offset -starts_with $first_strap
     add_pdn_connect -grid partition_$name -layers {TopMetal1 TopMetal2}
 }
 

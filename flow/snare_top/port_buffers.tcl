@@ -13,6 +13,45 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set moved 0
 
+# Ports left without a buffer
+# Timing-driven global placement takes some port buffers out again. Each
+# signal port whose net has no buffer or inverter of its own gets a new
+# one. Clock ports feed their trees, and tied scan outputs are stitched.
+proc ::port_has_buffer {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    if {[llength [$net getITerms]] == 0 || [::port_has_buffer $net]} continue
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -buffer_name "port_buffer_$added" -net_name "port_buffer_net_$added"
+    incr added
+}
+utl::info FLW 992 "$added ports given a buffer again"
+
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue

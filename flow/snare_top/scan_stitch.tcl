@@ -171,7 +171,27 @@ proc ::stripes {flops count start_x} {
 
 set core [$block getCoreArea]
 set gap_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set core_order [::stripes $core_flops $chains $gap_x]
+# Chain ends, by register name with or without the synthesis suffix
+proc ::find_flop {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        if {$inst_name eq $name || [string first "$name\$" $inst_name] == 0} {
+            return $inst
+        }
+    }
+    utl::error FLW 986 "no flop $name for a chain end"
+}
+
+set chain_ends [lmap name $::env(SCAN_CHAIN_ENDS) {::find_flop $name}]
+set core_flops_only {}
+set core_others {}
+foreach entry $core_flops {
+    lappend core_flops_only [lindex $entry 0]
+    if {[lsearch -exact $chain_ends [lindex $entry 0]] < 0} {
+        lappend core_others $entry
+    }
+}
+set core_order [::stripes $core_others $chains $gap_x]
 set ring_order [::stripes $ring_flops $chains $gap_x]
 
 # ----------------------------------------------------------------------------
@@ -210,29 +230,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$buffer findITerm X] getNet]
     }
 
-    # A chain never ends on a synchronizer's first stage or on a flop that
-    # launches a crossing, whose only loads must be the synchronizer. Such a
-    # flop at the end trades places with the nearest flop before it.
-    set core_part [lindex $core_order $chain]
+    # Each chain shifts through its ring flops first and its core flops
+    # after them, and ends on a fixed core flop that is neither a
+    # synchronizer's first stage nor the source of a crossing, so that its
+    # scan output is timed in the core domain and names no crossing.
+    set end_name [lindex $::env(SCAN_CHAIN_ENDS) $chain]
+    set end_flop [lindex $chain_ends $chain]
+    if {[lsearch -exact $core_flops_only $end_flop] < 0} {
+        utl::error FLW 984 "chain end $end_name is not a core scan flop"
+    }
+    if {[::first_stage $end_flop] || [::crossing_source $end_flop]} {
+        utl::error FLW 985 "chain end $end_name takes or launches a crossing"
+    }
+    set core_part [lsearch -all -inline -not -exact [lindex $core_order $chain] $end_flop]
     set ring_part [lindex $ring_order $chain]
-    set order [concat $core_part $ring_part]
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && ([::first_stage [lindex $order $last]] || [::crossing_source [lindex $order $last]])} {
-        incr last -1
-    }
-    if {$last != [llength $order] - 1} {
-        set moved [lindex $order $last]
-        set order [lreplace $order $last $last]
-        lappend order $moved
-    }
+    set order [concat $ring_part $core_part [list $end_flop]]
 
-    set domain core
+    set domain [expr {[llength $ring_part] > 0 ? "ring" : "core"}]
+    set launching ""
     foreach flop $order {
         set flop_domain [expr {[::clock_root [$flop findITerm CLK]] eq $ring_root ? "ring" : "core"}]
         if {$flop_domain ne $domain} {
             # Lockup latch
-            # It is open while the core clock is low, so the ring flop
-            # after it takes the bit that the core flop launched on the
+            # It is open while the ring clock is low, so the core flop
+            # after it takes the bit that the ring flop launched on the
             # same phase edge, whatever the skew between the two roots.
             set driver [::net_driver $previous]
             set name "scan_lockup_$chain"
@@ -242,7 +263,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous
-            [$latch findITerm GATE_N] connect [[[lindex $core_part end] findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect [[$launching findITerm CLK] getNet]
             set previous [odb::dbNet_create $block "scan_lockup_q_$chain"]
             [$latch findITerm Q] connect $previous
             if {$driver ne "" && $driver ne "port"} {
@@ -259,6 +280,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $scan_data disconnect
         $scan_data connect $previous
         set previous [[$flop findITerm Q] getNet]
+        set launching $flop
     }
     lappend lengths [llength $order]
 

@@ -16,12 +16,12 @@ set views  $::env(TOP_VIEWS)
 file mkdir $views
 
 # Parasitics
-set spef $::env(RESULTS_DIR)/$::env(VIEWS_STAGE).spef
-if {[file exists $spef]} {
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
+# The corner's own extraction, never an estimate from placement
+set spef $::env(VIEWS_SPEF)
+if {![file exists $spef]} {
+    utl::error FLW 962 "no extracted parasitics for the $::env(CORNERS) view: $spef"
 }
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # Timing view
