@@ -60,7 +60,8 @@ set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 # The port budgets follow in snare_top_ports.sdc, which is read after this
 # file. The ring runs on the capture pulses too. The tester applies ring_in
 # and scan_in before scan_en falls and holds them through both pulses, so
-# they keep only 1 ns for the skew between the tester and core_clk.
+# they keep only 1 ns for the skew between the tester and core_clk. The
+# tester reads scan_out in shift only, so here it keeps 40% of the period.
 set stream_clock   core_clk
 set ring_clock     core_clk
 set ring_in_delay  1.0
@@ -68,7 +69,7 @@ set ring_out_delay 3.125
 set scan_head      core_clk
 set scan_tail      core_clk
 set scan_in_delay  1.0
-set scan_out_delay 4.6875
+set scan_out_delay 3.125
 
 # ----------------------------------------------------------------------------
 # Shift and core crossing

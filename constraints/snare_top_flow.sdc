@@ -30,12 +30,40 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
 # Phase k rises on scan_clk edge 1+2k, as in the shift mode. Each phase is
 # created on its gate's output, ahead of the OR gates and clock muxes.
+# Once the tree is built, the divider's bits become clocks of their own
+# and each phase a combinational copy of its bit, as at sign-off, so the
+# gates' enables are timed. The port scan_ph0 then carries the forwarded
+# phase 0. The tree builder stops at a generated clock on a register's
+# output, so before the tree each phase comes straight from scan_clk.
+set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$clock_tree_built} {
+    foreach bit {0 1} {
+        set edges [list [expr {1 + 2 * $bit}] [expr {5 + 2 * $bit}] [expr {9 + 2 * $bit}]]
+        create_generated_clock -name shift_div$bit -source [get_ports scan_clk] -edges $edges \
+            [get_pins u_test_ctrl.divider?$bit?*/Q]
+        set_clock_uncertainty -setup 0.23 [get_clocks shift_div$bit]
+        set_clock_uncertainty -hold  0.05 [get_clocks shift_div$bit]
+    }
+}
 foreach k {0 1 2 3} {
-    set edges [list [expr {1 + 2 * $k}] [expr {5 + 2 * $k}] [expr {9 + 2 * $k}]]
-    create_generated_clock -name shift_ph$k -source [get_ports scan_clk] -edges $edges \
-        [get_pins u_test_ctrl.g_phase_gate?$k?.u_gate.u_cell/GCLK]
+    set gate_output [get_pins u_test_ctrl.g_phase_gate?$k?.u_gate.u_cell/GCLK]
+    if {$clock_tree_built} {
+        set bit [expr {$k % 2}]
+        set polarity [expr {$k < 2 ? {} : {-invert}}]
+        create_generated_clock -name shift_ph$k -master_clock shift_div$bit -combinational {*}$polarity \
+            -source [get_pins u_test_ctrl.divider?$bit?*/Q] $gate_output
+    } else {
+        set edges [list [expr {1 + 2 * $k}] [expr {5 + 2 * $k}] [expr {9 + 2 * $k}]]
+        create_generated_clock -name shift_ph$k -source [get_ports scan_clk] -edges $edges $gate_output
+    }
     set_clock_uncertainty -setup 0.23 [get_clocks shift_ph$k]
     set_clock_uncertainty -hold  0.05 [get_clocks shift_ph$k]
+}
+if {$clock_tree_built} {
+    create_generated_clock -name shift_ph0_out -source [get_ports scan_clk] -edges {1 5 9} \
+        [get_ports scan_ph0]
+    set_clock_uncertainty -setup 0.23 [get_clocks shift_ph0_out]
+    set_clock_uncertainty -hold  0.05 [get_clocks shift_ph0_out]
 }
 
 # The capture pulses take core_clk through the capture gate and the OR
@@ -50,18 +78,20 @@ set_clock_groups -physically_exclusive \
     -group [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
 
 # In shift every flop loads its scan input, so the functional ways between
-# partitions on different phases carry nothing that is captured. Their
-# setup is left out, because a 5 ns phase step cannot hold a partition's
+# phases carry nothing that is captured. Their setup is left out, from
+# partitions 1 to 3 to the other phases and from phase 0's flops into
+# them, because a 5 ns phase step cannot hold a partition's
 # clock-to-output and input setup. Their hold stays, so that the flow
 # repairs it, and the scan ways between phases keep both checks.
-set functional_pins [get_pins {u_channel*/in_* u_channel*/out_* u_channel*/fetch_* u_channel*/hit_*
-                               u_channel*/cfg_* u_channel*/cmd_* u_channel*/stat_*}]
-foreach from {0 1 2 3} {
-    foreach to {0 1 2 3} {
-        if {$from == $to} continue
-        set_false_path -setup -from [get_clocks shift_ph$from] -to [get_clocks shift_ph$to] \
-            -through $functional_pins
+foreach k {1 2 3} {
+    set other_phases {}
+    foreach j {0 1 2 3} {
+        if {$j != $k} {
+            lappend other_phases shift_ph$j
+        }
     }
+    set_false_path -setup -from [get_cells u_channel$k] -to [get_clocks $other_phases]
+    set_false_path -setup -from [all_registers -edge_triggered -clock shift_ph0] -to [get_cells u_channel$k]
 }
 
 # ----------------------------------------------------------------------------
@@ -69,8 +99,8 @@ foreach from {0 1 2 3} {
 # ----------------------------------------------------------------------------
 
 # The port budgets follow in snare_top_ports.sdc. Every port keeps its
-# functional budget. For the scan ports that is the tighter one: 3.1 ns
-# after core_clk for an output, against 8 ns after its phase in shift.
+# functional budget. For the scan ports that is the tighter one: 40% of
+# the core period either way, against 8 and 12 ns of the phase in shift.
 set stream_clock   core_clk
 set ring_clock     ring_clk
 set ring_in_delay  16.0
@@ -78,7 +108,7 @@ set ring_out_delay 16.0
 set scan_head      core_clk
 set scan_tail      core_clk
 set scan_in_delay  3.125
-set scan_out_delay 4.6875
+set scan_out_delay 3.125
 
 # scan_en is applied within 8 ns of the rise of phase 0 and taken only on
 # the falling scan_clk edge of divider state 00, 17.5 ns after that rise,
@@ -106,6 +136,12 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
 # holds the scan-enable flops on scan_clk in reset, so nothing launched on
 # scan_clk is ever captured on ring_clk.
 set_false_path -from [get_clocks scan_clk] -to [get_clocks ring_clk]
+
+# test_mode is static in every mode and enters the divider's two-flop
+# synchronizer on scan_clk, so it keeps a bound of one scan_clk period and
+# no hold check.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports test_mode] -to [get_pins u_test_ctrl.u_mode_sync.first*/D]
+set_false_path -hold -from [get_ports test_mode] -to [get_pins u_test_ctrl.u_mode_sync.first*/D]
 
 # ----------------------------------------------------------------------------
 # Scan enable

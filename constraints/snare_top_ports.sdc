@@ -11,6 +11,7 @@
 #   scan_head                        scan_in, scan_en, top chains' scan_out
 #   scan_tail                        partition chains' scan_out
 #   scan_in_delay, scan_out_delay
+#   scan_pin_clock, scan_tail_out_delay (optional) forwarded clock of the scan ports
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -64,15 +65,25 @@ set_output_delay {*}$ring_side -min 0.0             [get_ports {ring_out_data[*]
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 7 enter channel 0 on the first phase and leave channel 3 on
-# the last one. Chains 8 to 11 stay on the first phase.
-set head_side [at_mean_arrival $scan_head]
-set tail_side [at_mean_arrival $scan_tail]
+# the last one. Chains 8 to 11 stay on the first phase. Where the mode
+# names a forwarded clock (scan_pin_clock), the scan ports are timed at the
+# pins against it: the tail chains' outputs on its fall, 15 ns after their
+# phase rises, and everything else on its rise.
+if {[info exists scan_pin_clock]} {
+    set head_side [list -clock $scan_pin_clock]
+    set tail_side [list -clock $scan_pin_clock -clock_fall]
+    set tail_out_delay $scan_tail_out_delay
+} else {
+    set head_side [at_mean_arrival $scan_head]
+    set tail_side [at_mean_arrival $scan_tail]
+    set tail_out_delay $scan_out_delay
+}
 
 set_input_delay {*}$head_side -max $scan_in_delay [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$head_side -min 0.0            [get_ports {scan_in[*] scan_en}]
 
 set tail_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$tail_side -max $scan_out_delay $tail_outputs
+set_output_delay {*}$tail_side -max $tail_out_delay $tail_outputs
 set_output_delay {*}$tail_side -min 0.0             $tail_outputs
 
 set head_outputs [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
@@ -88,3 +99,4 @@ set_output_delay {*}$head_side -min 0.0             $head_outputs
 # synchronizer and no hold check.
 set_max_delay -ignore_clock_latency 7.8125 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+unset -nocomplain scan_pin_clock

@@ -58,6 +58,28 @@ proc get_pins {args} {
     return [get_pins_as_read {*}[lmap arg $args {string map {? ??} $arg}]]
 }
 
+# Partitions
+# The top's constraints name each partition as one cell, its hardened
+# block. Flat, the partition is a hierarchy, and the name stands for its
+# flops.
+rename get_cells get_cells_as_read
+proc get_cells {args} {
+    set found {}
+    foreach cell [get_cells_as_read {*}$args] {
+        if {[get_property $cell ref_name] ne "snare_channel"} {
+            lappend found $cell
+            continue
+        }
+        set prefix "[get_full_name $cell]/"
+        foreach register [all_registers -cells] {
+            if {[string first $prefix [get_full_name $register]] == 0} {
+                lappend found $register
+            }
+        }
+    }
+    return $found
+}
+
 # Constraints
 # The mode and port files are read as sign-off reads them, on the built
 # tree, so that the port budgets count from the mean register arrival.
@@ -69,6 +91,13 @@ set_propagated_clock [all_clocks]
 
 if {[info exists ::env(FLAT_CASE)]} {
     source $::env(FLAT_CASE)
+}
+
+# Report sessions
+# A session for the hand-off reports writes them here and ends, because
+# the checks below are judged by flat-timing alone.
+if {[info exists ::env(FLAT_REPORT)]} {
+    source $::env(FLAT_REPORT)
 }
 
 # ----------------------------------------------------------------------------

@@ -104,6 +104,14 @@ modes          = ["capture"]
 period_ns      = 20.0
 uncertainty_ns = [0.05, 0.23]
 
+# In shift the divider's two bits are clocks of their own, which time the
+# phase gates' enable, a quarter of scan_clk.
+[[timing.clock]]
+name           = "shift_div*"
+modes          = ["shift"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.23]
+
 # scan_clk keeps running through capture.
 [[timing.clock]]
 name           = "scan_clk"
@@ -196,20 +204,9 @@ reason = "scan enable into the OCC's two-flop synchronizer on core_clk; the OR o
 [[crossing]]
 scheme = "other"
 from   = ["u_test_ctrl.shift_on", "u_test_ctrl.shift_on_delayed"]
+to     = ["g_channel*.u_relay.*", "u_command.*", "u_hit_merger.*", "u_fetch_arbiter.*", "u_channel*"]
 modes  = ["shift", "capture"]
-reason = "the flops' scan enable is static from four core cycles before the first capture pulse; shift-capture run and test-control unit bench"
-
-# A chain that ends on ring-clock flops reaches scan_out, whose budget is
-# the core clock's in func; scan_en is low there, so the path carries
-# nothing, and the tester reads scan_out only in shift. Every ring-clock
-# flop lies in the command block, and which of them end the chains
-# follows the placement.
-[[crossing]]
-scheme = "other"
-from   = ["u_command.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan chain ends, static with scan_en low"
+reason = "the flops' scan enable reaches every scan flop and the partitions' scan_en, and is static from four core cycles before the first capture pulse; shift-capture run and test-control unit bench"
 
 # Resets are asserted at once and released through two flops in their own
 # domain.

@@ -147,6 +147,24 @@ module test_ctrl_tb;
     end
   end
 
+  // scan_en is taken only on the falling scan_clk edge of divider state 00,
+  // 17.5 ns after scan_ph0 rises. The layout's multicycle on scan_en rests
+  // on this.
+  real ph0_rise_time = -1.0;
+
+  always @(posedge scan_ph0) ph0_rise_time = $realtime;
+
+  always @(dut.shift_on or dut.phase_enable) begin
+    if (in_test) begin
+      enable_taken_in_state_00: assert ($realtime - ph0_rise_time > 17.499 &&
+                                        $realtime - ph0_rise_time < 17.501)
+        else begin
+          errors++;
+          $error("scan_en taken %0.3f ns after scan_ph0 rises", $realtime - ph0_rise_time);
+        end
+    end
+  end
+
   // Unknown outputs
   // The gates of phases 2 and 3 load their enable only when their phase
   // first falls after test_mode rises, so the roots are checked from the
