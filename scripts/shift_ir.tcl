@@ -108,13 +108,16 @@ foreach {net ideal} [list VDD $supply VSS 0.0] {
 
     set worst 0.0
     set nodes 0
+    set drops {}
     set stream [open $voltages]
     gets $stream
     while {[gets $stream line] >= 0} {
         set fields [split $line ,]
         set volts [lindex $fields end]
         if {![string is double -strict $volts]} continue
-        set worst [expr {max($worst, abs($ideal - $volts))}]
+        set drop [expr {abs($ideal - $volts)}]
+        set worst [expr {max($worst, $drop)}]
+        lappend drops [list $drop $line]
         incr nodes
     }
     close $stream
@@ -122,6 +125,18 @@ foreach {net ideal} [list VDD $supply VSS 0.0] {
         verdict 0 "ir/$level $net: no node voltage in $voltages"
         continue
     }
+
+    # Ten worst places
+    set ranked [lrange [lsort -real -decreasing -index 0 $drops] 0 9]
+    set places [open $::env(IR_OUT)/$net.worst.csv w]
+    puts $places "Drop (mV),Instance,Terminal,Layer,X location,Y location,Voltage"
+    foreach place $ranked {
+        puts $places [format "%.3f,%s" [expr {1e3 * [lindex $place 0]}] [lindex $place 1]]
+    }
+    close $places
+    set fields [split [lindex $ranked 0 1] ,]
+    puts [format "INFO  ir/%s %s worst at %s (%s, %s)" $level $net [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]]
+
     # The level's share holds at 1.0 times the load, and the shares of both
     # levels (1.6%) reach the 2% limit at 1.25 times it, so the drop at 1.25
     # times is held to the share scaled alike.

@@ -1,0 +1,137 @@
+# ============================================================================
+# reports.mk
+# Static drop and hold reports for integration
+# ============================================================================
+
+REPORTS_OUT ?= $(BUILD)/handoff/reports
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+.PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad
+
+reports: ir-report hold-report
+reports-bad: ir-report-bad hold-report-bad
+
+# ---------------------------------------------------------------------------
+# Static drop
+# ---------------------------------------------------------------------------
+# The functional peak comes from each level's sign-off run, and the shift
+# load from a session of scripts/shift_ir.tcl, as in shift-ir. Both are
+# taken at 1.25 times the load against the level's share, and the larger
+# loads of the two levels are added against the 2% limit.
+IR_REPORT := $(REPORTS_OUT)/ir
+
+# Summary of the sign-off runs in folder $(1) and the shift sessions in
+# folder $(2), into folder $(3)
+ir_summary = \
+	python3 scripts/reports/ir_report.py --out $(3) \
+		$(foreach level,$(CHANNEL) $(TOP),--level $(level) --limits signoff/$(level).limits.toml \
+			--signoff $(1)/$(level) --shift $(2)/$(level) \
+			--def $(BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def)
+
+# Shift sessions of both levels, into folder $(1)
+ir_shift_channel = \
+	$(call shift_ir_session,$(CHANNEL),0.6,shift_clk,$(CHECK_CHANNEL_LEF),$(CHANNEL_TYP_LIBS),IR_OUT=$(1)/$(CHANNEL) \
+		IR_POWER_OUT=$(1)/$(CHANNEL)/power.txt) > $(1)/$(CHANNEL)/session.log 2>&1
+ir_shift_top = \
+	$(call shift_ir_session,$(TOP),1.0,shift_ph0,$(CHECK_TOP_LEF),$(TOP_TYP_LIBS),IR_OUT=$(1)/$(TOP) \
+		IR_PARTITION_POWER=$(1)/$(CHANNEL)/power.txt) > $(1)/$(TOP)/session.log 2>&1
+
+# A share missed fails the session, and the summary then says so.
+ir-report: $(FLAT_SPEFS)
+	rm -rf $(IR_REPORT) && mkdir -p $(IR_REPORT)/shift/$(CHANNEL) $(IR_REPORT)/shift/$(TOP)
+	-$(call ir_shift_channel,$(IR_REPORT)/shift)
+	-$(call ir_shift_top,$(IR_REPORT)/shift)
+	git describe --always --dirty > $(IR_REPORT)/commit
+	$(call ir_summary,$(SIGNOFF_OUT),$(IR_REPORT)/shift,$(IR_REPORT))
+
+# The bad case hands the summary a partition sign-off report whose drops
+# have lost their figures, and no top sign-off report at all, beside the
+# shift sessions of ir-report. Each must stop the summary.
+IR_BAD := $(REPORTS_OUT)/ir_bad
+
+ir-report-bad:
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/signoff/$(CHANNEL) $(IR_BAD)/signoff/$(TOP)
+	sed 's/"text": "[0-9.]* % (at most/"text": "(at most/' $(SIGNOFF_OUT)/$(CHANNEL)/report.json \
+		> $(IR_BAD)/signoff/$(CHANNEL)/report.json
+	! cmp -s $(SIGNOFF_OUT)/$(CHANNEL)/report.json $(IR_BAD)/signoff/$(CHANNEL)/report.json
+	ln -s $(abspath $(SIGNOFF_OUT)/$(CHANNEL)/ir) $(IR_BAD)/signoff/$(CHANNEL)/ir
+	! $(call ir_summary,$(IR_BAD)/signoff,$(IR_REPORT)/shift,$(IR_BAD)) | tee $(IR_BAD)/summary.log
+	grep '^ERROR .*report.json: cannot parse the VDD drop of $(CHANNEL)' $(IR_BAD)/summary.log
+	grep '^ERROR .*cannot read $(IR_BAD)/signoff/$(TOP)/report.json' $(IR_BAD)/summary.log
+	test ! -e $(IR_BAD)/ir_summary.txt
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# Each level is timed from its routed DEF, and the two flat, in a session
+# for each mode and corner: the slow corner with the max RC extraction and
+# the fast corner with the min RC one. The top reads the partition's
+# Liberty view of the corner.
+HOLD_REPORT   := $(REPORTS_OUT)/hold
+HOLD_MODES    := func shift capture
+HOLD_SESSIONS := $(foreach level,$(CHANNEL) $(TOP) flat,$(foreach mode,$(HOLD_MODES),$(foreach corner,slow fast,$(level).$(mode).$(corner))))
+
+hold_lefs_$(CHANNEL) = $(CHECK_CHANNEL_LEF)
+hold_lefs_$(TOP)     = $(CHECK_TOP_LEF)
+hold_libs_$(CHANNEL) = $(call flat_cell_libs,$(1)) \
+                       $(foreach m,$(CHANNEL_MACROS),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib)
+hold_libs_$(TOP)     = $(call flat_cell_libs,$(1)) \
+                       $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib) \
+                       $(CHANNEL_VIEWS)/$(CHANNEL)_$(1).lib
+
+# Session of level $(1) in mode $(2) at corner $(3), with more settings $(4)
+hold_session = \
+	HOLD_LABEL=$(1)/$(2)/$(3) HOLD_REPORT=$(HOLD_REPORT)/$(1)_$(2)_$(3).rpt \
+	HOLD_LEFS="$(hold_lefs_$(1))" HOLD_DEF=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.def \
+	HOLD_LIBS="$(call hold_libs_$(1),$(3))" \
+	HOLD_SDC="constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc" \
+	HOLD_SPEF=$(CHECKS_DIR)/$(1)/$(call flat_rc,$(3)).spef \
+	$(4) openroad -no_init -no_splash -threads 1 -exit scripts/reports/hold_level.tcl
+
+# The flat sessions are those of flat-timing, which hand over to the hold
+# paths once the constraints are read.
+hold_flat_session = \
+	$(call flat_session,$(1),$(2),FLAT_REPORT=scripts/reports/hold_paths.tcl \
+		HOLD_LABEL=flat/$(1)/$(2) HOLD_REPORT=$(HOLD_REPORT)/flat_$(1)_$(2).rpt)
+
+# Every session runs, and the summary needs each one's report.
+hold-report: $(FLAT_SPEFS)
+	rm -rf $(HOLD_REPORT) && mkdir -p $(HOLD_REPORT)/logs
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(CHECK_JOBS) $(addprefix hold-session-,$(HOLD_SESSIONS))
+	git describe --always --dirty > $(HOLD_REPORT)/commit
+	python3 scripts/reports/hold_summary.py --out $(HOLD_REPORT)/hold_summary \
+		$(foreach session,$(HOLD_SESSIONS),$(HOLD_REPORT)/$(subst .,_,$(session)).rpt)
+
+hold-session-flat.%:
+	$(call hold_flat_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) > $(HOLD_REPORT)/logs/flat.$*.log 2>&1
+
+hold-session-%:
+	$(call hold_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(word 3,$(subst ., ,$*))) \
+		> $(HOLD_REPORT)/logs/$*.log 2>&1
+
+# The bad cases time the partition without its parasitics, and then with
+# constraints that hold one virtual clock and so time no path, and the
+# summary is handed an empty report. Each must fail on its own line.
+HOLD_BAD := $(REPORTS_OUT)/hold_bad
+
+hold-report-bad:
+	rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)
+	! $(call hold_session,$(CHANNEL),func,fast,HOLD_SPEF=$(HOLD_BAD)/missing.spef HOLD_REPORT=$(HOLD_BAD)/spef.rpt) \
+		> $(HOLD_BAD)/spef.log 2>&1
+	grep '^FAIL  hold/$(CHANNEL)/func/fast cannot run: .*missing.spef is missing' $(HOLD_BAD)/spef.log
+	echo 'create_clock -name virtual_clk -period 10' > $(HOLD_BAD)/virtual.sdc
+	! $(call hold_session,$(CHANNEL),func,fast,HOLD_SDC=$(HOLD_BAD)/virtual.sdc HOLD_REPORT=$(HOLD_BAD)/virtual.rpt) \
+		> $(HOLD_BAD)/virtual.log 2>&1
+	grep '^FAIL  hold/$(CHANNEL)/func/fast: no timed hold path' $(HOLD_BAD)/virtual.log
+	: > $(HOLD_BAD)/empty.rpt
+	! python3 scripts/reports/hold_summary.py --out $(HOLD_BAD)/hold_summary $(HOLD_BAD)/empty.rpt \
+		| tee $(HOLD_BAD)/summary.log
+	grep '^ERROR  hold report: .*empty.rpt lacks its session' $(HOLD_BAD)/summary.log
+
+# ---------------------------------------------------------------------------
+# Run-record excerpt
+# ---------------------------------------------------------------------------
+# Both summaries as tables for a run record, with the commit each report
+# was made at.
+reports-excerpt:
+	python3 scripts/reports/excerpt.py --ir $(IR_REPORT)/ir_summary.csv --hold $(HOLD_REPORT)/hold_summary.csv

@@ -1,0 +1,32 @@
+# ============================================================================
+# hold_level.tcl
+# Hold session of one routed level
+# ============================================================================
+
+set label $::env(HOLD_LABEL)
+foreach path [concat $::env(HOLD_LEFS) $::env(HOLD_DEF) $::env(HOLD_LIBS) $::env(HOLD_SDC) $::env(HOLD_SPEF)] {
+    if {![file readable $path]} {
+        puts "FAIL  hold/$label cannot run: $path is missing"
+        exit 1
+    }
+}
+
+# Layout, libraries and parasitics
+foreach lef $::env(HOLD_LEFS) {
+    read_lef $lef
+}
+read_def $::env(HOLD_DEF)
+foreach lib $::env(HOLD_LIBS) {
+    read_liberty $lib
+}
+read_spef $::env(HOLD_SPEF)
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+foreach sdc $::env(HOLD_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+report_parasitic_annotation
+
+source [file join [file dirname [info script]] hold_paths.tcl]
