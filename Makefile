@@ -709,11 +709,9 @@ flat-timing-bad: $(FLAT_SPEFS)
 # ---------------------------------------------------------------------------
 # Utilization and hold cells
 # ---------------------------------------------------------------------------
-# The partition's band is one point below the target and two above, because
-# the clock tree, repair and hold cells added after placement come to about
-# 3% of its cell area.
+# The routed partition is held within one point of the target either way.
 CHANNEL_UTILIZATION := 62
-AREA_BAND           := --utilization $(CHANNEL_UTILIZATION) --below 1 --above 2
+AREA_BAND           := --utilization $(CHANNEL_UTILIZATION) --below 1 --above 1
 
 area-shares:
 	python3 scripts/area_shares.py --level $(CHANNEL) --def $(CHANNEL_RESULTS)/6_final.def \

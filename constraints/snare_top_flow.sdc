@@ -137,11 +137,19 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
 # scan_clk is ever captured on ring_clk.
 set_false_path -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 
-# test_mode is static in every mode and enters the divider's two-flop
-# synchronizer on scan_clk, so it keeps a bound of one scan_clk period and
-# no hold check.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports test_mode] -to [get_pins u_test_ctrl.u_mode_sync.first*/D]
-set_false_path -hold -from [get_ports test_mode] -to [get_pins u_test_ctrl.u_mode_sync.first*/D]
+# test_mode is static in every mode. It is timed from core_clk, which
+# covers its ways to the partitions, and it reaches the divider's two-flop
+# synchronizer and the asynchronous clears on scan_clk with a bound of one
+# scan_clk period. It keeps no hold check, since it never changes while a
+# clock runs.
+set_input_delay -clock core_clk 0.0 [get_ports test_mode]
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports test_mode] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_ports test_mode]
+
+# The clock muxes' select is test_mode, which carries no clock and must
+# not reach the clock roots as data, where it would be read as the roots'
+# latency.
+set_disable_timing -from S -to X [get_cells u_test_ctrl.*mux.u_mux]
 
 # ----------------------------------------------------------------------------
 # Scan enable

@@ -28,8 +28,10 @@ proc um {value} {
 }
 
 # Utilization
-# Placed standard-cell and macro area over the partition's area, within one
-# point of the target.
+# Placed standard-cell and macro area over the partition's area, up to 3
+# points under the target, which the routed partition is held to: the
+# clock tree, the repairs and the hold cells add 2 to 3 points after
+# placement.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -46,9 +48,9 @@ foreach inst [$block getInsts] {
 set partition_area [expr {[um [$die dx]] * [um [$die dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $partition_area}]
 set target $::env(TARGET_UTILIZATION)
-verdict [expr {abs($utilization - $target) <= 1.0}] \
-    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, partition %.0f um2), target %s%%" \
-        $utilization $cell_area $macro_area $partition_area $target]
+verdict [expr {$utilization >= $target - 3.0 && $utilization <= $target}] \
+    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, partition %.0f um2), %s%% less 3 to %s%%" \
+        $utilization $cell_area $macro_area $partition_area $target $target]
 
 # Macro orientation
 # Four SRAMs in one column against the north edge. Sorted from north to

@@ -45,7 +45,19 @@ proc fact {check count {items {}}} {
 
 # Unconstrained endpoints
 # The timer's own listing is kept beside the report, and the gate reads it.
+# An output port that is the source of a forwarded clock carries only that
+# clock, and the gate leaves it out.
 check_setup -verbose -unconstrained_endpoints > $report.endpoints
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        if {[$block findBTerm $name] ne "NULL"} {
+            lappend clock_ports $name
+        }
+    }
+}
+fact clock_ports [llength $clock_ports] [lsort -unique $clock_ports]
 
 # Macros
 # A macro must be placed and fixed, lie inside the core on the

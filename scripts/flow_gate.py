@@ -87,6 +87,9 @@ for line in endpoint_lines or []:
         errors["unconstrained"].append(f"unparsed line in {args.facts}.endpoints: {line}")
 if endpoint_lines is not None and expected != len(results["unconstrained"]):
     errors["unconstrained"].append(f"{expected} endpoints counted, {len(results['unconstrained'])} listed")
+if fact("clock_ports", "unconstrained") is not None:
+    clock_ports = set(items.get("clock_ports", []))
+    results["unconstrained"] = [end for end in results["unconstrained"] if end not in clock_ports]
 
 # Macros
 count = fact("macros", "macros")

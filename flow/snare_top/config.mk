@@ -67,6 +67,16 @@ export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
 export PDN_TCL             = $(FLOW_TOP)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_TOP)/taps.tcl
 
+# Pitch of the mesh's TopMetal1 strap pairs, 6 um wide with centres 19 and
+# 29 um into each pitch from the core's west edge, and the place of the
+# east SRAM's east side within that pitch: the ends of the SRAMs' own
+# straps then lie from 4.4 um west to 3.6 um east of it, midway in the
+# 14.2 um gap between two pairs. At a pitch of 37.8 um the shift load's
+# drop in the strip's east end reached 1.40% at 1.25 times the load,
+# against 1.25%.
+export TOP_STRAP_PITCH = 30.24
+export TOP_SRAM_PHASE  = 9.3
+
 # Keep-out around each SRAM, and the border kept free of cells around each
 # partition so that the router reaches its pins, in um
 export MACRO_PLACE_HALO = 8 8
@@ -104,8 +114,11 @@ export SCAN_CHAIN_ENDS       = u_command.u_control.search_number[0] u_command.u_
 # The tree builder would balance the partitions' insertion delay with
 # chains ahead of the clock muxes' functional inputs, which capture and
 # shift bypass (0.7 ns apart in capture). The tree is built without it,
-# and the hook balances the levels behind the muxes, for every mode.
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -no_insertion_delay
+# and the hook balances the levels behind the muxes, for every mode. The
+# skew is held to 0.08 ns, because the registers behind the west ports,
+# at the tree's far end, otherwise came 0.17 ns after the mean arrival that
+# their budgets count from, and took a hold cell each.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.08 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TOP)/cts.tcl
 export FLOW_SDC_FILE          = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.sdc
@@ -131,8 +144,11 @@ export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/route_repair.tcl
 # Setup margin of the repairs on the extracted routes, in ns. With the
 # LEF's cut resistances (cut_resistance.tcl) the layout's extraction
 # differs from sign-off's slow corner only by the 12% of capacitance that
-# the max RC corner adds, under 0.1 ns on the longest paths.
-export ROUTE_SETUP_MARGIN = 0.15
+# the max RC corner adds, under 0.1 ns on the longest paths. Flat timing
+# reads the hit paths into the merger up to 0.3 ns worse again, where the
+# partition's hit registers take their clock late in its tree, so the
+# repairs keep 0.45 ns.
+export ROUTE_SETUP_MARGIN = 0.45
 
 # Sign-off's max RC corner reads capacitance 12% above the layout's own
 # extraction, and one repair buffer drove 302 fF there against Liberty's
@@ -148,8 +164,8 @@ export CAP_MARGIN = 15
 # sign-off. The margin covers the capacitance that sign-off's fast corner
 # takes 12% below the layout's own extraction, about 0.02 ns there, and
 # the credit for common clock paths that flat timing takes differently at
-# the hit buffer's SRAM inputs, 0.03 ns more.
-export HOLD_REPAIR_MARGIN = 0.05
+# the hit buffer's SRAM inputs, 0.02 ns more.
+export HOLD_REPAIR_MARGIN = 0.04
 
 # Decap cells break Metal1 spacing beside the rails, so only fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -70,8 +70,18 @@ set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width  [expr {[$sram_master getWidth]  / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
+# The Metal5 straps of the SRAMs' grid end just past each macro's sides.
+# The east SRAM's east side is moved west to a point midway in the wide
+# gap between two pairs of the mesh's TopMetal1 straps, which holds all
+# four ends: a strap that crossed an end only in part left vias too small
+# for the rules.
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set east_side   [expr {$core_x_high - $east_column}]
+set phase       [expr {fmod($east_side - $core_x_low, $strap_pitch)}]
+set east_side   [expr {$east_side - fmod($phase - $::env(TOP_SRAM_PHASE) + $strap_pitch, $strap_pitch)}]
+
 set y [snap [expr {($strip_low + $strip_high - $sram_height) / 2.0}] $row_height $core_y_low]
-set x [expr {$core_x_high - $east_column - 2 * $sram_width - $sram_space}]
+set x [expr {$east_side - 2 * $sram_width - $sram_space}]
 foreach name $srams {
     place_macro -macro_name $name -location [list [snap $x $site_width $core_x_low] $y] -orientation R0
     set x [expr {$x + $sram_width + $sram_space}]
@@ -101,6 +111,19 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - int($border_x * $dbu)}] [expr {[$box yMin] - int($border_y * $dbu)}] \
         [expr {[$box xMax] + int($border_x * $dbu)}] [expr {[$box yMax] + int($border_y * $dbu)}]
 }
+
+# Between the SRAMs
+# The rails between the two SRAMs are short pieces that only the mesh's
+# straps above them feed, and the shift load's drop peaked at the cells
+# packed there, so the space between the SRAMs holds no cell.
+set sram_boxes [lsort -integer -index 0 [lmap name $srams {
+    set box [[$block findInst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+lassign [lindex $sram_boxes 0] - west_y_low west_x_high west_y_high
+lassign [lindex $sram_boxes 1] east_x_low
+odb::dbBlockage_create $block $west_x_high [expr {$west_y_low - int($halo_y * $dbu)}] \
+    $east_x_low [expr {$west_y_high + int($halo_y * $dbu)}]
 
 # Vertical gaps
 # The gaps between the columns carry the north ports' wires and the

@@ -50,7 +50,7 @@ utl::info FLW 955 [format "TopMetal2 straps at a pitch of %.2f um from %.2f um" 
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1    -width 0.44  -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 6.00  -spacing 4.00 -pitch 37.80 -offset 19.00
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.00  -spacing 4.00 -pitch $::env(TOP_STRAP_PITCH) -offset 19.00
 add_pdn_stripe -grid top -layer TopMetal2 -width 20.00 -pitch $tm2_pitch -offset $tm2_offset
 
 # The rails rise to TopMetal1 through via stacks of four cut columns, so

@@ -138,10 +138,15 @@ hold_in_region north \
     [gates_of {u_test_ctrl.* u_command.u_ring.*}]
 
 # West pins
-# The input registers take the samples straight from the west ports.
+# The input registers take the samples from the west ports 300 um away.
+# Their clock comes late at the tree's far end, and that wire gives the
+# hold that the budget from the mean clock arrival asks for, which a delay
+# cell at each of them gave before.
 set west_width 140.0
+set west_reach 300.0
 hold_in_region west \
-    [list [list $core_x_low $strip_bottom [expr {$core_x_low + $west_width}] $strip_top]] \
+    [list [list [expr {$core_x_low + $west_reach}] $strip_bottom \
+                [expr {$core_x_low + $west_reach + $west_width}] $strip_top]] \
     {g_channel*.u_relay.west_*}
 
 # East pins

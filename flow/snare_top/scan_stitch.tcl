@@ -244,6 +244,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set core_part [lsearch -all -inline -not -exact [lindex $core_order $chain] $end_flop]
     set ring_part [lindex $ring_order $chain]
+
+    # The ring part's last flop feeds the lockup latch, so it too is no
+    # synchronizer's first stage and launches no crossing: such a flop
+    # trades places with the nearest one before it that is neither.
+    set last [expr {[llength $ring_part] - 1}]
+    set swap $last
+    while {$swap > 0 && ([::first_stage [lindex $ring_part $swap]] || [::crossing_source [lindex $ring_part $swap]])} {
+        incr swap -1
+    }
+    if {$swap != $last} {
+        set moved [lindex $ring_part $swap]
+        set ring_part [lreplace $ring_part $swap $swap [lindex $ring_part $last]]
+        set ring_part [lreplace $ring_part $last $last $moved]
+    }
     set order [concat $ring_part $core_part [list $end_flop]]
 
     set domain [expr {[llength $ring_part] > 0 ? "ring" : "core"}]
