@@ -21,11 +21,12 @@ read_sdc $::env(RESULTS_DIR)/$::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair
-# Only the ends under the margin are mended.
+# Only the ends under the margin are mended. Slew and capacitance were
+# repaired with both corners loaded, and a session of one corner leaves
+# them as they stand.
 remove_fillers
-repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_REPAIR_MARGIN) \
+repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_REPAIR_MARGIN) -skip_design \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -design_args [list -cap_margin $::env(CAP_MARGIN)] \
     -hold_args [list -hold_missed_only]
 filler_placement $::env(FILL_CELLS)
 
