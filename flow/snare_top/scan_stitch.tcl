@@ -83,10 +83,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A flop is a synchronizer's first stage when its data comes from a port,
-# a tie cell or a flop of the other domain.
+# A flop is a synchronizer's first stage when it is the first flop of a
+# synchronizer wrapper, or when its data comes from a port, a tie cell or
+# a flop of the other domain, through buffers or not. Synthesis may merge
+# a synchronizer's input logic ahead of it, so the name decides first.
 proc ::first_stage {inst} {
+    if {[regexp {\.first(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]]} {
+        return 1
+    }
     set driver [::net_driver [[$inst findITerm D] getNet]]
+    while {$driver ne "" && $driver ne "port"
+           && [regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        set driver [::net_driver $input]
+    }
     if {$driver eq "port" || $driver eq ""} {
         return 1
     }
