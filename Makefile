@@ -15,7 +15,7 @@ content_key = $(shell { cat $(1) /dev/null; echo "$(2)"; } | sha1sum | cut -c1-1
 json_files  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 
 .PHONY: all
-all: snare_channel snare_channel-views snare_top snare_top-check handoff
+all: snare_channel snare_channel-views snare_top snare_top-check handoff-views
 
 # ===========================================================================
 # Channel partition

@@ -40,11 +40,11 @@ set_load 0.010 [all_outputs]
 #
 # The hit ports close a loop through the top in one cycle: the merger
 # compares the four partitions' hit registers and returns hit_ready. Each
-# partition drives its hit outputs straight from registers, which reach
-# the pins 0.84 ns after the clock, and takes hit_ready into a short
-# select of 1.4 ns. The budgets give the partition 1.38 ns out and 1.82 ns
-# in, and leave the top 3.79 ns for the wires both ways and the compare
-# (the derivation is in the design specification, section 6.4).
+# partition drives its hit outputs straight from registers and takes
+# hit_ready into a short select. With the setup uncertainty the budgets
+# give the partition 1.38 ns out and 2.18 ns in, and leave the top 3.79 ns,
+# their sum less the period, for the wires both ways and the compare (the
+# derivation is in the design specification, section 6.5).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 

@@ -69,8 +69,15 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds .lef .v _pins.cs
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-files
-handoff: | $(if $(HANDOFF_STAGES),$(CHANNEL_VIEWS_DONE) $(TOP_VIEWS_DONE))
+.PHONY: handoff handoff-views handoff-files
+
+# The views, then the IR, hold and hit-loop reports of reports.mk. The IR
+# report takes the functional peak from the sign-off runs of both levels,
+# so a hand-off follows make signoff, and fails without it.
+handoff: handoff-views
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reports
+
+handoff-views: | $(if $(HANDOFF_STAGES),$(CHANNEL_VIEWS_DONE) $(TOP_VIEWS_DONE))
 	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 		$(addprefix -o ,$(CHANNEL_VIEWS_DONE) $(TOP_VIEWS_DONE)) handoff-files
 	@echo "Hand-off views in $(HANDOFF):"

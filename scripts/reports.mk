@@ -6,10 +6,11 @@
 REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad
+.PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
+        hit-loop hit-loop-bad
 
-reports: ir-report hold-report
-reports-bad: ir-report-bad hold-report-bad
+reports: ir-report hold-report hit-loop
+reports-bad: ir-report-bad hold-report-bad hit-loop-bad
 
 # ---------------------------------------------------------------------------
 # Static drop
@@ -135,3 +136,26 @@ hold-report-bad:
 # was made at.
 reports-excerpt:
 	python3 scripts/reports/excerpt.py --ir $(IR_REPORT)/ir_summary.csv --hold $(HOLD_REPORT)/hold_summary.csv
+
+# ---------------------------------------------------------------------------
+# Hit loop
+# ---------------------------------------------------------------------------
+# The worst setup path into each copy's hit_ready, split at the partition
+# pins, in the top's functional session at the slow corner (design
+# specification, section 6.5). The bad case names the copies wrongly, so
+# that no hit_ready pin is found.
+HIT_REPORT := $(REPORTS_OUT)/hit_loop
+
+hit_loop_session = \
+	$(call hold_session,$(TOP),func,slow,LEVEL_REPORT_SCRIPT=scripts/reports/hit_loop.tcl HOLD_REPORT=$(1) $(2))
+
+hit-loop: $(FLAT_SPEFS)
+	rm -rf $(HIT_REPORT) && mkdir -p $(HIT_REPORT)
+	git describe --always --dirty > $(HIT_REPORT)/commit
+	$(call hit_loop_session,$(HIT_REPORT)/hit_loop.rpt) 2>&1 | tee $(HIT_REPORT)/session.log
+
+hit-loop-bad: $(FLAT_SPEFS)
+	rm -rf $(HIT_REPORT)_bad && mkdir -p $(HIT_REPORT)_bad
+	! $(call hit_loop_session,$(HIT_REPORT)_bad/hit_loop.rpt,HIT_LOOP_COPIES=u_chanel?) \
+		> $(HIT_REPORT)_bad/session.log 2>&1
+	grep '^FAIL  hit-loop/$(TOP)/func/slow: no hit_ready pin of a partition copy found' $(HIT_REPORT)_bad/session.log

@@ -29,4 +29,9 @@ foreach sdc $::env(HOLD_SDC) {
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
 
-source [file join [file dirname [info script]] hold_paths.tcl]
+# The hold paths, or the report that the session names
+set paths_script [file join [file dirname [info script]] hold_paths.tcl]
+if {[info exists ::env(LEVEL_REPORT_SCRIPT)]} {
+    set paths_script $::env(LEVEL_REPORT_SCRIPT)
+}
+source $paths_script
