@@ -881,8 +881,8 @@ snare_channel-signoff snare_top-signoff: %-signoff:
 # ===========================================================================
 # Pictures
 # ===========================================================================
-# The small picture of the placed top that the README shows, at 6 um a
-# pixel, drawn by OpenROAD from the DEF.
+# The small picture of the placed top that the README shows, at 3 um a
+# pixel, drawn by OpenROAD from the DEF without the supply nets.
 run_scaled_picture = \
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_MACROS).lef $(3)" \
@@ -892,5 +892,5 @@ run_scaled_picture = \
 pictures: runs/snare_top_place_small.png
 
 runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
-	PICTURE_RESOLUTION=6.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
+	PICTURE_RESOLUTION=3.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
 include scripts/reports.mk

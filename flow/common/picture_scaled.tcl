@@ -8,5 +8,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Microns per pixel
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Microns per pixel. The supply nets are left out, because the straps
+# would hide the cells under them.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
