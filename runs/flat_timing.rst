@@ -166,15 +166,15 @@ Hold WNS, fast              0.018         0.018         0.018
 Every figure passes. The table below gives the core clock over every
 sink in the functional mode, in ns.
 
-================================ ============= =============
-Figure                           Slow          Fast
-================================ ============= =============
-Skew over every sink (0.8)       0.683 PASS    0.255 PASS
+================================ ============== ==============
+Figure                           Slow           Fast
+================================ ============== ==============
+Skew over every sink (0.8)       0.683 PASS     0.255 PASS
 Partition means                  2.291 to 2.419
 Top mean                         2.336
-Levels apart (0.3)               0.023 PASS    -0.041 PASS
-West inputs of u_channel0, hold  0.476 PASS    0.199 PASS
-================================ ============= =============
+Levels apart (0.3)               0.023 PASS     -0.041 PASS
+West inputs of u_channel0, hold  0.476 PASS     0.199 PASS
+================================ ============== ==============
 
 The earliest sinks are now the partitions' SRAM clock pins (1.874 ns), which
 the partition advances on purpose (R13), and the latest are partition
@@ -182,3 +182,47 @@ registers (2.557 ns). The hit path into the merger, which missed by
 0.068 ns before, gains from the top's repair aiming at 0.45 ns of setup
 margin and from the strip no longer routing round congestion.
 
+8 Final layout
+==============
+
+``make flat-timing`` ran as a part of ``make signoff`` on the layouts that
+it built from nothing at commit 21153f4 (runs/signoff_make.rst), with the
+partition's hit pins at the die's middle, the strip of 300 um and the
+top's hold repaired one corner a session. Every session passed. The
+figures are below, in ns.
+
+=========================== ============= ============= =============
+Figure                      func          shift         capture
+=========================== ============= ============= =============
+Setup WNS, slow             0.147         0.957         0.163
+Hold WNS, slow              0.207         0.207         0.207
+Hold WNS, fast              0.030         0.030         0.023
+=========================== ============= ============= =============
+
+The worst setup path in func is the data half of the hit loop: from the
+hit register of ``u_channel3`` through its ``hit_valid`` pin and the
+merger's compare into ``u_hit_merger.merge_data[47]``, +0.147 ns. The
+launching register takes its clock at 2.425 ns, 0.11 ns after its
+partition's mean, and the merger's register at 2.192 ns; an
+``a221oi_1`` of the winner's select takes 1.05 ns of it. The loop through
+``hit_ready`` keeps 1.62 to 1.98 ns at the top's sign-off corner (design
+specification, section 6.5). The next paths in func are
+``merge_data[13]`` (+0.182) and ``merge_data[20]`` (+0.217).
+
+The core clock over every sink in the functional mode, in ns:
+
+================================ ============== ==============
+Figure                           Slow           Fast
+================================ ============== ==============
+Skew over every sink (0.8)       0.601 PASS     0.238 PASS
+Partition means                  2.298 to 2.380 0.947 to 0.973
+Top mean                         2.284          0.982
+Levels apart (0.3)               0.048 PASS     -0.022 PASS
+West inputs of u_channel0, hold  0.610 PASS     0.234 PASS
+================================ ============== ==============
+
+The earliest sinks are the partitions' L1 SRAM clock pins (1.861 ns),
+which the partition advances on purpose, and the latest are partition
+registers (2.462 ns). The latency from ``core_clk`` at the die's edge to
+the registers is thus about 2.3 ns at the slow corner and 1.0 ns at the
+fast one. Four drivers of the flat netlist are left without parasitics.

@@ -23,7 +23,7 @@ gives the draw of each survivor.
 ========= ======= ====== ======================================================= ===============
 Level     Draw    Number Change                                                  Answer
 ========= ======= ====== ======================================================= ===============
-top       all     6      walkers: case match ``LEVEL_L0`` stuck at 0 in         killed by a new
+top       all     6      walkers: case match ``LEVEL_L0`` stuck at 0 in          killed by a new
                          ``read_word`` (channel 2)                               check
 partition all     3      qualify: child 2's own low flag inverted in walker      killed by a new
                          3's falling-edge term                                   check
@@ -141,5 +141,23 @@ Before       298,784     4.03 s
 With check   307,924     4.23 s
 ============ =========== ========
 
-Sign-off has not yet run with this check, so its mutant figures above are
-those of the earlier bench.
+5 Sign-off with the walker order check
+======================================
+
+The whole sign-off runs of ``make signoff`` at commit 21153f4
+(runs/signoff_make.rst) ran the bench with this check. The table below
+gives their mutant figures.
+
+========= ======= ========== ============ ===================================
+Level     Draw    Caught     Bar          Survivors
+========= ======= ========== ============ ===================================
+partition all     29 of 30   85%          0
+partition control 19 of 20   70%          101
+top       all     28 of 30   85%          8, 24
+top       control 20 of 20   70%          none; mutant 99 set aside by rule
+========= ======= ========== ============ ===================================
+
+Survivor 7 of the partition is now caught by the walker order check, as
+section 4 foresaw. The four survivors left are those of section 3, with
+their reasons there; the partition's draw also had two mutants and the
+top's one that sign-off proved equivalent.

@@ -46,3 +46,5 @@ snare_top_overflow,2026-12-21,snare_top,grt,,,,15,,,strip 440 um with full rail 
 snare_top_overflow,2026-12-21,snare_top,final,,,,0,0,,rail via stacks of four cut columns; shift drop 1.514% fails
 snare_top_overflow,2026-12-21,snare_top,final,,,,0,0,,straps at 37.8 um with four-column stacks; shift drop 1.131%
 snare_top_final,2026-12-21,snare_top,final,0.404,0.000,0.035,0,0,206208,sign-off slack all modes; flat setup +0.346 hold +0.018; skew 0.683 ns; hold cells 2.24%
+release_1.0,2026-12-21,snare_channel,signoff,0.539,0.000,0.080,0,0,631449,make signoff from a clean checkout of 21153f4; SIGNOFF PASS; utilization 61.6%; hold cells 0.03%; die 1.676 mm2
+release_1.0,2026-12-21,snare_top,signoff,0.131,0.000,0.029,0,0,199403,make signoff from a clean checkout of 21153f4; SIGNOFF PASS; flat setup +0.147 hold +0.023; skew 0.601 ns; hold cells 0.74%; die 8.196 mm2; strip 300 um

@@ -123,3 +123,27 @@ snare_top      1.125%   1.132%   1.25%
 
 Added, the two levels drop 15.4 mV at 1.25 times the shift load, against
 24 mV.
+
+7 Final layout
+==============
+
+``make shift-ir`` ran as a part of ``make signoff`` at commit 21153f4
+(runs/signoff_make.rst), on the top of 300 um strip with TopMetal1 straps
+at 30.24 um in the strip and no cells between the hit buffer's SRAMs. The
+shift load is 51.03 mW a partition and 276.20 mW for the top with its four
+partitions. The drops at 1.25 times that load are below.
+
+============== ======== ======== ================ ==========================
+Level          VDD      VSS      Limit at 1.25x   Worst place
+============== ======== ======== ================ ==========================
+snare_channel  0.158%   0.157%   0.75%            ``_26822_`` (VDD),
+                                                  a filler (VSS)
+snare_top      1.153%   1.166%   1.25%            port buffers at the east
+                                                  edge, x = 2,666 to 2,675 um
+============== ======== ======== ================ ==========================
+
+Added, the two levels drop 15.73 mV (VDD) and 15.88 mV (VSS) at 1.25
+times the shift load, against 24 mV (``make reports``,
+runs/handoff_reports.rst, section 2). The top's worst places are the
+input buffers of the east ports in the strip, farthest from the taps on
+the north and south edges.

@@ -7,8 +7,19 @@
 Sign-off of the channel partition
 =====================================
 
-1 Run
-=====
+1 Latest run
+============
+
+The whole run of ``make signoff`` on a clean checkout of commit 21153f4
+gave SIGNOFF PASS: setup +0.539 ns, hold +0.080 ns, 32.75 mW at the peak
+window, DRC with the kit's main and extra rules, mutants 29 of 30 and 19 of
+20 in control, die 1.676 mm2 against the goal of 1.69 mm2. Its summary
+lines and figures are in runs/signoff_make.rst, sections 2 and 4, and the
+release run of the same build in section 6 there. The sections below
+record the earlier run.
+
+2 Earlier run
+==============
 
 ``signoff run signoff/snare_channel.toml --record`` ran on the partition built
 by ``make snare_channel-views`` from commit 0afab26 (layer reserves and the
@@ -22,7 +33,7 @@ slew, capacitance and fanout, the grid and static drop at the workload's
 peak window, DRC with the kit's extra rules, and LVS. Its figures are in
 runs/signoff.csv.
 
-2 Result
+3 Result
 ========
 
 The run gave SIGNOFF PASS, with setup slack +0.462 ns, hold slack
@@ -75,7 +86,7 @@ the layout of commit effda06, also gave SIGNOFF PASS
 (setup +0.325 ns, hold +0.067 ns). Its global route had left 83 tracks of
 overflow, which the layout of this run removed.
 
-3 Before
+4 Before
 ========
 
 The first three runs failed. The first (RTL at d9ca103) failed the bench
@@ -87,7 +98,7 @@ outputs before a random start state had been reset) and ``mutants`` (25 of
 hung on one leaf buffer, which then drove ten pins against the kit's 8. The
 feed now passes over taps that already drive eight.
 
-4 Not checked here
+5 Not checked here
 ==================
 
 Flat timing across the levels, clock skew across partitions and top, the

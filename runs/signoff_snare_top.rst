@@ -7,8 +7,19 @@
 Sign-off of the top level
 ============================
 
-1 Run
-=====
+1 Latest run
+============
+
+The whole run of ``make signoff`` on a clean checkout of commit 21153f4
+gave SIGNOFF PASS: setup +0.131 ns, hold +0.029 ns in every mode and
+corner, 155.7 mW at the peak window, DRC with the kit's main rules, mutants
+28 of 30 and 20 of 20 in control, die 8.196 mm2 against the goal of
+8.2 mm2. Its summary lines and figures are in runs/signoff_make.rst,
+sections 3 and 4, and the release run of the same build in section 6
+there. The sections below record the earlier run.
+
+2 Earlier run
+==============
 
 ``signoff run signoff/snare_top.toml --record`` ran on the top built by
 ``make snare_top-final`` from commit 14ba071, with the partition's views
@@ -33,7 +44,7 @@ found 32 markers of ``topmetal2_pin_Offgrid`` at the supply taps, whose
 x positions were sixths of the die width off the 5 nm grid. The taps are
 now placed on the grid (``flow/snare_top/taps.tcl``).
 
-2 Result
+3 Result
 ========
 
 The run gave SIGNOFF PASS, with setup slack +0.404 ns and hold slack
@@ -82,7 +93,7 @@ Its summary lines are given below, in the order the checks finished.
     figures: bench_node_words_per_kcycle=981 bench_peak_from_ns=2.0738e+06 bench_peak_to_ns=2.2593e+06 synth_cells=6145 die_area_um2=8.2996e+06 core_area_um2=7.9477e+06 cell_area_um2=2.0621e+05 wire_length_um=2.7196e+06 power_mw=154.16 period_ns=7.8125 setup_slack_ns=0.40427 hold_slack_ns=0.034515 timed_endpoints=18255 exceptions=29 excepted_endpoints=10339 max_delays_ns=39.062 multicycles=3
     SIGNOFF PASS snare_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-3 Runs before it
+4 Runs before it
 ================
 
 A run on the layout of commit c508e80 failed only ``crossings``: the
@@ -123,7 +134,7 @@ GDS of about 8.2 mm2 after 55 minutes, when this record was written, so the
 run's ``drc``, ``levels`` and ``goals`` checks and its verdict were not
 recorded. LVS of the merged GDS passed.
 
-4 Not checked here
+5 Not checked here
 ==================
 
 Flat timing across the levels, core-clock skew over every sink, the

@@ -60,3 +60,65 @@ back.
 The final layout meets hold at sign-off and in flat timing in every mode
 and corner, and its hold cells take 2.24% of the cell area against 2%. The
 item stands in signoff/pending.
+
+4 Cause of the gap and repair at the specification's uncertainty
+================================================================
+
+The repair hooks had raised the hold uncertainty of the registers behind
+the chip's inputs to 0.12 ns and kept a margin of 0.05 ns, because sign-off
+read their hold up to 0.06 ns worse than the flow. One path, from
+``in0_data[44]`` to ``g_channel[0].u_relay.west_data[44]``, was timed in
+the flow's session and at sign-off and compared part by part. Three causes
+were found:
+
+- Cut resistance. The platform's RC settings give each via cut 2 ohm,
+  a tenth of the technology LEF's 20 ohm (22 ohm a contact, 4 and 2.2 ohm
+  on the top vias), and the flow's extraction reads the database's value.
+  Sign-off extracts with the LEF's values. The register's clock arrived
+  1.259 ns in the flow and 1.314 ns at sign-off; with the LEF's values set
+  in the flow's session the path read -0.0102 ns against sign-off's
+  -0.0105 ns.
+- Both corners in one session. The driving cell of every input and the
+  reference pin of the port budgets then come from the slow corner, and
+  the flow read the fast corner's hold at the inputs up to 0.09 ns better
+  than a session of the fast corner alone.
+- The constraints were read at load time, before any parasitics, so the
+  reference pin, the flop nearest the mean clock arrival, was chosen on
+  an unextracted tree.
+
+The repairs on extracted routes now set the LEF's cut resistances first
+(``flow/common/cut_resistance.tcl``), repair setup only with both corners,
+and repair hold last, in sessions of one corner each (the capture
+constraints and the merged constraints at the fast corner, the merged
+ones at the slow corner), with the constraints read again once the routes
+are extracted. The hold uncertainty is the specification's 0.05 ns
+everywhere. The repair keeps a margin of 0.04 ns for the capacitance that
+sign-off's fast corner takes 12% below the flow's extraction and for the
+credit of common clock paths that flat timing takes differently at the hit
+buffer's SRAM inputs. The repair after the clock tree no longer mends
+hold.
+
+The registers behind the west ports still took a delay cell each: they lie
+at the far end of the clock tree, 0.17 ns after the mean clock arrival that
+their budgets count from. The tree's skew bound went from 0.15 to 0.08 ns,
+and the input registers moved 300 um in from the west edge, so that the
+wire from the port buffer gives that hold.
+
+========================================================= ========= ========
+Run                                                       Hold      Share
+                                                          cells
+========================================================= ========= ========
+14ba071: 0.12 ns at the input registers, both corners     369       2.24%
+One corner a session, reference read after extraction     282       1.93%
+Skew bound 0.08 ns, input registers 300 um from the west  165       0.74%
+ports (final)
+========================================================= ========= ========
+
+The final row comes from ``make area-shares`` in ``make signoff`` at
+commit 21153f4 (runs/signoff_make.rst): 165 cells, 1,471 of 199,403 um2
+of the top's standard-cell area, against the limit of 2%. The partition's
+share there is 0.03% (20 cells, 181 of 631,449 um2). Sign-off's hold slack
+in every mode and corner is +0.029 ns at the top and +0.080 ns in the
+partition, and flat hold at the fast corner +0.023 ns in capture and
++0.030 ns in func and shift (runs/flat_timing.rst, section 8). The skew
+bound's step alone was not recorded with a count of its own.

@@ -64,7 +64,7 @@ ended global routing with no overflow. The die grows from 8.19 to
 8.30 mm2.
 
 3 Drop under the shift load
-==========================
+===========================
 
 The narrower stacks put more resistance between the rails and the
 straps. ``make shift-ir`` gave the drops below at 1.25 times the shift

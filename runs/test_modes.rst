@@ -435,3 +435,52 @@ Target              Result
 Sign-off's gate-level simulation of the routed top passed all 24 runs,
 the test-mode run among them, which now checks every chain of the netlist
 it is given (runs/signoff_snare_top.rst).
+
+10 Test-mode paths timed
+========================
+
+Three groups of test-mode paths were held by case analysis in every
+sign-off mode and so never timed: the phase gates' enable from the
+``phase_enable`` flop (falling ``scan_clk``), the sampling of ``scan_en``,
+and the scan ports, which were timed against the mean clock arrival
+although the tester sees only ``scan_ph0``. The changes below time each
+of them, in the shift constraints and in the flow's constraints after the
+clock tree.
+
+- The divider's two bits are generated clocks (``shift_div0``,
+  ``shift_div1``), and each phase is a combinational copy of its bit on
+  its gate's output, inverted for phases 2 and 3. The clock-gating checks
+  of the four gates then run. Sign-off's limits name the divider clocks
+  in the top's configuration.
+- ``scan_en`` is no longer held. Its path to ``shift_on`` and
+  ``phase_enable`` keeps a multicycle of four ``scan_clk`` periods, and
+  the test-control unit bench asserts that those flops change only on the
+  falling ``scan_clk`` edge 17.5 ns after ``scan_ph0`` rises
+  (``enable_taken_in_state_00``); ``make test-ctrl-bad`` fails it.
+- ``scan_in``, ``scan_en`` and ``scan_out`` are timed at the pins against
+  ``shift_ph0_out``, the clock on ``scan_ph0``. The partition chains end on
+  phase 3 and are taken at the fall of ``scan_ph0``. ``scan_ph0`` left the
+  divider ahead of the gates, OR gates, muxes and tree, so hold at
+  ``scan_in`` missed by up to 0.27 ns; the level balance now puts buffers
+  ahead of its port buffer until its edge stands with the chains' first
+  flops.
+- The flow's constraints give ``test_mode`` a budget from ``core_clk``
+  and a bound of one ``scan_clk`` period into the divider's synchronizer,
+  and the flow gate leaves out ``scan_ph0``, a forwarded clock's source.
+  Its pending rows for ``scan_ph0``, the phase-gate enables and the
+  ``test_mode`` synchronizer are gone.
+
+Each top chain now shifts through its ring-clock flops first and ends on
+a fixed core register, ``u_command.u_control.search_number[0]`` to
+``[3]``, which neither takes nor launches a crossing. The crossing entry
+of the chain ends is gone, and the scan enable's entry names its
+destinations.
+
+In ``make signoff`` at commit 21153f4 (runs/signoff_make.rst) the
+test-mode checks passed on the routed netlists: the test-control unit
+bench over 1,600 shift windows with both assertions, scan shift through
+the 8 partition chains and the 12 top chains (3,072 bits compared), the
+two capture pulses at six roots, and the top's sign-off in shift and
+capture with the divider clocks, ``scan_en`` and the scan ports timed:
+setup +0.957 ns in shift (``divider[1]`` to ``phase_enable``) and hold
++0.045 ns in shift at the fast corner.
