@@ -132,3 +132,29 @@ The second review's cases are given below.
      - Moderate
      - ``scan_ph0`` output; divider release synchronized to ``scan_clk``
      - Test-control unit bench; shift constraints time the scan ports against the phase
+
+3 Changes of the plan after closure
+===================================
+
+Two changes of the floorplan and budgets followed from layout runs. The
+table below gives each, with its reason and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the fetch arbiter, the hit merger and the command block at the strip's east end, channels 0 and 2 brought every fetch, hit, status and configuration wire across the die's middle, and the strip had to be 440 um high against the planned 300
+     - Serious
+     - The east column is mirrored (MY, R180) and the partition's control pins take its east end, so the control pins of all four copies meet at the die's middle, where the arbiter, the merger and the command block's core side sit with their gates; only the crossing streams, the memory port and the hit stream run the strip's length. Strip 300 um, gaps 44 um, die 8.20 mm2; partition 1.676 mm2 at 62%
+     - Global routing of both levels without overflow; lengthwise cut counts before and after (runs/snare_top_strip.rst); floorplan checks of both levels (``make snare_channel-check snare_top-check``)
+   * - C2
+     - The partition's hit budgets (5.0 ns each way) left the top 2.19 ns for the loop from the hit registers through the merger's compare to ``hit_ready``, not the 2.6 ns that the constraints assumed, and the loop met flat timing only through a repair margin of 0.45 ns
+     - Moderate
+     - Hit pins placed eastmost, nearest the merger in every copy; budgets derived from the placed distances (design specification, section 6.5): output 6.2 ns and input 5.4 ns, which leave the partition 1.38 ns out and 2.18 ns in and the top 3.79 ns. The loop through ``hit_ready`` then keeps 1.62 to 1.98 ns of slack, so ``hit_ready`` stays combinational and needs no skid entry
+     - ``make hit-loop`` on the final layout (runs/handoff_reports.rst, section 3); flat timing of the final layout (runs/flat_timing.rst, section 8); sign-off slack of both levels

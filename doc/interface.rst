@@ -513,13 +513,13 @@ the first status returns.
 The modes follow the reference "Test Control of a Clock-Gated Block" (Chapter
 11, Section 11.5). The table below gives them.
 
-======== ========= ======== ======================================= ========== ========
+======== ========= ======== ======================================= =========== ========
 Mode     test_mode scan_en  Clock to flip-flops                     Clock gates Resets
-======== ========= ======== ======================================= ========== ========
-func     0         0        core_clk (ring logic ring_clk)          functional active
-shift    1         1        channel k on shift phase k, top on 0    forced on  inactive
-capture  1         0        two core_clk pulses                     forced on  inactive
-======== ========= ======== ======================================= ========== ========
+======== ========= ======== ======================================= =========== ========
+func     0         0        core_clk (ring logic ring_clk)          functional  active
+shift    1         1        channel k on shift phase k, top on 0    forced on   inactive
+capture  1         0        two core_clk pulses                     forced on   inactive
+======== ========= ======== ======================================= =========== ========
 
 8.2 Tester protocol
 -------------------
@@ -531,7 +531,7 @@ is held in its first state while ``test_mode`` is low, and starts on the third `
 ``test_mode`` rises. ``scan_en`` must stay low until one full period of
 ``scan_ph0`` has passed after that. Phase k rises 5*k ns after phase 0 and
 each phase has a 20 ns period. ``scan_ph0`` carries phase 0 to the tester, which times
-``scan_in``, ``scan_en`` and ``scan_out`` against its rising edge.
+``scan_in``, ``scan_en`` and ``scan_out`` against its edges.
 
 ``scan_en`` is sampled once per shift period, on the falling edge of
 ``scan_clk`` that lies between the rising edges of phase 3 and phase 0. Every
@@ -550,9 +550,13 @@ latch at each hop. Chains 8 to 11 lie in the top level, on phase 0. The
 stages of the reset synchronizers, at both levels, lie on no chain, because
 the reset ports clear them directly, so the tester may hold the resets
 asserted while shifting.
-``scan_in`` is applied from 0 to 8 ns after a rising edge of ``scan_ph0``, and
-``scan_out`` is valid 8 ns after the rising edge of the phase that launches it
-(phase 3 for chains 0 to 7, phase 0 for chains 8 to 11).
+All scan ports are timed at the pins against ``scan_ph0``, whose edge at the
+pin stands with the first flops of the chains. ``scan_in`` and ``scan_en``
+are applied from 0 to 8 ns after a rising edge of ``scan_ph0``. ``scan_out``
+of chains 8 to 11 is launched on phase 0 and is valid 8 ns after that rising
+edge, to be taken at the next one. ``scan_out`` of chains 0 to 7 is launched
+on phase 3, 15 ns after the rise of ``scan_ph0``, is valid 7 ns later and is
+to be taken at the following fall of ``scan_ph0``.
 
 9 Channel partition
 ===================

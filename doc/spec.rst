@@ -235,33 +235,54 @@ divider starts before it raises ``scan_en``.
 5.1 Partition
 -------------
 
-Each partition is designed as the north-row copy (R0) with all its pins on the
-south edge, which faces the strip: ``in_*`` at the west end, ``out_*`` at the
-east end and the rest between. The four SRAMs lie along the north edge,
-unrotated, because their Metal4 supply pins must be crossed by Metal5 straps.
-Each pair faces a shared channel (one R0 with pins down, one MX with pins up).
-The channels are 64 um (L0) and 56 um (L1) wide and carry a soft placement
-blockage: with logic placed in them, global routing overflowed by about 2,900
-tracks at their mouths. The level's address, write and read-data registers
-therefore sit at the channel mouths, within about 100 um of the pins. The
-walkers lie between the SRAM column and the fetch and hit logic, and ingest
-and the pass-through run along the pin edge.
+Each partition is designed as channel 0, the north-west copy (R0), with all
+its pins on the south edge, which faces the strip. The sample buses take the
+west end (``in_*``, then ``out_*``), and the control pins the east end, which
+faces the die's middle: status, test and scan pins, configuration and
+commands, fetch, reset, clock and, eastmost, the hit port. The four SRAMs lie
+along the north edge, unrotated, because their Metal4 supply pins must be
+crossed by Metal5 straps. Each pair faces a shared channel (one R0 with pins
+down, one MX with pins up). The channels are 64 um (L0) and 56 um (L1) wide
+and carry a soft placement blockage. The SRAM column stands 120 um west of the
+partition's middle, because the fetch and hit logic at the east end draws
+more wires past its east side. The walkers lie between the SRAM column and
+the fetch and hit logic.
 
-The partition outline is 1,289.28 x 1,258.74 um (1.623 mm2), set from the
-first synthesis with scan flops for 62% utilization.
+The partition outline is 1,312.08 x 1,277.64 um (1.676 mm2). Its routed cells
+(631,449 um2) and SRAMs (401,183 um2) fill 61.6% of it, against the
+specification's 62% and the project's band of 61 to 63% (``make
+area-shares``).
 
 5.2 Top
 -------
 
-Channels 0 and 1 sit above the strip (west and east, R0), and channels 2 and 3
-below it (MX), so that every copy's pin edge faces the strip and west stays
-west. Gaps between partitions, and between a partition and the strip, are at
-most 50 um. The strip is 440 um high. At the planned 300 um the strip's global
-routing did not close (overflow 30,770 tracks), because the pins of all four
-partitions face it, and at 400 um it still left up to 15 tracks. The die is
-therefore 2,679 x 3,098 um (8.30 mm2). The north ports sit over the vertical gap between channels 0 and 1,
-the west and east ports within the strip's height. The five clock roots sit
-together under the north gap.
+Channels 0 and 1 sit above the strip and 2 and 3 below it. The south row is
+mirrored about the x axis (MX, R180) so that every copy's pin edge faces the
+strip, and the east column about the y axis (MY, R180) so that the control
+pins of all four copies meet at the die's middle. The fetch arbiter, the hit
+merger and the core side of the command block sit there, between those pins,
+with the ring, the test control and the five clock roots under the north gap
+between channels 0 and 1. Only the crossing streams, the memory port and the
+merged hit stream run the strip's length. The hit buffer and its two SRAMs
+take the strip's east end, next to the hit port.
+
+The strip is 300 um high, and the gaps between partitions, and between a
+partition and the strip, are 44 um. The die is 2,728.64 x 3,003.76 um
+(8.196 mm2). The north ports sit over the vertical gap between channels 0 and
+1, the west and east ports within the strip's height.
+
+The lengthwise demand of the strip was counted at five vertical cuts of the
+placed top (``3_place_cuts.rpt``) before and after the arrangement above. The
+table below gives the nets with pins on both sides of each cut; the cuts lie
+at the middle of each column, halfway from there to the die's middle, and at
+the middle.
+
+=============================== ======= ========== ====== ========== =======
+Layout                          West    West inner Middle East inner East
+=============================== ======= ========== ====== ========== =======
+Strip 440 um, logic at east end 468     816        1,457  1,102      658
+Strip 300 um, logic at middle   299     1,262      1,458  941        540
+=============================== ======= ========== ====== ========== =======
 
 6 Sizes and margins
 ===================
@@ -272,29 +293,29 @@ together under the north gap.
 The macro areas from the kit's LEF views are given below, against the owner's
 estimates.
 
-==================== ============== ========== ========== ===========
-Macro                Size (um)      Area (mm2) Estimate   Count
-==================== ============== ========== ========== ===========
-RM_IHPSG13_1P_512x64 784.48 x 191.34 0.1501    0.15       8
-RM_IHPSG13_1P_64x64  784.48 x 64.36  0.0505    0.02       8
-RM_IHPSG13_1P_256x32 416.64 x 118.78 0.0495    0.05       2
-All macros           .              1.704      1.46       18
-==================== ============== ========== ========== ===========
+==================== =============== ========== ========== ===========
+Macro                Size (um)       Area (mm2) Estimate   Count
+==================== =============== ========== ========== ===========
+RM_IHPSG13_1P_512x64 784.48 x 191.34 0.1501     0.15       8
+RM_IHPSG13_1P_64x64  784.48 x 64.36  0.0505     0.02       8
+RM_IHPSG13_1P_256x32 416.64 x 118.78 0.0495     0.05       2
+All macros           .               1.704      1.46       18
+==================== =============== ========== ========== ===========
 
 The 64x64 macro is 2.5 times the estimate because its periphery does not
 shrink with the array. The partitions' logic is also larger than estimated,
 because every flip-flop is a scan flip-flop with a reset (63 to 69 um2). The
-die is therefore 8.30 mm2, above the owner's estimate of 5.9 mm2. The table
-below gives how it divides.
+die is therefore 8.196 mm2, above the owner's estimate of 5.9 mm2 and within
+the specification's goal of 8.2 mm2. The table below gives how it divides.
 
 ==================== ============ ===============================================
 Part                 Area (mm2)   Basis
 ==================== ============ ===============================================
-Partition            4 x 1.623    0.401 mm2 of SRAM and 0.624 mm2 of cells at
-                                  63% after routing
-Strip                1.18         2,679 x 440 um
-Gaps and margins     0.63         at most 50 um between blocks, and the die edge
-Die                  8.30         2,679 x 3,098 um
+Partition            4 x 1.676    0.401 mm2 of SRAM and 0.631 mm2 of cells,
+                                  61.6% after routing (goal 62%)
+Strip                0.819        2,728.64 x 300 um
+Gaps and margins     0.673        44 um between blocks, and the die edge
+Die                  8.196        2,728.64 x 3,003.76 um
 ==================== ============ ===============================================
 
 6.2 Throughput
@@ -322,10 +343,11 @@ may be advanced by up to 0.5 ns to relieve this path and their input hold time
 
 The clock pins of the partition's SRAMs are fed from a tap of the tree
 through two buffers, 0.33 to 0.34 ns ahead of the registers at the slow
-corner. The top's tree is built without its own insertion balance, and delay
-cells behind the five clock muxes bring it within 0.06 ns of the partition's
-insertion delay (1.308 ns slow and 0.621 ns fast, from its Liberty views), in
-every mode.
+corner. The top's tree is built without its own insertion balance. Strong
+buffers behind the five clock muxes bring the top's flops 0.1 ns ahead of the
+partition's mean flop insertion delay (1.19 ns slow and 0.50 ns fast, which
+its views stage measures), at the slow corner, which leaves the levels
+together at the fast one.
 
 The table below gives the budgets shared between the levels.
 
@@ -334,8 +356,9 @@ Item                    Budget
 ======================= ===================================================================
 Core clock skew         0.8 ns over every core-clock sink, flat, SRAM clock pins included;
                         at most 0.3 ns between the levels
-Static IR drop          2% (24 mV) at 1.25 times the larger load; partition 0.6% and top
-                        1.0% at the functional peak (1.6% x 1.25 = 2.0%)
+Static IR drop          2% (24 mV) per rail at 1.25 times the larger of the functional-peak
+                        and shift loads, shared as 0.75% partition and 1.25% top at that
+                        load (0.6% and 1.0% at the load itself)
 Hold buffers            2% of standard-cell area per level
 Partition utilization   62%
 Scan                    Eight chains per partition and four at the top, balanced within 5%
@@ -344,3 +367,57 @@ Scan                    Eight chains per partition and four at the top, balanced
 The IR-drop limit is shared because the drops of the levels add. The peak is
 taken from the workload's window in which all channels stream and every walker
 fetches, never from the whole run's average.
+
+6.5 Hit loop
+------------
+
+The merger takes each partition's hit registers and returns ``hit_ready`` in
+the same cycle, so a loop runs from a partition's hit registers through the
+top's compare back to the partition's hit logic.
+
+Budgets. The partition's budgets count from the mean clock arrival at its
+registers: 6.2 ns at its hit outputs and 5.4 ns at ``hit_ready``. In a period
+of 7.8125 ns with 0.23 ns of setup uncertainty they leave the partition
+1.38 ns from its registers' clock to the hit pins and 2.18 ns from
+``hit_ready`` to its registers, setup included. The top's share between the
+pins is the sum of the two budgets less the period, 3.79 ns. Each partition
+share counts the uncertainty once more, so the loop timed whole keeps
+0.23 ns beyond it.
+
+Placed distances. The hit pins are the eastmost of the partition's pins, 20
+to 128 um from its east end, so in every copy they lie 42 to 150 um from the
+die's middle across, and 190 um from the strip's middle line. The merger
+sits in the middle region, 800 um wide, so each wire is at most about
+500 um: about 0.3 ns at the slow corner with one buffer, each way. That
+leaves about 3.2 ns of the top's share for the compare of four keys, the
+winner and the ready.
+
+The table below gives the loop's parts at the slow corner from ``make
+hit-loop`` on the final layout (runs/handoff_reports.rst, section 3): the
+worst setup path from a partition's hit output into each copy's
+``hit_ready``, in the top's functional session with the partition's slow
+view. The partition's parts are counted from its registers' mean clock
+arrival, 1.187 ns after its clock pin at the slow corner (the views stage's
+side file).
+
+=========================== ============================ ======= ======= ======= =======
+Capturing copy              Launching pin                Out     Top     In      Slack
+=========================== ============================ ======= ======= ======= =======
+u_channel0                  ``u_channel3/hit_index[2]``  1.26    2.95    1.65    1.65
+u_channel1                  ``u_channel3/hit_index[10]`` 1.22    2.99    1.71    1.62
+u_channel2                  ``u_channel2/hit_valid``     0.72    3.23    1.66    1.98
+u_channel3                  ``u_channel3/hit_valid``     0.84    3.42    1.69    1.64
+Budget                      .                            1.38    3.79    2.18    0
+=========================== ============================ ======= ======= ======= =======
+
+Out is the launching copy's view arc from its clock pin to the hit pin,
+less the mean insertion; Top is the hit pin to ``hit_ready``; In is the
+capturing copy's setup arc at ``hit_ready`` with the mean insertion added.
+The top's share measured 2.95 to 3.42 ns against 3.79 ns, and every loop
+keeps 1.62 to 1.98 ns of slack, so the loop has margin at both levels and
+``hit_ready`` stays combinational. The data half of the loop, from a
+partition's hit register into the merger's ``merge_data`` registers, is the
+tightest path of the flat timing, +0.147 ns at the slow corner
+(runs/flat_timing.rst, section 8): it carries the compare and select of the
+winner's 64 bits, and the launching hit register of channel 3 takes its
+clock 0.23 ns after the merger's.

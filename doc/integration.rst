@@ -1,0 +1,199 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip
+.. ============================================================================
+
+=================
+Integration notes
+=================
+
+1 Block
+=======
+
+Snare-PDS is delivered as the top level ``snare_top``, 2,728.64 x 3,003.76 um
+(8.196 mm2), with the channel partition ``snare_channel`` (1,312.08 x
+1,277.64 um) placed four times inside it. ``make handoff`` collects the views
+of both levels under ``build/handoff/<level>/``: the routed database and
+DEF, the GDS (the top's merged with the partitions'), the LEF abstract,
+Liberty for the slow, typical and fast corners, the netlist, SPEF for the
+max, nominal and min RC corners, plain SDC for the func, shift and capture
+modes, and the pin order (``<level>_pins.csv``). ``make handoff-check``
+loads every view with each corner and mode in a clean timing session, and
+``make pin-order-check`` holds the partition's pin order to the top's four
+copies. ``make handoff`` follows ``make signoff``, because it also writes
+the IR, hold and hit-loop reports (``make reports``) under
+``build/handoff/reports/``, and the IR report reads the sign-off runs'
+functional peak. Release 1.0 is commit 21153f4; its runs are recorded in
+runs/signoff_make.rst and its reports in runs/handoff_reports.rst.
+
+2 Placement
+===========
+
+2.1 Partitions and strip
+------------------------
+
+The table below gives the four copies. The partition is drawn as channel 0,
+with every pin on its south edge: the sample buses at its west end and the
+control pins at its east end, the hit pins eastmost. The mirrored copies
+turn that edge to face the strip and that end to face the die's middle.
+
+=========== ============== =========== ==================== =================
+Instance    Place          Orientation Pin edge             Control pins
+=========== ============== =========== ==================== =================
+u_channel0  north-west     R0          south, on the strip  east end
+u_channel1  north-east     MY          south, on the strip  west end
+u_channel2  south-west     MX          north, on the strip  east end
+u_channel3  south-east     R180        north, on the strip  west end
+=========== ============== =========== ==================== =================
+
+The strip between the rows is 300 um high. The channels between the two
+columns and between each row and the strip are 44 um wide, and the die keeps
+a margin of 30.24 um for the supply taps. The vertical channels carry hard
+placement blockages except 30 um under the north ports. The partitions carry
+a 2 um border free of the top's cells, and the hit buffer's two SRAMs
+(RM_IHPSG13_1P_256x32, at the strip's east end) an 8 um halo and a blockage
+between them. The partition routes signals on Metal2 to Metal5 only and
+blocks them whole; the top routes up to TopMetal1 and uses TopMetal2 for
+supply only.
+
+2.2 Ports
+---------
+
+The west ports (``in*``) and the east ports (``out*``, ``mem_*``,
+``hit_*``) lie within the strip's height on Metal3 and Metal5. The north
+ports (clocks, resets, ring, test and scan) lie over the vertical channel
+between channels 0 and 1 on Metal2 and Metal4. The order along each edge is
+in ``snare_top_pins.csv``.
+
+3 Clocks
+========
+
+The five clock roots (one per channel, the top's core root and the ring
+root) are clock muxes under the north channel, each selecting ``core_clk``
+(the ring root ``ring_clk``) in functional mode and the test clock in the
+test modes. The top's tree is built without its own insertion balance, and
+strong buffers behind the muxes bring the top's flops 0.1 ns ahead of the
+partition's registers at the slow corner: a partition's registers are at
+its ``clk`` pin plus its mean insertion delay of 1.19 ns (slow) and 0.50 ns
+(fast), which the views stage measures. The latency at the registers from
+``core_clk`` at the die's edge is about 2.3 ns at the slow corner and
+1.0 ns at the fast one (runs/flat_timing.rst, section 8). The skew over
+every core-clock sink is held to 0.8 ns flat and the levels to 0.3 ns
+apart.
+
+4 Streams
+=========
+
+Each channel's samples pass from the west ports to the east ports in exactly
+five core cycles: the top's input register, the partition's input and output
+registers, one relay register in the strip and the top's output register.
+The input registers of all four channels stand 300 um inside the west edge;
+the output registers at the east edge. Channels 1 and 3 take their samples
+across the strip to the east end of the die, and channels 0 and 2 return
+theirs across it, each leg split by the relay register.
+
+5 Ring and scan
+===============
+
+The ring enters at ``ring_in_*`` and leaves at ``ring_out_*``, two
+``ring_clk`` cycles later. Twelve scan chains run from ``scan_in`` to
+``scan_out``, as the table below gives.
+
+============= ======================================== =========== ==========
+Chains        Order                                    Length      Phase
+============= ======================================== =========== ==========
+0 to 7        channel 0, 1, 2, 3, a lockup latch       2,856 to    0 to 3
+              between partitions                       2,860
+8 to 11       the top's ring-clock flops, a lockup     463         0
+              latch, its core-clock flops, ending on
+              ``u_command.u_control.search_number``
+============= ======================================== =========== ==========
+
+The shift phases are 20 ns each, phase k rising 5*k ns after phase 0, and
+``scan_ph0`` carries phase 0 to the tester.
+
+6 Test-mode sequence
+====================
+
+1. Raise ``test_mode`` and run ``scan_clk`` (5 ns period). Both resets are
+   held inactive. The divider starts on the third ``scan_clk`` rising edge.
+2. After one full period of ``scan_ph0``, raise ``scan_en`` within 8 ns of
+   a rising edge of ``scan_ph0``. ``scan_en`` is taken once a shift period,
+   on the falling ``scan_clk`` edge 17.5 ns after that rise.
+3. Shift: ``scan_in`` is applied from 0 to 8 ns after a rising edge of
+   ``scan_ph0``. Chains 8 to 11 give ``scan_out`` valid 8 ns after that
+   rise, to be taken at the next one; chains 0 to 7 give it 22 ns after it,
+   to be taken at the following fall.
+4. Lower ``scan_en`` the same way. The controller then sends exactly two
+   ``core_clk`` pulses to every root, the first at least four core cycles
+   after the flip-flops' scan enable falls.
+5. Raise ``scan_en`` again to shift the response out.
+
+7 Resets
+========
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through two-flop synchronizers, one in each domain, and the partition has
+its own. A core reset alone returns every channel to IDLE, discards the
+records and stops a search; the ring keeps its registers and reports a
+command dropped. A ring reset alone returns the ring registers to their reset
+values and keeps the channels. The interface specification, section 2.3,
+gives the full behaviour.
+
+8 Supply
+========
+
+Each rail is fed at six taps on TopMetal2, three on the north edge and three
+on the south edge, at a sixth, a half and five sixths of the die's width. The
+partitions bring their supply pins up on TopMetal1, and the top's TopMetal2
+straps join them. The static IR drop is shared as 0.75% for the partition and
+1.25% for the top at 1.25 times the larger of the functional-peak and shift
+loads, 2% (24 mV) per rail in all. The figures of the release are in
+runs/handoff_reports.rst.
+
+9 Port budgets
+==============
+
+The budgets count from the mean clock arrival at the registers, except where
+the table says the pin. The table below gives each port group's budget in
+each mode, in ns or in percent of the clock's period.
+
+=============== =============== ======================== ========================= =======================
+Ports           Direction       Func                     Shift                     Capture
+=============== =============== ======================== ========================= =======================
+``in*``         in              max 3.1, min 0.0         max 3.1, min 0.0, phase 0 as func
+``out*``        out             max 3.5, min 0.0         max 3.5, min 0.0, phase 0 as func
+``mem_*``       in and out      max 3.5, min 0.0         as func, phase 0          as func
+``hit_*``       in and out      max 3.5, min 0.0         as func, phase 0          as func
+``ring_in_*``   in              40% of ``ring_clk``      40% of phase 0            max 1.0, min 0.0
+``ring_out_*``  out             40% of ``ring_clk``      40% of phase 0            40% of ``core_clk``
+``scan_in``,    in              40% of ``core_clk``      8 ns after ``scan_ph0``   max 1.0, min 0.0
+``scan_en``                                              rises, at the pin
+``scan_out``    out             40% of ``core_clk``      see section 6, at the pin 40% of ``core_clk``
+``*_rst_n``     in              release within 7.8125 ns as func                   as func
+                                of the pin, no hold
+=============== =============== ======================== ========================= =======================
+
+``test_mode`` is static: it is held by case analysis in each mode at
+sign-off, and the layout times it from ``core_clk`` to the test clock's
+muxes within 5 ns. The ring ports' 40% is 16 ns of ``ring_clk`` in func and
+8 ns of phase 0 in shift; the scan ports' 40% in func is 3.125 ns. The
+hand-off SDC of each mode (``build/handoff/<level>/<level>_<mode>.sdc``)
+gives every budget as a number.
+
+10 Open items
+=============
+
+The items below stay open at hand-off. ``signoff/pending`` and the
+README's status list them too.
+
+- The top's DRC ran the kit's main rules only, as a release does above
+  10,000 cells; the partition's ran the extra rules as well. Density was
+  not checked at either level: the GDS carries no metal fill.
+- The partition's input ``fetch_ret_tag[2]`` is read by nothing, because
+  four reads per scanner keep that bit at 0. The top drives it.
+- The copies' ``stat_length`` outputs, 19 pins each, are left open at the
+  top.
+- The tightest flat path is the data half of the hit loop, into the
+  merger's ``merge_data`` registers, at +0.147 ns at the slow corner.
+- Four mutants survive with written reasons (runs/mutants.rst).
