@@ -34,7 +34,7 @@ others come from the make targets named, on the same layouts.
 | Hold, every mode and corner | >= 0 | +0.080 ns | +0.029 ns | sign-off `slack` |
 | Flat timing across the levels | >= 0 | | setup +0.147 (func), +0.957 (shift), +0.163 (capture); hold +0.023 ns | `make flat-timing` (runs/flat_timing.rst, section 8) |
 | Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.601 ns; levels 0.048 ns apart | `make flat-timing` |
-| Node words per thousand cycles | >= 900 | 981 | 981 | sign-off `goals` (bench `test=workload`) |
+| Node words per thousand cycles | >= 900 | 981 | 981 | sign-off figure and top `goals` (bench `test=workload`) |
 | Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.074% VDD, 0.077% VSS | 0.300% VDD, 0.305% VSS | sign-off `ir` |
 | Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.158% VDD, 0.157% VSS | 1.153% VDD, 1.166% VSS; added 15.73 mV VDD, 15.88 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 2) |
 | Power at the peak window | | 32.75 mW | 155.7 mW, the partitions included | sign-off `power` |
@@ -59,10 +59,13 @@ Signed off: both levels give SIGNOFF PASS on the release's layouts, and
 every check of the project's own passes. What stays open or was not
 checked:
 
-- The top's DRC ran the kit's main rules only, as a release does above
-  10,000 cells (`[decks] extra_rules = false`); the latch-up deck of the
+- The top's DRC ran the kit's main rules only (`[decks] extra_rules =
+  false`), as a release does above 10,000 cells; the latch-up deck of the
   extra rules had not ended after three hours on an earlier layout of the
-  merged die. The partition's runs include the extra rules.
+  merged die. The partition's `make signoff` run included the extra rules
+  and passed them; its release run left them out, as the command does for
+  a release of over 10,000 cells. Density was not checked: the GDS of
+  either level carries no metal fill.
 - Four mutants survive, with written reasons (runs/mutants.rst, section
   3): two show no effect at the ports, one only in scan capture, which the
   bench does not compare, and one (walker 2 deciding in the abort cycle)
