@@ -48,9 +48,10 @@ set_case_analysis 0 [get_ports scan_en]
 # settle within one core period, and registering it would move the
 # register writes a ring cycle past the edge after the data byte.
 set_case_analysis 0 [get_ports ring_in_valid]
-# The register that opens the phase gates holds that low too, so the gates
-# stay closed. Their clock is the divider, on which no clock is created, so
-# their enable is held here rather than timed.
+# The register that opens the phase gates loads scan_en, which is low
+# through capture, so it holds the gates closed. The timer carries no
+# constant through a register, so the gates' enable is held here. Its fall
+# at the end of a shift, which closes the gates, is timed in shift mode.
 set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 
 # ----------------------------------------------------------------------------
@@ -58,17 +59,15 @@ set_case_analysis 0 [get_pins u_test_ctrl.g_phase_gate*.u_gate.u_cell/GATE]
 # ----------------------------------------------------------------------------
 
 # The port budgets follow in snare_top_ports.sdc, which is read after this
-# file. The ring runs on the capture pulses too. The tester applies ring_in
-# and scan_in before scan_en falls and holds them through both pulses, so
-# they keep only 1 ns for the skew between the tester and core_clk. The
-# tester reads scan_out in shift only, so here it keeps 40% of the period.
+# file. The ring runs on the capture pulses too. Ring and scan ports keep
+# 40% of the core period each way.
 set stream_clock   core_clk
 set ring_clock     core_clk
-set ring_in_delay  1.0
+set ring_in_delay  3.125
 set ring_out_delay 3.125
 set scan_head      core_clk
 set scan_tail      core_clk
-set scan_in_delay  1.0
+set scan_in_delay  3.125
 set scan_out_delay 3.125
 
 # ----------------------------------------------------------------------------

@@ -78,11 +78,13 @@ set_clock_groups -physically_exclusive \
     -group [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
 
 # In shift every flop loads its scan input, so the functional ways between
-# phases carry nothing that is captured. Their setup is left out, from
-# partitions 1 to 3 to the other phases and from phase 0's flops into
-# them, because a 5 ns phase step cannot hold a partition's
-# clock-to-output and input setup. Their hold stays, so that the flow
-# repairs it, and the scan ways between phases keep both checks.
+# phases carry nothing that is captured. Their setup is left out, through
+# the functional outputs of partitions 1 to 3 to the other phases and from
+# phase 0 into their functional inputs, because a 5 ns phase step cannot
+# hold a partition's clock-to-output and input setup. Their hold stays, so
+# that the flow repairs it. The clock, reset, test and scan pins keep both
+# checks, as do the scan ways between phases.
+set functional_pins {in_* out_* fetch_* hit_* cfg_* cmd_* stat_*}
 foreach k {1 2 3} {
     set other_phases {}
     foreach j {0 1 2 3} {
@@ -90,8 +92,11 @@ foreach k {1 2 3} {
             lappend other_phases shift_ph$j
         }
     }
-    set_false_path -setup -from [get_cells u_channel$k] -to [get_clocks $other_phases]
-    set_false_path -setup -from [all_registers -edge_triggered -clock shift_ph0] -to [get_cells u_channel$k]
+    set partition_pins [lmap pattern $functional_pins {string cat u_channel$k/ $pattern}]
+    set functional_outputs [get_pins -filter "direction == output" $partition_pins]
+    set functional_inputs  [get_pins -filter "direction == input" $partition_pins]
+    set_false_path -setup -through $functional_outputs -to [get_clocks $other_phases]
+    set_false_path -setup -from [get_clocks shift_ph0] -through $functional_inputs -to [get_clocks shift_ph$k]
 }
 
 # ----------------------------------------------------------------------------

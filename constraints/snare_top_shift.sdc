@@ -120,10 +120,11 @@ set_multicycle_path -hold  -end 3 -from [get_ports scan_en]
 # Every flop loads its scan input in shift, so nothing that crosses from one
 # phase to another through the partitions' functional pins is captured,
 # and a 5 ns phase step cannot hold a partition's clock-to-output and input
-# setup. Setup is left out from partitions 1 to 3 to the other phases, and
-# from phase 0's flops into them. Hold stays, and the scan ways between
-# the phases, through the lockup latches and the scan pins, keep both
-# checks.
+# setup. Setup is left out through the functional outputs of partitions 1
+# to 3 to the other phases, and from phase 0 into their functional inputs.
+# Hold stays. The clock, reset, test and scan pins keep both checks, as do
+# the scan ways between the phases through the lockup latches.
+set functional_pins {in_* out_* fetch_* hit_* cfg_* cmd_* stat_*}
 foreach k {1 2 3} {
     set other_phases {}
     foreach j {0 1 2 3} {
@@ -131,8 +132,11 @@ foreach k {1 2 3} {
             lappend other_phases shift_ph$j
         }
     }
-    set_false_path -setup -from [get_cells u_channel$k] -to [get_clocks $other_phases]
-    set_false_path -setup -from [all_registers -edge_triggered -clock shift_ph0] -to [get_cells u_channel$k]
+    set partition_pins [lmap pattern $functional_pins {string cat u_channel$k/ $pattern}]
+    set functional_outputs [get_pins -filter "direction == output" $partition_pins]
+    set functional_inputs  [get_pins -filter "direction == input" $partition_pins]
+    set_false_path -setup -through $functional_outputs -to [get_clocks $other_phases]
+    set_false_path -setup -from [get_clocks shift_ph0] -through $functional_inputs -to [get_clocks shift_ph$k]
 }
 
 # ----------------------------------------------------------------------------

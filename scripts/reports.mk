@@ -7,7 +7,7 @@ REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 .PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
-        hit-loop hit-loop-bad
+        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad
 
 reports: ir-report hold-report hit-loop
 reports-bad: ir-report-bad hold-report-bad hit-loop-bad
@@ -159,3 +159,36 @@ hit-loop-bad: $(FLAT_SPEFS)
 	! $(call hit_loop_session,$(HIT_REPORT)_bad/hit_loop.rpt,HIT_LOOP_COPIES=u_chanel?) \
 		> $(HIT_REPORT)_bad/session.log 2>&1
 	grep '^FAIL  hit-loop/$(TOP)/func/slow: no hit_ready pin of a partition copy found' $(HIT_REPORT)_bad/session.log
+
+# ---------------------------------------------------------------------------
+# Shift phase exceptions
+# ---------------------------------------------------------------------------
+# The setup endpoints that the phase-crossing false paths of the shift mode
+# and of the flow's merged constraints cover, in both the earlier form by
+# partition cell and the present one through the functional pins. Each
+# session reads its mode's constraints less the two setup-only false paths
+# that make up those exceptions, and fails when any other number of lines
+# is left out. The bad case hands it the capture constraints, which have
+# none.
+PHASE_REPORT := $(REPORTS_OUT)/phase_exceptions
+PHASE_MODES  := shift flow
+
+# Session of the top for mode file $(1) into report $(2)
+phase_session = \
+	grep -v '^ *set_false_path -setup ' constraints/$(TOP)_$(1).sdc > $(2).sdc && \
+	test $$(( $$(wc -l < constraints/$(TOP)_$(1).sdc) - $$(wc -l < $(2).sdc) )) -eq 2 && \
+	$(call hold_session,$(TOP),$(1),slow,LEVEL_REPORT_SCRIPT=scripts/reports/phase_exceptions.tcl \
+		HOLD_LABEL=$(TOP)/$(1) HOLD_REPORT=$(2).rpt HOLD_SDC="$(2).sdc constraints/$(TOP)_ports.sdc")
+
+phase-exceptions: $(FLAT_SPEFS)
+	rm -rf $(PHASE_REPORT) && mkdir -p $(PHASE_REPORT)
+	git describe --always --dirty > $(PHASE_REPORT)/commit
+	for mode in $(PHASE_MODES); do \
+		$(call phase_session,$$mode,$(PHASE_REPORT)/$$mode) > $(PHASE_REPORT)/$$mode.log 2>&1 || exit 1; \
+		tail -1 $(PHASE_REPORT)/$$mode.log; \
+	done
+
+phase-exceptions-bad: $(FLAT_SPEFS)
+	rm -rf $(PHASE_REPORT)_bad && mkdir -p $(PHASE_REPORT)_bad
+	! $(call phase_session,capture,$(PHASE_REPORT)_bad/capture) > $(PHASE_REPORT)_bad/capture.log 2>&1
+	test ! -e $(PHASE_REPORT)_bad/capture.rpt

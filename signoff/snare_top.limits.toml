@@ -67,14 +67,16 @@ modes     = ["func", "capture"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
+# Ring and scan ports keep 40% of the clock that times them in each mode:
+# ring_clk in func, shift phase 0 in shift, core_clk in capture.
 [[timing.port]]
 name      = "ring_in_*"
-modes     = ["func"]
+modes     = ["func", "shift", "capture"]
 input_pct = [0, 40]
 
 [[timing.port]]
 name       = "ring_out_*"
-modes      = ["func"]
+modes      = ["func", "shift", "capture"]
 output_pct = [0, 40]
 
 # The tester sees only the shift phase forwarded at the boundary, so the
@@ -96,6 +98,16 @@ name      = "scan_en"
 modes     = ["shift"]
 input_pct = [0, 40]
 against   = "pin"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "capture"]
+output_pct = [0, 40]
 
 [[goal]]
 figure = "bench_node_words_per_kcycle"

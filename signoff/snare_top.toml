@@ -36,8 +36,7 @@ sdc  = ["constraints/snare_top_capture.sdc", "constraints/snare_top_ports.sdc"]
 
 # Every port keeps a budget in every mode. Where the specification gives
 # none, the stream ports keep their functional budgets against phase 0 in
-# shift, and the ring and scan ports keep 40% of the clock that times them.
-# In capture the tester holds ring_in and scan_in through both pulses.
+# shift.
 [[timing.port]]
 name     = "in*"
 modes    = ["shift"]
@@ -59,36 +58,6 @@ name      = "hit_*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name      = "ring_in_*"
-modes     = ["shift"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name     = "ring_in_*"
-modes    = ["capture"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name       = "ring_out_*"
-modes      = ["shift", "capture"]
-output_pct = [0, 40]
-
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["capture"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name       = "scan_out*"
-modes      = ["func", "capture"]
-output_pct = [0, 40]
 
 # Drive and load of every port
 [[timing.port]]
