@@ -7,6 +7,7 @@ BUILD ?= build
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+include flow/common/design.mk
 include tools/tools.mk
 
 # A stage is named by the content of its inputs and the key of the stage
@@ -32,9 +33,9 @@ CHANNEL_SDC  := constraints/$(CHANNEL)_func.sdc constraints/$(CHANNEL)_ports.sdc
 CHANNEL_FLOW := flow/common/platform.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
                 flow/$(CHANNEL)/config.mk
 
-CHANNEL_SYNTH_KEY     := $(call content_key,$(CHANNEL_RTL) $(CHANNEL_SDC) designs/$(CHANNEL).json tools/synth.tcl tools/tools.mk)
+CHANNEL_SYNTH_KEY     := $(call content_key,$(CHANNEL_RTL) $(CHANNEL_SDC) designs/$(CHANNEL).json flow/common/design.mk tools/synth.tcl tools/tools.mk)
 CHANNEL_FLOORPLAN_KEY := $(call content_key,$(CHANNEL_FLOW) $(addprefix flow/$(CHANNEL)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl),$(CHANNEL_SYNTH_KEY))
-CHANNEL_PLACE_KEY     := $(call content_key,flow/$(CHANNEL)/scan_stitch.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(CHANNEL_FLOORPLAN_KEY))
+CHANNEL_PLACE_KEY     := $(call content_key,flow/$(CHANNEL)/global_place.tcl flow/$(CHANNEL)/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(CHANNEL_FLOORPLAN_KEY))
 CHANNEL_CTS_KEY       := $(call content_key,$(addprefix flow/$(CHANNEL)/,sram_clock_detach.tcl sram_clock_attach.tcl clock_tree_repair.tcl) flow/common/report_clock_tree.tcl,$(CHANNEL_PLACE_KEY))
 CHANNEL_GRT_KEY       := $(call content_key,flow/$(CHANNEL)/global_route_report.tcl flow/common/report_timing.tcl,$(CHANNEL_CTS_KEY))
 CHANNEL_ROUTE_KEY     := $(call content_key,,$(CHANNEL_GRT_KEY))
@@ -167,12 +168,12 @@ TOP_FLOW     := flow/common/platform.mk flow/common/tracks.tcl \
 CHANNEL_VIEWS    := $(CHANNEL_BUILD)/views
 CHANNEL_ABSTRACT := $(CHANNEL_VIEWS)/snare_channel.lef
 
-TOP_SYNTH_KEY     := $(call content_key,$(TOP_RTL) $(TOP_SDC) designs/$(TOP).json tools/synth.tcl tools/tools.mk)
+TOP_SYNTH_KEY     := $(call content_key,$(TOP_RTL) $(TOP_SDC) designs/$(TOP).json flow/common/design.mk tools/synth.tcl tools/tools.mk)
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW) $(TOP_FLOW_SDC) $(addprefix flow/$(TOP)/,floorplan.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl pdn.tcl taps.tcl),$(TOP_SYNTH_KEY) $(CHANNEL_VIEWS_KEY))
-TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl cut_report.tcl) flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl cut_report.tcl) flow/common/spare_cells.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call content_key,flow/$(TOP)/partition_antennas.tcl,$(TOP_CTS_KEY))
-TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl,$(TOP_GRT_KEY))
+TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl flow/common/rc_corner.py,$(TOP_GRT_KEY))
 TOP_ECO_KEY       := $(call content_key,$(TOP_ECO_SDC) tools/capture_repair.tcl tools/hold_repair.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY     := $(call content_key,,$(TOP_ECO_KEY))
 
@@ -244,7 +245,13 @@ $(TOP_GRT_DONE): | $(TOP_CTS_DONE)
 	rm -f $(TOP_STAMPS)/grt.* && touch $@
 
 # Detailed route and fill
+# The repairs on the routes extract at sign-off's RC corners: capacitance
+# 12% above the platform's rules at the slow corner and 12% below at the
+# fast one.
 $(TOP_ROUTE_DONE): | $(TOP_GRT_DONE)
+	mkdir -p $(TOP_BUILD)/rc
+	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules 1.12 $(TOP_BUILD)/rc/max.rules
+	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules 0.88 $(TOP_BUILD)/rc/min.rules
 	$(TOP_FLOW_ENV) $(call run_flow,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(TOP_FLOW_ENV) STAGE=5_route $(call run_layout_script,$(TOP),flow/$(TOP)/report_stage.tcl)
 	rm -f $(TOP_STAMPS)/route.* && touch $@
@@ -261,11 +268,11 @@ $(TOP_ECO_DONE): | $(TOP_ROUTE_DONE)
 	cat $(TOP_ECO_SDC) > $(TOP_RESULTS)/5_eco.sdc
 	cat $(TOP_FLOW_SDC) > $(TOP_RESULTS)/5_hold.sdc
 	$(TOP_FLOW_ENV) $(call run_layout_script,$(TOP),tools/capture_repair.tcl)
-	$(TOP_FLOW_ENV) HOLD_INPUT=5_4_capture HOLD_SDC=5_eco.sdc HOLD_OUTPUT=5_5_hold_capture \
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_4_capture HOLD_SDC=5_eco.sdc HOLD_OUTPUT=5_5_hold_capture HOLD_RC=min \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_capture CORNERS=fast)
-	$(TOP_FLOW_ENV) HOLD_INPUT=5_5_hold_capture HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_6_hold_fast \
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_5_hold_capture HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_6_hold_fast HOLD_RC=min \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_fast CORNERS=fast)
-	$(TOP_FLOW_ENV) HOLD_INPUT=5_6_hold_fast HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_route \
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_6_hold_fast HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_route HOLD_RC=max \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_slow CORNERS=slow)
 	$(TOP_FLOW_ENV) STAGE=5_route $(call run_layout_script,$(TOP),flow/$(TOP)/report_stage.tcl)
 	rm -f $(TOP_STAMPS)/eco.* && touch $@

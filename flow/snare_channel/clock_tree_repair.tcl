@@ -21,6 +21,12 @@ estimate_parasitics -placement
 # to REPAIR_MAX_SLEW. The limit is written into the flow's own constraints
 # only, and sign-off keeps the library's.
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+
+# SRAM data outputs
+# They allow 64 fF. Sign-off's max RC corner read one at 67 fF on a net
+# that the estimates priced under that, so the flow holds them to 50 fF,
+# as the top does.
+set_max_capacitance 0.050 [get_pins -hierarchical */A_DOUT*]
 repair_design_helper
 
 # Setup, then hold

@@ -10,7 +10,8 @@ FLOW_CHANNEL := $(PROJECT_ROOT)/flow/snare_channel
 export DESIGN_NAME     = snare_channel
 export DESIGN_NICKNAME = snare_channel
 
-SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+include $(FLOW_COMMON)/design.mk
+SRAM_MACROS = $(CHANNEL_MACROS)
 
 include $(FLOW_COMMON)/platform.mk
 
@@ -61,7 +62,13 @@ export SCAN_SKIP_INSTANCES = u_reset_sync.*
 # the fetch and hit logic at the east end left global routing a few
 # tracks short beside the SRAM column.
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_CHANNEL)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_CHANNEL)/global_place.tcl
+
+# Spare cells for metal-only changes: groups of 18 cells on a 6 by 4 grid
+# over the core. The SRAMs cover 6 points, so 18 groups stand, about 1%
+# of the partition's cells.
+export SPARE_COLUMNS = 6
+export SPARE_ROWS    = 4
 
 # ---------------------------------------------------------------------------
 # Clock tree

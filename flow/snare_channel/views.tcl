@@ -91,7 +91,7 @@ file delete $exact
 # and a flop, and the top balances its own flops to the partition's mean.
 set worst_slew 0.0
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
     if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]

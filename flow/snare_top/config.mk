@@ -10,7 +10,8 @@ FLOW_TOP     := $(PROJECT_ROOT)/flow/snare_top
 export DESIGN_NAME     = snare_top
 export DESIGN_NICKNAME = snare_top
 
-SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist
+include $(FLOW_COMMON)/design.mk
+SRAM_MACROS = $(TOP_MACROS)
 
 include $(FLOW_COMMON)/platform.mk
 
@@ -100,6 +101,12 @@ export PLACE_DENSITY = 0.35
 # fixed core-domain register that launches no crossing.
 export SCAN_SKIP_INSTANCES   = u_core_reset.* u_ring_reset.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
+
+# Spare cells for metal-only changes: groups of 18 cells on 6 points
+# along the strip's middle. The hit-buffer SRAMs cover 2, so 4 groups
+# stand, about 1% of the top's cells.
+export SPARE_COLUMNS = 6
+export SPARE_ROWS    = 1
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_PORT       = 8
 export SCAN_CHAIN_ENDS       = u_command.u_control.search_number[0] u_command.u_control.search_number[1] \
@@ -141,30 +148,35 @@ export FASTROUTE_TCL           = $(FLOW_TOP)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_TOP)/partition_antennas.tcl
 export POST_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/route_repair.tcl
 
-# Setup margin of the repairs on the extracted routes, in ns. With the
-# LEF's cut resistances (cut_resistance.tcl) the layout's extraction
-# differs from sign-off's slow corner only by the 12% of capacitance that
-# the max RC corner adds, under 0.1 ns on the longest paths. Flat timing
-# reads the hit paths into the merger up to 0.3 ns worse again, where the
-# partition's hit registers take their clock late in its tree, so the
-# repairs keep 0.45 ns.
-export ROUTE_SETUP_MARGIN = 0.45
+# RC corners of the repairs on the extracted routes. Sign-off times the
+# slow corner with every capacitance 12% above the nominal extraction and
+# the fast corner 12% below, and the repairs extract with rules scaled the
+# same way (rc_corner.py). With the nominal rules the hit loop's data half
+# into the merger read 0.32 ns better than at sign-off, because its weakly
+# driven nets pass slow edges on.
+export RC_MAX_RULES = $(WORK_HOME)/rc/max.rules
+export RC_MIN_RULES = $(WORK_HOME)/rc/min.rules
 
-# Sign-off's max RC corner reads capacitance 12% above the layout's own
-# extraction, and one repair buffer drove 302 fF there against Liberty's
-# 300, so every repair keeps 15% of the capacitance limit in hand.
+# Setup margin of the repairs on the extracted routes, in ns. Flat timing
+# has read the hit paths into the merger up to 0.3 ns worse than the top
+# alone, where the partition's hit registers take their clock late in its
+# tree.
+export ROUTE_SETUP_MARGIN = 0.30
+
+# One repair buffer drove 302 fF at sign-off's max RC corner against
+# Liberty's 300 while the repairs read the nominal extraction, so every
+# repair keeps 15% of the capacitance limit in hand.
 export CAP_MARGIN = 15
 
 # Hold is repaired last, in sessions of one corner each, as sign-off and
-# flat timing read it. With both
-# corners loaded, the driving cell of every input and the reference pin of
-# the port budgets came from the slow corner, and with the platform's cut
-# resistances the routed tree ran up to 0.05 ns faster, so hold at the
-# registers behind the chip's inputs read up to 0.09 ns better than at
-# sign-off. The margin covers the capacitance that sign-off's fast corner
-# takes 12% below the layout's own extraction, about 0.02 ns there, and
-# the credit for common clock paths that flat timing takes differently at
-# the hit buffer's SRAM inputs, 0.02 ns more.
+# flat timing read it. With both corners loaded, the driving cell of every
+# input and the reference pin of the port budgets came from the slow
+# corner, and with the platform's cut resistances the routed tree ran up
+# to 0.05 ns faster, so hold at the registers behind the chip's inputs
+# read up to 0.09 ns better than at sign-off. The margin covers the credit
+# for common clock paths that flat timing takes differently at the hit
+# buffer's SRAM inputs, 0.02 ns, and 0.02 ns more for the nets that the
+# extraction prices quickly.
 export HOLD_REPAIR_MARGIN = 0.04
 
 # Decap cells break Metal1 spacing beside the rails, so only fill is used.

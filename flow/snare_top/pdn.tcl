@@ -56,9 +56,9 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 20.00 -pitch $tm2_pitch -offset
 # The rails rise to TopMetal1 through via stacks of four cut columns, so
 # that Metal2 and Metal4 keep most of their tracks under each strap. Stacks
 # as wide as the strap closed those layers over it, and the strip's
-# vertical wires overflowed there. The straps stand at 37.8 um, half the
-# first pitch, so that the shift load's drop stays within the top's share
-# through the narrower stacks.
+# vertical wires overflowed there. The strap pairs repeat every 30.24 um
+# (TOP_STRAP_PITCH), so that the shift load's drop stays within the top's
+# share through the narrower stacks.
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
