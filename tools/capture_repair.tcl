@@ -15,11 +15,11 @@ source $::env(CUT_RESISTANCE_TCL)
 set_propagated_clock [all_clocks]
 
 # Repair
-# Cells are sized before any buffer is added. Hold is left to the
-# fast-corner stage that follows.
+# Cells are sized before any buffer is added, on parasitics extracted at
+# the max RC corner. Hold is left to the sessions of one corner that follow.
 remove_fillers
 repair_routed_timing -rounds 2 -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_hold \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -ext_model_file $::env(RC_MAX_RULES)] \
     -design_args [list -cap_margin $::env(CAP_MARGIN)] \
     -repair_args [list -sequence "size,swap,buffer" -skip_gate_cloning]
 filler_placement $::env(FILL_CELLS)

@@ -3,9 +3,10 @@
 # laypnr setup repair on extracted routes, a detailed-route hook
 # ============================================================================
 
-# Setup is repaired once more on extracted parasitics, and the changed nets
-# are routed again. Hold is left to the fast-corner stage after the ECO.
+# Setup is repaired once more on parasitics extracted at the max RC corner,
+# and the changed nets are routed again. Hold is left to the sessions of
+# one corner after the ECO.
 source $::env(CUT_RESISTANCE_TCL)
 repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_hold \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -ext_model_file $::env(RC_MAX_RULES)] \
     -design_args [list -cap_margin $::env(CAP_MARGIN)]

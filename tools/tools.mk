@@ -21,7 +21,7 @@ run_synth = \
 	SYNTH_SDC="$(3)" \
 	SYNTH_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(4),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
 	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(4),$(SRAM_DIR)/lef/$(m).lef)" \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+	SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_NETLIST=$(5) \
 	SYNTH_REPORTS=$(6) \
@@ -48,16 +48,8 @@ run_picture = \
 	openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl
 
 # ---------------------------------------------------------------------------
-# Channel partition
-# ---------------------------------------------------------------------------
-CHANNEL_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-
-# ---------------------------------------------------------------------------
 # Top level
 # ---------------------------------------------------------------------------
-TOP_MACROS     := RM_IHPSG13_1P_256x32_c2_bm_bist
-TOP_BLACKBOXES := snare_channel
-
 # Synthesis of the top, with the partition as a black box, from RTL $(1),
 # constraints $(2), to netlist $(3) and reports in folder $(4)
 run_synth_top = \
