@@ -48,3 +48,15 @@ snare_top_overflow,2026-12-21,snare_top,final,,,,0,0,,straps at 37.8 um with fou
 snare_top_final,2026-12-21,snare_top,final,0.404,0.000,0.035,0,0,206208,sign-off slack all modes; flat setup +0.346 hold +0.018; skew 0.683 ns; hold cells 2.24%
 release_1.0,2026-12-21,snare_channel,signoff,0.539,0.000,0.080,0,0,631449,make signoff from a clean checkout of 21153f4; SIGNOFF PASS; utilization 61.6%; hold cells 0.03%; die 1.676 mm2
 release_1.0,2026-12-21,snare_top,signoff,0.131,0.000,0.029,0,0,199403,make signoff from a clean checkout of 21153f4; SIGNOFF PASS; flat setup +0.147 hold +0.023; skew 0.601 ns; hold cells 0.74%; die 8.196 mm2; strip 300 um
+snare_channel_outline,2026-12-21,snare_channel,place,,,,,,606855,layout of c6fde80 at 1312.08 x 1277.64 um (1.676 mm2): placed utilization 60.1% fails the one-point check; check held to 59 to 62% from fec29b6
+snare_channel_outline,2026-12-21,snare_channel,final,0.525,0.000,0.082,6,0,635348,channel_run: new outline with control pins at the east end; SRAM column centred; density 0.68: 6 tracks over the derated capacity after the repairs
+snare_channel_outline,2026-12-21,snare_channel,grt,0.533,0.000,0.103,3,,631379,expP8: SRAM column 120 um west; density 0.62; Metal4 not derated: no overflow at the end of global routing and 3 tracks after the repairs; committed in c6fde80
+snare_top_strip,2026-12-21,snare_top,grt,-1.177,-11.745,-0.159,1,,201464,top_run: strip 300 um; gaps 40 um (die 8.162 mm2); density 0.45; cuts 290/1210/1423/940/523
+snare_top_strip,2026-12-21,snare_top,grt,-0.806,-17.825,-0.023,1,,198459,exp1: density 0.35; cuts 291/1227/1396/937/536
+snare_top_strip,2026-12-21,snare_top,grt,-1.695,-37.671,-0.086,0,,199207,exp2: middle and north regions of 303400 and 108000 um2 at density 0.45; west inner cut 1481; not kept
+snare_top_strip,2026-12-21,snare_top,grt,-0.428,-1.053,-0.007,0,,198430,exp5: gaps 44 um (die 8.196 mm2) at density 0.35: no overflow; cuts 286/1253/1450/951/546; committed in 8d037ac
+snare_top_hold,2026-12-21,snare_top,final,-0.218,-1.276,0.049,0,0,210704,exp11: hold repaired one corner a session; skew bound 0.15 ns: 316 hold cells inserted (4262 um2 or 2.02% by the flow)
+snare_top_hold,2026-12-21,snare_top,final,-0.231,-1.361,0.053,2,0,207181,exp12: skew bound 0.08 ns on the same placement: 291 hold cells inserted (3723 um2 or 1.80% by the flow)
+snare_top_hold,2026-12-21,snare_top,final,0.298,0.000,0.044,0,0,197813,exp18: west input registers 300 um in; straps 37.8 um: hold cells 0.51% (123); flat capture hold -0.008 and shift drop 1.402% fail
+snare_top_hold,2026-12-21,snare_top,final,0.334,0.000,0.054,0,0,200012,exp19: straps 30.24 um: hold cells 1.08% (235); flat timing and shift drop pass
+snare_top_hold,2026-12-21,snare_top,final,0.425,0.000,0.053,0,0,199403,fec29b6 with 7db1197: setup margin 0.45 ns: hold cells 0.74% (165 cells; 1471 of 199403 um2); pending row removed in ceed30b

@@ -42,7 +42,7 @@ Same, straps at 37.8 um                             376       +0.000       1.78%
 Same, SRAM data outputs held to 50 fF               402       -0.009       1.79%
 0.1 ns more at every relay's west registers         289       +0.019       2.18%
 0.07 ns more there and at the fetch return          369       +0.035       2.24%
-registers (final)
+registers (14ba071)
 No hold repair after the tree, 0.1 ns at the relays 283       not run      2.22%
 =================================================== ========= ============ ============
 
@@ -54,14 +54,7 @@ the clock was tried as well. It moved the partition's placement, gave two
 tracks of overflow there and no fewer hold cells at the top, and was taken
 back.
 
-3 Open
-======
-
-The final layout meets hold at sign-off and in flat timing in every mode
-and corner, and its hold cells take 2.24% of the cell area against 2%. The
-item stands in signoff/pending.
-
-4 Cause of the gap and repair at the specification's uncertainty
+3 Cause of the gap and repair at the specification's uncertainty
 ================================================================
 
 The repair hooks had raised the hold uncertainty of the registers behind
@@ -109,10 +102,13 @@ Run                                                       Hold      Share
                                                           cells
 ========================================================= ========= ========
 14ba071: 0.12 ns at the input registers, both corners     369       2.24%
-One corner a session, reference read after extraction     282       1.93%
+One corner a session, reference read after extraction     282 (1)   1.93% (1)
 Skew bound 0.08 ns, input registers 300 um from the west  165       0.74%
 ports (final)
 ========================================================= ========= ========
+
+(1) Not found in any log or report kept from the round, so the run that
+gave it is not named.
 
 The final row comes from ``make area-shares`` in ``make signoff`` at
 commit 21153f4 (runs/signoff_make.rst): 165 cells, 1,471 of 199,403 um2
@@ -120,5 +116,76 @@ of the top's standard-cell area, against the limit of 2%. The partition's
 share there is 0.03% (20 cells, 181 of 631,449 um2). Sign-off's hold slack
 in every mode and corner is +0.029 ns at the top and +0.080 ns in the
 partition, and flat hold at the fast corner +0.023 ns in capture and
-+0.030 ns in func and shift (runs/flat_timing.rst, section 8). The skew
-bound's step alone was not recorded with a count of its own.
++0.030 ns in func and shift (runs/flat_timing.rst, section 8). The flow's
+own report of the same layout gives 1,457 um2 of hold cells, 14 um2 less
+than ``make area-shares`` counts. The 2.24% of 14ba071 is the flow's
+figure (4,625 of 206,208 um2).
+
+4 Skew bound and input registers
+================================
+
+The steps after the one-corner sessions were run as experiments, each from
+RTL to a routed top with the repairs of section 3. Runs exp11 and exp12
+placed the top alike (the same counts across the strip's cuts), so the
+step between them is the skew bound's alone. Runs exp18 and exp19 are
+copies of the work tree before commit fec29b6 with the skew bound at
+0.08 ns, the west input registers 300 um in and a setup margin of 0.3 ns,
+and they differ only in the pitch of the strip's TopMetal1 straps. Their
+hold sessions already left slew and capacitance alone, as commit 7db1197
+does. The final layout adds two changes of fec29b6 to exp19: the setup
+margin of 0.45 ns and the ring parts of the scan chains ending on no
+crossing flop.
+
+The input registers were placed at x = 31.2 to 157.9 um on the layout of
+14ba071 and at x = 312.5 to 456.5 um in the release build (268 registers
+of the relays' west ports, read from each placed DEF). Their hold then
+comes from the wire, and on the final layout the fast corner's flat hold
+at the west inputs of ``u_channel0`` reads +0.234 ns.
+
+The table gives the runs. Setup and hold are the flow's own after the
+repairs on the routed top, and the share is that of the top's
+standard-cell area.
+
+========= =================================== ======== ================== ========== ========
+Run       Change                              Hold     Hold-cell area     Setup WNS  Hold WNS
+                                              cells    (um2), share       (ns)       (ns)
+========= =================================== ======== ================== ========== ========
+exp11     One corner a session, skew bound    316 (2)  4,262 of 210,704   -0.218     +0.049
+          0.15 ns                                      2.02% (2)
+exp12     Skew bound 0.08 ns                  291 (2)  3,723 of 207,181   -0.231     +0.053
+                                                       1.80% (2)
+exp18     Input registers 300 um in,          123      1,007 of 197,813   +0.298     +0.044
+          straps at 37.8 um                            0.51%
+exp19     Straps at 30.24 um                  235      2,161 of 200,012   +0.334     +0.054
+                                                       1.08%
+fec29b6   Setup margin 0.45 ns, ring parts of 165      1,471 of 199,403   +0.425     +0.053
+          the chains (final)                           0.74%
+========= =================================== ======== ================== ========== ========
+
+(2) The area-shares check was not run on these layouts. The count is that
+of the hold buffers the repairs report inserting, and the area the flow's
+own figure.
+
+Run exp18 took the fewest hold cells, but the strip's straps at 37.8 um
+let the shift drop reach 1.402% against 1.25%, and flat hold in capture at
+the fast corner missed::
+
+    FAIL  flat/capture/fast hold  WNS  -0.008 ns  TNS    -0.135 ns, limit 0
+    FAIL  ir/snare_top VDD shift drop 16.83 mV (1.402%) at 1.25 times the load over 201805 nodes, limit 1.25% (share 1.0% at 1.0 times)
+
+Run exp19 passed flat timing in every session and the shift drop. The
+final layout took 165 hold cells against its 235. The project checks of
+the final layout read as below, the figure that commit ceed30b quotes::
+
+    PASS  snare_top hold cells 0.74% of standard-cell area (165 cells, 1471 of 199403 um2), limit 2%
+
+The share passes the limit of 2%, and the row left ``signoff/pending`` in
+ceed30b.
+
+5 Not checked
+=============
+
+The run that gave 282 hold cells was not found. The places of the input
+registers in exp11 and exp12 were not kept, and the area-shares check was
+not run on those two layouts. Which of the two changes between exp19 and
+the final layout took the hold cells from 235 to 165 was not traced.
