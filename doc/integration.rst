@@ -165,9 +165,9 @@ Ports           Direction       Func                     Shift                  
 ``out*``        out             max 3.5, min 0.0         max 3.5, min 0.0, phase 0 as func
 ``mem_*``       in and out      max 3.5, min 0.0         as func, phase 0          as func
 ``hit_*``       in and out      max 3.5, min 0.0         as func, phase 0          as func
-``ring_in_*``   in              40% of ``ring_clk``      40% of phase 0            max 1.0, min 0.0
+``ring_in_*``   in              40% of ``ring_clk``      40% of phase 0            40% of ``core_clk``
 ``ring_out_*``  out             40% of ``ring_clk``      40% of phase 0            40% of ``core_clk``
-``scan_in``,    in              40% of ``core_clk``      8 ns after ``scan_ph0``   max 1.0, min 0.0
+``scan_in``,    in              40% of ``core_clk``      8 ns after ``scan_ph0``   40% of ``core_clk``
 ``scan_en``                                              rises, at the pin
 ``scan_out``    out             40% of ``core_clk``      see section 6, at the pin 40% of ``core_clk``
 ``*_rst_n``     in              release within 7.8125 ns as func                   as func
@@ -177,11 +177,38 @@ Ports           Direction       Func                     Shift                  
 ``test_mode`` is static: it is held by case analysis in each mode at
 sign-off, and the layout times it from ``core_clk`` to the test clock's
 muxes within 5 ns. The ring ports' 40% is 16 ns of ``ring_clk`` in func and
-8 ns of phase 0 in shift; the scan ports' 40% in func is 3.125 ns. The
+8 ns of phase 0 in shift, and the ring and scan ports' 40% of ``core_clk``
+in func and capture is 3.125 ns. The
 hand-off SDC of each mode (``build/handoff/<level>/<level>_<mode>.sdc``)
 gives every budget as a number.
 
-10 Open items
+10 Spare cells
+==============
+
+Each level holds groups of spare cells for metal-only changes, placed on a
+regular grid (design specification, section 6.6). A group holds two
+inverters, two buffers, two NAND2, two NOR2, one AOI21, one OAI21, one MUX2
+and two reset flip-flops (``sg13g2_dfrbp_1``), with four tie-low cells and
+one spare tie-high cell. The cells of group n are named ``spare_<n>_<cell>``
+(``inverter_0``, ``nand_1``, ``aoi``, ``mux``, ``flop_0`` and so on). Every
+input is tied low through ``spare_<n>_tie_<k>`` on nets
+``spare_<n>_low_<k>``. The flip-flops' data, clock and reset pins share one
+tie cell, so a flip-flop that is taken into use is held in reset until its
+reset pin is connected. The gates, their tie cells and their nets are
+marked do-not-touch in the databases. The table below gives the groups and
+the place of each group's first inverter, from the routed DEF of each level.
+
+========= ====== =============================================================
+Level     Groups Places (x, y in um)
+========= ====== =============================================================
+Partition 18     (97, 166), (316, 159), (531, 166), (749, 162), (967, 159),
+                 (1179, 166), (104, 476), (323, 480), (533, 472), (752, 472),
+                 (969, 480), (1180, 472), (106, 790), (964, 790), (1182, 790),
+                 (98, 1111), (963, 1107), (1178, 1107)
+Top       4      (238, 1497), (683, 1497), (1125, 1493), (1563, 1497)
+========= ====== =============================================================
+
+11 Open items
 =============
 
 The items below stay open at hand-off. ``signoff/pending`` and the

@@ -421,3 +421,39 @@ tightest path of the flat timing, +0.147 ns at the slow corner
 (runs/flat_timing.rst, section 8): it carries the compare and select of the
 winner's 64 bits, and the launching hit register of channel 3 takes its
 clock 0.23 ns after the merger's.
+
+6.6 Spare cells
+---------------
+
+Spare cells allow a logic fix after tape-out to be made in the metal layers
+alone. A typical fix inverts or buffers a signal, adds a gate of two or three
+inputs, selects between two values or adds a register with a reset, so each
+group holds the cells below. Every input is tied low through tie-low cells of
+at most eight loads each, and a tie-high cell stands spare beside them.
+
+==================== ================ =====
+Cell                 Use              Count
+==================== ================ =====
+``sg13g2_inv_1``     inversion        2
+``sg13g2_buf_1``     buffering        2
+``sg13g2_nand2_1``   two-input NAND   2
+``sg13g2_nor2_1``    two-input NOR    2
+``sg13g2_a21oi_1``   AND-OR-invert    1
+``sg13g2_o21ai_1``   OR-AND-invert    1
+``sg13g2_mux2_1``    two-input select 1
+``sg13g2_dfrbp_1``   reset flip-flop  2
+``sg13g2_tielo``     inputs tied low  4
+``sg13g2_tiehi``     spare constant 1 1
+Group                .                18
+==================== ================ =====
+
+About 1% of each level's cells is set aside, on a regular grid so that every
+region of the logic has a group within reach. The partition has 29,856
+synthesized cells, so about 300 spare cells, or 17 groups, are needed. A grid
+of 6 by 4 points over its core has 6 points on the SRAM column, which leaves
+18 groups (324 cells, 1.1%). The top has 6,145 cells, so about 60 spare
+cells, or 4 groups, are needed. A row of 6 points along the strip's middle
+has 2 points on the hit-buffer SRAMs, which leaves 4 groups (72 cells,
+1.2%). The gates and their tie cells are kept from optimization. The
+flip-flops are not, since the tree builder stops at a kept flip-flop, and
+their clock pins are tied low, so they stay off the clock tree.
