@@ -7,7 +7,7 @@ REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 .PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
-        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad
+        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths
 
 reports: ir-report hold-report hit-loop
 reports-bad: ir-report-bad hold-report-bad hit-loop-bad
@@ -192,3 +192,19 @@ phase-exceptions-bad: $(FLAT_SPEFS)
 	rm -rf $(PHASE_REPORT)_bad && mkdir -p $(PHASE_REPORT)_bad
 	! $(call phase_session,capture,$(PHASE_REPORT)_bad/capture) > $(PHASE_REPORT)_bad/capture.log 2>&1
 	test ! -e $(PHASE_REPORT)_bad/capture.rpt
+
+# ---------------------------------------------------------------------------
+# Worst setup paths
+# ---------------------------------------------------------------------------
+# The five worst setup endpoints of the top in each mode at the slow corner,
+# with the partition's slow view.
+WORST_REPORT := $(REPORTS_OUT)/worst_paths
+
+worst-paths: $(FLAT_SPEFS)
+	rm -rf $(WORST_REPORT) && mkdir -p $(WORST_REPORT)
+	git describe --always --dirty > $(WORST_REPORT)/commit
+	for mode in $(HOLD_MODES); do \
+		$(call hold_session,$(TOP),$$mode,slow,LEVEL_REPORT_SCRIPT=scripts/reports/worst_paths.tcl \
+			HOLD_REPORT=$(WORST_REPORT)/$$mode.rpt) > $(WORST_REPORT)/$$mode.log 2>&1 || exit 1; \
+		cat $(WORST_REPORT)/$$mode.rpt; \
+	done
