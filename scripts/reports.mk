@@ -165,33 +165,42 @@ hit-loop-bad: $(FLAT_SPEFS)
 # ---------------------------------------------------------------------------
 # The setup endpoints that the phase-crossing false paths of the shift mode
 # and of the flow's merged constraints cover, in both the earlier form by
-# partition cell and the present one through the functional pins. Each
-# session reads its mode's constraints less the two setup-only false paths
-# that make up those exceptions, and fails when any other number of lines
-# is left out. The bad case hands it the capture constraints, which have
-# none.
+# partition cell and the present one through the functional pins. The
+# first session of a mode reads its constraints less the two setup-only
+# false paths that make up those exceptions, and fails when any other
+# number of lines is left out. The second reads them whole, and fails when
+# a way of the present form keeps a timed setup path. The bad cases hand
+# the first session the capture constraints, which have no such line, and
+# the second the shift constraints without the exceptions.
 PHASE_REPORT := $(REPORTS_OUT)/phase_exceptions
 PHASE_MODES  := shift flow
 
-# Session of the top for mode file $(1) into report $(2)
+# Sessions of the top for mode file $(1) into reports $(2).*
 phase_session = \
 	grep -v '^ *set_false_path -setup ' constraints/$(TOP)_$(1).sdc > $(2).sdc && \
 	test $$(( $$(wc -l < constraints/$(TOP)_$(1).sdc) - $$(wc -l < $(2).sdc) )) -eq 2 && \
-	$(call hold_session,$(TOP),$(1),slow,LEVEL_REPORT_SCRIPT=scripts/reports/phase_exceptions.tcl \
-		HOLD_LABEL=$(TOP)/$(1) HOLD_REPORT=$(2).rpt HOLD_SDC="$(2).sdc constraints/$(TOP)_ports.sdc")
+	$(call hold_session,$(TOP),$(1),slow,LEVEL_REPORT_SCRIPT=scripts/reports/phase_exceptions.tcl PHASE_CONSTRAINTS=open \
+		HOLD_LABEL=$(TOP)/$(1) HOLD_REPORT=$(2).rpt HOLD_SDC="$(2).sdc constraints/$(TOP)_ports.sdc") && \
+	$(call hold_session,$(TOP),$(1),slow,LEVEL_REPORT_SCRIPT=scripts/reports/phase_exceptions.tcl PHASE_CONSTRAINTS=whole \
+		HOLD_LABEL=$(TOP)/$(1)/whole HOLD_REPORT=$(2)_whole.rpt)
 
 phase-exceptions: $(FLAT_SPEFS)
 	rm -rf $(PHASE_REPORT) && mkdir -p $(PHASE_REPORT)
 	git describe --always --dirty > $(PHASE_REPORT)/commit
 	for mode in $(PHASE_MODES); do \
-		$(call phase_session,$$mode,$(PHASE_REPORT)/$$mode) > $(PHASE_REPORT)/$$mode.log 2>&1 || exit 1; \
-		tail -1 $(PHASE_REPORT)/$$mode.log; \
+		( $(call phase_session,$${mode},$(PHASE_REPORT)/$${mode}) ) > $(PHASE_REPORT)/$${mode}.log 2>&1 || exit 1; \
+		grep '^PASS' $(PHASE_REPORT)/$$mode.log; \
 	done
 
 phase-exceptions-bad: $(FLAT_SPEFS)
 	rm -rf $(PHASE_REPORT)_bad && mkdir -p $(PHASE_REPORT)_bad
-	! $(call phase_session,capture,$(PHASE_REPORT)_bad/capture) > $(PHASE_REPORT)_bad/capture.log 2>&1
+	! ( $(call phase_session,capture,$(PHASE_REPORT)_bad/capture) ) > $(PHASE_REPORT)_bad/capture.log 2>&1
 	test ! -e $(PHASE_REPORT)_bad/capture.rpt
+	grep -v '^ *set_false_path -setup ' constraints/$(TOP)_shift.sdc > $(PHASE_REPORT)_bad/shift_open.sdc
+	! $(call hold_session,$(TOP),shift,slow,LEVEL_REPORT_SCRIPT=scripts/reports/phase_exceptions.tcl PHASE_CONSTRAINTS=whole \
+		HOLD_LABEL=$(TOP)/shift/whole HOLD_REPORT=$(PHASE_REPORT)_bad/shift_whole.rpt \
+		HOLD_SDC="$(PHASE_REPORT)_bad/shift_open.sdc constraints/$(TOP)_ports.sdc") > $(PHASE_REPORT)_bad/shift_whole.log 2>&1
+	grep '^FAIL  phase-exceptions/$(TOP)/shift/whole: u_channel1 functional outputs keeps' $(PHASE_REPORT)_bad/shift_whole.log
 
 # ---------------------------------------------------------------------------
 # Worst setup paths

@@ -3,13 +3,15 @@
 # Endpoints that the shift phase exceptions cover
 # ============================================================================
 
-# Sourced by hold_level.tcl in a session of the top whose constraints were
-# read without their setup-only false paths. For each partition copy on
-# phases 1 to 3, the setup endpoints that each form of the phase-crossing
-# exception would cover are listed: the earlier form, from every pin of the
-# copy and from every phase-0 flop into it, and the present one, through
-# the copy's functional outputs and from phase 0 into its functional
-# inputs. Each endpoint is named with the kind of pin it is.
+# Sourced by hold_level.tcl in a session of the top. With the constraints
+# read without their setup-only false paths (PHASE_CONSTRAINTS open), the
+# setup endpoints that each form of the phase-crossing exception would
+# cover are listed for each partition copy on phases 1 to 3: the earlier
+# form, from every pin of the copy and from every phase-0 flop into it, and
+# the present one, through the copy's functional outputs and from phase 0
+# into its functional inputs. Each endpoint is named with the kind of pin
+# it is. With the whole constraints (PHASE_CONSTRAINTS whole), every way of
+# the present form must be left with no timed setup path.
 
 set label  $::env(HOLD_LABEL)
 set report $::env(HOLD_REPORT)
@@ -58,9 +60,16 @@ foreach k {1 2 3} {
         earlier "out of the copy"      [list -from [get_cells $copy] -to $other_phases] \
         earlier "into the copy"        [list -from $phase0_flops -to [get_cells $copy]] \
         present "functional outputs"   [list -through $outputs -to $other_phases] \
-        present "functional inputs"    [list -from [get_clocks shift_ph0] -through $inputs -to [get_clocks shift_ph$k]]]
+        present "functional inputs"    [list -from [get_clocks shift_ph0] -to $inputs]]
     foreach {form way arguments} $ways {
         set ends [endpoints {*}$arguments]
+        if {$::env(PHASE_CONSTRAINTS) eq "whole"} {
+            if {$form eq "present" && [llength $ends]} {
+                puts "FAIL  phase-exceptions/$label: $copy $way keeps [llength $ends] timed setup endpoints, such as [lindex $ends 0]"
+                incr failed
+            }
+            continue
+        }
         set counts [dict create top 0 functional 0 test 0]
         foreach pin $ends {
             dict incr counts [endpoint_kind $pin $functional]
@@ -74,6 +83,16 @@ foreach k {1 2 3} {
         }
         dict lappend totals $form {*}$ends
     }
+}
+
+if {$::env(PHASE_CONSTRAINTS) eq "whole"} {
+    puts $out "Whole constraints: [expr {$failed ? "setup paths left on the present ways" : "no setup path left on the present ways"}]"
+    close $out
+    if {$failed} {
+        exit 1
+    }
+    puts "PASS  phase-exceptions/$label: $report"
+    return
 }
 
 puts $out ""
