@@ -31,7 +31,7 @@ snare_top_hit_merger,2026-12-21,snare_top,grt,-0.545,-1.001,0.053,23779,,242634,
 snare_top_hit_merger,2026-12-21,snare_top,final,-0.103,-0.103,0.030,264,0,,partition output buffer in the collector; sign-off hit_ready into the buffer count -0.103
 snare_top_hit_merger,2026-12-21,snare_top,final,-0.005,-0.005,0.022,,0,,count formed for both hit_ready values; ring copy a ring edge later; sign-off hit_valid decode -0.005
 snare_top_hit_merger,2026-12-21,snare_top,final,0.050,0.000,0.032,,0,,hit_valid from its own flop; sign-off slack and electrical pass in every mode and corner
-snare_top_grid,2026-12-21,snare_top,final,0.276,0.000,0.073,1584,0,,TopMetal2 straps span the partition edges; shift drop 54.7/55.7 mV at 1.25x, top share 12 mV
+snare_top_grid,2026-12-21,snare_top,final,0.276,0.000,0.073,1584,0,,TopMetal2 straps span the partition edges; shift drop 54.7/55.7 mV at 1.25x against a top share of 12 mV
 snare_top_grid,2026-12-21,snare_top,final,0.201,0.000,0.076,1279,0,202099,20 um TopMetal1 straps between the partition straps; abstract exact on TopMetal1; shift drop 13.3/14.0 mV at 1.25x; top share 12 mV
 snare_top_capture,2026-12-21,snare_top,final,0.009,0.000,0.011,1863,0,202952,OR-gate test clocks balanced in capture; capture repair stage after routing; sign-off slack and electrical pass in every mode and corner; hold cells 2.12%
 snare_top_final,2026-12-21,snare_top,final,0.009,0.000,0.011,,0,202952,sign-off slack and electrical pass in every mode and corner; flat func -0.068 and capture -0.058 with own extraction; hold cells 2.12%
@@ -60,3 +60,7 @@ snare_top_hold,2026-12-21,snare_top,final,-0.231,-1.361,0.053,2,0,207181,exp12: 
 snare_top_hold,2026-12-21,snare_top,final,0.298,0.000,0.044,0,0,197813,exp18: west input registers 300 um in; straps 37.8 um: hold cells 0.51% (123); flat capture hold -0.008 and shift drop 1.402% fail
 snare_top_hold,2026-12-21,snare_top,final,0.334,0.000,0.054,0,0,200012,exp19: straps 30.24 um: hold cells 1.08% (235); flat timing and shift drop pass
 snare_top_hold,2026-12-21,snare_top,final,0.425,0.000,0.053,0,0,199403,fec29b6 with 7db1197: setup margin 0.45 ns: hold cells 0.74% (165 cells; 1471 of 199403 um2); pending row removed in ceed30b
+spare_cells,2026-12-22,snare_channel,final,0.500,0.000,0.080,,0,,18 spare groups; sign-off electrical fails on one SRAM output at 67.28 fF
+spare_cells,2026-12-22,snare_channel,final,0.532,0.000,0.078,0,0,639986,SRAM data outputs held to 50 fF in the flow; sign-off slack and electrical pass; a932619
+spare_cells,2026-12-22,snare_top,final,0.307,0.000,0.182,0,0,,4 points along the strip leave 3 groups; the flow's own figures; taken back
+snare_top_rc_corners,2026-12-22,snare_top,final,0.458,0.000,0.027,0,0,208460,repairs extract at the RC corners with 0.30 ns margin and 4 spare groups; sign-off slack; a932619

@@ -1,0 +1,175 @@
+.. ============================================================================
+.. snare_top_rc_corners.rst
+.. Top repairs at sign-off's RC corners
+.. ============================================================================
+
+=====================================
+Top level: repairs at the RC corners
+=====================================
+
+1 Cause
+=======
+
+In release 1.0 the top's tightest path was the data half of the hit loop,
+from ``u_channel3``'s hit register into ``u_hit_merger.merge_data[47]``:
++0.131 ns at the top's sign-off (func, slow corner) and +0.147 ns flat. The
+repairs on the routed top aim at 0.45 ns of setup margin, and their own
+sessions read the worst slack as +0.455 ns, so the flow read this path
+0.32 ns better than sign-off.
+
+The path was timed again on the release layout, in the open timer and in
+the layout tool, with one setting changed at a time. Sign-off's slow corner
+reads the max RC parasitics, every capacitance 12% above the nominal
+extraction. The layout's repairs read the nominal extraction. The table
+below gives the path's slack under each setting. The libraries, the
+partition's view, the derates and the clocks are those of sign-off in every
+row.
+
+======================================================== ============
+Setting                                                  Slack (ns)
+======================================================== ============
+Sign-off's max RC parasitics, functional constraints     +0.131
+The same with the flow's merged constraints              +0.131
+Sign-off's extraction at nominal capacitance             +0.478
+The layout's extraction, slow corner alone               +0.455
+The layout's extraction, both corners loaded             +0.455
+The layout's extraction with capacitance 12% above       +0.099
+======================================================== ============
+
+The constraints, the number of corners loaded and the timer change nothing.
+The 12% of capacitance alone accounts for the gap, 0.35 ns on this path. The
+flow's settings had taken it as under 0.1 ns on the longest paths. On this
+path several weak cells drive long nets and pass slow edges on, so the
+delay grows faster than the load:
+
+=================== ============ ============= ========== ============
+Stage               Load (fF)    Load (fF)     Delay (ns) Delay (ns)
+                    nominal      max RC        nominal    max RC
+=================== ============ ============= ========== ============
+``sg13g2_a21oi_1``  70.3         75.4          0.783      0.836
+``sg13g2_and2_1``   54.9         60.9          0.398      0.421
+``sg13g2_a221oi_1`` 60.6         68.2          0.939      1.043
+``sg13g2_nand4_1``  9.2          9.8           0.544      0.581
+Data arrival        .            .             8.985      9.364
+=================== ============ ============= ========== ============
+
+The fast corner is read the same way at 12% below nominal, so hold repair
+had the opposite error.
+
+2 Fix
+=====
+
+The repairs on the routed top now extract with the platform's extraction
+rules scaled to the corner (``flow/common/rc_corner.py``): coupling and
+fringe capacitance times 1.12 for the setup repairs and the slow-corner
+hold session, and times 0.88 for the fast-corner hold sessions. Timed with
+the scaled rules, the release layout read +0.099 ns on the path, within
+0.03 ns of sign-off and on the safe side. The setup margin of the repairs
+drops from 0.45 to 0.30 ns, since it no longer has to cover the
+capacitance corner, and keeps the difference that flat timing has shown on
+the hit paths into the merger.
+
+The first repair on the routes of the new layout starts from the true
+deficit and ends at the margin::
+
+    Routed: setup slack -0.023, total -0.023, hold slack -0.071, pins at or over limits 27.
+    Round 1 kept: setup slack 0.365, total 0.000, hold slack -0.071, pins at or over limits 3.
+
+3 Worst paths
+=============
+
+The tables give the top's five worst setup endpoints of each mode at the
+slow corner, from ``make worst-paths`` (sessions with the max RC
+extraction of each layout and the partition's slow view). Before is the
+release 1.0 layout at commit 21153f4 with its own constraints; after is the
+layout of commit a932619, which also holds the spare cells and the
+capture-mode budgets of 40%.
+
+Functional mode:
+
+======= ==================================== ===========================================
+Slack   Startpoint                           Endpoint
+======= ==================================== ===========================================
+Before
++0.131  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[47]``
++0.165  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[13]``
++0.202  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[20]``
++0.219  ``u_channel2/hit_valid``             ``u_hit_merger.merge_data[40]``
++0.257  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[9]``
+After
++0.494  ``u_channel1/scan_out[2]``           ``g_hop[1].g_chain[2].u_lockup.u_latch/D``
++0.590  ``hit_ready``                        ``u_command.u_control.chan_cmd_op[3]``
++0.591  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[12]``
++0.592  ``hit_ready``                        ``u_command.u_control.chan_cmd_valid[1]``
++0.602  ``g_hop[0].g_chain[1]`` lockup latch ``u_channel1/scan_in[1]``
+======= ==================================== ===========================================
+
+Shift mode:
+
+======= ==================================== ===========================================
+Slack   Startpoint                           Endpoint
+======= ==================================== ===========================================
+Before
++0.957  ``u_test_ctrl.divider[1]``           ``u_test_ctrl.phase_enable``
++1.003  ``u_test_ctrl.divider[1]``           ``u_test_ctrl.shift_on``
++2.047  ``u_test_ctrl.phase_enable``         phase gate 2, enable
++2.073  ``u_test_ctrl.phase_enable``         phase gate 3, enable
++2.131  ``u_test_ctrl.phase_enable``         phase gate 1, enable
+After
++0.952  ``u_test_ctrl.divider[0]``           ``u_test_ctrl.phase_enable``
++0.985  ``u_test_ctrl.divider[0]``           ``u_test_ctrl.shift_on``
++1.787  ``u_test_ctrl.phase_enable``         phase gate 1, enable
++1.880  ``u_test_ctrl.phase_enable``         phase gate 3, enable
++1.881  ``u_test_ctrl.phase_enable``         phase gate 2, enable
+======= ==================================== ===========================================
+
+Capture mode:
+
+======= ==================================== ===========================================
+Slack   Startpoint                           Endpoint
+======= ==================================== ===========================================
+Before
++0.146  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[47]``
++0.181  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[13]``
++0.217  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[20]``
++0.232  ``u_channel2/hit_valid``             ``u_hit_merger.merge_data[40]``
++0.273  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[9]``
+After
++0.458  ``g_hop[2].g_chain[4]`` lockup latch ``u_channel3/scan_in[4]``
++0.506  ``g_hop[2].g_chain[5]`` lockup latch ``u_channel3/scan_in[5]``
++0.523  ``u_channel1/scan_out[2]``           ``g_hop[1].g_chain[2].u_lockup.u_latch/D``
++0.571  ``g_hop[0].g_chain[1]`` lockup latch ``u_channel1/scan_in[1]``
++0.571  ``g_hop[0].g_chain[7]`` lockup latch ``u_channel1/scan_in[7]``
+======= ==================================== ===========================================
+
+The merger's paths moved from +0.131 to +0.591 ns. The worst paths of the
+functional and capture modes are now the scan hops between the
+partitions, which the functional budgets of the partitions' scan pins time
+at 40% of the period. The shift mode's worst paths are the divider's, which
+the repairs do not touch.
+
+4 Results
+=========
+
+The table compares the release 1.0 build with the layout of a932619.
+Sign-off figures come from ``signoff run --only slack,electrical`` on that
+layout, and the flat and area figures from ``make checks``.
+
+============================== ============== ==============
+Figure                         Release 1.0    a932619
+============================== ============== ==============
+Top setup, sign-off            +0.131 ns      +0.458 ns
+Top hold, sign-off             +0.029 ns      +0.027 ns
+Flat setup, func               +0.147 ns      +0.511 ns
+Flat setup, capture            +0.163 ns      +0.463 ns
+Flat hold, fast corner         +0.023 ns      +0.015 ns
+Top hold cells                 165, 0.74%     134, 0.53%
+============================== ============== ==============
+
+5 Not checked
+=============
+
+The partition's own repairs work on placement and global-route estimates
+and were not changed. Hold at the fast corner is now repaired against
+capacitance 12% below nominal. The nets that the layout's extraction prices
+quickly, about 2 to 5% off, still differ from sign-off.
