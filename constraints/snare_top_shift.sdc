@@ -136,7 +136,7 @@ foreach k {1 2 3} {
     set functional_outputs [get_pins -filter "direction == output" $partition_pins]
     set functional_inputs  [get_pins -filter "direction == input" $partition_pins]
     set_false_path -setup -through $functional_outputs -to [get_clocks $other_phases]
-    set_false_path -setup -from [get_clocks shift_ph0] -through $functional_inputs -to [get_clocks shift_ph$k]
+    set_false_path -setup -from [get_clocks shift_ph0] -to $functional_inputs
 }
 
 # ----------------------------------------------------------------------------

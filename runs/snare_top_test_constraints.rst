@@ -60,7 +60,7 @@ pins (``in_*``, ``out_*``, ``fetch_*``, ``hit_*``, ``cfg_*``, ``cmd_*``,
 ::
 
     set_false_path -setup -through $functional_outputs -to [get_clocks $other_phases]
-    set_false_path -setup -from [get_clocks shift_ph0] -through $functional_inputs -to [get_clocks shift_ph$k]
+    set_false_path -setup -from [get_clocks shift_ph0] -to $functional_inputs
 
 The clock, reset, test and scan pins keep their setup checks. ``make
 phase-exceptions`` lists, in sessions of the top that read each mode's
@@ -97,10 +97,19 @@ setup path on any way of the present form in either mode::
     PASS  phase-exceptions/snare_top/shift/whole: build/handoff/reports/phase_exceptions/shift_whole.rpt
     PASS  phase-exceptions/snare_top/flow/whole: build/handoff/reports/phase_exceptions/flow_whole.rpt
 
-The timer does not list paths for a ``-through`` on a pin that is itself an
-endpoint, so the report enumerates the functional inputs with ``-to``. The
-exception's own ``-through`` form was checked to act: with the whole
-constraints, no setup path from phase 0 ends at a functional input.
+The second line was first written ``-through $functional_inputs -to
+[get_clocks shift_ph$k]``. The timer applied it, but it lists no path for a
+``-through`` on a pin that is itself an endpoint, and sign-off's check of
+the exceptions failed on it in the whole run on commit a932619::
+
+    fail paths: 1 of 30 exceptions match no path in any mode: set_false_path at constraints/snare_top_shift.sdc:139 from constraints/snare_top_shift.sdc:128
+
+With ``-to`` the check passes (``signoff run --only exceptions``, 3 of 3
+items). Flat timing reads a partition's pins as hierarchical pins, which
+are no endpoints, so ``scripts/flat_timing.tcl`` reads a false path to
+hierarchical pins as one through them. Without that, flat setup in shift
+mode read -2.423 ns on the paths from phase 0 into the partitions, and with
+it +0.952 ns.
 
 The report's failing cases hand the first session the capture constraints,
 which have no such lines, and the second the shift constraints without the
@@ -112,7 +121,5 @@ exceptions, which leaves 405 and 185 endpoints timed on every copy::
 =============
 
 The endpoint lists come from the layout of commit a932619 and, for the
-rst_n slacks, from the release 1.0 layout. Flat timing reads the
-partitions' functional pins as hierarchical pins. It was run with the new
-exceptions (``make flat-timing``: shift setup +0.952 ns) but the endpoints
-it excepts were not listed.
+rst_n slacks, from the release 1.0 layout. Flat timing was run with the
+new exceptions, but the endpoints that it excepts were not listed.

@@ -80,6 +80,27 @@ proc get_cells {args} {
     return $found
 }
 
+# A partition's pin is an endpoint at the top, where the partition is a
+# hardened block. Flat, it is a hierarchical pin, so an exception that ends
+# at partition pins is read as one through them.
+rename set_false_path set_false_path_as_read
+proc set_false_path {args} {
+    set position [lsearch -exact $args -to]
+    if {$position >= 0} {
+        set targets [lindex $args [expr {$position + 1}]]
+        set hierarchical 1
+        foreach target $targets {
+            if {[catch {get_property $target is_hierarchical} flag] || !$flag} {
+                set hierarchical 0
+            }
+        }
+        if {$hierarchical && [llength $targets]} {
+            lset args $position -through
+        }
+    }
+    eval [linsert $args 0 set_false_path_as_read]
+}
+
 # Constraints
 # The mode and port files are read as sign-off reads them, on the built
 # tree, so that the port budgets count from the mean register arrival.
