@@ -69,11 +69,13 @@ drops from 0.45 to 0.30 ns, since it no longer has to cover the
 capacitance corner, and keeps the difference that flat timing has shown on
 the hit paths into the merger.
 
-The first repair on the routes of the new layout starts from the true
-deficit and ends at the margin::
+The repair on the routes of the layout of commit a932619 starts from the
+deficit that sign-off would read and takes two rounds to reach the
+margin::
 
-    Routed: setup slack -0.023, total -0.023, hold slack -0.071, pins at or over limits 27.
-    Round 1 kept: setup slack 0.365, total 0.000, hold slack -0.071, pins at or over limits 3.
+    Routed: setup slack -0.740, total -8.720, hold slack -0.085, pins at or over limits 24.
+    Round 1 kept: setup slack 0.237, total 0.000, hold slack -0.085, pins at or over limits 3.
+    Round 2 kept: setup slack 0.500, total 0.000, hold slack -0.085, pins at or over limits 3.
 
 3 Worst paths
 =============
