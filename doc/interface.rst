@@ -430,7 +430,10 @@ Bits      Field
 The node-word, leaf and hit counts of a search run to completion equal the
 counts that section 5 predicts. The hit count is the number of the channel's
 hits delivered. In an aborted search the counts cover the work done before the
-abort.
+abort. No node word is read in or after the cycle in which the abort reaches
+the channel, and the channel finishes one cycle later at the earliest. The
+walk cycles of an aborted search are therefore always fewer than its search
+cycles.
 
 7 Register ring
 ===============

@@ -60,6 +60,12 @@ the root are flip-flops behind clock gates that open only when a pair is
 written. The tree is written only in BUILDING and read only in SEARCHING, so
 the single-port macros never see a read and a write together.
 
+Each SRAM wrapper raises ``A_REN`` only when the macro is selected and not
+written. A macro that is read in the cycle of a write passes the write data
+to ``A_DOUT``, and every read-data path relies on ``A_DOUT`` holding the
+last word read. The project's simulation models of the macros report such a
+cycle as an error.
+
 Children past the record end are not cleared in the macros. The walkers treat
 every child whose first sample lies at or past the record length as empty,
 which gives the same result as an empty envelope (minimum 255, maximum 0) and

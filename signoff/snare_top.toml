@@ -92,15 +92,20 @@ uncertainty_ns = [0.05, 0.23]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The SRAMs simulate with the project's models, which report a read in the
+# cycle of a write.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # The partition's own SRAMs are named at both levels.
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # The channel partition is hardened once and placed four times.
 [[macro]]

@@ -701,6 +701,8 @@ module snare_tb;
         fail($sformatf("%s: %s, expected eos1 ch%0d n%0d", name, describe(word), channel, active_number));
       if (word[51:26] == 0 || word[25:0] > word[51:26] || (!aborted && word[25:0] == 0))
         fail($sformatf("%s: implausible cycles in %s", name, describe(word)));
+      if (aborted && word[25:0] == word[51:26])
+        fail($sformatf("%s: %s, a node word read after the abort", name, describe(word)));
       eos_search_cycles[channel] = word[51:26];
       eos_walk_cycles[channel]   = word[25:0];
       slot += 2;
@@ -965,6 +967,8 @@ module snare_tb;
       fail($sformatf("walk-bound search reads %0d node words per kcycle, below the required 900", figure));
     check_line("walk-bound figure", errors_before, $sformatf("%0d node words per kcycle", figure));
 
+    walk_abort_searches();
+
     // Fetching search with streams running
     for (int channel = 0; channel < channel_count; channel++) begin
       cfg[channel].low   = 8'h10;
@@ -991,6 +995,58 @@ module snare_tb;
       $display("INFO the window in which every walker fetches is empty");
 
     walker_order_search();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Aborts of the walk-bound search
+  // --------------------------------------------------------------------------
+
+  // No leaf qualifies, so nothing waits on memory and each channel finishes
+  // in the cycle after the abort. The walk cycles then end one below the
+  // search cycles when a node word was read just before the abort, and never
+  // reach them. 25 ring cycles are 128 core cycles, so the ring cycle modulo
+  // 25 at which the arm is written sets the walker slot that the abort meets.
+  // Round r writes it at r modulo 25, one slot on from the round before.
+  localparam int WALK_ABORTS = 8;
+
+  longint ring_cycle = 0;
+  always @(posedge ring_clk)
+    ring_cycle++;
+
+  task automatic walk_abort_searches();
+    bit [7:0] status;
+    int errors_before;
+    int cut;
+    string name;
+
+    errors_before = error_count;
+    cut = 0;
+    for (int round = 0; round < WALK_ABORTS; round++) begin
+      name = $sformatf("walk aborted %0d", round);
+      start_search(4'hF);
+      reg_write(REG_ENABLE, 8'h00);
+      while (ring_cycle % 25 != round)
+        @(posedge ring_clk);
+      reg_write(REG_CONTROL, 8'h01);
+      wait_end_words(20000);
+      core_wait(4);
+      run_compare(1, name);
+      wait_status(8'h0D, 8'h04, status);
+      state_mirror = '{READY, READY, READY, READY};
+      check_states(name);
+      u_memory.search_active = 0;
+      hit_expected           = 0;
+
+      for (int channel = 0; channel < channel_count; channel++) begin
+        if (eos_node_words[channel] >= expected_counts[channel].node_words)
+          fail($sformatf("%s: channel %0d read all %0d node words before the abort", name, channel,
+                         eos_node_words[channel]));
+        if (eos_walk_cycles[channel] + 1 == eos_search_cycles[channel])
+          cut++;
+      end
+    end
+    check_line("walk aborted between reads", errors_before,
+               $sformatf("%0d of %0d ends read just before the abort", cut, WALK_ABORTS * channel_count));
   endtask
 
   // --------------------------------------------------------------------------
