@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include flow/common/design.mk
 include tools/tools.mk
+include tools/mutant_proofs.mk
 
 # A stage is named by the content of its inputs and the key of the stage
 # before it, so that it is redone when either changes, whatever the dates.

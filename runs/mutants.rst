@@ -154,10 +154,219 @@ Level     Draw    Caught     Bar          Survivors
 partition all     29 of 30   85%          0
 partition control 19 of 20   70%          101
 top       all     28 of 30   85%          8, 24
-top       control 20 of 20   70%          none; mutant 99 set aside by rule
+top       control 20 of 20   70%          none (mutant 99 set aside by rule)
 ========= ======= ========== ============ ===================================
 
 Survivor 7 of the partition is now caught by the walker order check, as
 section 4 foresaw. The four survivors left are those of section 3, with
 their reasons there; the partition's draw also had two mutants and the
 top's one that sign-off proved equivalent.
+
+6 Equivalence proofs of survivors 0 and 8
+=========================================
+
+Survivors 0 and 8 were written as patches and compared with the RTL by the
+equivalence check, each at a level that holds it. The make include
+``tools/mutant_proofs.mk`` holds the command lines, and the runs below were
+made on the work tree at commit 66203c1, one proof at a time, with the
+commands below.
+
+::
+
+    make -f Makefile -f tools/mutant_proofs.mk mutant-proof-<name> BUILD=<build>
+    make -f Makefile -f tools/mutant_proofs.mk mutant-proofs BUILD=<build>
+    make -f Makefile -f tools/mutant_proofs.mk mutant-proofs-bad BUILD=<build>
+    make -f Makefile -f tools/mutant_proofs.mk mutant-trials BUILD=<build>
+
+Each proof writes the reference of one side from its RTL, synthesizes the
+other side, and compares the two from a reset of three clock cycles with
+``rst_n`` low. The check's mode shows only that every run of the candidate
+is a run of the reference, so each survivor is checked with the RTL as the
+reference (forward) and with the mutant as the reference (reverse).
+``mutant-proofs`` passes only when every proof ends with exit 0. Exit 2 is
+no answer and fails it. ``mutant-proofs-bad`` passes when no bad case ends
+with exit 0, and its table shows whether each was rejected with a
+difference (exit 1) or without an answer (exit 2). The table below gives the patches in
+``tests/cases``.
+
+============================= ========================= ==========
+Patch                         Mutant                    Role
+============================= ========================= ==========
+``scanner_idle_event.patch``  partition, all, 0         survivor
+``tree_l0_read_level.patch``  top, all, 8               survivor
+``scanner_class_load.patch``  partition, all, 23        bad case
+``tree_root_child.patch``     partition, all, 4         bad case
+============================= ========================= ==========
+
+6.1 Survivor 0
+--------------
+
+The proof runs at the ports of ``snare_leaf_scanner``. Both directions end
+equivalent, with exit 0, from a reset of three clock cycles, with the
+registers free and glitches on clocks and resets not looked for. The
+proof's closing lines are quoted in ``tools/mutant_proofs_log.rst``,
+section 1.
+
+The mutant changes ``idle`` in the same cycle, so the proof rests on a
+relation between registers that the check found itself, namely that
+``slot_full`` is not zero while ``event_valid`` is high. The proof holds
+for every input sequence of the scanner after a reset. The rest of the
+partition sees a scanner only at its ports, so it covers all four scanners
+and the partition's ports. It does not cover a start without a reset, which
+test mode gives by holding the synchronized reset off, nor glitches on
+clocks and resets. A first trial on the whole partition, with the macros as
+cells, ended with exit 2 after 838 s ("no relation between the registers
+was found"), which is why the proof was moved to the scanner. The bad case,
+mutant 23, ends with exit 1 and a difference at ``hit_arm_index[12]``.
+Survivor 0 is proved redundant.
+
+6.2 Survivor 8
+--------------
+
+The mutant reads the L0 macros during L2 reads, so a check that compares
+the macros at their pins sees a difference. Both designs therefore take
+``tests/mutant_proofs/snare_sram_512x64_cut.sv`` in place of the L0
+wrapper. The array becomes a box whose write enable, address, data and mask
+are compared, and whose read value is free in each cycle but the same in
+both designs. The wrapper's output register takes that value on a read and
+holds it through writes, as the kit's and the bench's macro models do. The
+cut is sound, because with equal write pins both arrays hold the same
+words, so two reads in one cycle at one address return one value, and the
+proof holds for every value. A behavioural model of the 2 x 32,768 bits was
+not tried.
+
+On the bare partition (``mutant-trials``) the check ends with exit 1 after
+14 s, at the write pin of the second L0 array in frame 38. The inputs of
+that difference were replayed on the RTL in the simulator with the bench's
+macro models. An arm reaches the channel in SEARCHING while its walkers
+still read, the builder starts the new record, and an L0 write meets an L2
+read in one cycle. The unmutated tree's own check (no read with a write in
+one cycle) fails there, and the mutant also writes the other L0 macro of
+that word. With such arms taken out, a second trial found a release in
+SEARCHING before ``stat_done``, which leaves the walkers reading in READY,
+followed by an arm.
+
+The top's control sends an arm or a release to a searching channel only at
+the end of a search, when every enabled channel shows ``stat_done``, and the
+bench reaches the partition only through the top, so neither sequence can
+kill survivor 8. ``tests/mutant_proofs/snare_channel_commanded.sv`` wraps
+the partition and drops an arm or a release in SEARCHING before
+``stat_done``, and the proof runs on that wrapper. It ended without an
+answer (exit 2) when its budget ran out at 842 s, having found no relation
+between the registers of the two designs (``tools/mutant_proofs_log.rst``,
+section 2). A second run, with the registers that no reset sets chosen
+after the reset and a budget of 1200 s, ended the same way at 1107 s.
+The bad case on the same wrapper, mutant 4, which sign-off caught, also
+ended with exit 2 after 1655 s. The check thus cannot decide this level
+within these budgets, either way. Survivor 8 is neither proved nor killed,
+and its reason stays that of section 3. The command rule of the wrapper was
+read from the top's control and is not checked by any proof here.
+
+6.3 Runs
+--------
+
+The table below gives the runs. The times are the wall time of the check
+alone. The bad case of the scanner ran on 1 thread and all other runs on 4.
+The last ``mutant-proofs`` run, with ``MUTANT_WALL_S=120``, took 234 s and
+failed (make exit 2) on the two survivor 8 proofs.
+
+====================================== ========= ========= ====== ==== ======
+Proof                                  Level     Reference Budget Exit Time
+====================================== ========= ========= ====== ==== ======
+``scanner_idle_event``                 scanner   RTL       120 s  0    2 s
+``scanner_idle_event_reverse``         scanner   mutant    120 s  0    2 s
+``scanner_class_load`` (bad)           scanner   RTL       1800 s 1    5 s
+``tree_l0_read_level_bare``            partition RTL       300 s  1    14 s
+``tree_l0_read_level``                 wrapper   RTL       900 s  2    843 s
+``tree_l0_read_level``, chosen start   wrapper   RTL       1200 s 2    1108 s
+``tree_l0_read_level``                 wrapper   RTL       120 s  2    111 s
+``tree_l0_read_level_reverse``         wrapper   mutant    120 s  2    111 s
+``tree_root_child`` (bad)              wrapper   RTL       1800 s 2    1655 s
+====================================== ========= ========= ====== ==== ======
+
+``mutant-proofs-bad`` ran before its rule was set to pass on any exit but
+0, and then failed on ``tree_root_child`` (exit 2) after 1,660 s in all. No run was made at the top with the top's control in place
+of the wrapper, and the reverse proof of survivor 8 had only 120 s.
+
+7 Tests for survivors 24 and 101
+================================
+
+Survivors 24 and 101 are gaps in the testbench, and each now has a check
+that kills it. Both mutants were written as patches
+(``tests/cases/sram_read_during_write.patch``, which changes every 64x64
+wrapper where the mutant changes one, and
+``tests/cases/walker_decides_in_abort.patch``) and applied to a copy of
+the RTL, on which the bench was built in Verilator with the options of
+sign-off's bench build.
+
+7.1 Survivor 101
+----------------
+
+In the RTL every walker's ``decide`` includes ``~abort`` and the abort
+clears ``searching``, so the last node word of an aborted search is read at
+the latest in the cycle before the abort. ``stat_done`` needs ``walk_done``,
+which cannot rise before the cycle after the abort, so an aborted search
+always reports fewer walk cycles than search cycles. The Interface
+Specification, section 6.2, now states this, and ``compare_words`` fails
+any aborted search whose walk cycles equal its search cycles. Run
+``workload`` also aborts its walk-bound search 8 times, with the arm
+written one ring-clock cycle later in each round (25 ring cycles are 128
+core cycles), so that the abort meets successive walker slots. No leaf
+qualifies in that record, so each channel finishes in the cycle after the
+abort. On the RTL the check reads::
+
+    CHECK walk aborted between reads       PASS 32 of 32 ends read just before the abort
+
+With the patch, run ``workload`` ends in ``BENCH FAIL (12 errors)``. Rounds
+0, 3 and 7 fail on all four channels::
+
+    ERROR 2071449.4 ns: walk aborted 0: eos1 ch0 n2 search 212 walk 212, a node word read after the abort
+
+7.2 Survivor 24
+---------------
+
+A check on the macro pins was first written as a ``bind`` in the bench,
+which sign-off's design check refused as a bench that reaches inside the
+design. The check now stands in the project's models of the three SRAMs
+(``tb/models``), which report an error when a macro sees ``A_MEN``,
+``A_WEN`` and ``A_REN`` high at one rising clock edge, and both sign-off
+configurations name these models for the macros. Every wrapper drives
+``A_REN`` as ``select & ~write``, so no state of the flops, random starts
+and scan shifting included, can raise it (design specification, section
+2.2). With the patch, 11 of the 12 runs stop at the model's error, for
+example::
+
+    [17307000] %Error: RM_IHPSG13_1P_64x64_c2_bm_bist.sv:55: Assertion failed in snare_tb.dut.u_channel0.u_tree.g_l1[0].u_sram.u_macro: snare_tb.dut.u_channel0.u_tree.g_l1[0].u_sram.u_macro: write with A_REN high
+
+Run ``test_mode`` builds no record and passes.
+
+7.3 Runs
+--------
+
+On the unchanged RTL all 12 runs end in ``BENCH PASS`` with the kit's macro
+models and with the project's. Back to back on this machine, the 12 runs
+took 21.9 s before the new checks and 22.1 s with them (``workload`` 4.35
+and 4.46 s). Sign-off was run with ``--only design,bench,mutants,coverage``
+on the work tree with the new bench, before commit 70021e0, at each level with
+the kit's models and with the project's (the latter from copies of the
+configurations with the model lines, which commit 70021e0 then added). The
+table gives the caught counts.
+
+========= ======= ============== ========== ===============================
+Level     Draw    Macro models   Caught     Survivors
+========= ======= ============== ========== ===============================
+partition all     kit            29 of 30   0
+partition control kit            20 of 20   none, 101 caught by ``workload``
+top       all     kit            28 of 30   8, 24
+top       control kit            20 of 20   none, 99 set aside by rule
+partition all     project        29 of 30   0
+partition control project        20 of 20   none
+top       all     project        29 of 30   8, 24 caught by ``backpressure``
+top       control project        20 of 20   none, 99 set aside by rule
+========= ======= ============== ========== ===============================
+
+Sign-off's gate-level simulation of the bench with the project's models
+passed at both levels on the layouts of commit a932619 (``--only
+design,bench,gatesim``: 22 of 22 items in the partition, 24 of 24 at the
+top). The bench was not run in the simulator named in ``tools/`` with the
+new checks.
