@@ -74,10 +74,10 @@ root) are clock muxes under the north channel, each selecting ``core_clk``
 test modes. The top's tree is built without its own insertion balance, and
 strong buffers behind the muxes bring the top's flops 0.1 ns ahead of the
 partition's registers at the slow corner: a partition's registers are at
-its ``clk`` pin plus its mean insertion delay of 1.19 ns (slow) and 0.50 ns
+its ``clk`` pin plus its mean insertion delay of 1.13 ns (slow) and 0.49 ns
 (fast), which the views stage measures. The latency at the registers from
-``core_clk`` at the die's edge is about 2.3 ns at the slow corner and
-1.0 ns at the fast one (runs/flat_timing.rst, section 8). The skew over
+``core_clk`` at the die's edge is about 2.2 ns at the slow corner and
+0.95 ns at the fast one (runs/flat_timing.rst, section 9). The skew over
 every core-clock sink is held to 0.8 ns flat and the levels to 0.3 ns
 apart.
 
@@ -220,7 +220,16 @@ README's status list them too.
 - The partition's input ``fetch_ret_tag[2]`` is read by nothing, because
   four reads per scanner keep that bit at 0. The top drives it.
 - The copies' ``stat_length`` outputs, 19 pins each, are left open at the
-  top.
-- The tightest flat path is the data half of the hit loop, into the
-  merger's ``merge_data`` registers, at +0.147 ns at the slow corner.
-- Four mutants survive with written reasons (runs/mutants.rst).
+  top, as are the outputs of the spare cells.
+- The tightest flat path in hold is +0.015 ns at the fast corner, in
+  every mode (runs/flat_timing.rst, section 9).
+- The partition accepts an arm or a release on ``cmd_*`` while it is
+  searching and before ``stat_done``. The builder then starts the new
+  record while the walkers still read, and an L0 write can meet a tree read
+  in one cycle, which the tree's own assertion reports. The top sends an arm
+  or a release to a searching channel only once every enabled channel has
+  finished, so the partition must not be driven otherwise
+  (runs/mutants.rst, section 6.2).
+- Survivor 8 of the top's mutants is neither killed nor proved equal: the
+  equivalence check gave no answer under the top's command order
+  (runs/mutants.rst, section 6.2).

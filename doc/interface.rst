@@ -613,7 +613,11 @@ Port                     Dir   Width Function
 ======================== ===== ===== =============================================
 
 ``cfg_*`` are held by the top from the search command until the channel
-leaves SEARCHING. ``hit_watermark`` is a lower bound of the index of every hit
+leaves SEARCHING. An arm or a release reaches a searching channel only once
+``stat_done`` is high, because the top ends a search only when every enabled
+channel has finished or aborted. The channel does not guard against an
+earlier one, which would let the builder write the tree while the walkers
+still read it. ``hit_watermark`` is a lower bound of the index of every hit
 that the channel will present after the current one. When ``hit_valid`` is high
 ``hit_index`` is at most every later hit's index. Every ``hit_*`` output comes
 straight from a register, and ``hit_ready`` only selects the head of a two-entry

@@ -255,9 +255,9 @@ more wires past its east side. The walkers lie between the SRAM column and
 the fetch and hit logic.
 
 The partition outline is 1,312.08 x 1,277.64 um (1.676 mm2). Its routed cells
-(631,449 um2) and SRAMs (401,183 um2) fill 61.6% of it, against the
-specification's 62% and the project's band of 61 to 63% (``make
-area-shares``).
+(639,986 um2, spare cells included) and SRAMs (401,183 um2) fill 62.1% of
+it, against the specification's 62% and the project's band of 61 to 63%
+(``make area-shares``).
 
 5.2 Top
 -------
@@ -317,8 +317,8 @@ the specification's goal of 8.2 mm2. The table below gives how it divides.
 ==================== ============ ===============================================
 Part                 Area (mm2)   Basis
 ==================== ============ ===============================================
-Partition            4 x 1.676    0.401 mm2 of SRAM and 0.631 mm2 of cells,
-                                  61.6% after routing (goal 62%)
+Partition            4 x 1.676    0.401 mm2 of SRAM and 0.640 mm2 of cells,
+                                  62.1% after routing (goal 62%)
 Strip                0.819        2,728.64 x 300 um
 Gaps and margins     0.673        44 um between blocks, and the die edge
 Die                  8.196        2,728.64 x 3,003.76 um
@@ -351,7 +351,7 @@ The clock pins of the partition's SRAMs are fed from a tap of the tree
 through two buffers, 0.33 to 0.34 ns ahead of the registers at the slow
 corner. The top's tree is built without its own insertion balance. Strong
 buffers behind the five clock muxes bring the top's flops 0.1 ns ahead of the
-partition's mean flop insertion delay (1.19 ns slow and 0.50 ns fast, which
+partition's mean flop insertion delay (1.13 ns slow and 0.49 ns fast, which
 its views stage measures), at the slow corner, which leaves the levels
 together at the fast one.
 
@@ -399,34 +399,35 @@ leaves about 3.2 ns of the top's share for the compare of four keys, the
 winner and the ready.
 
 The table below gives the loop's parts at the slow corner from ``make
-hit-loop`` on the final layout (runs/handoff_reports.rst, section 3): the
-worst setup path from a partition's hit output into each copy's
+hit-loop`` on the layout of release 1.1 (runs/handoff_reports.rst, section
+6): the worst setup path from a partition's hit output into each copy's
 ``hit_ready``, in the top's functional session with the partition's slow
 view. The partition's parts are counted from its registers' mean clock
-arrival, 1.187 ns after its clock pin at the slow corner (the views stage's
+arrival, 1.126 ns after its clock pin at the slow corner (the views stage's
 side file).
 
 =========================== ============================ ======= ======= ======= =======
 Capturing copy              Launching pin                Out     Top     In      Slack
 =========================== ============================ ======= ======= ======= =======
-u_channel0                  ``u_channel3/hit_index[2]``  1.26    2.95    1.65    1.65
-u_channel1                  ``u_channel3/hit_index[10]`` 1.22    2.99    1.71    1.62
-u_channel2                  ``u_channel2/hit_valid``     0.72    3.23    1.66    1.98
-u_channel3                  ``u_channel3/hit_valid``     0.84    3.42    1.69    1.64
+u_channel0                  ``u_channel3/hit_valid``     0.76    3.43    1.60    1.75
+u_channel1                  ``u_channel1/hit_valid``     0.77    3.42    1.73    1.66
+u_channel2                  ``u_channel2/hit_valid``     0.75    3.25    1.75    1.84
+u_channel3                  ``u_channel3/hit_valid``     0.76    3.03    1.51    2.28
 Budget                      .                            1.38    3.79    2.18    0
 =========================== ============================ ======= ======= ======= =======
 
 Out is the launching copy's view arc from its clock pin to the hit pin,
 less the mean insertion; Top is the hit pin to ``hit_ready``; In is the
 capturing copy's setup arc at ``hit_ready`` with the mean insertion added.
-The top's share measured 2.95 to 3.42 ns against 3.79 ns, and every loop
-keeps 1.62 to 1.98 ns of slack, so the loop has margin at both levels and
+The top's share measured 3.03 to 3.43 ns against 3.79 ns, and every loop
+keeps 1.66 to 2.28 ns of slack, so the loop has margin at both levels and
 ``hit_ready`` stays combinational. The data half of the loop, from a
-partition's hit register into the merger's ``merge_data`` registers, is the
-tightest path of the flat timing, +0.147 ns at the slow corner
-(runs/flat_timing.rst, section 8): it carries the compare and select of the
-winner's 64 bits, and the launching hit register of channel 3 takes its
-clock 0.23 ns after the merger's.
+partition's hit register into the merger's ``merge_data`` registers,
+carries the compare and select of the winner's 64 bits. In release 1.0 it
+was the tightest path (+0.131 ns at the top's sign-off), because the
+layout's repairs read its nets at nominal capacitance. They now extract at
+sign-off's RC corners, and the path keeps +0.59 ns at the top's sign-off
+corner (runs/snare_top_rc_corners.rst).
 
 6.6 Spare cells
 ---------------
