@@ -134,7 +134,14 @@ foreach k {1 2 3} {
     }
     set partition_pins [lmap pattern $functional_pins {string cat u_channel$k/ $pattern}]
     set functional_outputs [get_pins -filter "direction == output" $partition_pins]
-    set functional_inputs  [get_pins -filter "direction == input" $partition_pins]
+    # fetch_ret_tag[2] is read by nothing in the partition, so it is no
+    # endpoint and is left out.
+    set functional_inputs {}
+    foreach pin [get_pins -filter "direction == input" $partition_pins] {
+        if {[get_full_name $pin] ne "u_channel$k/fetch_ret_tag\[2\]"} {
+            lappend functional_inputs $pin
+        }
+    }
     set_false_path -setup -through $functional_outputs -to [get_clocks $other_phases]
     set_false_path -setup -from [get_clocks shift_ph0] -to $functional_inputs
 }
