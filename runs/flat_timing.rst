@@ -226,3 +226,43 @@ which the partition advances on purpose, and the latest are partition
 registers (2.462 ns). The latency from ``core_clk`` at the die's edge to
 the registers is thus about 2.3 ns at the slow corner and 1.0 ns at the
 fast one. Four drivers of the flat netlist are left without parasitics.
+
+9 Release 1.1
+=============
+
+``make flat-timing`` ran as a part of ``make signoff`` on the layouts that
+it built from nothing at commit 50edf2c (runs/release_1_1.rst), with the
+spare cells at both levels and the top's repairs at sign-off's RC corners.
+Every session passed. The figures are below, in ns.
+
+=========================== ============= ============= =============
+Figure                      func          shift         capture
+=========================== ============= ============= =============
+Setup WNS, slow             0.511         0.952         0.463
+Hold WNS, slow              0.213         0.213         0.213
+Hold WNS, fast              0.015         0.015         0.015
+=========================== ============= ============= =============
+
+The worst setup path in func is now a scan hop, from ``u_channel1``'s
+``scan_out[2]`` into the lockup latch ``g_hop[1].g_chain[2]`` (+0.511), which
+the functional budgets of the partitions' scan pins time at 40% of the
+period; the next are the partitions' ``u_tree.l0_data[47]`` registers
+(+0.532). The merger's ``merge_data`` paths, +0.147 ns in release 1.0, no
+longer appear among them (runs/snare_top_rc_corners.rst). The worst hold
+path at the fast corner is the hit buffer's SRAM input
+``u_sram_high.u_macro/A_DIN[10]`` (+0.015), in every mode.
+
+The core clock over every sink in the functional mode, in ns:
+
+================================ ============== ==============
+Figure                           Slow           Fast
+================================ ============== ==============
+Skew over every sink (0.8)       0.563 PASS     0.282 PASS
+Partition means                  2.183 to 2.250 0.926 to 0.951
+Top mean                         2.160          0.956
+Levels apart (0.3)               0.057 PASS     -0.018 PASS
+West inputs of u_channel0, hold  0.569 PASS     0.231 PASS
+================================ ============== ==============
+
+The latency from ``core_clk`` at the die's edge to the registers is about
+2.2 ns at the slow corner and 0.95 ns at the fast one.

@@ -285,7 +285,20 @@ Proof                                  Level     Reference Budget Exit Time
 ====================================== ========= ========= ====== ==== ======
 
 ``mutant-proofs-bad`` ran before its rule was set to pass on any exit but
-0, and then failed on ``tree_root_child`` (exit 2) after 1,660 s in all. No run was made at the top with the top's control in place
+0, and then failed on ``tree_root_child`` (exit 2) after 1,660 s in all.
+
+``make mutant-proofs`` then ran once more with the default budget of
+1,800 s, on the work tree of commit 0ccec77, and closed as follows:
+
+::
+
+    PASS  scanner_idle_event           exit 0        3 s
+    PASS  scanner_idle_event_reverse   exit 0       11 s
+    FAIL  tree_l0_read_level           exit 2     1683 s
+    FAIL  tree_l0_read_level_reverse   exit 2     1685 s
+
+The target fails, as it must while survivor 8 is undecided, and stays a
+listed miss. No run was made at the top with the top's control in place
 of the wrapper, and the reverse proof of survivor 8 had only 120 s.
 
 7 Tests for survivors 24 and 101
@@ -370,3 +383,38 @@ passed at both levels on the layouts of commit a932619 (``--only
 design,bench,gatesim``: 22 of 22 items in the partition, 24 of 24 at the
 top). The bench was not run in the simulator named in ``tools/`` with the
 new checks.
+
+8 Sign-off of release 1.1
+=========================
+
+The whole sign-off runs of ``make signoff`` on a clean checkout of commit
+50edf2c (runs/release_1_1.rst) ran the bench with the checks of section 7 and
+the project's SRAM models. The table below gives their mutant figures,
+which the README repeats.
+
+========= ======= ========== ============ ===================================
+Level     Draw    Caught     Bar          Survivors
+========= ======= ========== ============ ===================================
+partition all     29 of 30   85%          0
+partition control 20 of 20   70%          none
+top       all     29 of 30   85%          8
+top       control 20 of 20   70%          none; mutant 99 set aside by rule
+========= ======= ========== ============ ===================================
+
+Survivors 24 (top) and 101 (partition) are caught. Sign-off proved two
+mutants of the partition's main draw and three of its control draw, and
+one of the top's main draw, equivalent and drew others. The top's report
+closes its mutant check with these lines::
+
+    PASS  mutants      2 of 2 items passed, 632 s
+            note: survivor 8 (all): rtl/snare_tree.sv:46: u_channel3.u_tree.rd_level[1] stuck at 0 in 'rd_level == LEVEL_L0', in the logic of u_channel3.u_tree.l0_read (Yosys's $logic_not, pin A, bit 1 of 2)
+            note: control: set aside by rule, without proof, and redrawn: 99. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+and the partition's with these::
+
+    PASS  mutants      2 of 2 items passed, 688 s
+            note: survivor 0 (all): rtl/snare_leaf_scanner.sv:547: '!event_valid' stuck at 1 in 'assign idle = !head_valid && !fetch_busy && !drain_valid && slot_pending == 4'd0 && slot_full == 4'd0 &&', in the logic of u_scanners.g_walker[0].u_scanner.idle
+
+Survivor 0 is proved equal to the RTL at the leaf scanner's ports (section
+6.1). Survivor 8 stays open: the equivalence check gave no answer under the
+top's command order (section 6.2), and no test reaches it through the top.

@@ -64,3 +64,5 @@ spare_cells,2026-12-22,snare_channel,final,0.500,0.000,0.080,,0,,18 spare groups
 spare_cells,2026-12-22,snare_channel,final,0.532,0.000,0.078,0,0,639986,SRAM data outputs held to 50 fF in the flow; sign-off slack and electrical pass; a932619
 spare_cells,2026-12-22,snare_top,final,0.307,0.000,0.182,0,0,,4 points along the strip leave 3 groups; the flow's own figures; taken back
 snare_top_rc_corners,2026-12-22,snare_top,final,0.458,0.000,0.027,0,0,208460,repairs extract at the RC corners with 0.30 ns margin and 4 spare groups; sign-off slack; a932619
+release_1.1,2026-12-22,snare_channel,signoff,0.532,0.000,0.078,2,0,639986,make signoff from a clean checkout of 50edf2c; SIGNOFF PASS with the record check; utilization 62.1%; hold cells 0.17%; 18 spare groups; global-route overflow 2 tracks on derated capacity
+release_1.1,2026-12-22,snare_top,signoff,0.458,0.000,0.027,0,0,208460,make signoff from a clean checkout of 50edf2c; SIGNOFF PASS with the record check; flat setup +0.463 hold +0.015; skew 0.563 ns; hold cells 0.53%; 4 spare groups; die 8.196 mm2

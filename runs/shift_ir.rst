@@ -147,3 +147,24 @@ times the shift load, against 24 mV (``make reports``,
 runs/handoff_reports.rst, section 2). The top's worst places are the
 input buffers of the east ports in the strip, farthest from the taps on
 the north and south edges.
+
+8 Release 1.1
+=============
+
+``make shift-ir`` ran as a part of ``make signoff`` at commit 50edf2c
+(runs/release_1_1.rst), on the layouts with spare cells. The shift load is
+51.12 mW a partition and 283.08 mW for the top with its four partitions.
+The drops at 1.25 times that load are below.
+
+============== ======== ======== ================ ==========================
+Level          VDD      VSS      Limit at 1.25x   Worst place
+============== ======== ======== ================ ==========================
+snare_channel  0.112%   0.173%   0.75%            a filler (VDD), a clock
+                                                  buffer (VSS)
+snare_top      1.202%   1.172%   1.25%            input and port buffers at
+                                                  the east edge, x = 2,672
+                                                  to 2,673 um
+============== ======== ======== ================ ==========================
+
+The top's drop rose from 1.153% to 1.202% (VDD) with the repairs at the RC
+corners, which added cells in the strip, and stays under the top's share.

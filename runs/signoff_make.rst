@@ -250,6 +250,16 @@ Release 1.0 is therefore commit 21153f4: both levels signed off, every
 check of the project's own passed, and the hand-off views and reports of
 runs/handoff_reports.rst built from the same checkout.
 
+The record check of these release runs compared their figures with the
+``runs/signoff.csv`` that ``--record`` had rewritten in the checkout's work
+tree. Commit 21153f4 itself still holds the earlier figures (partition die
+1.623 mm2, setup +0.462 ns), and the recorded ones landed only in commit
+73f6106. The release runs of 1.0 were thus made on 21153f4 with the
+records of 73f6106, and a clean checkout of 21153f4 cannot repeat its own
+verdict. Later releases record first, commit the figures and then run the
+release procedure on a clean checkout of that commit (README, building and
+testing).
+
 7 Pictures
 ==========
 

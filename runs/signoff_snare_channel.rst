@@ -10,13 +10,14 @@ Sign-off of the channel partition
 1 Latest run
 ============
 
-The whole run of ``make signoff`` on a clean checkout of commit 21153f4
-gave SIGNOFF PASS: setup +0.539 ns, hold +0.080 ns, 32.75 mW at the peak
-window, DRC with the kit's main and extra rules, mutants 29 of 30 and 19 of
-20 in control, die 1.676 mm2 against the goal of 1.69 mm2. Its summary
-lines and figures are in runs/signoff_make.rst, sections 2 and 4, and the
-release run of the same build in section 6 there. The sections below
-record the earlier run.
+The whole run of ``make signoff`` on a clean checkout of commit 50edf2c,
+release 1.1, gave SIGNOFF PASS with the record check against the committed
+figures: setup +0.532 ns, hold +0.078 ns, 32.80 mW at the peak window, DRC
+with the kit's main and extra rules, mutants 29 of 30 and 20 of 20 in
+control, die 1.676 mm2 against the goal of 1.69 mm2, with 18 groups of
+spare cells. Its lines and the release run of the same build are in
+runs/release_1_1.rst. Release 1.0's run, at commit 21153f4, is in
+runs/signoff_make.rst. The sections below record an earlier run.
 
 2 Earlier run
 ==============

@@ -10,13 +10,14 @@ Sign-off of the top level
 1 Latest run
 ============
 
-The whole run of ``make signoff`` on a clean checkout of commit 21153f4
-gave SIGNOFF PASS: setup +0.131 ns, hold +0.029 ns in every mode and
-corner, 155.7 mW at the peak window, DRC with the kit's main rules, mutants
-28 of 30 and 20 of 20 in control, die 8.196 mm2 against the goal of
-8.2 mm2. Its summary lines and figures are in runs/signoff_make.rst,
-sections 3 and 4, and the release run of the same build in section 6
-there. The sections below record the earlier run.
+The whole run of ``make signoff`` on a clean checkout of commit 50edf2c,
+release 1.1, gave SIGNOFF PASS with the record check against the committed
+figures: setup +0.458 ns, hold +0.027 ns in every mode and corner,
+156.7 mW at the peak window, DRC with the kit's main rules, mutants 29 of
+30 and 20 of 20 in control, die 8.196 mm2 against the goal of 8.2 mm2. Its
+lines and the release run of the same build are in runs/release_1_1.rst.
+Release 1.0's run, at commit 21153f4 (setup +0.131 ns), is in
+runs/signoff_make.rst. The sections below record an earlier run.
 
 2 Earlier run
 ==============

@@ -189,3 +189,18 @@ The run that gave 282 hold cells was not found. The places of the input
 registers in exp11 and exp12 were not kept, and the area-shares check was
 not run on those two layouts. Which of the two changes between exp19 and
 the final layout took the hold cells from 235 to 165 was not traced.
+
+6 Release 1.1
+=============
+
+In release 1.1 the fast-corner hold sessions extract with capacitance 12%
+below nominal, as sign-off's fast corner reads it
+(runs/snare_top_rc_corners.rst), and the top holds spare cells. ``make
+area-shares`` in ``make signoff`` at commit 50edf2c (runs/release_1_1.rst)
+gives::
+
+    PASS  snare_top hold cells 0.53% of standard-cell area (134 cells, 1107 of 208460 um2), limit 2%
+    PASS  snare_channel hold cells 0.17% of standard-cell area (140 cells, 1080 of 639986 um2), limit 2%
+
+Sign-off's hold slack in every mode and corner is +0.027 ns at the top and
++0.078 ns in the partition, and flat hold at the fast corner +0.015 ns.
