@@ -128,3 +128,44 @@ parasitics, constraints that time nothing, an empty hold report, and the
 misnamed copies of section 3) ran with the scripts of commit 21153f4 on
 the build of the same layouts at commit ceed30b, and each failed on its
 own line.
+
+6 Release 1.1
+=============
+
+``make handoff`` and ``make handoff-check pin-order-check`` ran on the
+clean checkout of commit 50edf2c after its ``make signoff`` and release
+runs (runs/release_1_1.rst). Every view was written, the load check passed
+(0 of 18 sessions failed) and the pin-order check passed at all four
+copies. The reports' commit files read ``50edf2c``.
+
+The static drop at 1.25 times each load is given below in mV, with the
+levels added against 24 mV (``build/handoff/reports/ir/ir_summary.txt``).
+
+===== =============== =============== =============== ================ ================
+Rail  Partition, func Partition,      Top, func       Top, shift       Added, shift
+                      shift
+===== =============== =============== =============== ================ ================
+VDD   1.23 (0.103%)   1.34 (0.112%)   4.56 (0.380%)   14.42 (1.202%)   15.77 (1.314%)
+VSS   1.37 (0.114%)   2.08 (0.173%)   4.49 (0.374%)   14.06 (1.172%)   16.14 (1.345%)
+===== =============== =============== =============== ================ ================
+
+Every row passes its share. The hold report's 18 sessions gave no
+violation. The worst slack is +0.063 ns in the partition at the fast
+corner and +0.015 ns at the top and flat, at the hit buffer's SRAM data
+inputs (``u_hit_merger.u_buffer.u_sram_high.u_macro``), launched from the
+merger's ``merge_data`` registers. The top's sessions now report 140
+drivers without parasitics: the 76 open ``stat_length`` outputs of the
+copies and the 64 unused outputs of the top's spare cells.
+
+The hit-loop report gave the parts below, in ns at the slow corner, counted
+from the copies' clock pins (design specification, section 6.5, gives them
+from the mean insertion of 1.126 ns):
+
+========================== ========================== ====== ====== ====== ======
+Endpoint                   Launch pin                 Out    Top    In     Slack
+========================== ========================== ====== ====== ====== ======
+``u_channel0/hit_ready``   ``u_channel3/hit_valid``   1.886  3.427  0.471  1.746
+``u_channel1/hit_ready``   ``u_channel1/hit_valid``   1.897  3.419  0.607  1.660
+``u_channel2/hit_ready``   ``u_channel2/hit_valid``   1.874  3.253  0.619  1.836
+``u_channel3/hit_ready``   ``u_channel3/hit_valid``   1.886  3.032  0.381  2.283
+========================== ========================== ====== ====== ====== ======

@@ -13,45 +13,71 @@ central strip that holds the top level `snare_top`.
 
 ![Top level, placed: four partitions around the strip, hit-buffer SRAMs at its east end](runs/snare_top_place_small.png)
 
+## Release 1.1
+
+Release 1.1 is commit 50edf2c. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS at both levels under the locked limits and passed every
+check of the project's own, `signoff run --release` gave SIGNOFF PASS at
+both levels, and `make handoff` gave every hand-off view and report
+(runs/release_1_1.rst). The table below comes from that build.
+
+Against release 1.0 it holds spare cells at both levels for metal-only
+changes, repairs the top's routes at sign-off's RC corners, times the ring
+and scan inputs at 40% of the period in capture mode, narrows the shift
+mode's phase exceptions to the partitions' functional pins, kills two of
+the surviving mutants and proves a third equal to the RTL. A first attempt
+at commit 777bc7a passed sign-off but stopped in `make handoff` on a
+constraint that named an unread pin, which 50edf2c corrects.
+
 ## Release 1.0
 
-Release 1.0 is commit 21153f4. From a clean checkout of it, `make signoff`
-gave SIGNOFF PASS at both levels and passed every check of the project's
-own, and `signoff run --release` gave SIGNOFF PASS at both levels
-(runs/signoff_make.rst). The hand-off views and reports come from the same
-build (`make handoff`, runs/handoff_reports.rst).
+Release 1.0 is commit 21153f4 (runs/signoff_make.rst). Its release run was
+made on 21153f4 with the records that commit 73f6106 committed: the
+`runs/signoff.csv` of 21153f4 still holds the figures of an earlier layout
+(partition die 1.623 mm2, setup +0.462 ns), so a clean checkout of 21153f4
+does not repeat its own verdict. Release 1.0 stays buildable from its
+commit.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of that
-run. "Sign-off" figures are items of the sign-off command's reports; the
-others come from the make targets named, on the same layouts.
+The table gives the specification's targets against the figures of the
+release 1.1 build. "Sign-off" figures are items of the sign-off command's
+reports; the others come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff`, `signoff run --release` (runs/signoff_make.rst) |
-| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.539 ns | +0.131 ns | sign-off `slack` |
-| Hold, every mode and corner | >= 0 | +0.080 ns | +0.029 ns | sign-off `slack` |
-| Flat timing across the levels | >= 0 | | setup +0.147 (func), +0.957 (shift), +0.163 (capture); hold +0.023 ns | `make flat-timing` (runs/flat_timing.rst, section 8) |
-| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.601 ns; levels 0.048 ns apart | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff`, `signoff run --release` (runs/release_1_1.rst) |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.532 ns | +0.458 ns | sign-off `slack` |
+| Hold, every mode and corner | >= 0 | +0.078 ns | +0.027 ns | sign-off `slack` |
+| Flat timing across the levels | >= 0 | | setup +0.511 (func), +0.952 (shift), +0.463 (capture); hold +0.015 ns | `make flat-timing` (runs/flat_timing.rst, section 9) |
+| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.563 ns; levels 0.057 ns apart | `make flat-timing` |
 | Node words per thousand cycles | >= 900 | 981 | 981 | sign-off figure and top `goals` (bench `test=workload`) |
-| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.074% VDD, 0.077% VSS | 0.300% VDD, 0.305% VSS | sign-off `ir` |
-| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.158% VDD, 0.157% VSS | 1.153% VDD, 1.166% VSS; added 15.73 mV VDD, 15.88 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 2) |
-| Power at the peak window | | 32.75 mW | 155.7 mW, the partitions included | sign-off `power` |
-| Partition utilization, routed | 62% (project band 61 to 63%) | 61.6% | | `make area-shares` |
-| Hold cells | 2% of cell area | 0.03% (20 cells) | 0.74% (165 cells) | `make area-shares` (runs/snare_top_hold.rst) |
-| Global-route overflow before detailed routing | 0 | 0 | 0 | flow logs, `5_1_grt.log` |
+| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.082% VDD, 0.091% VSS | 0.304% VDD, 0.299% VSS | sign-off `ir` |
+| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.112% VDD, 0.173% VSS | 1.202% VDD, 1.172% VSS; added 15.77 mV VDD, 16.14 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 6) |
+| Power at the peak window | | 32.80 mW | 156.7 mW, the partitions included | sign-off `power` |
+| Partition utilization, routed | 62% (project band 61 to 63%) | 62.1% | | `make area-shares` |
+| Hold cells | 2% of cell area | 0.17% (140 cells) | 0.53% (134 cells) | `make area-shares` (runs/snare_top_hold.rst) |
+| Spare cells | about 1% of cells | 324 in 18 groups | 72 in 4 groups | placed DEF (runs/spare_cells.rst) |
+| Global-route overflow before detailed routing | 0 | 2 tracks on 2 Metal2 edges, with free tracks | 0 | flow logs, `5_1_grt.log` |
 | Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
 | Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 5) |
-| LVS, DRC | clean | clean (main and extra rules) | clean (main rules) | sign-off `lvs`, `drc` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 8) |
+| LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the larger of
 the functional-peak and shift loads, shared as 0.75% partition and 1.25%
 top at that load, which are the locked 0.6% and 1.0% at the load itself.
 The shift load is the larger at both levels.
+
+The top's hold cells stay few because the relays' west input registers
+stand 300 um in from the west edge, so that the wire from the ports gives
+their hold, and the top's clock tree is held to 0.08 ns of skew. With
+these steps and hold repair one corner a session, the top's hold cells
+fell from 369 (2.24%) at commit 14ba071 to 165 (0.74%) in release 1.0
+(runs/snare_top_hold.rst, sections 3 and 4), and are 134 (0.53%) in
+release 1.1.
 
 ## Status
 
@@ -66,16 +92,20 @@ checked:
   and passed them; its release run left them out, as the command does for
   a release of over 10,000 cells. Density was not checked: the GDS of
   either level carries no metal fill.
-- Four mutants survive, with written reasons (runs/mutants.rst, section
-  3): two show no effect at the ports, one only in scan capture, which the
-  bench does not compare, and one (walker 2 deciding in the abort cycle)
-  needs a cycle-exact reference for the abort that the bench does not have.
+- The partition's global route ends with 2 tracks of overflow on 2 Metal2
+  edges at the corners of the lower L1 SRAM, against the derated capacity,
+  with free tracks on both; detailed routing ends with no violation.
+- Two mutants survive: 0 in the partition, which the equivalence check
+  proves equal to the RTL at the leaf scanner's ports, and 8 at the top,
+  which it left undecided under the top's command order (runs/mutants.rst,
+  section 6). `make mutant-proofs` therefore fails, as a listed miss.
+- The partition accepts an arm or a release while searching, before
+  `stat_done`, which the top never sends; it does not guard against one
+  (Interface Specification, section 9).
 - The partition's input `fetch_ret_tag[2]` is read by nothing, because four
   reads per scanner keep that bit at 0; the flow gate lists it in
   `signoff/pending`.
-- The tightest flat path is the data half of the hit loop, into the
-  merger's `merge_data` registers, at +0.147 ns (design specification,
-  section 6.5).
+- No metal-only change was tried on the spare cells.
 
 RTL freeze is declared at commit 48e3893. From it on, an RTL change needs
 a reason from a report, a review finding or a failing test, recorded in
@@ -96,11 +126,28 @@ hold and hit-loop reports under `build/handoff/reports/`; `make
 handoff-check pin-order-check` loads every view in a clean session and
 holds the partition's pin order to the top's four copies.
 
+A release is named by the commit on which this procedure ran from a clean
+checkout:
+
+1. Record the figures with `make signoff SIGNOFF_ARGS=--record`, which
+   rewrites `runs/signoff.csv`, and commit that file.
+2. Clone that commit into an empty folder, with `build/` empty, and run
+   `make signoff` there without `--record`, so that sign-off's record check
+   compares the new run with the committed file.
+3. In the same folder run `signoff run signoff/snare_channel.toml
+   --release`, then `signoff run signoff/snare_top.toml --release`.
+4. Run `make handoff` and `make handoff-check pin-order-check`.
+
+If the clean run moves a figure past the record bar, that commit is not the
+release: record again and repeat from step 1.
+
 The test command is `make ci`. It runs the testbench, coverage and mutants,
 the flow at both levels through detailed routing with a gate on the flow's
 reports, the equivalence check of each level's routed netlist, the early
 sign-off of each level, the floorplan and scan checks and the test-mode
-checks, and ends with one line per part and `N passed, M failed`.
+checks, and ends with one line per part and `N passed, M failed`. Outside
+CI, `make mutant-proofs` compares the surviving mutants with the RTL
+(runs/mutants.rst, section 6).
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 kit, and the synthesis,
@@ -111,6 +158,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 - `doc/spec.rst`: the design specification, floorplan, clocking and budgets.
 - `doc/interface.rst`: ports, registers, words and test modes.
 - `doc/design_review.rst`: faults found in the plan, their fixes and tests.
-- `doc/integration.rst`: integration notes for the chip.
+- `doc/integration.rst`: integration notes for the chip, spare cells among
+  them.
 - `runs/`: run table (`runs.csv`), sign-off figures (`signoff.csv`) and run
   records.
