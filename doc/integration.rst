@@ -219,6 +219,11 @@ README's status list them too.
   not checked at either level: the GDS carries no metal fill.
 - The partition's input ``fetch_ret_tag[2]`` is read by nothing, because
   four reads per scanner keep that bit at 0. The top drives it.
+- The partition's global route ends with 2 tracks of overflow on two
+  Metal2 edges at the corners of its lower L1 SRAM, against the derated
+  capacity and with free tracks on both. Detailed routing ends with no
+  violation.
+- No metal-only change was tried on the spare cells.
 - The copies' ``stat_length`` outputs, 19 pins each, are left open at the
   top, as are the outputs of the spare cells.
 - The tightest flat path in hold is +0.015 ns at the fast corner, in
