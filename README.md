@@ -27,7 +27,10 @@ and scan inputs at 40% of the period in capture mode, narrows the shift
 mode's phase exceptions to the partitions' functional pins, kills two of
 the surviving mutants and proves a third equal to the RTL. A first attempt
 at commit 777bc7a passed sign-off but stopped in `make handoff` on a
-constraint that named an unread pin, which 50edf2c corrects.
+constraint that named an unread pin, which 50edf2c corrects. The figures
+recorded on a clean checkout of 70021e0 were not recorded again at
+50edf2c, whose layouts are the same; its clean run passed sign-off's record
+check against them.
 
 ## Release 1.0
 
