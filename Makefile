@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include flow/common/design.mk
+include flow/common/rc_corners.mk
 include tools/tools.mk
 include tools/mutant_proofs.mk
 
@@ -37,11 +38,11 @@ CHANNEL_FLOW := flow/common/platform.mk flow/common/tracks.tcl flow/common/fastr
 CHANNEL_SYNTH_KEY     := $(call content_key,$(CHANNEL_RTL) $(CHANNEL_SDC) designs/$(CHANNEL).json flow/common/design.mk tools/synth.tcl tools/tools.mk)
 CHANNEL_FLOORPLAN_KEY := $(call content_key,$(CHANNEL_FLOW) $(addprefix flow/$(CHANNEL)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl),$(CHANNEL_SYNTH_KEY))
 CHANNEL_PLACE_KEY     := $(call content_key,flow/$(CHANNEL)/global_place.tcl flow/$(CHANNEL)/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(CHANNEL_FLOORPLAN_KEY))
-CHANNEL_CTS_KEY       := $(call content_key,$(addprefix flow/$(CHANNEL)/,sram_clock_detach.tcl sram_clock_attach.tcl clock_tree_repair.tcl) flow/common/report_clock_tree.tcl,$(CHANNEL_PLACE_KEY))
+CHANNEL_CTS_KEY       := $(call content_key,$(addprefix flow/$(CHANNEL)/,sram_clock_detach.tcl sram_clock_attach.tcl clock_tree_repair.tcl) flow/common/spare_flops.tcl flow/common/report_clock_tree.tcl,$(CHANNEL_PLACE_KEY))
 CHANNEL_GRT_KEY       := $(call content_key,flow/$(CHANNEL)/global_route_report.tcl flow/common/report_timing.tcl,$(CHANNEL_CTS_KEY))
 CHANNEL_ROUTE_KEY     := $(call content_key,,$(CHANNEL_GRT_KEY))
 CHANNEL_FINISH_KEY    := $(call content_key,flow/$(CHANNEL)/final_report.tcl,$(CHANNEL_ROUTE_KEY))
-CHANNEL_VIEWS_KEY     := $(call content_key,flow/$(CHANNEL)/views.tcl scripts/extract_rc.tcl,$(CHANNEL_FINISH_KEY))
+CHANNEL_VIEWS_KEY     := $(call content_key,flow/$(CHANNEL)/views.tcl scripts/extract_rc.tcl flow/common/rc_corners.mk,$(CHANNEL_FINISH_KEY))
 
 CHANNEL_SYNTH_DONE     := $(CHANNEL_STAMPS)/synth.$(CHANNEL_SYNTH_KEY)
 CHANNEL_FLOORPLAN_DONE := $(CHANNEL_STAMPS)/floorplan.$(CHANNEL_FLOORPLAN_KEY)
@@ -171,10 +172,10 @@ CHANNEL_ABSTRACT := $(CHANNEL_VIEWS)/snare_channel.lef
 
 TOP_SYNTH_KEY     := $(call content_key,$(TOP_RTL) $(TOP_SDC) designs/$(TOP).json flow/common/design.mk tools/synth.tcl tools/tools.mk)
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW) $(TOP_FLOW_SDC) $(addprefix flow/$(TOP)/,floorplan.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl regions.tcl pdn.tcl taps.tcl),$(TOP_SYNTH_KEY) $(CHANNEL_VIEWS_KEY))
-TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl cut_report.tcl) flow/common/spare_cells.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl),$(TOP_PLACE_KEY))
+TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tcl spare_cells.tcl port_buffers.tcl partition_buffers.tcl scan_stitch.tcl cut_report.tcl) flow/common/spare_cells.tcl flow/common/report_placed.tcl flow/common/picture.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl) flow/common/spare_flops.tcl,$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call content_key,flow/$(TOP)/partition_antennas.tcl,$(TOP_CTS_KEY))
-TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl flow/common/rc_corner.py,$(TOP_GRT_KEY))
+TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl flow/common/rc_corner.py flow/common/rc_corners.mk,$(TOP_GRT_KEY))
 TOP_ECO_KEY       := $(call content_key,$(TOP_ECO_SDC) tools/capture_repair.tcl tools/hold_repair.tcl,$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY     := $(call content_key,,$(TOP_ECO_KEY))
 
@@ -246,13 +247,11 @@ $(TOP_GRT_DONE): | $(TOP_CTS_DONE)
 	rm -f $(TOP_STAMPS)/grt.* && touch $@
 
 # Detailed route and fill
-# The repairs on the routes extract at sign-off's RC corners: capacitance
-# 12% above the platform's rules at the slow corner and 12% below at the
-# fast one.
+# The repairs on the routes extract at sign-off's RC corners.
 $(TOP_ROUTE_DONE): | $(TOP_GRT_DONE)
 	mkdir -p $(TOP_BUILD)/rc
-	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules 1.12 $(TOP_BUILD)/rc/max.rules
-	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules 0.88 $(TOP_BUILD)/rc/min.rules
+	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_MAX_FACTOR) $(TOP_BUILD)/rc/max.rules
+	python3 flow/common/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_MIN_FACTOR) $(TOP_BUILD)/rc/min.rules
 	$(TOP_FLOW_ENV) $(call run_flow,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(TOP_FLOW_ENV) STAGE=5_route $(call run_layout_script,$(TOP),flow/$(TOP)/report_stage.tcl)
 	rm -f $(TOP_STAMPS)/route.* && touch $@
@@ -645,10 +644,10 @@ CHECK_TOP_LEF     := $(CHECK_TECH_LEF) $(TOP_MACRO_LEF)
 CHECK_MACROS      := $(CHANNEL_MACROS) $(TOP_MACROS)
 
 .PHONY: checks checks-bad flat-timing flat-timing-bad area-shares area-shares-bad \
-        shift-ir shift-ir-bad
+        shift-ir shift-ir-bad spare-cells spare-cells-bad
 
-checks: flat-timing area-shares shift-ir
-checks-bad: flat-timing-bad area-shares-bad shift-ir-bad
+checks: flat-timing area-shares shift-ir spare-cells
+checks-bad: flat-timing-bad area-shares-bad shift-ir-bad spare-cells-bad
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -658,13 +657,14 @@ checks-bad: flat-timing-bad area-shares-bad shift-ir-bad
 check_extract = \
 	mkdir -p $(dir $(1)) && \
 	RC_LEFS="$(3)" RC_DEF=$(2) RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	RC_MAX_FACTOR=$(RC_MAX_FACTOR) RC_MIN_FACTOR=$(RC_MIN_FACTOR) \
 	RC_SPEF_MAX=$(dir $(1))max.spef RC_SPEF_MIN=$(dir $(1))min.spef RC_SPEF_TYP=$(dir $(1))typ.spef \
 	openroad -no_init -no_splash -threads 1 -exit scripts/extract_rc.tcl > $(dir $(1))extract.log 2>&1
 
-$(CHECKS_DIR)/$(CHANNEL)/max.spef $(CHECKS_DIR)/$(CHANNEL)/min.spef &: $(CHANNEL_RESULTS)/6_final.def scripts/extract_rc.tcl
+$(CHECKS_DIR)/$(CHANNEL)/max.spef $(CHECKS_DIR)/$(CHANNEL)/min.spef &: $(CHANNEL_RESULTS)/6_final.def scripts/extract_rc.tcl flow/common/rc_corners.mk
 	$(call check_extract,$@,$<,$(CHECK_CHANNEL_LEF))
 
-$(CHECKS_DIR)/$(TOP)/max.spef $(CHECKS_DIR)/$(TOP)/min.spef &: $(TOP_RESULTS)/6_final.def scripts/extract_rc.tcl
+$(CHECKS_DIR)/$(TOP)/max.spef $(CHECKS_DIR)/$(TOP)/min.spef &: $(TOP_RESULTS)/6_final.def scripts/extract_rc.tcl flow/common/rc_corners.mk
 	$(call check_extract,$@,$<,$(CHECK_TOP_LEF))
 
 # ---------------------------------------------------------------------------
@@ -734,6 +734,35 @@ area-shares-bad:
 		--lef $(CHECK_CHANNEL_LEF) $(AREA_BAND) --hold-limit 2 | tee $(CHECKS_DIR)/area_shares_bad.log
 	grep -q '^FAIL  .* utilization' $(CHECKS_DIR)/area_shares_bad.log
 	grep -q '^FAIL  .* hold cells' $(CHECKS_DIR)/area_shares_bad.log
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Every spare cell must stand in the routed DEF with the master, place and
+# tie pins that the placement script recorded. The report gives the worst
+# distance from a logic cell to its nearest group against the reach of a
+# drive-1 spare (design specification, section 6.6), and the distance of
+# each spare flip-flop to the clock tree's leaf buffers.
+SPARE_REACH_UM := 450
+spare_check = \
+	mkdir -p $(CHECKS_DIR)/$(1) && \
+	python3 scripts/spare_cells.py --label $(1) --def $(2) --record $(3) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --reach $(SPARE_REACH_UM) \
+		--report $(CHECKS_DIR)/$(1)/spare_cells.rpt
+
+spare-cells:
+	$(call spare_check,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt); channel=$$?; \
+	$(call spare_check,$(TOP),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/spare_cells.txt); top=$$?; \
+	[ $$channel -eq 0 ] && [ $$top -eq 0 ]
+
+spare-cells-bad:
+	mkdir -p $(CHECKS_DIR)/spare_cells_bad
+	python3 tests/cases/spare_cells_bad.py $(CHANNEL_RESULTS)/6_final.def $(CHECKS_DIR)/spare_cells_bad/6_final.def
+	! $(call spare_check,spare_cells_bad,$(CHECKS_DIR)/spare_cells_bad/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt) \
+		| tee $(CHECKS_DIR)/spare_cells_bad/check.log
+	grep -q '^FAIL  .*spare_0_nand at FIXED' $(CHECKS_DIR)/spare_cells_bad/check.log
+	grep -q '^FAIL  .*spare_1_inverter_0 is sg13g2_inv_2' $(CHECKS_DIR)/spare_cells_bad/check.log
+	grep -q '^FAIL  .*spare_2_nor/A on None' $(CHECKS_DIR)/spare_cells_bad/check.log
 
 # ---------------------------------------------------------------------------
 # Static drop under the shift load
@@ -806,7 +835,7 @@ snare_top-check-bad: $(TOP_PLACE_DONE)
 # Top views
 # ---------------------------------------------------------------------------
 TOP_VIEWS      := $(TOP_BUILD)/views
-TOP_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl scripts/extract_rc.tcl,$(TOP_FINAL_KEY))
+TOP_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl scripts/extract_rc.tcl flow/common/rc_corners.mk,$(TOP_FINAL_KEY))
 TOP_VIEWS_DONE := $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
 
 .PHONY: snare_top-views
@@ -849,7 +878,7 @@ SIGNOFF_ARGS ?=
 
 # The project's own checks, each a target of this Makefile
 SIGNOFF_CHECKS := test-modes scan-shift-top shift-capture snare_channel-check snare_top-check \
-                  flat-timing area-shares shift-ir
+                  flat-timing area-shares shift-ir spare-cells
 
 SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare_top-signoff $(SIGNOFF_CHECKS)
 

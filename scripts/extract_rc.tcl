@@ -18,9 +18,11 @@ if {[info exists ::env(RC_SPEF_TYP)]} {
     write_spef $::env(RC_SPEF_TYP)
 }
 
-# Capacitance is scaled by 12% either way, as at the sign-off corners, and
-# the wire resistance is left at the kit's value.
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+# Capacitance is scaled by the corners' factors and the wire resistance is
+# left at the kit's value. The second scaling applies to the first.
+set max_factor $::env(RC_MAX_FACTOR)
+set min_factor [expr {$::env(RC_MIN_FACTOR) / $max_factor}]
+adjust_rc -res_factor 1.0 -cc_factor $max_factor -gndc_factor $max_factor
 write_spef $::env(RC_SPEF_MAX)
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor $min_factor -gndc_factor $min_factor
 write_spef $::env(RC_SPEF_MIN)

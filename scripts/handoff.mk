@@ -105,7 +105,7 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/$(1).def $(call handoff_lefs,$(1)) scrip
 
 # One extraction gives all three corners.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
-		$(HANDOFF)/$(1)/$(1).def $(call handoff_lefs,$(1)) scripts/extract_rc.tcl
+		$(HANDOFF)/$(1)/$(1).def $(call handoff_lefs,$(1)) scripts/extract_rc.tcl flow/common/rc_corners.mk
 	$(call check_extract,$(HANDOFF_WORK)/$(1)/rc/max.spef,$$<,$(call handoff_lefs,$(1)))
 	$(foreach corner,$(HANDOFF_CORNERS),mv $(HANDOFF_WORK)/$(1)/rc/$(RC_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef && ) true
 

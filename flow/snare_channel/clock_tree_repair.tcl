@@ -11,6 +11,9 @@ set here [file dirname [info script]]
 set ::clock_tree_built 1
 read_sdc $::env(CHANNEL_SDC_FILE)
 
+# Spare flip-flops
+source [file join $here .. common spare_flops.tcl]
+
 # SRAM clocks
 source $here/sram_clock_attach.tcl
 estimate_parasitics -placement

@@ -64,11 +64,12 @@ export SCAN_SKIP_INSTANCES = u_reset_sync.*
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_CHANNEL)/global_place.tcl
 
-# Spare cells for metal-only changes: groups of 18 cells on a 6 by 4 grid
-# over the core. The SRAMs cover 6 points, so 18 groups stand, about 1%
-# of the partition's cells.
+# Spare cells for metal-only changes: 30 groups of 10 gates and
+# flip-flops on a 6 by 5 grid over the core, placed ahead of the logic,
+# 1.0% of the partition's synthesized cells.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/spare_cells.tcl
 export SPARE_COLUMNS = 6
-export SPARE_ROWS    = 4
+export SPARE_ROWS    = 5
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -102,9 +102,10 @@ export PLACE_DENSITY = 0.35
 export SCAN_SKIP_INSTANCES   = u_core_reset.* u_ring_reset.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
 
-# Spare cells for metal-only changes: groups of 18 cells on 6 points
-# along the strip's middle. The hit-buffer SRAMs cover 2, so 4 groups
-# stand, about 1% of the top's cells.
+# Spare cells for metal-only changes: 7 groups of 10 gates and
+# flip-flops, placed ahead of the logic, 6 on a row along the strip's
+# middle and one at the east ports, 1.1% of the top's synthesized cells.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/spare_cells.tcl
 export SPARE_COLUMNS = 6
 export SPARE_ROWS    = 1
 export SCAN_CHAINS           = 4

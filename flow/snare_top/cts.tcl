@@ -13,6 +13,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Spare flip-flops
+source [file join $here .. common spare_flops.tcl]
+
 # Level balance
 source $here/level_balance.tcl
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Port buffers, scan chains, regions and spares after global placement
+# Port buffers, scan chains and regions after global placement
 # ============================================================================
 
 set here [file dirname [info script]]
@@ -26,9 +26,3 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
-
-# Spare cells
-# The groups stand along the strip, between the partitions' rows.
-source $here/geometry.tcl
-set ::env(SPARE_BOX) [list $core_x_low $strip_low $core_x_high $strip_high]
-source $here/../common/spare_cells.tcl
