@@ -736,6 +736,52 @@ area-shares-bad:
 	grep -q '^FAIL  .* hold cells' $(CHECKS_DIR)/area_shares_bad.log
 
 # ---------------------------------------------------------------------------
+# SRAM data outputs
+# ---------------------------------------------------------------------------
+# Each data output of the partition's 512x64 macros must drive its bit of
+# the read-data register alone, with no buffer or gate between (design
+# specification, section 6.3). The other SRAMs of both levels are listed
+# with what their outputs drive, and are not held.
+SRAM_OUTPUTS       := $(CHECKS_DIR)/sram_outputs
+SRAM_OUTPUTS_BAD   := $(CHECKS_DIR)/sram_outputs_bad
+CHANNEL_SRAM_RULES := --register 'u_tree.g_l0[0].u_sram.u_macro=u_tree.l0_data:0' \
+                      --register 'u_tree.g_l0[1].u_sram.u_macro=u_tree.l0_data:64'
+
+# Check of level $(1) in DEF $(2) with LEF $(3), into report $(4), with rules $(5)
+sram_outputs = \
+	python3 scripts/sram_outputs.py --level $(1) --def $(2) --lef $(3) \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --report $(4) $(5)
+
+.PHONY: sram-outputs sram-outputs-bad
+sram-outputs:
+	mkdir -p $(SRAM_OUTPUTS)
+	$(call sram_outputs,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS)/$(CHANNEL).rpt,$(CHANNEL_SRAM_RULES)); \
+		channel=$$?; \
+	$(call sram_outputs,$(TOP),$(TOP_RESULTS)/6_final.def,$(CHECK_TOP_LEF),$(SRAM_OUTPUTS)/$(TOP).rpt); top=$$?; \
+	[ $$channel -eq 0 ] && [ $$top -eq 0 ]
+
+# The cases are small DEFs cut from the routed partition, with every L0
+# output net wired straight to its register. That one must pass. The others
+# swap two registers, add a gate to one net, drop one macro's outputs and
+# put a stray line among the nets, and a last one names no file.
+SRAM_CASES := register_swap logic_load no_outputs unparsed missing
+
+sram-outputs-bad:
+	rm -rf $(SRAM_OUTPUTS_BAD) && mkdir -p $(SRAM_OUTPUTS_BAD)
+	python3 tests/cases/sram_outputs_cases.py $(CHANNEL_RESULTS)/6_final.def $(SRAM_OUTPUTS_BAD)
+	$(call sram_outputs,$(CHANNEL),$(SRAM_OUTPUTS_BAD)/mended.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS_BAD)/mended.rpt,$(CHANNEL_SRAM_RULES)) \
+		| tee $(SRAM_OUTPUTS_BAD)/mended.log
+	for case in $(SRAM_CASES); do \
+		! $(call sram_outputs,$(CHANNEL),$(SRAM_OUTPUTS_BAD)/$$case.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS_BAD)/$$case.rpt,$(CHANNEL_SRAM_RULES)) \
+			> $(SRAM_OUTPUTS_BAD)/$$case.log || { echo "the $$case case passed"; exit 1; }; \
+	done
+	grep '^FAIL .*g_l0\[1\].* 2 of 64 bits drive other than .*A_DOUT\[6\] \[7\]$$' $(SRAM_OUTPUTS_BAD)/register_swap.log
+	grep '^FAIL .*g_l0\[0\].* 1 into logic: A_DOUT\[5\]$$' $(SRAM_OUTPUTS_BAD)/logic_load.log
+	grep '^FAIL .*g_l0\[1\].*: no A_DOUT pin found on any net' $(SRAM_OUTPUTS_BAD)/no_outputs.log
+	grep '^FAIL .* cannot run: .*unparsed line in NETS' $(SRAM_OUTPUTS_BAD)/unparsed.log
+	grep '^FAIL .* cannot run: .*missing.def is missing' $(SRAM_OUTPUTS_BAD)/missing.log
+
+# ---------------------------------------------------------------------------
 # Static drop under the shift load
 # ---------------------------------------------------------------------------
 # Each level is analysed by OpenROAD at the typical corner with its own
