@@ -82,9 +82,14 @@ proc get_cells {args} {
 
 # A partition's pin is an endpoint at the top, where the partition is a
 # hardened block. Flat, it is a hierarchical pin, so an exception that ends
-# at partition pins is read as one through them.
+# at partition pins is read as one through them. Each such exception is
+# kept in partition_exceptions, and a report session that reads the
+# constraints open (FLAT_EXCEPTIONS) keeps it without setting it.
+set partition_exceptions {}
+set false_paths_read 0
 rename set_false_path set_false_path_as_read
 proc set_false_path {args} {
+    incr ::false_paths_read
     set position [lsearch -exact $args -to]
     if {$position >= 0} {
         set targets [lindex $args [expr {$position + 1}]]
@@ -95,7 +100,12 @@ proc set_false_path {args} {
             }
         }
         if {$hierarchical && [llength $targets]} {
+            set written $args
             lset args $position -through
+            lappend ::partition_exceptions [list $written $args [info script]]
+            if {[info exists ::env(FLAT_EXCEPTIONS)] && $::env(FLAT_EXCEPTIONS) eq "open"} {
+                return
+            }
         }
     }
     eval [linsert $args 0 set_false_path_as_read]

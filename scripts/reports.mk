@@ -7,7 +7,7 @@ REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 .PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
-        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths
+        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths flat-exceptions flat-exceptions-bad
 
 reports: ir-report hold-report hit-loop
 reports-bad: ir-report-bad hold-report-bad hit-loop-bad
@@ -217,3 +217,58 @@ worst-paths: $(FLAT_SPEFS)
 			HOLD_REPORT=$(WORST_REPORT)/$$mode.rpt) > $(WORST_REPORT)/$$mode.log 2>&1 || exit 1; \
 		cat $(WORST_REPORT)/$$mode.rpt; \
 	done
+
+# ---------------------------------------------------------------------------
+# Flat false paths to partition pins
+# ---------------------------------------------------------------------------
+# Flat timing reads a false path to partition pins as one through them.
+# For each mode, the flat session at the slow corner and the top's own
+# session with the partition's views each keep those false paths unset and
+# list the endpoints that they reach, and the summary sets the two lists
+# side by side. A flat endpoint inside the copy whose pins an exception
+# names stands behind the pins that the top excepts. Any other is excepted
+# flat only. The bad case names a mode without a constraint file, and then
+# hands the summary a flat list cut short.
+EXCEPTED_REPORT := $(REPORTS_OUT)/flat_exceptions
+EXCEPTED_MODES  := func shift capture
+
+# Sessions of mode $(1) into folder $(2)
+excepted_flat_session = \
+	$(call flat_session,$(1),slow,FLAT_EXCEPTIONS=open FLAT_REPORT=scripts/reports/excepted_endpoints.tcl \
+		EXCEPTED_LABEL=flat/$(1) EXCEPTED_REPORT=$(2)/flat_$(1).rpt)
+excepted_top_session = \
+	$(call hold_session,$(TOP),$(1),slow,LEVEL_SDC_SCRIPT=scripts/reports/partition_false_paths.tcl \
+		LEVEL_REPORT_SCRIPT=scripts/reports/excepted_endpoints.tcl EXCEPTED_LABEL=top/$(1) EXCEPTED_REPORT=$(2)/top_$(1).rpt)
+
+# Summary of the modes $(1) in folder $(2)
+excepted_summary = \
+	python3 scripts/reports/excepted_endpoints.py --out $(2) \
+		$(foreach mode,$(1),--mode $(mode) $(2)/flat_$(mode).rpt $(2)/top_$(mode).rpt)
+
+flat-exceptions: $(FLAT_SPEFS)
+	rm -rf $(EXCEPTED_REPORT) && mkdir -p $(EXCEPTED_REPORT)/logs
+	git describe --always --dirty > $(EXCEPTED_REPORT)/commit
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(CHECK_JOBS) \
+		$(foreach mode,$(EXCEPTED_MODES),excepted-session-flat.$(mode) excepted-session-top.$(mode))
+	$(call excepted_summary,$(EXCEPTED_MODES),$(EXCEPTED_REPORT)) | tee $(EXCEPTED_REPORT)/summary.log
+
+excepted-session-flat.%:
+	$(call excepted_flat_session,$*,$(EXCEPTED_REPORT)) > $(EXCEPTED_REPORT)/logs/flat_$*.log 2>&1
+
+excepted-session-top.%:
+	$(call excepted_top_session,$*,$(EXCEPTED_REPORT)) > $(EXCEPTED_REPORT)/logs/top_$*.log 2>&1
+
+EXCEPTED_BAD := $(EXCEPTED_REPORT)_bad
+
+flat-exceptions-bad: $(FLAT_SPEFS)
+	rm -rf $(EXCEPTED_BAD) && mkdir -p $(EXCEPTED_BAD)
+	! $(call excepted_flat_session,scan,$(EXCEPTED_BAD)) > $(EXCEPTED_BAD)/flat_scan.log 2>&1
+	grep '^FAIL  flat/scan/slow cannot run: constraints/$(TOP)_scan.sdc is missing' $(EXCEPTED_BAD)/flat_scan.log
+	! $(call excepted_top_session,scan,$(EXCEPTED_BAD)) > $(EXCEPTED_BAD)/top_scan.log 2>&1
+	grep '^FAIL  hold/$(TOP)/scan/slow cannot run: constraints/$(TOP)_scan.sdc is missing' $(EXCEPTED_BAD)/top_scan.log
+	! $(call excepted_summary,scan,$(EXCEPTED_BAD)) | tee $(EXCEPTED_BAD)/summary_scan.log
+	grep '^FAIL  flat-exceptions/scan: cannot read .*flat_scan.rpt' $(EXCEPTED_BAD)/summary_scan.log
+	head -n -1 $(EXCEPTED_REPORT)/flat_shift.rpt > $(EXCEPTED_BAD)/flat_shift.rpt
+	cp $(EXCEPTED_REPORT)/top_shift.rpt $(EXCEPTED_BAD)/top_shift.rpt
+	! $(call excepted_summary,shift,$(EXCEPTED_BAD)) | tee $(EXCEPTED_BAD)/summary_shift.log
+	grep '^FAIL  flat-exceptions/shift: .*flat_shift.rpt lacks its closing line' $(EXCEPTED_BAD)/summary_shift.log

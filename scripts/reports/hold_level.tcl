@@ -22,6 +22,10 @@ foreach lib $::env(HOLD_LIBS) {
 read_spef $::env(HOLD_SPEF)
 
 # Constraints on the built tree
+# A report may read them through commands of its own (LEVEL_SDC_SCRIPT).
+if {[info exists ::env(LEVEL_SDC_SCRIPT)]} {
+    source $::env(LEVEL_SDC_SCRIPT)
+}
 set ::clock_tree_built 1
 foreach sdc $::env(HOLD_SDC) {
     read_sdc $sdc
