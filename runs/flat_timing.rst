@@ -266,3 +266,64 @@ West inputs of u_channel0, hold  0.569 PASS     0.231 PASS
 
 The latency from ``core_clk`` at the die's edge to the registers is about
 2.2 ns at the slow corner and 0.95 ns at the fast one.
+
+10 False paths to partition pins
+================================
+
+The top's shift constraints end the false path from phase 0 into each of
+partitions 1 to 3 at the copy's functional input pins (``-to``). Flat,
+those are hierarchical pins, and ``scripts/flat_timing.tcl`` reads the
+exception as one through them, which would also except paths that run on
+through the copy. ``make flat-exceptions`` lists, for each mode at the slow
+corner, the setup endpoints that each such exception reaches, once in a
+flat session of ``flat_timing.tcl`` and once in a session of the top with
+the partition's views, as ``make phase-exceptions`` reads the top. Both
+sessions keep these false paths unset, so that their endpoints stay timed,
+and set every other constraint. A flat endpoint inside the copy whose pins
+an exception names stands behind those pins, which the top excepts. Any
+other flat endpoint is excepted flat only. The lists are written under
+``build/handoff/reports/flat_exceptions/`` and the summary to the log. The
+run fails when a session gives no list, when the two sessions read
+different exceptions, or when an exception reaches no endpoint.
+
+On the layouts of commit ef5685c, ``make flat-exceptions`` took 72 s with
+four sessions at a time. The table below gives the counts of each mode.
+
+========= ============ ============= ============= ============= =========
+Mode      False paths  To partition  Top           Flat          Flat only
+          read         pins          endpoints     endpoints
+========= ============ ============= ============= ============= =========
+func      3            0             0             0             0
+shift     8            3             555           5,370         0
+capture   2            0             0             0             0
+========= ============ ============= ============= ============= =========
+
+In shift mode each exception names the 185 functional input pins of one
+copy, and each of them is an endpoint at the top. Flat, each reaches the D
+pins of 1,790 registers of its own copy: 1,396 in the leaf scanners, 110
+in the control, 107 in the hit collector, 66 in the stream, 35 in the
+fetch mux, 32 in the builder and the 44 registers that take the
+configuration inputs. None lies
+outside the copy, so reading the exception through the pins excepts no
+endpoint that the top's own timing keeps::
+
+    INFO  flat-exceptions/shift: exception 1 on u_channel1: 185 pins named, top 185 endpoints, flat 1790 (1790 behind the pins, 0 beyond the copy)
+    PASS  flat-exceptions/shift: top 555 endpoints, flat 5370, flat only 0, undecided 0, build/handoff/reports/flat_exceptions/shift_summary.txt
+
+The functional and capture modes hold no false path to partition pins.
+``make flat-timing`` gave the same verdict lines as in section 9 with the
+report's hooks in ``flat_timing.tcl`` (every session passed, shift setup
++0.952 ns).
+
+The failing case names a mode (``scan``) without a constraint file, which
+stops both sessions and the summary, and then hands the summary a flat
+list cut short::
+
+    FAIL  flat/scan/slow cannot run: constraints/snare_top_scan.sdc is missing
+    FAIL  flat-exceptions/scan: cannot read build/handoff/reports/flat_exceptions_bad/flat_scan.rpt
+    FAIL  flat-exceptions/shift: build/handoff/reports/flat_exceptions_bad/flat_shift.rpt lacks its closing line
+
+That a partition view's check at a pin stands for exactly the flat
+register paths behind it follows from how the views are written, and was
+not checked path by path. The flow's merged constraints, which hold the
+same exceptions, were not listed, because flat timing does not read them.

@@ -121,5 +121,5 @@ exceptions, which leaves 405 and 185 endpoints timed on every copy::
 =============
 
 The endpoint lists come from the layout of commit a932619 and, for the
-rst_n slacks, from the release 1.0 layout. Flat timing was run with the
-new exceptions, but the endpoints that it excepts were not listed.
+rst_n slacks, from the release 1.0 layout. The endpoints that flat timing
+excepts are listed in runs/flat_timing.rst, section 10.
