@@ -758,7 +758,7 @@ spare-cells:
 spare-cells-bad:
 	mkdir -p $(CHECKS_DIR)/spare_cells_bad
 	python3 tests/cases/spare_cells_bad.py $(CHANNEL_RESULTS)/6_final.def $(CHECKS_DIR)/spare_cells_bad/6_final.def
-	! $(call spare_check,spare_cells_bad,$(CHECKS_DIR)/spare_cells_bad/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt) \
+	! ( $(call spare_check,spare_cells_bad,$(CHECKS_DIR)/spare_cells_bad/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt) ) \
 		| tee $(CHECKS_DIR)/spare_cells_bad/check.log
 	grep -q '^FAIL  .*spare_0_nand at FIXED' $(CHECKS_DIR)/spare_cells_bad/check.log
 	grep -q '^FAIL  .*spare_1_inverter_0 is sg13g2_inv_2' $(CHECKS_DIR)/spare_cells_bad/check.log

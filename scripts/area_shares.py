@@ -45,7 +45,16 @@ def read_def(path):
     scale = float(units.group(1))
     x_low, y_low, x_high, y_high = (int(value) / scale for value in die.groups())
     instances = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)
-    return (x_high - x_low) * (y_high - y_low), instances
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        fail(f"cannot run: {path} lacks its nets")
+    connections = []
+    for statement in nets.group(1).split(";"):
+        head = statement.split("+")[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if pins:
+            connections.append([(inst.replace("\\", ""), pin) for inst, pin in pins])
+    return (x_high - x_low) * (y_high - y_low), instances, connections
 
 
 def is_filler(master, kind):
@@ -63,6 +72,45 @@ def is_hold_cell(instance, master):
     return master.startswith("sg13g2_dlygate") and not clock_tree
 
 
+# Ends of the hold cells
+# Each chain of hold cells is followed to the pins it feeds, which are
+# counted by kind: an SRAM's input, a flip-flop's scan or data input, or a
+# port.
+def hold_ends(instances, connections):
+    masters = {name.replace("\\", ""): master for name, master in instances}
+    driven = {}
+    for pins in connections:
+        for inst, pin in pins:
+            if inst.startswith("hold") and pin in ("X", "Y"):
+                driven[inst] = [(other, other_pin) for other, other_pin in pins if other != inst]
+    kinds = {}
+    for start in driven:
+        stack = [start]
+        seen = set()
+        while stack:
+            inst = stack.pop()
+            if inst in seen:
+                continue
+            seen.add(inst)
+            for load, pin in driven.get(inst, []):
+                if load in driven:
+                    stack.append(load)
+                    continue
+                master = masters.get(load, "")
+                if load == "PIN":
+                    kind = "port"
+                elif master.startswith("RM_"):
+                    kind = "SRAM " + re.sub(r"\[.*", "", pin)
+                elif pin in ("SCD", "SCE"):
+                    kind = f"flip-flop {pin}"
+                elif re.match(r"sg13g2_s?df", master):
+                    kind = f"flip-flop {pin}"
+                else:
+                    kind = "other"
+                kinds.setdefault(kind, set()).add((load, pin))
+    return {kind: len(ends) for kind, ends in kinds.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Utilization and hold-cell share of a routed level")
     parser.add_argument("--level", required=True)
@@ -75,7 +123,7 @@ def main():
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
-    die_area, instances = read_def(args.def_file)
+    die_area, instances, connections = read_def(args.def_file)
     if not instances:
         fail(f"{args.level}: cannot run: no components in {args.def_file}")
 
@@ -123,6 +171,9 @@ def main():
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  {args.level} hold cells {share:.2f}% of standard-cell area "
           f"({hold_count} cells, {hold_area:.0f} of {cell_area:.0f} um2), limit {args.hold_limit:g}%")
+    ends = hold_ends(instances, connections)
+    listed = ", ".join(f"{kind} {count}" for kind, count in sorted(ends.items(), key=lambda item: -item[1]))
+    print(f"INFO  {args.level} hold cells end at {sum(ends.values())} pins: {listed or 'none'}")
     return 1 if failures else 0
 
 

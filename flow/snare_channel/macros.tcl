@@ -88,3 +88,22 @@ foreach channel $channels {
         [expr {int($x_high * $dbu)}] [expr {int(($y_high - $halo_y) * $dbu)}]]
     $blockage setSoft
 }
+
+# Read data
+# The 512x64 macros' read path leaves no room for a buffer between a data
+# output and its register (design specification, section 6.3), so the
+# output nets are kept from every repair and the placer alone keeps them
+# short.
+set kept_outputs 0
+foreach name [macros_of RM_IHPSG13_1P_512x64_*] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
+        incr kept_outputs
+    }
+}
+if {$kept_outputs != 128} {
+    utl::error FLW 912 "expected 128 read-data nets of the 512x64 macros, found $kept_outputs"
+}

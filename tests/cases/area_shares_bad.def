@@ -82,4 +82,9 @@ COMPONENTS 72 ;
     - FILLER_22 sg13g2_fill_1 + PLACED ( 33600 34020 ) N ;
     - FILLER_23 sg13g2_fill_1 + PLACED ( 34080 34020 ) N ;
 END COMPONENTS
+NETS 3 ;
+    - hold_net0 ( hold0 X ) ( data_q0 D ) + USE SIGNAL ;
+    - hold_net1 ( hold1 X ) ( hold2 A ) + USE SIGNAL ;
+    - hold_net2 ( hold2 X ) ( data_q1 D ) ( data_q2 D ) + USE SIGNAL ;
+END NETS
 END DESIGN
