@@ -91,15 +91,79 @@ foreach channel $channels {
 
 # Read data
 # The 512x64 macros' read path leaves no room for a buffer between a data
-# output and its register (design specification, section 6.3), so the
-# output nets are kept from every repair and the placer alone keeps them
-# short.
+# output and its register (design specification, section 6.3). Each
+# output's register is placed and fixed in the pair's channel beside its
+# pin, on the two rows next to the macro's halo, and the output nets are
+# kept from every repair.
+set site     [expr {round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set origin_x [$core xMin]
+set origin_y [$core yMin]
 set kept_outputs 0
 foreach name [macros_of RM_IHPSG13_1P_512x64_*] {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set macro [$block findInst $name]
+    set box   [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set edge [expr {[$box yMin] - round($halo_y * $dbu)}]
+        set first [expr {$origin_y + (($edge - $origin_y) / $row_step - 1) * $row_step}]
+        set rows  [list $first [expr {$first - $row_step}]]
+    } else {
+        set edge [expr {[$box yMax] + round($halo_y * $dbu)}]
+        set first [expr {$origin_y + (($edge - $origin_y + $row_step - 1) / $row_step) * $row_step}]
+        set rows  [list $first [expr {$first + $row_step}]]
+    }
+    set orients {}
+    foreach y $rows {
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $y} {
+                dict set orients $y [$row getOrient]
+            }
+        }
+        if {![dict exists $orients $y]} {
+            utl::error FLW 913 "no row at [expr {$y / double($dbu)}] um for the read-data registers of $name"
+        }
+    }
+
+    set pins {}
+    foreach iterm [$macro getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $macro} {
+                lappend loads [$other getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match sg13g2_*df* [[[lindex $loads 0] getMaster] getName]]} {
+            utl::error FLW 914 "[$net getName] drives other than one register"
+        }
+        set pin_box [$iterm getBBox]
+        lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [lindex $loads 0] $net]
+    }
+
+    # Left to right, each register on the row that puts it nearest its pin
+    set free [dict create]
+    foreach y $rows {
+        dict set free $y $origin_x
+    }
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin pin_x register net
+        set width [[$register getMaster] getWidth]
+        set want  [expr {$origin_x + (($pin_x - $width / 2 - $origin_x) / $site) * $site}]
+        set best {}
+        foreach y $rows {
+            set x    [expr {max($want, [dict get $free $y])}]
+            set cost [expr {$x - $want + abs($y - $edge)}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y]
+            }
+        }
+        lassign $best cost x y
+        $register setOrient [dict get $orients $y]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        dict set free $y [expr {$x + $width}]
         $net setDoNotTouch 1
         incr kept_outputs
     }
