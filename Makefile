@@ -646,8 +646,8 @@ CHECK_MACROS      := $(CHANNEL_MACROS) $(TOP_MACROS)
 .PHONY: checks checks-bad flat-timing flat-timing-bad area-shares area-shares-bad \
         shift-ir shift-ir-bad spare-cells spare-cells-bad
 
-checks: flat-timing area-shares shift-ir spare-cells
-checks-bad: flat-timing-bad area-shares-bad shift-ir-bad spare-cells-bad
+checks: flat-timing area-shares shift-ir spare-cells sram-outputs
+checks-bad: flat-timing-bad area-shares-bad shift-ir-bad spare-cells-bad sram-outputs-bad
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -924,7 +924,7 @@ SIGNOFF_ARGS ?=
 
 # The project's own checks, each a target of this Makefile
 SIGNOFF_CHECKS := test-modes scan-shift-top shift-capture snare_channel-check snare_top-check \
-                  flat-timing area-shares shift-ir spare-cells
+                  flat-timing flat-exceptions area-shares shift-ir spare-cells sram-outputs
 
 SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare_top-signoff $(SIGNOFF_CHECKS)
 

@@ -185,28 +185,50 @@ gives every budget as a number.
 10 Spare cells
 ==============
 
-Each level holds groups of spare cells for metal-only changes, placed on a
-regular grid (design specification, section 6.6). A group holds two
-inverters, two buffers, two NAND2, two NOR2, one AOI21, one OAI21, one MUX2
-and two reset flip-flops (``sg13g2_dfrbp_1``), with four tie-low cells and
-one spare tie-high cell. The cells of group n are named ``spare_<n>_<cell>``
-(``inverter_0``, ``nand_1``, ``aoi``, ``mux``, ``flop_0`` and so on). Every
-input is tied low through ``spare_<n>_tie_<k>`` on nets
-``spare_<n>_low_<k>``. The flip-flops' data, clock and reset pins share one
-tie cell, so a flip-flop that is taken into use is held in reset until its
-reset pin is connected. The gates, their tie cells and their nets are
-marked do-not-touch in the databases. The table below gives the groups and
-the place of each group's first inverter, from the routed DEF of each level.
+Each level holds groups of spare cells for metal-only changes, placed and
+fixed before the logic (design specification, section 6.6). A group holds
+ten cells that a change can use: two inverters, a buffer and a drive-4
+buffer for a long net, a NAND2, a NOR2, an AOI21, an OAI21, a MUX2 and a
+reset flip-flop (``sg13g2_dfrbp_1``). Five tie cells stand beside them:
+three tie-low cells for the gates' inputs, one for the flip-flop and a
+spare tie-high cell. The cells of group n are named ``spare_<n>_<cell>``
+(``inverter_0``, ``buffer``, ``driver``, ``nand``, ``nor``, ``aoi``,
+``oai``, ``mux``, ``flop``). The gates' inputs are tied low through
+``spare_<n>_tie_<k>`` on nets ``spare_<n>_low_<k>``, and the flip-flop's
+data, clock and reset pins through ``spare_<n>_tie_flop`` on
+``spare_<n>_low_flop``, so a flip-flop that is taken into use is held in
+reset until its reset pin is connected. Every spare cell, tie cell and tie
+net is marked do-not-touch in the databases, the flip-flops from the clock
+tree stage on.
+
+The table below gives the lower left corner of each group, which
+``make spare-cells`` finds unchanged in the routed DEF of each level.
 
 ========= ====== =============================================================
 Level     Groups Places (x, y in um)
 ========= ====== =============================================================
-Partition 18     (97, 166), (316, 159), (531, 166), (749, 162), (967, 159),
-                 (1179, 166), (104, 476), (323, 480), (533, 472), (752, 472),
-                 (969, 480), (1180, 472), (106, 790), (964, 790), (1182, 790),
-                 (98, 1111), (963, 1107), (1178, 1107)
-Top       4      (238, 1497), (683, 1497), (1125, 1493), (1563, 1497)
+Partition 30     (100, 129), (317, 129), (533, 129), (749, 129), (965, 129),
+                 (1181, 129), (100, 382), (317, 382), (533, 382), (749, 382),
+                 (965, 382), (1181, 382), (100, 635), (317, 597), (533, 597),
+                 (749, 597), (965, 635), (1181, 635), (100, 888), (317, 1028),
+                 (530, 1021), (749, 1028), (965, 888), (1181, 888),
+                 (100, 1142), (317, 1055), (530, 1062), (749, 1055),
+                 (965, 1142), (1181, 1142)
+Top       7      (237, 1497), (682, 1497), (1127, 1497), (1571, 1497),
+                 (2016, 1569), (2460, 1569), (2663, 1497)
 ========= ====== =============================================================
+
+A spare flip-flop joins the core clock as a leaf of its own. Every leaf
+buffer of the tree already drives eight loads, the fanout limit, so the
+flip-flop is not added to the nearest leaf. The group's buffer (``sg13g2_buf_1``) is
+connected instead to the input net of the nearest leaf buffer, and its
+output to the flip-flop's ``CLK``. The new leaf then stands at the depth
+of its neighbours, and its insertion delay differs from theirs by the wire
+and the buffer's size only. ``make spare-cells`` reports, for every spare
+flip-flop, the nearest leaf buffer and the loads on that buffer's input
+net, which are seven at most on both levels, so each such net can take the
+new leaf. The change must then pass the timing and electrical checks of
+sign-off, as any other change does.
 
 11 Open items
 =============

@@ -344,6 +344,14 @@ between the macro's output and its read-data register. The macros' clock pins
 may be advanced by up to 0.5 ns to relieve this path and their input hold time
 (0.85 to 1.05 ns at the slow corner), within the skew budget below.
 
+Each of the 128 read-data registers is placed and fixed in its pair's
+channel beside its data output, before global placement, and the output
+nets are kept from every repair. In release 1.1 the setup repair after the
+clock tree had put buffers or inverter pairs on 80 of these nets, because
+the registers stood up to 420 um along the channel from their pins (172 um
+on average). ``make sram-outputs`` checks the routed DEF for a single
+register pin on each output.
+
 6.4 Budgets
 -----------
 
@@ -433,34 +441,73 @@ corner (runs/snare_top_rc_corners.rst).
 ---------------
 
 Spare cells allow a logic fix after tape-out to be made in the metal layers
-alone. A typical fix inverts or buffers a signal, adds a gate of two or three
-inputs, selects between two values or adds a register with a reset, so each
-group holds the cells below. Every input is tied low through tie-low cells of
-at most eight loads each, and a tie-high cell stands spare beside them.
+alone. A typical fix inverts or buffers a signal, drives a long net, adds a
+gate of two or three inputs, selects between two values or adds a register
+with a reset, so each group holds the ten cells below. Every input is tied
+low through tie-low cells of at most eight loads each, and a tie-high cell
+stands spare beside them. The tie cells are not counted as spares.
 
-==================== ================ =====
-Cell                 Use              Count
-==================== ================ =====
-``sg13g2_inv_1``     inversion        2
-``sg13g2_buf_1``     buffering        2
-``sg13g2_nand2_1``   two-input NAND   2
-``sg13g2_nor2_1``    two-input NOR    2
-``sg13g2_a21oi_1``   AND-OR-invert    1
-``sg13g2_o21ai_1``   OR-AND-invert    1
-``sg13g2_mux2_1``    two-input select 1
-``sg13g2_dfrbp_1``   reset flip-flop  2
-``sg13g2_tielo``     inputs tied low  4
-``sg13g2_tiehi``     spare constant 1 1
-Group                .                18
-==================== ================ =====
+==================== ==================== =====
+Cell                 Use                  Count
+==================== ==================== =====
+``sg13g2_inv_1``     inversion            2
+``sg13g2_buf_1``     buffering            1
+``sg13g2_buf_4``     driving a long net   1
+``sg13g2_nand2_1``   two-input NAND       1
+``sg13g2_nor2_1``    two-input NOR        1
+``sg13g2_a21oi_1``   AND-OR-invert        1
+``sg13g2_o21ai_1``   OR-AND-invert        1
+``sg13g2_mux2_1``    two-input select     1
+``sg13g2_dfrbp_1``   reset flip-flop      1
+Spares               .                    10
+``sg13g2_tielo``     inputs tied low      4
+``sg13g2_tiehi``     spare constant 1     1
+==================== ==================== =====
 
-About 1% of each level's cells is set aside, on a regular grid so that every
-region of the logic has a group within reach. The partition has 29,856
-synthesized cells, so about 300 spare cells, or 17 groups, are needed. A grid
-of 6 by 4 points over its core has 6 points on the SRAM column, which leaves
-18 groups (324 cells, 1.1%). The top has 6,145 cells, so about 60 spare
-cells, or 4 groups, are needed. A row of 6 points along the strip's middle
-has 2 points on the hit-buffer SRAMs, which leaves 4 groups (72 cells,
-1.2%). The gates and their tie cells are kept from optimization. The
-flip-flops are not, since the tree builder stops at a kept flip-flop, and
-their clock pins are tied low, so they stay off the clock tree.
+Reach. A spare serves a cell through a wire about as long as the Manhattan
+distance between them, at 0.194 fF/um at the slow RC corner (the platform's
+0.173 fF/um and 12% more). The table below gives the length of wire that
+each kind of spare drives at the slow corner, with an input slew of
+0.17 ns and one load pin, within the library's limits (0.3 pF for every
+drive-1 cell and 2.51 ns of slew) and within the 0.6 ns of slew to which
+the layout's repairs hold every signal net.
+
+========================== ===================== ======================
+Spare                      Limits of the library 0.6 ns slew
+========================== ===================== ======================
+NAND2, falling output      1.41 mm (slew)        315 um
+Inverter or buffer         1.53 mm (capacitance) 475 um
+Drive-4 buffer             .                     1.9 mm
+========================== ===================== ======================
+
+Every logic cell of a level should therefore lie within 450 um of a group,
+where an inverter or buffer keeps the repairs' slew. A gate keeps that slew
+to about 300 um and stays within the library's limits to 1.4 mm.
+
+Count and places. About 1% of each level's synthesized cells is set aside.
+The groups are placed and fixed at their points before global placement,
+so that the logic is placed around them, and a point that falls on a macro,
+a hard blockage or another group moves to the nearest free place. The soft
+blockages of the SRAM channels do not count as obstacles, because the
+channels hold logic of the SRAM pins. The partition has 29,856 synthesized
+cells and takes 30 groups (300 spares, 1.0%) on a grid of 6 by 5 points
+over its core. Six points fall on the SRAM column and move into the L0
+channel, three more move below the L1 macros. The top has 6,145 cells and
+takes 7 groups (70 spares, 1.1%): 6 points along the strip's middle, of
+which the two on the hit-buffer SRAMs move beside them, and one at the
+east ports, where the hit stream, the memory port and the output registers
+meet.
+
+The gates, their tie cells and nets are kept from optimization. The
+flip-flops, their tie cell and net are kept only once the clock tree is
+built, since the tree builder stops at a kept flip-flop, and their clock
+pins are tied low until then, so they stay off the tree.
+
+Measured reach. ``make spare-cells`` takes the distance of every logic cell
+to the middle of its nearest group from the routed DEF. In the partition
+the largest is 234 um, so every cell lies within the inverter's 450 um. At
+the top every cell of the strip lies within 437 um, beside the hit-buffer
+SRAMs' lower edge. The 82 repeaters at the north edge's pins, at the end of
+the gap between the partition columns, lie 1.65 to 1.69 mm from the
+nearest group, which only a group's drive-4 buffer reaches at the
+repairs' slew.
