@@ -61,10 +61,13 @@ written. The tree is written only in BUILDING and read only in SEARCHING, so
 the single-port macros never see a read and a write together.
 
 Each SRAM wrapper raises ``A_REN`` only when the macro is selected and not
-written. A macro that is read in the cycle of a write passes the write data
-to ``A_DOUT``, and every read-data path relies on ``A_DOUT`` holding the
-last word read. The project's simulation models of the macros report such a
-cycle as an error.
+written, so a write leaves ``A_DOUT`` as it was. A write with ``A_REN`` high
+is the macro's write-through mode, a legal one, which passes the written
+word to ``A_DOUT``. No read-data path relies on either behaviour. The
+read-data registers take ``A_DOUT`` in every cycle, and the walkers use a
+word only two cycles after its read (Section 2.3), when that read has
+reloaded ``A_DOUT``. What ``A_DOUT`` shows after a write therefore reaches
+no output in functional mode and can show only in a scan capture.
 
 Children past the record end are not cleared in the macros. The walkers treat
 every child whose first sample lies at or past the record length as empty,

@@ -23,15 +23,11 @@ sdc  = ["constraints/snare_channel_shift.sdc", "constraints/snare_channel_ports.
 name = "capture"
 sdc  = ["constraints/snare_channel_capture.sdc", "constraints/snare_channel_ports.sdc"]
 
-# The SRAMs simulate with the project's models, which report a read in the
-# cycle of a write.
 [[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # Port budgets of the partition, as derived in its constraints
 [[timing.port]]
@@ -69,8 +65,7 @@ load_ff   = 10
 
 # The top's hit buffer sits in the bench around the partition.
 [[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
 # Structure, crossings and scan

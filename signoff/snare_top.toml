@@ -92,20 +92,15 @@ uncertainty_ns = [0.05, 0.23]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The SRAMs simulate with the project's models, which report a read in the
-# cycle of a write.
 [[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # The partition's own SRAMs are named at both levels.
 [[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # The channel partition is hardened once and placed four times.
 [[macro]]

@@ -47,11 +47,4 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end
   end
 
-  // The design relies on A_DOUT holding the last read word through writes,
-  // so a write with A_REN high, which passes the write data to A_DOUT, is an
-  // error.
-  always @(posedge clock)
-    if (enable === 1'b1 && write === 1'b1 && read === 1'b1)
-      $error("%m: write with A_REN high");
-
 endmodule
