@@ -356,6 +356,44 @@ walkers-bad:
 	grep -q 'read in one slot' $(WALKERS_WORK)/walkers_bad.log
 	grep -q 'claim at once' $(WALKERS_WORK)/walkers_bad.log
 
+# Testbench
+# Every run of the design's bench in the simulator, at the core period that
+# sign-off adds. A run passes on exit 0 with BENCH PASS as its last line.
+BENCH_WORK    := $(TEST_WORK)/bench
+BENCH_TB      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["bench"]["files"]))')
+BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("designs/$(TOP).json"))["clocks"][0]["period_ns"])')
+bench_files    = $(1) $(TOP_MODELS) $(CELL_MODELS) $(BENCH_TB)
+
+# Runs $(3) of the bench on RTL files $(1), with logs in folder $(2)
+bench_runs = \
+	( mkdir -p $(2); failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+		$(call run_sim,snare_tb,$(call bench_files,$(1)),$$run +period_ns=$(BENCH_PERIOD)) > $(2)/$$name.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$name.log)" = "BENCH PASS" ]; then verdict=PASS; \
+		else verdict=FAIL; failed=1; fi; \
+		printf "%-4s  %-28s exit %s\n" $$verdict "$$name" $$status; \
+	done < <($(3)); \
+	exit $$failed )
+
+bench_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["bench"]["plusargs"]))'
+
+.PHONY: bench command-order-bad
+
+bench:
+	@$(call bench_runs,$(TOP_RTL),$(BENCH_WORK),$(bench_plusargs))
+
+# The bad case sends an arm in place of the abort to a searching channel,
+# which the top's command-order assertion must report.
+COMMAND_ORDER_BAD := $(BENCH_WORK)/command_order_bad
+
+command-order-bad:
+	mkdir -p $(COMMAND_ORDER_BAD)
+	patch -s -o - rtl/snare_control.sv tests/cases/control_arm_in_search.patch > $(COMMAND_ORDER_BAD)/snare_control.sv
+	! $(call bench_runs,$(subst rtl/snare_control.sv,$(COMMAND_ORDER_BAD)/snare_control.sv,$(TOP_RTL)),$(COMMAND_ORDER_BAD),echo '+test=abort_segment +seed=5')
+	grep -m 4 -H 'g_command_check\[[0-3]\]\.command_order' $(COMMAND_ORDER_BAD)/test=abort_segment,seed=5.log
+
 # Reset of the top and of the partition, RTL and netlist
 RESET_TOP_FILES     := $(TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) tests/reset/reset_top_tb.sv
 RESET_CHANNEL_FILES := $(CHANNEL_RTL) $(CHANNEL_MODELS) tb/models/sg13g2_slgcp_1.sv tests/reset/reset_channel_tb.sv

@@ -483,4 +483,25 @@ module snare_top
     .hit_data              (hit_data)
   );
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A channel takes an arm or a release while searching only once it shows
+  // stat_done, because the partition does not hold its tree against a new
+  // record while the walkers read. The check starts at the first edge that
+  // sees the core reset and is off in test mode, as the tree's is.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_command_check
+    command_order: assert property (@(posedge channel_clock[k])
+      disable iff (core_reset_n !== 1'b1 || !reset_seen || test_mode)
+      !(cmd_valid[k] && (cmd_op[k] == OP_ARM || cmd_op[k] == OP_RELEASE) &&
+        stat_state[k] == STATE_SEARCHING && !stat_done[k]));
+  end
+
 endmodule

@@ -42,3 +42,19 @@ also off while ``test_mode`` is high, which the partition already takes
 as a port. The synthesized netlist is again unchanged. The routed top then
 passed the test-mode run from all four starts (Verilator, sign-off's
 options, on the routed top with the partitions' RTL).
+
+3 Command-order check at the top
+================================
+
+The equivalence proof of survivor 8 (Surviving mutants, section 6.2)
+assumes that no arm or release reaches a searching channel before it shows
+``stat_done``, as the top's control is written to ensure. Nothing checked
+that assumption. The top now asserts it on the command pins of each copy
+of the partition, clocked by that copy's clock. The check starts at the
+first edge that sees the core reset and is off in test mode, as the tree's
+is. The register that records the reset feeds only the assertion, and
+synthesis removes it: the top synthesized from the changed RTL gives a
+netlist equal, line for line, to that of the release layout. The bench's
+runs pass with it in the simulator and in sign-off's Verilator build, and
+``make command-order-bad``, which sends an arm in place of the abort to the
+searching channels, fails on it (Surviving mutants, section 12).
