@@ -56,18 +56,25 @@ TREE_PROOF_UNSET  =
 # Each proof gives its name, level, patch and direction. Mode replace shows
 # only that every run of the candidate is a run of the reference, so each
 # survivor is proved with the RTL as the reference (forward) and with the
-# mutant as the reference (reverse). The bad cases are mutants 23 and 4 of
-# the partition's draw, which sign-off caught.
+# mutant as the reference (reverse). The scanner's bad case is mutant 23 of
+# the partition's draw, which sign-off caught. The bad case of the wrapper
+# level reads the L0 macros at the neighbouring address, so that a
+# difference shows at the arrays' address pins only once a search under
+# the top's command order reads L0.
 MUTANT_PROOFS     = scanner_idle_event:SCANNER:scanner_idle_event:forward \
                     scanner_idle_event_reverse:SCANNER:scanner_idle_event:reverse \
                     tree_l0_read_level:TREE:tree_l0_read_level:forward \
                     tree_l0_read_level_reverse:TREE:tree_l0_read_level:reverse
 MUTANT_PROOFS_BAD = scanner_class_load:SCANNER:scanner_class_load:forward \
-                    tree_root_child:TREE:tree_root_child:forward
+                    tree_l0_read_address:TREE:tree_l0_read_address:forward
 
 # Survivor 8 on the bare partition differs at the L0 arrays' write pins,
-# through command orders that the top does not issue.
+# through command orders that the top does not issue. Mutant 4 of the
+# partition's draw and a read-data select one cycle early differ only
+# through the walkers, deeper than the check reached (exit 2).
 MUTANT_TRIALS     = tree_l0_read_level_bare:PARTITION:tree_l0_read_level:forward
+MUTANT_DEEP       = tree_root_child:TREE:tree_root_child:forward \
+                    tree_l0_select_early:TREE:tree_l0_select_early:forward
 
 proof_field = $(word $(2),$(subst :, ,$(1)))
 
@@ -151,18 +158,21 @@ proof_sides = \
 			> $(2)/out/synth.log 2>&1)
 
 # Table of proofs $(1) with the exit status each must end with, $(2): 0,
-# 1, or rejected for any exit of the check but 0
+# or 1 with the difference that the check names quoted from its log. A
+# missing status, a log without the difference or any other exit fails.
 proof_table = \
 	failed=0; \
 	for proof in $(foreach p,$(1),$(call proof_field,$(p),1)); do \
 		if [ -f $(MUTANT_PROOFS_DIR)/$$proof/out/status ]; then \
 			read status seconds < $(MUTANT_PROOFS_DIR)/$$proof/out/status; \
 		else status=none; seconds=0; fi; \
+		difference=$$(grep -h -m 1 'Found difference for' $(MUTANT_PROOFS_DIR)/$$proof/out/check.out 2>/dev/null | sed 's/^.*Found difference for/difference for/'); \
 		case "$(2):$$status" in \
-			0:0|1:1|rejected:1|rejected:2) verdict=PASS;; \
+			0:0) verdict=PASS;; \
+			1:1) if [ -n "$$difference" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi;; \
 			*) verdict=FAIL; failed=1;; \
 		esac; \
-		printf "%-4s  %-28s exit %-4s %5d s\n" $$verdict $$proof $$status $$seconds; \
+		printf "%-4s  %-28s exit %-4s %5d s  %s\n" $$verdict $$proof $$status $$seconds "$$difference"; \
 	done; \
 	exit $$failed
 
@@ -170,27 +180,32 @@ proof_table = \
 # Targets
 # ---------------------------------------------------------------------------
 # Every proof runs, one at a time, so that the table shows each one. A
-# proof passes on exit 0 alone, since 2 is no answer. A bad case passes
-# when the check rejects it, with a difference (1) or without an answer
-# (2). A step that fails leaves the exit status of the check, or none.
+# proof passes on exit 0 alone, since 2 is no answer. A bad case or a trial
+# passes only on exit 1 with the difference quoted. A step that fails leaves
+# the exit status of the check, or none. The deep cases are kept as a record
+# of what the check could not reach; their table expects exit 1 too.
 MUTANT_PROOF_TARGETS     = $(foreach p,$(MUTANT_PROOFS),mutant-proof-$(call proof_field,$(p),1))
 MUTANT_PROOF_BAD_TARGETS = $(foreach p,$(MUTANT_PROOFS_BAD),mutant-proof-$(call proof_field,$(p),1))
 MUTANT_TRIAL_TARGETS     = $(foreach p,$(MUTANT_TRIALS),mutant-proof-$(call proof_field,$(p),1))
+MUTANT_DEEP_TARGETS      = $(foreach p,$(MUTANT_DEEP),mutant-proof-$(call proof_field,$(p),1))
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-trials $(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) \
-        $(MUTANT_TRIAL_TARGETS)
-.NOTPARALLEL: mutant-proofs mutant-proofs-bad mutant-trials
+.PHONY: mutant-proofs mutant-proofs-bad mutant-trials mutant-deep $(MUTANT_PROOF_TARGETS) \
+        $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_TRIAL_TARGETS) $(MUTANT_DEEP_TARGETS)
+.NOTPARALLEL: mutant-proofs mutant-proofs-bad mutant-trials mutant-deep
 
 mutant-proofs: $(MUTANT_PROOF_TARGETS)
 	@$(call proof_table,$(MUTANT_PROOFS),0)
 
 mutant-proofs-bad: $(MUTANT_PROOF_BAD_TARGETS)
-	@$(call proof_table,$(MUTANT_PROOFS_BAD),rejected)
+	@$(call proof_table,$(MUTANT_PROOFS_BAD),1)
 
 mutant-trials: $(MUTANT_TRIAL_TARGETS)
 	@$(call proof_table,$(MUTANT_TRIALS),1)
 
-$(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_TRIAL_TARGETS): mutant-proof-%:
-	$(call mutant_proof,$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BAD) $(MUTANT_TRIALS)))
+mutant-deep: $(MUTANT_DEEP_TARGETS)
+	@$(call proof_table,$(MUTANT_DEEP),1)
+
+$(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_TRIAL_TARGETS) $(MUTANT_DEEP_TARGETS): mutant-proof-%:
+	$(call mutant_proof,$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BAD) $(MUTANT_TRIALS) $(MUTANT_DEEP)))
 
 .DEFAULT_GOAL := $(MUTANT_SAVED_GOAL)
