@@ -57,4 +57,4 @@ synthesis removes it: the top synthesized from the changed RTL gives a
 netlist equal, line for line, to that of the release layout. The bench's
 runs pass with it in the simulator and in sign-off's Verilator build, and
 ``make command-order-bad``, which sends an arm in place of the abort to the
-searching channels, fails on it (Surviving mutants, section 12).
+searching channels, fails on it (Surviving mutants, section 9.3).
