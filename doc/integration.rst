@@ -214,8 +214,8 @@ Partition 30     (100, 129), (317, 129), (533, 129), (749, 129), (965, 129),
                  (530, 1021), (749, 1028), (965, 888), (1181, 888),
                  (100, 1142), (317, 1055), (530, 1062), (749, 1055),
                  (965, 1142), (1181, 1142)
-Top       7      (237, 1497), (682, 1497), (1127, 1497), (1571, 1497),
-                 (2016, 1569), (2460, 1569), (2663, 1497)
+Top       8      (237, 1497), (682, 1497), (1127, 1497), (1571, 1497),
+                 (2016, 1569), (2460, 1569), (2663, 1497), (1349, 2960)
 ========= ====== =============================================================
 
 A spare flip-flop joins the core clock as a leaf of its own. Every leaf
@@ -227,8 +227,12 @@ of its neighbours, and its insertion delay differs from theirs by the wire
 and the buffer's size only. ``make spare-cells`` reports, for every spare
 flip-flop, the nearest leaf buffer and the loads on that buffer's input
 net, which are seven at most on both levels, so each such net can take the
-new leaf. The change must then pass the timing and electrical checks of
-sign-off, as any other change does.
+new leaf. The flip-flop of the top's group at the north ports, 1.48 mm from
+the nearest leaf, is the exception: it joins the clock only through a chain
+of new buffers, so a change that needs a flip-flop takes one of the strip's
+groups, whose flip-flops stand at most 179 um from a leaf. The change must
+then pass the timing and electrical checks of sign-off, as any other change
+does.
 
 11 Open items
 =============

@@ -484,7 +484,8 @@ Drive-4 buffer             .                     1.9 mm
 ========================== ===================== ======================
 
 Every logic cell of a level should therefore lie within 450 um of a group,
-where an inverter or buffer keeps the repairs' slew. A gate keeps that slew
+which leaves a margin on the 475 um to which an inverter or buffer keeps the
+repairs' slew. A gate keeps that slew
 to about 300 um and stays within the library's limits to 1.4 mm.
 
 Count and places. About 1% of each level's synthesized cells is set aside.
@@ -496,10 +497,12 @@ channels hold logic of the SRAM pins. The partition has 29,856 synthesized
 cells and takes 30 groups (300 spares, 1.0%) on a grid of 6 by 5 points
 over its core. Six points fall on the SRAM column and move into the L0
 channel, three more move below the L1 macros. The top has 6,145 cells and
-takes 7 groups (70 spares, 1.1%): 6 points along the strip's middle, of
-which the two on the hit-buffer SRAMs move beside them, and one at the
-east ports, where the hit stream, the memory port and the output registers
-meet.
+takes 8 groups (80 spares, 1.3%): 6 points along the strip's middle, of
+which the two on the hit-buffer SRAMs move above them, one at the east
+ports, where the hit stream, the memory port and the output registers
+meet, and one at the north ports, among their repeaters at the top of the
+gap between the partition columns, 1.6 mm from the strip. The gap's
+placement blockage leaves 40 um under the north ports for these cells.
 
 The gates, their tie cells and nets are kept from optimization. The
 flip-flops, their tie cell and net are kept only once the clock tree is
@@ -508,9 +511,7 @@ pins are tied low until then, so they stay off the tree.
 
 Measured reach. ``make spare-cells`` takes the distance of every logic cell
 to the middle of its nearest group from the routed DEF. In the partition
-the largest is 234 um, so every cell lies within the inverter's 450 um. At
-the top every cell of the strip lies within 437 um, beside the hit-buffer
-SRAMs' lower edge. The 82 repeaters at the north edge's pins, at the end of
-the gap between the partition columns, lie 1.65 to 1.69 mm from the
-nearest group, which only a group's drive-4 buffer reaches at the
-repairs' slew.
+the largest is 234 um. At the top it is 450.2 um, at one hit-data
+register under the hit-buffer SRAMs, 0.2 um past the aim and within the
+inverter's 475 um; every other cell lies within 450 um. The figures are
+those of the release layouts (Spare cells at both levels, section 2).

@@ -129,8 +129,9 @@ odb::dbBlockage_create $block $west_x_high [expr {$west_y_low - int($halo_y * $d
 # The gaps between the columns carry the north ports' wires and the
 # partitions' supply straps, and a cell there blocks the few tracks that
 # the strip's traffic has around it. Both gaps are kept free of cells, but
-# for a short stretch under the north ports for their buffers.
-set port_room 30.0
+# for a short stretch under the north ports for their buffers and a group of
+# spare cells.
+set port_room 40.0
 foreach {y_low y_high} [list $core_y_low $strip_low $strip_high [expr {$core_y_high - $port_room}]] {
     odb::dbBlockage_create $block \
         [expr {int($gap_x_low * $dbu)}] [expr {int($y_low * $dbu)}] \
