@@ -287,7 +287,10 @@ run fails when a session gives no list, when the two sessions read
 different exceptions, or when an exception reaches no endpoint.
 
 On the layouts of commit ef5685c, ``make flat-exceptions`` took 72 s with
-four sessions at a time. The table below gives the counts of each mode.
+four sessions at a time. It ran again as a part of the recording run of
+release 1.2, on the layouts that run built from nothing on a clean
+checkout of commit a2e8565 (93 s, runs/release_1_2.rst), and gave the same
+counts and the same lines below. The table gives the counts of each mode.
 
 ========= ============ ============= ============= ============= =========
 Mode      False paths  To partition  Top           Flat          Flat only
@@ -327,3 +330,42 @@ That a partition view's check at a pin stands for exactly the flat
 register paths behind it follows from how the views are written, and was
 not checked path by path. The flow's merged constraints, which hold the
 same exceptions, were not listed, because flat timing does not read them.
+
+11 Release 1.2
+==============
+
+``make flat-timing`` ran as a part of the recording run of release 1.2,
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+a2e8565 (runs/release_1_2.rst), with the spare groups placed before global
+placement at both levels. Every session passed. The figures are below, in
+ns.
+
+=========================== ============= ============= =============
+Figure                      func          shift         capture
+=========================== ============= ============= =============
+Setup WNS, slow             0.294         1.090         0.293
+Hold WNS, slow              0.243         0.166         0.243
+Hold WNS, fast              0.029         0.029         0.029
+=========================== ============= ============= =============
+
+The worst setup path in func and capture runs from the east input
+``hit_ready`` to ``u_command.u_control.chan_cmd_op[6]`` (+0.294), through a
+drive-1 NAND2 that drives about 500 um of wire in the strip
+(runs/snare_top_rc_corners.rst, section 3). In shift it is the test
+controller's divider into ``phase_enable`` (+1.090).
+
+The core clock over every sink in the functional mode, in ns:
+
+================================ ============== ==============
+Figure                           Slow           Fast
+================================ ============== ==============
+Skew over every sink (0.8)       0.549 PASS     0.224 PASS
+Partition means                  2.154 to 2.246 0.907 to 0.947
+Top mean                         2.082          0.918
+Levels apart (0.3)               0.117 PASS     0.007 PASS
+West inputs of u_channel0, hold  0.501 PASS     0.195 PASS
+================================ ============== ==============
+
+The levels stand 0.117 ns apart at the slow corner against 0.057 ns in
+release 1.1: the top's mean latency fell from 2.160 to 2.082 ns, while the
+partitions' stayed within 0.03 ns. The cause was not traced.

@@ -338,6 +338,9 @@ With the patch, run ``workload`` ends in ``BENCH FAIL (12 errors)``. Rounds
 7.2 Survivor 24
 ---------------
 
+Release 1.2 removed this check and signs off with the kit's models again
+(section 9.1); this section records the check as release 1.1 had it.
+
 A check on the macro pins was first written as a ``bind`` in the bench,
 which sign-off's design check refused as a bench that reaches inside the
 design. The check now stands in the project's models of the three SRAMs
@@ -418,3 +421,113 @@ and the partition's with these::
 Survivor 0 is proved equal to the RTL at the leaf scanner's ports (section
 6.1). Survivor 8 stays open: the equivalence check gave no answer under the
 top's command order (section 6.2), and no test reaches it through the top.
+
+9 Release 1.2
+=============
+
+9.1 Survivor 24 again
+---------------------
+
+The model check of section 7.2 restated the wrapper's ``select & ~write``
+line, so it could catch only this one edit, and it called an error what
+the macro's datasheet lists as a legal mode: a write with ``A_REN`` high
+is the write-through mode, which passes the written word to ``A_DOUT``.
+Both sign-off configurations now name the kit's SRAM models again, and the
+check is gone from the project's models, which only the simulator's own
+runs use. The design specification, section 2.2, now says that no
+read-data path relies on what ``A_DOUT`` shows after a write, in place of
+the sentence that every path relied on it holding.
+
+Survivor 24 raises ``A_REN`` on the writes to the 64x64 macros, so that
+``A_DOUT`` shows the written word. The L1 read-data register takes
+``A_DOUT`` in every cycle, but the walkers form their flags from
+``rd_data`` only two cycles after an L1 read, which has reloaded
+``A_DOUT`` by then, and the tree is written only in BUILDING and read only
+in SEARCHING. In functional mode the mutant therefore reaches no port. It
+could show only through a scan capture after a write. Sign-off mutates the
+RTL, whose scan ports are tied and whose chains the layout flow inserts, so
+no capture can be compared at the ports of the mutated design, and the
+bench has no test that could kill it. No equivalence proof was tried: it
+would need a write-through model of the macro in place of the cut that
+section 6.2 uses, and the relation it rests on spans the builder and the
+walkers, the depth at which the check gave no answer for survivor 8.
+Survivor 24 is listed as a survivor, with that reason.
+
+9.2 Bad cases of the proofs
+---------------------------
+
+``mutant-proofs-bad`` and ``mutant-trials`` now pass a case only on exit 1
+with the difference that the check names, which the table quotes from the
+check's output. Exit 2, no answer, fails. ``tree_root_child``, which ended
+with exit 2, therefore no longer serves as a bad case. A new bad case on
+the wrapper of section 6.2, ``tree_l0_read_address.patch``, reads the L0
+macros at the neighbouring address. It differs at the arrays' address pins
+only once a search under the top's command order reads L0, so the check
+has to build a record and start a search through the wrapper to find it.
+The run of ``make mutant-proofs-bad`` on the work tree of commit b14625e
+with this file set closed as follows (4 threads)::
+
+    PASS  scanner_class_load           exit 1        2 s  difference for PO: hit_arm_index[12] (index 0)
+    PASS  tree_l0_read_address         exit 1       20 s  difference for PO: u_channel.u_tree.g_l0[0].u_sram.u_array.addr[0] (index 0)
+
+Its trace (``out/difference.vcd``) has 62 time steps from the reset. The
+survivor-8 setup can thus find a difference that a read under the top's
+command order makes. The new target ``mutant-deep`` keeps the cases whose
+difference shows only through the walkers: ``tree_root_child`` and
+``tree_l0_select_early.patch``, which selects the L0 read-data register
+one cycle early. Both ended with exit 2 within
+the 1,800 s budget at 4 threads: ``tree_root_child`` after 1,655 s and
+``tree_l0_select_early`` after 1,688 s, the latter with "no trace: runs
+made paired registers differ, but no port showed it", 1,552 registers of
+the golden side still unknown. ``make mutant-deep`` therefore fails, since
+exit 2 is not accepted; it is kept as the record that the check cannot yet
+reach a difference that shows only through the walkers, which is also why
+survivor 8 stays undecided.
+
+9.3 Command-order check at the top
+----------------------------------
+
+The wrapper of section 6.2 assumes that no arm or release reaches a
+channel that is searching before it shows ``stat_done``. The top now
+asserts that on the command pins of each of its four partition copies
+(``g_command_check[k].command_order`` in ``snare_top``), clocked by that
+copy's clock, from the first edge that sees the core reset and with test
+mode off (RTL changes, section 3). ``make bench`` ran all 12 bench runs in
+the simulator with the assertion on the work tree of commit b14625e: all
+12 passed, in 20 s. ``make command-order-bad`` patches the top's control
+so that an abort is sent as an arm, and the bench run ``abort_segment``
+(seed 5) then fails on the assertion of all four copies at the same
+clock edge::
+
+    FAIL  test=abort_segment,seed=5    exit 1
+    Time: 28259910  Scope: snare_tb.dut.g_command_check[0].command_order
+    Time: 28259910  Scope: snare_tb.dut.g_command_check[1].command_order
+    Time: 28259910  Scope: snare_tb.dut.g_command_check[2].command_order
+    Time: 28259910  Scope: snare_tb.dut.g_command_check[3].command_order
+
+The assertion is part of the RTL that sign-off's bench runs, so every
+bench run of sign-off checks the command order as well.
+
+9.4 Sign-off of release 1.2
+---------------------------
+
+The whole sign-off of ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of commit a2e8565, with the kit's SRAM models in both
+configurations, closed with SIGNOFF PASS at both levels. Its mutant
+figures, from each level's ``report.json``:
+
+========= ======= ============ =========================================
+Level     Draw    Caught       Survivors
+========= ======= ============ =========================================
+Partition all     29 of 30     0 (proved equal, section 6.1)
+Partition control 20 of 20     none
+Top       all     28 of 30     8 (undecided, section 6.2), 24 (section 9.1)
+Top       control 20 of 20     none; draw 99 set aside by sign-off's rule
+========= ======= ============ =========================================
+
+The partition's main draw counts 2 more as proved equivalent by sign-off,
+the top's 1. Survivor 24 is the edit of section 9.1, drawn in
+``u_channel2.u_tree.g_l1[1].u_sram``; it survives now that the kit's
+models pass the written word in write-through, as that section reasons.
+The README's counts follow this run. Sections 1 to 8 record the earlier
+runs as they were made.

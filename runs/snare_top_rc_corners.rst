@@ -84,8 +84,11 @@ The tables give the top's five worst setup endpoints of each mode at the
 slow corner, from ``make worst-paths`` (sessions with the max RC
 extraction of each layout and the partition's slow view). Before is the
 release 1.0 layout at commit 21153f4 with its own constraints; after is the
-layout of commit a932619, which also holds the spare cells and the
-capture-mode budgets of 40%.
+layout of commit a932619, which also holds the spare cells of release 1.1
+and the capture-mode budgets of 40%. Release 1.2 is the layout that the
+recording run of release 1.2 built from nothing on a clean checkout of
+commit a2e8565 (runs/release_1_2.rst), with the spare groups placed before
+global placement.
 
 Functional mode:
 
@@ -104,6 +107,12 @@ After
 +0.591  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[12]``
 +0.592  ``hit_ready``                        ``u_command.u_control.chan_cmd_valid[1]``
 +0.602  ``g_hop[0].g_chain[1]`` lockup latch ``u_channel1/scan_in[1]``
+Release 1.2
++0.407  ``hit_ready``                        ``u_command.u_control.chan_cmd_op[6]``
++0.517  ``hit_ready``                        ``u_command.u_control.chan_cmd_op[7]``
++0.592  ``u_channel3/hit_valid``             ``u_hit_merger.merge_data[3]``
++0.645  ``g_hop[2].g_chain[4]`` lockup latch ``u_channel3/scan_in[4]``
++0.657  ``g_hop[0].g_chain[2]`` lockup latch ``u_channel1/scan_in[2]``
 ======= ==================================== ===========================================
 
 Shift mode:
@@ -123,6 +132,12 @@ After
 +1.787  ``u_test_ctrl.phase_enable``         phase gate 1, enable
 +1.880  ``u_test_ctrl.phase_enable``         phase gate 3, enable
 +1.881  ``u_test_ctrl.phase_enable``         phase gate 2, enable
+Release 1.2
++1.090  ``u_test_ctrl.divider[1]``           ``u_test_ctrl.phase_enable``
++1.145  ``u_test_ctrl.divider[1]``           ``u_test_ctrl.shift_on``
++1.975  ``u_test_ctrl.phase_enable``         phase gate 2, enable
++2.021  ``u_test_ctrl.phase_enable``         phase gate 3, enable
++2.090  ``u_test_ctrl.phase_enable``         phase gate 1, enable
 ======= ==================================== ===========================================
 
 Capture mode:
@@ -142,6 +157,12 @@ After
 +0.523  ``u_channel1/scan_out[2]``           ``g_hop[1].g_chain[2].u_lockup.u_latch/D``
 +0.571  ``g_hop[0].g_chain[1]`` lockup latch ``u_channel1/scan_in[1]``
 +0.571  ``g_hop[0].g_chain[7]`` lockup latch ``u_channel1/scan_in[7]``
+Release 1.2
++0.393  ``hit_ready``                        ``u_command.u_control.chan_cmd_op[6]``
++0.504  ``hit_ready``                        ``u_command.u_control.chan_cmd_op[7]``
++0.566  ``u_command.u_ring.copy_low[17]``    ``u_command.u_control.search_number[7]``
++0.583  ``g_hop[0].g_chain[2]`` lockup latch ``u_channel1/scan_in[2]``
++0.632  ``g_hop[2].g_chain[4]`` lockup latch ``u_channel3/scan_in[4]``
 ======= ==================================== ===========================================
 
 The merger's paths moved from +0.131 to +0.591 ns. The worst paths of the
@@ -150,23 +171,38 @@ partitions, which the functional budgets of the partitions' scan pins time
 at 40% of the period. The shift mode's worst paths are the divider's, which
 the repairs do not touch.
 
+On the release 1.2 layout the worst path of the functional and capture
+modes runs from the east input ``hit_ready`` to the command registers
+``chan_cmd_op``, at +0.407 and +0.393 ns; the latter is the top's setup
+slack at sign-off. The path crosses the strip twice: from the port's input
+buffer at x = 2,656 um west to a drive-1 NAND2 at x = 1,105 um, which then
+drives about 500 um of wire back east and takes 1.15 ns. It stands above
+the repairs' margin of 0.30 ns, so the repairs leave it. Its cause in
+placement was not traced further; the commits between a932619 and a2e8565
+changed the top's spare groups and the floorplan's port room at the north
+gap (runs/spare_cells.rst).
 4 Results
 =========
 
-The table compares the release 1.0 build with the layout of a932619.
-Sign-off figures come from ``signoff run --only slack,electrical`` on that
-layout, and the flat and area figures from ``make checks``.
+The table compares the release 1.0 build with the layout of a932619 and
+the release 1.2 build. Sign-off figures come from ``signoff run --only
+slack,electrical`` on the layout of a932619 and from the whole recording
+run of release 1.2, and the flat and area figures from ``make checks`` and
+from that run's ``flat-timing`` and ``area-shares`` parts.
 
-============================== ============== ==============
-Figure                         Release 1.0    a932619
-============================== ============== ==============
-Top setup, sign-off            +0.131 ns      +0.458 ns
-Top hold, sign-off             +0.029 ns      +0.027 ns
-Flat setup, func               +0.147 ns      +0.511 ns
-Flat setup, capture            +0.163 ns      +0.463 ns
-Flat hold, fast corner         +0.023 ns      +0.015 ns
-Top hold cells                 165, 0.74%     134, 0.53%
-============================== ============== ==============
+============================== ============== ============== ==============
+Figure                         Release 1.0    a932619        Release 1.2
+============================== ============== ============== ==============
+Top setup, sign-off            +0.131 ns      +0.458 ns      +0.393 ns
+Top hold, sign-off             +0.029 ns      +0.027 ns      +0.038 ns
+Flat setup, func               +0.147 ns      +0.511 ns      +0.294 ns
+Flat setup, capture            +0.163 ns      +0.463 ns      +0.293 ns
+Flat hold, fast corner         +0.023 ns      +0.015 ns      +0.029 ns
+Top hold cells                 165, 0.74%     134, 0.53%     165, 0.60%
+============================== ============== ============== ==============
+
+Flat setup in func and capture is now the ``hit_ready`` path of section 3,
+flat at +0.294 and +0.293 ns.
 
 5 Not checked
 =============

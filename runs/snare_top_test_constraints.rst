@@ -29,23 +29,34 @@ that closes the gates is timed in shift mode.
 
 The worst paths from these inputs in capture mode were timed on each layout
 with its own constraints, from sessions of the top with the max RC
-extraction at the slow corner and the min RC one at the fast corner.
+extraction at the slow corner and the min RC one at the fast corner. For
+release 1.2 the sessions are those of ``make port-slacks``, on the layout
+that the recording run of release 1.2 built on a clean checkout of commit
+a2e8565 (runs/release_1_2.rst).
 
-================= ============= ============ ============ ============
-Ports             Corner        Check        Release 1.0  a932619
-                                             (1.0 ns)     (3.125 ns)
-================= ============= ============ ============ ============
-``ring_in_data*`` slow          setup        +4.449       +2.106
-``ring_in_data*`` fast          hold         +0.249       +0.227
-``scan_in*``      slow          setup        +3.382       +0.921
-``scan_in*``      fast          hold         +0.191       +0.241
-================= ============= ============ ============ ============
+================= ============= ============ ============ ============ ============
+Ports             Corner        Check        Release 1.0  a932619      Release 1.2
+                                             (1.0 ns)     (3.125 ns)   (3.125 ns)
+================= ============= ============ ============ ============ ============
+``ring_in_data*`` slow          setup        +4.449       +2.106       +2.440
+``ring_in_data*`` fast          hold         +0.249       +0.227       +0.230
+``scan_in*``      slow          setup        +3.382       +0.921       +1.124
+``scan_in*``      fast          hold         +0.191       +0.241       +0.173
+================= ============= ============ ============ ============ ============
 
 Every path meets the full budget without a change to the layout, so no
 repair was needed. ``ring_in_valid`` stays held low by case analysis in
 capture, as the test protocol requires, because its frame decode is built
 for ``ring_clk``. Sign-off's ``slack`` group on the layout of a932619
-passed with the new limits (66 of 66 items).
+passed with the new limits (66 of 66 items), and so did the whole
+recording run of release 1.2.
+
+``make port-slacks`` writes these slacks and those of the partitions'
+reset pins (section 2) under ``build/handoff/reports/port_slacks/``, and
+fails when a group matches no port or keeps no timed path. Its failing
+case, ``make port-slacks-bad``, names the group ``ring_in_dta*``::
+
+    FAIL  port-slacks/snare_top/capture/slow: ring_in_data (ring_in_dta*) matches nothing
 
 2 Shift phase exceptions
 ========================
@@ -67,7 +78,9 @@ phase-exceptions`` lists, in sessions of the top that read each mode's
 constraints without these two lines, the setup endpoints that each form
 reaches, and then reads the constraints whole and checks that no way of the
 present form keeps a timed setup path. The table gives the endpoints of one
-partition copy. Copies 2 and 3 read the same.
+partition copy. Copies 2 and 3 read the same. The counts are those of
+``make phase-exceptions`` on the release 1.2 layout; the layout of
+a932619 gave the same counts.
 
 ========== ======== ======================== ========= ===== ========== =====
 Mode       Form     Way                      Endpoints Top   Functional Test
@@ -87,8 +100,10 @@ In all, the earlier form covered 1,094 endpoints in shift mode and 1,097 in
 the flow's merged constraints, and the present form covers 1,094 in each.
 The three endpoints that the flow's constraints now time again are the
 partitions' ``rst_n`` pins, launched by the top's reset synchronizer on
-phase 0 and captured on each copy's phase. Their setup slack on the
-release layout is +1.535, +5.197 and +10.707 ns for copies 1 to 3. In shift
+phase 0 and captured on each copy's phase. Their setup slack is +1.639,
++5.061 and +4.467 ns for copies 1 to 3 on the release 1.2 layout (``make
+port-slacks``), against +1.535, +5.197 and +10.707 ns on the release 1.0
+layout. In shift
 mode the two forms cover the same endpoints, because ``test_mode`` holds
 the reset pins constant there and the scan ways run through the lockup
 latches, which neither form names. The whole constraints leave no timed
@@ -120,6 +135,7 @@ exceptions, which leaves 405 and 185 endpoints timed on every copy::
 3 Not checked
 =============
 
-The endpoint lists come from the layout of commit a932619 and, for the
-rst_n slacks, from the release 1.0 layout. The endpoints that flat timing
-excepts are listed in runs/flat_timing.rst, section 10.
+Every figure of this record for release 1.2 comes from the layout of its
+recording run, and the figures in the columns of release 1.0 and of
+a932619 from those layouts. The endpoints that flat timing excepts are
+listed in runs/flat_timing.rst, section 10.

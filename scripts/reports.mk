@@ -7,7 +7,8 @@ REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 .PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
-        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths flat-exceptions flat-exceptions-bad
+        hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths flat-exceptions flat-exceptions-bad \
+        port-slacks port-slacks-bad
 
 reports: ir-report hold-report hit-loop
 reports-bad: ir-report-bad hold-report-bad hit-loop-bad
@@ -201,6 +202,36 @@ phase-exceptions-bad: $(FLAT_SPEFS)
 		HOLD_LABEL=$(TOP)/shift/whole HOLD_REPORT=$(PHASE_REPORT)_bad/shift_whole.rpt \
 		HOLD_SDC="$(PHASE_REPORT)_bad/shift_open.sdc constraints/$(TOP)_ports.sdc") > $(PHASE_REPORT)_bad/shift_whole.log 2>&1
 	grep '^FAIL  phase-exceptions/$(TOP)/shift/whole: u_channel1 functional outputs keeps' $(PHASE_REPORT)_bad/shift_whole.log
+
+# ---------------------------------------------------------------------------
+# Slacks of the test ports and of the partitions' reset pins
+# ---------------------------------------------------------------------------
+# The worst setup slack at the slow corner and hold slack at the fast one
+# from the ring data and scan inputs in capture mode, and the worst setup
+# slack into the reset pin of each partition copy on phases 1 to 3 under
+# the flow's merged constraints, which time those pins. The bad case names
+# a port group that matches nothing.
+PORT_REPORT := $(REPORTS_OUT)/port_slacks
+PORT_INPUTS := ring_in_data=ring_in_data* scan_in=scan_in*
+PORT_RESETS := $(foreach k,1 2 3,rst_n_$(k)=u_channel$(k)/rst_n)
+
+port-slacks: $(FLAT_SPEFS)
+	rm -rf $(PORT_REPORT) && mkdir -p $(PORT_REPORT)
+	git describe --always --dirty > $(PORT_REPORT)/commit
+	$(call hold_session,$(TOP),capture,slow,LEVEL_REPORT_SCRIPT=scripts/reports/port_slacks.tcl PORT_DELAY=max \
+		PORT_FROM="$(PORT_INPUTS)" HOLD_REPORT=$(PORT_REPORT)/capture_slow.rpt) > $(PORT_REPORT)/capture_slow.log 2>&1
+	$(call hold_session,$(TOP),capture,fast,LEVEL_REPORT_SCRIPT=scripts/reports/port_slacks.tcl PORT_DELAY=min \
+		PORT_FROM="$(PORT_INPUTS)" HOLD_REPORT=$(PORT_REPORT)/capture_fast.rpt) > $(PORT_REPORT)/capture_fast.log 2>&1
+	$(call hold_session,$(TOP),flow,slow,LEVEL_REPORT_SCRIPT=scripts/reports/port_slacks.tcl PORT_DELAY=max \
+		PORT_TO="$(PORT_RESETS)" HOLD_REPORT=$(PORT_REPORT)/flow_slow.rpt) > $(PORT_REPORT)/flow_slow.log 2>&1
+	cat $(PORT_REPORT)/*.rpt
+
+port-slacks-bad: $(FLAT_SPEFS)
+	rm -rf $(PORT_REPORT)_bad && mkdir -p $(PORT_REPORT)_bad
+	! $(call hold_session,$(TOP),capture,slow,LEVEL_REPORT_SCRIPT=scripts/reports/port_slacks.tcl PORT_DELAY=max \
+		PORT_FROM="ring_in_data=ring_in_dta*" HOLD_REPORT=$(PORT_REPORT)_bad/capture_slow.rpt) > $(PORT_REPORT)_bad/capture_slow.log 2>&1
+	grep '^FAIL  port-slacks/$(TOP)/capture/slow: ring_in_data (ring_in_dta\*) matches nothing' $(PORT_REPORT)_bad/capture_slow.log
+	test ! -e $(PORT_REPORT)_bad/capture_slow.rpt
 
 # ---------------------------------------------------------------------------
 # Worst setup paths
