@@ -2,33 +2,33 @@ name,figure,value
 snare_channel,bench_node_words_per_kcycle,981
 snare_channel,bench_peak_from_ns,2.10574e+06
 snare_channel,bench_peak_to_ns,2.29134e+06
-snare_channel,cell_area_um2,639986
+snare_channel,cell_area_um2,630595
 snare_channel,core_area_um2,1.63683e+06
 snare_channel,die_area_um2,1.67637e+06
 snare_channel,excepted_endpoints,12
 snare_channel,exceptions,8
-snare_channel,hold_slack_ns,0.078183
+snare_channel,hold_slack_ns,0.092644
 snare_channel,max_delays_ns,27.8125
 snare_channel,period_ns,7.8125
-snare_channel,power_mw,32.7952
-snare_channel,setup_slack_ns,0.531938
+snare_channel,power_mw,32.5304
+snare_channel,setup_slack_ns,0.515901
 snare_channel,synth_cells,29856
 snare_channel,timed_endpoints,37414
-snare_channel,wire_length_um,2.18615e+06
+snare_channel,wire_length_um,2.1817e+06
 snare_top,bench_node_words_per_kcycle,981
 snare_top,bench_peak_from_ns,2.10574e+06
 snare_top,bench_peak_to_ns,2.29134e+06
-snare_top,cell_area_um2,208460
+snare_top,cell_area_um2,209013
 snare_top,core_area_um2,7.84569e+06
 snare_top,die_area_um2,8.19618e+06
 snare_top,excepted_endpoints,11578
 snare_top,exceptions,30
-snare_top,hold_slack_ns,0.02695
+snare_top,hold_slack_ns,0.038231
 snare_top,max_delays_ns,39.0625
 snare_top,multicycles,10
 snare_top,period_ns,7.8125
-snare_top,power_mw,156.729
-snare_top,setup_slack_ns,0.457581
+snare_top,power_mw,155.011
+snare_top,setup_slack_ns,0.393332
 snare_top,synth_cells,6145
 snare_top,timed_endpoints,18267
-snare_top,wire_length_um,2.47485e+06
+snare_top,wire_length_um,2.33149e+06
