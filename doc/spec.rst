@@ -258,9 +258,9 @@ more wires past its east side. The walkers lie between the SRAM column and
 the fetch and hit logic.
 
 The partition outline is 1,312.08 x 1,277.64 um (1.676 mm2). Its routed cells
-(639,986 um2, spare cells included) and SRAMs (401,183 um2) fill 62.1% of
+(630,595 um2, spare cells included) and SRAMs (401,183 um2) fill 61.5% of
 it, against the specification's 62% and the project's band of 61 to 63%
-(``make area-shares``).
+(``make area-shares`` in the recording run of release 1.2).
 
 5.2 Top
 -------
@@ -320,8 +320,8 @@ the specification's goal of 8.2 mm2. The table below gives how it divides.
 ==================== ============ ===============================================
 Part                 Area (mm2)   Basis
 ==================== ============ ===============================================
-Partition            4 x 1.676    0.401 mm2 of SRAM and 0.640 mm2 of cells,
-                                  62.1% after routing (goal 62%)
+Partition            4 x 1.676    0.401 mm2 of SRAM and 0.631 mm2 of cells,
+                                  61.5% after routing (goal 62%)
 Strip                0.819        2,728.64 x 300 um
 Gaps and margins     0.673        44 um between blocks, and the die edge
 Die                  8.196        2,728.64 x 3,003.76 um

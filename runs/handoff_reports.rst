@@ -169,3 +169,47 @@ Endpoint                   Launch pin                 Out    Top    In     Slack
 ``u_channel2/hit_ready``   ``u_channel2/hit_valid``   1.874  3.253  0.619  1.836
 ``u_channel3/hit_ready``   ``u_channel3/hit_valid``   1.886  3.032  0.381  2.283
 ========================== ========================== ====== ====== ====== ======
+
+7 Release 1.2
+=============
+
+``make handoff`` (7 min 55 s) and ``make handoff-check pin-order-check``
+ran on the clean checkout of commit 9451f4b after its ``make signoff`` and
+release runs (runs/release_1_2.rst). Every view was written, the load
+check passed (0 of 18 sessions failed) and the pin-order check passed at
+all four copies. The reports' commit files read ``9451f4b``.
+
+The static drop at 1.25 times each load is given below in mV, with the
+levels added against 24 mV (``build/handoff/reports/ir/ir_summary.txt``).
+The functional figures come from the release runs' reports.
+
+===== =============== =============== =============== ================ ================
+Rail  Partition, func Partition,      Top, func       Top, shift       Added, shift
+                      shift
+===== =============== =============== =============== ================ ================
+VDD   1.46 (0.122%)   1.49 (0.124%)   4.67 (0.389%)   14.63 (1.219%)   16.12 (1.343%)
+VSS   1.76 (0.147%)   1.87 (0.156%)   4.69 (0.391%)   14.40 (1.200%)   16.27 (1.356%)
+===== =============== =============== =============== ================ ================
+
+Every row passes its share (``ir report: PASS, 0 of 10 rows over their
+limit``). The hold report's 18 sessions gave no violation. The worst slack
+is +0.069 ns in the partition at the fast corner and +0.029 ns at the top
+and flat, at the hit buffer's SRAM data inputs
+(``u_hit_merger.u_buffer.u_sram_high.u_macro``), launched from the
+merger's ``merge_data`` registers. The top's sessions report 172 drivers
+without parasitics, against 140 in release 1.1 (76 open ``stat_length``
+outputs and 64 unused spare outputs then). The top now holds 120 spare and tie cells in
+8 groups against 72 in 4; the 172 were not read driver by driver.
+
+The hit-loop report gave the parts below, in ns at the slow corner, counted
+from the copies' clock pins:
+
+========================== ============================== ====== ====== ====== ======
+Endpoint                   Launch pin                     Out    Top    In     Slack
+========================== ============================== ====== ====== ====== ======
+``u_channel0/hit_ready``   ``u_channel3/hit_valid``       1.845  3.365  0.458  1.878
+``u_channel1/hit_ready``   ``u_channel1/hit_valid``       1.835  3.409  0.587  1.752
+``u_channel2/hit_ready``   ``u_channel2/hit_index[0]``    2.188  2.985  0.640  1.769
+``u_channel3/hit_ready``   ``u_channel1/hit_index[0]``    2.341  2.592  0.420  2.117
+========================== ============================== ====== ====== ====== ======
+

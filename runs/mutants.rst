@@ -529,5 +529,8 @@ The partition's main draw counts 2 more as proved equivalent by sign-off,
 the top's 1. Survivor 24 is the edit of section 9.1, drawn in
 ``u_channel2.u_tree.g_l1[1].u_sram``; it survives now that the kit's
 models pass the written word in write-through, as that section reasons.
-The README's counts follow this run. Sections 1 to 8 record the earlier
+The sign-off runs of release 1.2 on a clean checkout of commit 9451f4b,
+``make signoff`` and ``signoff run --release`` at each level, gave the
+same counts and survivors (runs/release_1_2.rst, sections 2 and 3). The
+README's counts follow these runs. Sections 1 to 8 record the earlier
 runs as they were made.

@@ -66,3 +66,5 @@ spare_cells,2026-12-22,snare_top,final,0.307,0.000,0.182,0,0,,4 points along the
 snare_top_rc_corners,2026-12-22,snare_top,final,0.458,0.000,0.027,0,0,208460,repairs extract at the RC corners with 0.30 ns margin and 4 spare groups; sign-off slack; a932619
 release_1.1,2026-12-22,snare_channel,signoff,0.532,0.000,0.078,2,0,639986,make signoff from a clean checkout of 50edf2c; SIGNOFF PASS with the record check; utilization 62.1%; hold cells 0.17%; 18 spare groups; global-route overflow 2 tracks on derated capacity
 release_1.1,2026-12-22,snare_top,signoff,0.458,0.000,0.027,0,0,208460,make signoff from a clean checkout of 50edf2c; SIGNOFF PASS with the record check; flat setup +0.463 hold +0.015; skew 0.563 ns; hold cells 0.53%; 4 spare groups; die 8.196 mm2
+release_1.2,2026-12-22,snare_channel,signoff,0.516,0.000,0.093,2,0,630595,make signoff from a clean checkout of 9451f4b; SIGNOFF PASS with the record and lock checks; release run SIGNOFF PASS; utilization 61.5%; hold cells 0.05% (38); 30 spare groups (300 spares); global-route overflow 2 tracks on derated capacity
+release_1.2,2026-12-22,snare_top,signoff,0.393,0.000,0.038,0,0,209013,make signoff from a clean checkout of 9451f4b; SIGNOFF PASS with the record and lock checks; release run SIGNOFF PASS; flat setup +0.293 hold +0.029; skew 0.549 ns; hold cells 0.60% (165); 8 spare groups (80 spares); die 8.196 mm2

@@ -1,0 +1,199 @@
+.. ============================================================================
+.. release_1_2.rst
+.. Release procedure and sign-off of release 1.2
+.. ============================================================================
+
+=====================================
+Release 1.2
+=====================================
+
+1 Procedure
+===========
+
+Release 1.2 is commit 9451f4b. It was made by the release procedure of the
+README (building and testing):
+
+1. On a clean checkout of commit a2e8565, ``make signoff
+   SIGNOFF_ARGS=--record`` gave SIGNOFF PASS at both levels and passed all
+   15 parts that it runs (49 min 19 s). Its rewritten ``runs/signoff.csv``
+   was committed as 9451f4b, with the placed top's picture redrawn from the
+   same build. The commit between, f42582d, adds a slack report
+   (``make port-slacks``) and changes records only.
+2. Commit 9451f4b was cloned into an empty folder, with ``build/`` a link
+   to an empty folder, and ``make signoff`` ran there without
+   ``--record``, so that sign-off's record check compared the run with the
+   committed figures.
+3. ``signoff run signoff/snare_channel.toml --release`` and ``signoff run
+   signoff/snare_top.toml --release`` followed on the same build, the
+   partition first, since the top's level check reads its run.
+4. ``make handoff`` and ``make handoff-check pin-order-check`` closed the
+   procedure on the same build.
+
+The locked limits stood beside the clone in both sign-off runs of steps 2
+and 3, so that sign-off's lock check compared the configurations with
+them; the recording run of step 1 had no copy beside it, and its lock
+check did not apply.
+
+2 Sign-off from the clean checkout
+==================================
+
+``make signoff`` on the clean checkout of 9451f4b took 40 min 0 s and
+closed with the lines below:
+
+::
+
+    Sign-off of 9451f4b
+    PASS  snare_channel-views       139 s  build/signoff_parts/snare_channel-views.log
+    PASS  snare_top-final           132 s  build/signoff_parts/snare_top-final.log
+    PASS  snare_channel-signoff    1088 s  SIGNOFF PASS snare_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  snare_top-signoff         654 s  SIGNOFF PASS snare_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  test-modes                  7 s  build/signoff_parts/test-modes.log
+    PASS  scan-shift-top              8 s  build/signoff_parts/scan-shift-top.log
+    PASS  shift-capture               3 s  build/signoff_parts/shift-capture.log
+    PASS  snare_channel-check         3 s  build/signoff_parts/snare_channel-check.log
+    PASS  snare_top-check             2 s  build/signoff_parts/snare_top-check.log
+    PASS  flat-timing               180 s  build/signoff_parts/flat-timing.log
+    PASS  flat-exceptions            70 s  build/signoff_parts/flat-exceptions.log
+    PASS  area-shares                 3 s  build/signoff_parts/area-shares.log
+    PASS  shift-ir                  101 s  build/signoff_parts/shift-ir.log
+    PASS  spare-cells                 5 s  build/signoff_parts/spare-cells.log
+    PASS  sram-outputs                4 s  build/signoff_parts/sram-outputs.log
+    15 passed, 0 failed
+
+Both levels passed the record check against the committed figures
+(partition 18 of 18 items, top 19 of 19), so the clean run repeated the
+recording run, and the lock check (2 of 2 items at each level). The
+partition's run included the kit's extra DRC rules and the top's the main
+rules (590 rules). Density was not checked.
+
+The parts that ``make signoff`` runs are all that passed. ``make
+mutant-proofs`` and ``make mutant-deep`` are not among them, and both
+fail (runs/mutants.rst, sections 6 and 9.2).
+
+The table gives the main figures of the two sign-off runs.
+
+============================== ================ ================
+Figure                         snare_channel    snare_top
+============================== ================ ================
+Setup slack, every mode        +0.516 ns        +0.393 ns
+Hold slack, every mode, corner +0.093 ns        +0.038 ns
+Power at the peak window       32.53 mW         155.01 mW
+Static drop, VDD / VSS         0.097% / 0.118%  0.311% / 0.312%
+Cell area                      630,595 um2      209,013 um2
+Die                            1.676 mm2        8.196 mm2
+Synthesized cells              29,856           6,145
+Coverage, lines / branches     99.2% / 98.9%    99.2% / 98.9%
+Mutants, main / control        29 of 30 / 20    28 of 30 / 20
+                               of 20            of 20
+============================== ================ ================
+
+The partition's figures of power, drop and mutants are those of its
+release run, which repeated the checks on the same build; its report of
+step 2 was replaced by that run's. The top's are from its report of step
+2.
+
+The project's checks gave these figures: flat setup +0.294 (func), +1.090
+(shift) and +0.293 ns (capture), flat hold +0.029 ns, core clock skew
+0.549 ns with the levels 0.117 ns apart (runs/flat_timing.rst, section
+11); partition utilization 61.5%, hold cells 0.05% (38, partition) and
+0.60% (165, top); shift drop at 1.25 times the load 0.124%/0.156%
+(partition) and 1.219%/1.200% (top); 30 spare groups of 10 spares and 5
+tie cells in the partition (300 spares, 1.00% of 29,856 cells, every cell
+within 233.9 um of a group) and 8 at the top (80, 1.30% of 6,145; one cell
+at 450.2 um), each of the 450 and 120 spare and tie cells as placed in the
+routed DEF (runs/spare_cells.rst); the L0 SRAMs' 128 data outputs each
+drive their read-data register alone; eight partition chains of 714 to
+715 flops and four top chains of 463.
+
+3 Release runs
+==============
+
+``signoff run --release`` ran at both levels on the same build after
+``make signoff``, the partition first. It applies the release bars:
+nothing may be open, and the figures are compared with the committed
+``runs/signoff.csv``.
+
+::
+
+    snare_channel (18 min 36 s)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 613 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 853 s
+            note: survivor 0 (all): rtl/snare_leaf_scanner.sv:547: '!event_valid' stuck at 1 in 'assign idle = ...', in the logic of u_scanners.g_walker[0].u_scanner.idle
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS snare_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    snare_top (12 min 30 s)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 738 s
+            note: survivor 8 (all): rtl/snare_tree.sv:46: u_channel3.u_tree.rd_level[1] stuck at 0 in 'rd_level == LEVEL_L0', in the logic of u_channel3.u_tree.l0_read (Yosys's $logic_not, pin A, bit 1 of 2)
+            note: survivor 24 (all): rtl/snare_sram_64x64.sv:22: '~write' stuck at 1, in the logic of u_channel2.u_tree.g_l1[1].u_sram.rdata
+            note: control: set aside by rule, without proof, and redrawn: 99. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    PASS  drc          3 of 3 items passed, 746 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS snare_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every other check passed at both levels, with the figures of section 2.
+The mutant counts of the release runs are those of section 2: partition
+29 of 30 (2 more proved equivalent) and 20 of 20 (3 more proved
+equivalent), top 28 of 30 (1 more proved equivalent) and 20 of 20 (mutant
+99 set aside by rule). The release runs leave out the kit's extra DRC
+rules at both levels, as the command does for a release of over 10,000
+cells; the partition's extra rules passed in the run of section 2.
+
+4 Hand-off
+==========
+
+``make handoff`` took 7 min 55 s and wrote every view of both levels
+(database, DEF, GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC
+per mode, pin order) and the IR, hold and hit-loop reports, all passing.
+``make handoff-check pin-order-check`` then closed with::
+
+    hand-off load check: 0 of 18 sessions failed
+    pins/snare_channel: 0 failed
+
+The reports are in runs/handoff_reports.rst, section 7: the two levels'
+shift drops added give 16.12 mV (VDD) and 16.27 mV (VSS) against 24 mV, no
+hold session is violated (worst +0.029 ns), and the hit loop keeps 1.75 to
+2.12 ns of slack.
+
+5 Changes since release 1.1
+===========================
+
+The changes below separate release 1.2 from release 1.1. Each has its own
+record.
+
+- Spare cells: fixed at their grid points before global placement, a
+  blocked point moved beside its obstacle, 30 groups in the partition and
+  8 at the top (strip, east ports, north ports), each with a drive-4
+  buffer, protected from removal and resizing after the clock tree, and
+  checked in each level's routed DEF (runs/spare_cells.rst; design
+  specification, section 6.6; integration notes, section 10).
+- Sign-off uses the kit's SRAM models again; the project's model check is
+  gone, and survivor 24 is listed with its reason (runs/mutants.rst,
+  section 9.1).
+- The mutant proofs accept a bad case only with a quoted difference, the
+  survivor-8 setup has a bad case that it rejects, and the top asserts its
+  command order on each copy's command pins (runs/mutants.rst, sections
+  9.2 and 9.3; runs/rtl_changes.rst, section 3).
+- ``make sram-outputs`` traces every SRAM data output in the routed
+  netlists, and the RC corner factors are defined once, in the route
+  stage's content key.
+- Records quote the release build (runs/snare_top_rc_corners.rst,
+  runs/snare_top_test_constraints.rst, runs/flat_timing.rst, section 10
+  and 11).
+
+6 Not checked
+=============
+
+Density was not checked at either level, since the GDS carries no metal
+fill. The top's DRC ran the main rules only, and the release runs left the
+extra rules out at both levels. No metal-only change was tried on the
+spare cells. The partition's global route ends with 2 tracks of overflow
+against the derated capacity, with free tracks on both edges, and its
+detailed routing with no violation. ``make mutant-proofs`` and ``make
+mutant-deep`` fail, as section 2 says.

@@ -13,6 +13,28 @@ central strip that holds the top level `snare_top`.
 
 ![Top level, placed: four partitions around the strip, hit-buffer SRAMs at its east end](runs/snare_top_place_small.png)
 
+## Release 1.2
+
+Release 1.2 is commit 9451f4b. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS at both levels under the locked limits, with the record
+and lock checks, and passed each of the 15 parts that it runs (both
+sign-off runs and the project's checks `test-modes`, `scan-shift-top`,
+`shift-capture`, the two floorplan checks, `flat-timing`,
+`flat-exceptions`, `area-shares`, `shift-ir`, `spare-cells` and
+`sram-outputs`); `signoff run --release` gave SIGNOFF PASS at both levels,
+and `make handoff` gave every hand-off view and report
+(runs/release_1_2.rst). The table below comes from that build.
+
+Against release 1.1 it places the spare groups as fixed cells before
+global placement, moves a grid point that falls on a macro beside it, adds
+groups at the top's east end and north ports and a stronger buffer to each
+group, keeps the spares from being removed or resized and checks them in
+each level's routed DEF; it signs off with the kit's SRAM models again,
+asserts the top's command order on each partition copy's command pins,
+traces each SRAM data output in the routed netlists (the L0 read-data
+registers take theirs with no buffer between), and defines the RC corner factors once. `make
+mutant-proofs` and `make mutant-deep` still fail (status below).
+
 ## Release 1.1
 
 Release 1.1 is commit 50edf2c. From a clean checkout of it, `make signoff`
@@ -44,28 +66,28 @@ commit.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.1 build. "Sign-off" figures are items of the sign-off command's
+release 1.2 build; those of release 1.1 are in runs/release_1_1.rst. "Sign-off" figures are items of the sign-off command's
 reports; the others come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff`, `signoff run --release` (runs/release_1_1.rst) |
-| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.532 ns | +0.458 ns | sign-off `slack` |
-| Hold, every mode and corner | >= 0 | +0.078 ns | +0.027 ns | sign-off `slack` |
-| Flat timing across the levels | >= 0 | | setup +0.511 (func), +0.952 (shift), +0.463 (capture); hold +0.015 ns | `make flat-timing` (runs/flat_timing.rst, section 9) |
-| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.563 ns; levels 0.057 ns apart | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff`, `signoff run --release` (runs/release_1_2.rst) |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
+| Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
+| Flat timing across the levels | >= 0 | | setup +0.294 (func), +1.090 (shift), +0.293 (capture); hold +0.029 ns | `make flat-timing` (runs/flat_timing.rst, section 11) |
+| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.549 ns; levels 0.117 ns apart | `make flat-timing` |
 | Node words per thousand cycles | >= 900 | 981 | 981 | sign-off figure and top `goals` (bench `test=workload`) |
-| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.082% VDD, 0.091% VSS | 0.304% VDD, 0.299% VSS | sign-off `ir` |
-| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.112% VDD, 0.173% VSS | 1.202% VDD, 1.172% VSS; added 15.77 mV VDD, 16.14 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 6) |
-| Power at the peak window | | 32.80 mW | 156.7 mW, the partitions included | sign-off `power` |
-| Partition utilization, routed | 62% (project band 61 to 63%) | 62.1% | | `make area-shares` |
-| Hold cells | 2% of cell area | 0.17% (140 cells) | 0.53% (134 cells) | `make area-shares` (runs/snare_top_hold.rst) |
-| Spare cells | about 1% of cells | 324 in 18 groups | 72 in 4 groups | placed DEF (runs/spare_cells.rst) |
-| Global-route overflow before detailed routing | 0 | 2 tracks on 2 Metal2 edges, with free tracks | 0 | flow logs, `5_1_grt.log` |
+| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
+| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.124% VDD, 0.156% VSS | 1.219% VDD, 1.200% VSS; added 16.12 mV VDD, 16.27 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 7) |
+| Power at the peak window | | 32.53 mW | 155.0 mW, the partitions included | sign-off `power` |
+| Partition utilization, routed | 62% (project band 61 to 63%) | 61.5% | | `make area-shares` |
+| Hold cells | 2% of cell area | 0.05% (38 cells) | 0.60% (165 cells) | `make area-shares` (runs/spare_cells.rst, section 3) |
+| Spare cells, tie cells apart | about 1% of cells | 300 in 30 groups (1.00%); every cell within 234 um of a group | 80 in 8 groups (1.30%); one cell at 450.2 um, the rest within 450 um | `make spare-cells` (runs/spare_cells.rst) |
+| Global-route overflow before detailed routing | 0 | 2 tracks on 1 Metal2 and 1 Metal3 edge, with free tracks | 0 | flow logs, `5_1_grt.log` |
 | Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
 | Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 8) |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 9) |
 | LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
 
@@ -79,15 +101,31 @@ stand 300 um in from the west edge, so that the wire from the ports gives
 their hold, and the top's clock tree is held to 0.08 ns of skew. With
 these steps and hold repair one corner a session, the top's hold cells
 fell from 369 (2.24%) at commit 14ba071 to 165 (0.74%) in release 1.0
-(runs/snare_top_hold.rst, sections 3 and 4), and are 134 (0.53%) in
-release 1.1.
+(runs/snare_top_hold.rst, sections 3 and 4), were 134 (0.53%) in release
+1.1 and are 165 (0.60%) in release 1.2.
 
 ## Status
 
-Signed off: both levels give SIGNOFF PASS on the release's layouts, and
-every check of the project's own passes. What stays open or was not
-checked:
+Signed off: both levels give SIGNOFF PASS on the release's layouts, in
+`make signoff` and in `signoff run --release`, and the project's checks
+that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
+`shift-capture`, the floorplan checks of both levels, `flat-timing`,
+`flat-exceptions`, `area-shares`, `shift-ir`, `spare-cells`,
+`sram-outputs`). What fails, stays open or was not checked:
 
+- `make mutant-proofs` fails: the equivalence check proves survivor 0 of
+  the partition equal to the RTL at the leaf scanner's ports, but leaves
+  survivor 8 of the top undecided under the top's command order
+  (runs/mutants.rst, section 6). Its bad cases are rejected with a
+  difference, so the setup can find one (section 9.2). `make mutant-deep`
+  fails too: its two cases, whose difference shows only through the
+  walkers, end without an answer (exit 2) within the time budget.
+- Three mutants survive in the release runs: 0 in the partition (proved
+  equal), and 8 (undecided) and 24 at the top. Survivor 24 raises the
+  read enable of the 64x64 SRAMs during writes, which the kit's models
+  treat as write-through; no read-data path uses what the SRAM shows
+  after a write, so it reaches no port in functional mode, and no test
+  kills it (runs/mutants.rst, section 9.1).
 - The top's DRC ran the kit's main rules only (`[decks] extra_rules =
   false`), as a release does above 10,000 cells; the latch-up deck of the
   extra rules had not ended after three hours on an earlier layout of the
@@ -95,20 +133,28 @@ checked:
   and passed them; its release run left them out, as the command does for
   a release of over 10,000 cells. Density was not checked: the GDS of
   either level carries no metal fill.
-- The partition's global route ends with 2 tracks of overflow on 2 Metal2
-  edges at the corners of the lower L1 SRAM, against the derated capacity,
-  with free tracks on both; detailed routing ends with no violation.
-- Two mutants survive: 0 in the partition, which the equivalence check
-  proves equal to the RTL at the leaf scanner's ports, and 8 at the top,
-  which it left undecided under the top's command order (runs/mutants.rst,
-  section 6). `make mutant-proofs` therefore fails, as a listed miss.
+- The partition's global route ends with 2 tracks of overflow, on one
+  Metal2 and one Metal3 edge at the corners of the lower L1 SRAM, against
+  the derated capacity, with free tracks on both; detailed routing ends
+  with no violation (runs/spare_cells.rst, section 3).
+- One logic cell of the top, a hit-data register under the hit-buffer
+  SRAMs, stands 450.2 um from its nearest spare group, against the 450 um
+  aim and within the 475 um reach of the design specification, section
+  6.6. The north spare group's flip-flop stands 1.48 mm from the nearest
+  leaf of the core clock tree, so joining it needs new buffers
+  (integration notes, section 10). No metal-only change was tried on the
+  spare cells.
 - The partition accepts an arm or a release while searching, before
-  `stat_done`, which the top never sends; it does not guard against one
-  (Interface Specification, section 9).
+  `stat_done`, which the top never sends, as the top's command-order
+  assertion checks in every bench run; the partition does not guard
+  against one (Interface Specification, section 9).
 - The partition's input `fetch_ret_tag[2]` is read by nothing, because four
   reads per scanner keep that bit at 0; the flow gate lists it in
   `signoff/pending`.
-- No metal-only change was tried on the spare cells.
+- The top's worst setup path, from the east input `hit_ready` to the
+  command registers, runs through a drive-1 NAND2 on about 500 um of wire
+  (+0.393 ns at sign-off); its cause in placement was not traced
+  (runs/snare_top_rc_corners.rst, section 3).
 
 RTL freeze is declared at commit 48e3893. From it on, an RTL change needs
 a reason from a report, a review finding or a failing test, recorded in
@@ -150,7 +196,14 @@ reports, the equivalence check of each level's routed netlist, the early
 sign-off of each level, the floorplan and scan checks and the test-mode
 checks, and ends with one line per part and `N passed, M failed`. Outside
 CI, `make mutant-proofs` compares the surviving mutants with the RTL
-(runs/mutants.rst, section 6).
+(runs/mutants.rst, section 6), `make mutant-proofs-bad` shows its bad cases
+rejected with a difference, `make mutant-deep` tries the cases that show
+only through the walkers (section 9.2), `make bench` runs the bench with
+the top's command-order assertion, and `make command-order-bad` shows that
+assertion fail on a patched control (section 9.3). `make port-slacks`,
+`make worst-paths` and `make phase-exceptions` write the slack reports that
+runs/snare_top_test_constraints.rst and runs/snare_top_rc_corners.rst
+quote.
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 kit, and the synthesis,
