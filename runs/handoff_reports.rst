@@ -198,8 +198,9 @@ and flat, at the hit buffer's SRAM data inputs
 (``u_hit_merger.u_buffer.u_sram_high.u_macro``), launched from the
 merger's ``merge_data`` registers. The top's sessions report 172 drivers
 without parasitics, against 140 in release 1.1 (76 open ``stat_length``
-outputs and 64 unused spare outputs then). The top now holds 120 spare and tie cells in
-8 groups against 72 in 4; the 172 were not read driver by driver.
+outputs and 64 unused spare outputs then). The top now holds 120 spare and
+tie cells in 8 groups against 72 in 4; the 172 were not read driver by
+driver.
 
 The hit-loop report gave the parts below, in ns at the slow corner, counted
 from the copies' clock pins:

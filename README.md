@@ -17,13 +17,14 @@ central strip that holds the top level `snare_top`.
 
 Release 1.2 is commit 9451f4b. From a clean checkout of it, `make signoff`
 gave SIGNOFF PASS at both levels under the locked limits, with the record
-and lock checks, and passed each of the 15 parts that it runs (both
-sign-off runs and the project's checks `test-modes`, `scan-shift-top`,
+and lock checks, and passed each of the 15 parts that it runs (the two
+builds, both sign-off runs and the project's checks `test-modes`, `scan-shift-top`,
 `shift-capture`, the two floorplan checks, `flat-timing`,
 `flat-exceptions`, `area-shares`, `shift-ir`, `spare-cells` and
 `sram-outputs`); `signoff run --release` gave SIGNOFF PASS at both levels,
 and `make handoff` gave every hand-off view and report
-(runs/release_1_2.rst). The table below comes from that build.
+(runs/release_1_2.rst). The table of targets and results comes from that
+build.
 
 Against release 1.1 it places the spare groups as fixed cells before
 global placement, moves a grid point that falls on a macro beside it, adds
@@ -32,8 +33,9 @@ group, keeps the spares from being removed or resized and checks them in
 each level's routed DEF; it signs off with the kit's SRAM models again,
 asserts the top's command order on each partition copy's command pins,
 traces each SRAM data output in the routed netlists (the L0 read-data
-registers take theirs with no buffer between), and defines the RC corner factors once. `make
-mutant-proofs` and `make mutant-deep` still fail (status below).
+registers take theirs with no buffer between), and defines the RC corner
+factors once. `make mutant-proofs` and `make mutant-deep` still fail
+(status below).
 
 ## Release 1.1
 
