@@ -68,8 +68,11 @@ commit.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.2 build; those of release 1.1 are in runs/release_1_1.rst. "Sign-off" figures are items of the sign-off command's
-reports; the others come from the make targets named, on the same layouts.
+release 1.2 build, the clean checkout of commit 9451f4b and its runs of
+`make signoff`, `signoff run --release` and `make handoff`
+(runs/release_1_2.rst); those of release 1.1 are in runs/release_1_1.rst.
+"Sign-off" figures are items of the sign-off command's reports; the others
+come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
