@@ -10,7 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # pulses are timed here only. The tree stands, so the port budgets count
 # from its mean arrival.
 set ::clock_tree_built 1
-load_design 5_3_fillcell.odb 5_eco.sdc
+load_design 5_3_fillcell.odb 5_capture.sdc
 source $::env(CUT_RESISTANCE_TCL)
 set_propagated_clock [all_clocks]
 
