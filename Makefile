@@ -159,7 +159,7 @@ TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_RTL      := $(call json_files,designs/$(TOP).json,files)
 TOP_SDC      := constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
 TOP_FLOW_SDC := constraints/$(TOP)_flow.sdc constraints/$(TOP)_ports.sdc
-TOP_ECO_SDC  := constraints/$(TOP)_capture.sdc constraints/$(TOP)_ports.sdc
+TOP_CAPTURE_SDC  := constraints/$(TOP)_capture.sdc constraints/$(TOP)_ports.sdc
 TOP_FLOW     := flow/common/platform.mk flow/common/tracks.tcl \
                 flow/$(TOP)/config.mk flow/$(TOP)/fastroute.tcl
 
@@ -176,8 +176,8 @@ TOP_PLACE_KEY     := $(call content_key,$(addprefix flow/$(TOP)/,global_place.tc
 TOP_CTS_KEY       := $(call content_key,$(addprefix flow/$(TOP)/,cts.tcl level_balance.tcl clock_latency.tcl clock_report.tcl report_stage.tcl) flow/common/spare_flops.tcl,$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call content_key,flow/$(TOP)/partition_antennas.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY     := $(call content_key,tools/route_repair.tcl flow/common/cut_resistance.tcl flow/common/rc_corner.py flow/common/rc_corners.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY       := $(call content_key,$(TOP_ECO_SDC) tools/capture_repair.tcl tools/hold_repair.tcl,$(TOP_ROUTE_KEY))
-TOP_FINAL_KEY     := $(call content_key,,$(TOP_ECO_KEY))
+TOP_REPAIR_KEY    := $(call content_key,$(TOP_CAPTURE_SDC) tools/capture_repair.tcl tools/hold_repair.tcl,$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY     := $(call content_key,,$(TOP_REPAIR_KEY))
 
 TOP_SYNTH_DONE     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_DONE := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -185,14 +185,14 @@ TOP_PLACE_DONE     := $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 TOP_CTS_DONE       := $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 TOP_GRT_DONE       := $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 TOP_ROUTE_DONE     := $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
-TOP_ECO_DONE       := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
+TOP_REPAIR_DONE    := $(TOP_STAMPS)/repair.$(TOP_REPAIR_KEY)
 TOP_FINAL_DONE     := $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 
 # The flow finds the partition's views through the environment.
 TOP_FLOW_ENV := CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS))
 
 .PHONY: snare_top snare_top-synth snare_top-floorplan snare_top-place snare_top-cts \
-        snare_top-grt snare_top-route snare_top-eco snare_top-final snare_top-early snare_top-slack
+        snare_top-grt snare_top-route snare_top-repair snare_top-final snare_top-early snare_top-slack
 snare_top: snare_top-final
 
 snare_top-synth: $(TOP_SYNTH_DONE)
@@ -201,7 +201,7 @@ snare_top-place: $(TOP_PLACE_DONE)
 snare_top-cts: $(TOP_CTS_DONE)
 snare_top-grt: $(TOP_GRT_DONE)
 snare_top-route: $(TOP_ROUTE_DONE)
-snare_top-eco: $(TOP_ECO_DONE)
+snare_top-repair: $(TOP_REPAIR_DONE)
 snare_top-final: $(TOP_FINAL_DONE)
 
 # Partition views
@@ -264,21 +264,21 @@ $(TOP_ROUTE_DONE): | $(TOP_GRT_DONE)
 # at the slow corner against the merged ones, where the scan enable's tree
 # meets the shift phases. Each step starts from the database of the step
 # before and the last one writes 5_route.odb.
-$(TOP_ECO_DONE): | $(TOP_ROUTE_DONE)
-	cat $(TOP_ECO_SDC) > $(TOP_RESULTS)/5_eco.sdc
+$(TOP_REPAIR_DONE): | $(TOP_ROUTE_DONE)
+	cat $(TOP_CAPTURE_SDC) > $(TOP_RESULTS)/5_capture.sdc
 	cat $(TOP_FLOW_SDC) > $(TOP_RESULTS)/5_hold.sdc
 	$(TOP_FLOW_ENV) $(call run_layout_script,$(TOP),tools/capture_repair.tcl)
-	$(TOP_FLOW_ENV) HOLD_INPUT=5_4_capture HOLD_SDC=5_eco.sdc HOLD_OUTPUT=5_5_hold_capture HOLD_RC=min \
+	$(TOP_FLOW_ENV) HOLD_INPUT=5_4_capture HOLD_SDC=5_capture.sdc HOLD_OUTPUT=5_5_hold_capture HOLD_RC=min \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_capture CORNERS=fast)
 	$(TOP_FLOW_ENV) HOLD_INPUT=5_5_hold_capture HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_6_hold_fast HOLD_RC=min \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_fast CORNERS=fast)
 	$(TOP_FLOW_ENV) HOLD_INPUT=5_6_hold_fast HOLD_SDC=5_hold.sdc HOLD_OUTPUT=5_route HOLD_RC=max \
 		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath tools/hold_repair.tcl) RUN_LOG_NAME_STEM=hold_flow_slow CORNERS=slow)
 	$(TOP_FLOW_ENV) STAGE=5_route $(call run_layout_script,$(TOP),flow/$(TOP)/report_stage.tcl)
-	rm -f $(TOP_STAMPS)/eco.* && touch $@
+	rm -f $(TOP_STAMPS)/repair.* && touch $@
 
 # Final database and DEF, and the GDS merged with the partition's
-$(TOP_FINAL_DONE): | $(TOP_ECO_DONE)
+$(TOP_FINAL_DONE): | $(TOP_REPAIR_DONE)
 	$(TOP_FLOW_ENV) $(call run_flow,$(TOP),do-finish do-gds)
 	rm -f $(TOP_STAMPS)/final.* && touch $@
 

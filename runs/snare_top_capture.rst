@@ -62,7 +62,8 @@ The balance closed capture, but the same run missed func setup by
 0.0002 ns and capture setup by 0.011 ns on one hit-merger path
 (``u_channel3/hit_index[4]`` to ``u_hit_merger.merge_data[22]``). The
 flow's extraction reads that path 0.28 ns better than sign-off does. A
-new stage ``snare_top-eco`` (``tools/capture_repair.tcl``) runs after
+new stage ``snare_top-eco`` (``tools/capture_repair.tcl``; named
+``snare_top-repair`` since release 1.3) runs after
 routing and before the final report. It loads the capture constraints on
 the filled database, removes the fillers, repairs on extracted routes
 with a setup margin of 0.35 ns and a hold margin of 0.01 ns at the missing
