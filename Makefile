@@ -1015,3 +1015,4 @@ pictures: runs/snare_top_place_small.png
 runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
 	PICTURE_RESOLUTION=3.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
 include scripts/reports.mk
+include eco/eco.mk

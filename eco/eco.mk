@@ -1,0 +1,127 @@
+# ============================================================================
+# eco.mk
+# Release 1.3 metal-only change of the channel partition
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Patched RTL
+# ---------------------------------------------------------------------------
+# Release 1.2's RTL stays as it is. The change is a patch that is applied
+# to a copy, which is written again only when its content changes.
+ECO_DIR     := $(BUILD)/eco
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_PATCHED := snare_channel_ctrl.sv
+
+ECO_CHANNEL_RTL := $(foreach file,$(CHANNEL_RTL),$(if $(filter $(addprefix rtl/,$(ECO_PATCHED)),$(file)),$(ECO_RTL_DIR)/$(notdir $(file)),$(file)))
+ECO_TOP_RTL     := $(foreach file,$(TOP_RTL),$(if $(filter $(addprefix rtl/,$(ECO_PATCHED)),$(file)),$(ECO_RTL_DIR)/$(notdir $(file)),$(file)))
+
+.PHONY: eco-rtl
+eco-rtl:
+	mkdir -p $(ECO_RTL_DIR)
+	for file in $(ECO_PATCHED); do \
+		patch -s -o - rtl/$$file eco/$${file%.sv}.patch > $(ECO_RTL_DIR)/$$file.new || exit 1; \
+		cmp -s $(ECO_RTL_DIR)/$$file.new $(ECO_RTL_DIR)/$$file && rm $(ECO_RTL_DIR)/$$file.new \
+			|| mv $(ECO_RTL_DIR)/$$file.new $(ECO_RTL_DIR)/$$file; \
+	done
+
+# ---------------------------------------------------------------------------
+# Layout of the change
+# ---------------------------------------------------------------------------
+# The change is a flow variant of the partition, in its build folder.
+CHANNEL_ECO_RESULTS := $(CHANNEL_BUILD)/results/ihp-sg13g2/$(CHANNEL)/eco
+CHANNEL_ECO_REPORTS := $(CHANNEL_BUILD)/reports/ihp-sg13g2/$(CHANNEL)/eco
+CHANNEL_ECO_LOGS    := $(CHANNEL_BUILD)/logs/ihp-sg13g2/$(CHANNEL)/eco
+CHANNEL_ECO_ROUTED  := $(CHANNEL_ECO_RESULTS)/6_final.v
+CHANNEL_ECO_VIEWS   := $(CHANNEL_BUILD)/views_eco
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ---------------------------------------------------------------------------
+# Equivalence proves the changed layout equal to this netlist. It is not
+# placed: the layout keeps release 1.2's cells.
+ECO_SYNTH         := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/snare_channel.v
+ECO_SYNTH_KEY     := $(call content_key,$(CHANNEL_RTL) $(addprefix eco/,$(ECO_PATCHED:.sv=.patch)) $(CHANNEL_SDC) designs/$(CHANNEL).json flow/common/design.mk tools/synth.tcl tools/tools.mk)
+ECO_SYNTH_DONE    := $(ECO_SYNTH)/done.$(ECO_SYNTH_KEY)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DONE)
+
+$(ECO_SYNTH_DONE): | eco-rtl
+	mkdir -p $(ECO_SYNTH)
+	$(call run_synth,$(CHANNEL),$(ECO_CHANNEL_RTL),$(CHANNEL_SDC),$(CHANNEL_MACROS),$(ECO_SYNTH_NETLIST),$(ECO_SYNTH)) \
+		2>&1 | tee $(ECO_SYNTH)/synth.log
+	rm -f $(ECO_SYNTH)/done.* && touch $@
+
+# ---------------------------------------------------------------------------
+# Metal-only change on the routed partition
+# ---------------------------------------------------------------------------
+# The stage starts from release 1.2's routed database as make rebuilds it,
+# wires the change onto spare cells, routes the touched nets again and
+# writes the filled database of the flow variant eco. The flow's final
+# report and GDS merge then run on that variant as they do on the base.
+CHANNEL_ECO_STAMPS := $(CHANNEL_STAMPS)
+CHANNEL_ECO_KEY    := $(call content_key,flow/$(CHANNEL)/eco.tcl,$(CHANNEL_FINISH_KEY))
+CHANNEL_ECO_DONE   := $(CHANNEL_STAMPS)/eco.$(CHANNEL_ECO_KEY)
+CHANNEL_ECO_RECORD := $(CHANNEL_ECO_REPORTS)/eco_record.txt
+
+.PHONY: snare_channel-eco
+snare_channel-eco: $(CHANNEL_ECO_DONE)
+
+$(CHANNEL_ECO_DONE): | $(CHANNEL_FINISH_DONE)
+	rm -rf $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS)
+	mkdir -p $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS)
+	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc ECO_RECORD=$(abspath $(CHANNEL_ECO_RECORD)) \
+		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco)
+	test -s $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
+	$(call run_flow,$(CHANNEL),do-6_report do-gds FLOW_VARIANT=eco)
+	$(call run_picture,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_ECO_REPORTS)/6_final.png)
+	rm -f $(CHANNEL_STAMPS)/eco.* && touch $@
+
+# Hand-off views of the changed partition
+# They are written as the base's are: one session a corner, each reading
+# its own extraction of the changed DEF.
+CHANNEL_ECO_VIEWS_KEY  := $(call content_key,flow/$(CHANNEL)/views.tcl scripts/extract_rc.tcl flow/common/rc_corners.mk,$(CHANNEL_ECO_KEY))
+CHANNEL_ECO_VIEWS_DONE := $(CHANNEL_STAMPS)/eco_views.$(CHANNEL_ECO_VIEWS_KEY)
+CHANNEL_ECO_VIEWS_RC   := $(CHANNEL_BUILD)/views_eco_rc
+
+.PHONY: snare_channel-eco-views
+snare_channel-eco-views: $(CHANNEL_ECO_VIEWS_DONE)
+
+$(CHANNEL_ECO_VIEWS_DONE): | $(CHANNEL_ECO_DONE)
+	rm -rf $(CHANNEL_ECO_VIEWS) && mkdir -p $(CHANNEL_ECO_VIEWS) $(CHANNEL_ECO_VIEWS_RC)
+	grep -hv '^set_driving_cell\|^set_case_analysis' $(CHANNEL_SDC) > $(CHANNEL_ECO_RESULTS)/views.sdc
+	$(call check_extract,$(CHANNEL_ECO_VIEWS_RC)/max.spef,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF))
+	for corner in fast typ slow; do \
+		case $$corner in fast) rc=min;; slow) rc=max;; *) rc=typ;; esac; \
+		CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) VIEWS_STAGE=6_final \
+		VIEWS_SPEF=$(abspath $(CHANNEL_ECO_VIEWS_RC))/$$rc.spef \
+		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner FLOW_VARIANT=eco) \
+		|| exit 1; \
+	done
+	test -s $(CHANNEL_ECO_RESULTS)/6_final.gds
+	cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_ECO_VIEWS)/snare_channel.gds
+	rm -f $(CHANNEL_STAMPS)/eco_views.* && touch $@
+
+# ---------------------------------------------------------------------------
+# Top with the changed partition
+# ---------------------------------------------------------------------------
+# The top's own layout is not rebuilt: release 1.2's final top is copied
+# into the flow variant eco, and only its GDS is merged again, with the
+# changed partition's.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/$(TOP)/eco
+TOP_ECO_LOGS    := $(TOP_BUILD)/logs/ihp-sg13g2/$(TOP)/eco
+TOP_ECO_KEY     := $(call content_key,,$(TOP_FINAL_KEY) $(CHANNEL_ECO_VIEWS_KEY))
+TOP_ECO_DONE    := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
+TOP_ECO_FILES   := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: snare_top-eco
+snare_top-eco: $(TOP_ECO_DONE)
+
+$(TOP_ECO_DONE): | $(TOP_FINAL_DONE) $(CHANNEL_ECO_VIEWS_DONE)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	cp $(addprefix $(TOP_RESULTS)/,$(TOP_ECO_FILES)) $(TOP_ECO_RESULTS)/
+	CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) $(call run_flow,$(TOP),do-gds FLOW_VARIANT=eco)
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
+	rm -f $(TOP_STAMPS)/eco.* && touch $@
