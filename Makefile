@@ -776,31 +776,87 @@ area-shares-bad:
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
+# The reach of each spare kind is the wire length at which its worst arc
+# leaves 0.6 ns of slew at a load pin, at the slow corner (design
+# specification, section 6.6). spare-reach derives it from the library and
+# fails when an aim below lies beyond it.
+SPARE_LIBERTY    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_LAYERS     := Metal2 Metal3
+SPARE_LOAD_PIN   := sg13g2_nand2_1/A
+SPARE_INPUT_SLEW := 0.17
+SPARE_SLEW       := 0.60
+SPARE_KINDS      := inverter=sg13g2_inv_1/Y buffer=sg13g2_buf_1/X driver=sg13g2_buf_4/X \
+                    nand=sg13g2_nand2_1/Y nor=sg13g2_nor2_1/Y aoi=sg13g2_a21oi_1/Y \
+                    oai=sg13g2_o21ai_1/Y mux=sg13g2_mux2_1/X flop=sg13g2_dfrbp_1/Q
+
+# Aims in um. A kind set to another kind serves a far cell through that
+# kind's spare in its own group and is held to its aim.
+SPARE_AIMS_CHANNEL := inverter=440 buffer=440 driver=1000 nand=290 nor=driver aoi=driver \
+                      oai=driver mux=430 flop=440
+SPARE_AIMS_TOP     := inverter=driver buffer=driver driver=1000 nand=driver nor=driver aoi=driver \
+                      oai=driver mux=driver flop=driver
+
+# Library, kinds and the partition's aims
+spare_reach = \
+	python3 scripts/spare_reach.py --liberty $(1) --rc $(PLATFORM_DIR)/setRC.tcl --layers $(SPARE_LAYERS) \
+		--cap-factor $(RC_MAX_FACTOR) --load $(SPARE_LOAD_PIN) --input-slew $(SPARE_INPUT_SLEW) \
+		--slew $(SPARE_SLEW) --spares $(2) --aims $(CHANNEL) $(3) --aims $(TOP) $(SPARE_AIMS_TOP)
+
+.PHONY: spare-reach spare-reach-bad
+spare-reach:
+	mkdir -p $(CHECKS_DIR)
+	$(call spare_reach,$(SPARE_LIBERTY),$(SPARE_KINDS),$(SPARE_AIMS_CHANNEL)) | tee $(CHECKS_DIR)/spare_reach.log
+
+spare-reach-bad:
+	mkdir -p $(CHECKS_DIR)/spare_reach_bad
+	! $(call spare_reach,$(CHECKS_DIR)/spare_reach_bad/missing.lib,$(SPARE_KINDS),$(SPARE_AIMS_CHANNEL)) \
+		| tee $(CHECKS_DIR)/spare_reach_bad/library.log
+	grep -q '^FAIL  spare-reach: cannot read .*missing.lib' $(CHECKS_DIR)/spare_reach_bad/library.log
+	! $(call spare_reach,$(SPARE_LIBERTY),$(SPARE_KINDS) nor=sg13g2_nor2_7/Y,$(SPARE_AIMS_CHANNEL)) \
+		| tee $(CHECKS_DIR)/spare_reach_bad/cell.log
+	grep -q '^FAIL  spare-reach: cell sg13g2_nor2_7 not found' $(CHECKS_DIR)/spare_reach_bad/cell.log
+	! $(call spare_reach,$(SPARE_LIBERTY),$(SPARE_KINDS),$(SPARE_AIMS_CHANNEL) nor=300) \
+		| tee $(CHECKS_DIR)/spare_reach_bad/aim.log
+	grep -q '^FAIL  spare-reach: $(CHANNEL): aim for nor of 300 um beyond its reach' $(CHECKS_DIR)/spare_reach_bad/aim.log
+
 # Every spare cell must stand in the routed DEF with the master, place and
-# tie pins that the placement script recorded. The report gives the worst
-# distance from a logic cell to its nearest group against the reach of a
-# drive-1 spare (design specification, section 6.6), and the distance of
-# each spare flip-flop to the clock tree's leaf buffers.
-SPARE_REACH_UM := 450
+# tie pins that the placement script recorded. The check reports, for each
+# kind, the worst distance from a logic cell to the nearest usable spare
+# against the kind's aim, and the distance of each spare flip-flop to the
+# clock tree's leaf buffers. Spares that a change uses (the fifth argument)
+# must have every recorded tie pin moved to a net that is no tie net, and
+# are left out of the distances.
 spare_check = \
 	mkdir -p $(CHECKS_DIR)/$(1) && \
 	python3 scripts/spare_cells.py --label $(1) --def $(2) --record $(3) \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --reach $(SPARE_REACH_UM) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --aims $(4) $(if $(strip $(5)),--used $(5)) \
 		--report $(CHECKS_DIR)/$(1)/spare_cells.rpt
 
-spare-cells:
-	$(call spare_check,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt); channel=$$?; \
-	$(call spare_check,$(TOP),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/spare_cells.txt); top=$$?; \
+# A change of the partition: label, DEF, record and the spares it uses
+spare_check_used = $(call spare_check,$(1),$(2),$(3),$(SPARE_AIMS_CHANNEL),$(4))
+
+spare-cells: spare-reach
+	$(call spare_check,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_AIMS_CHANNEL)); channel=$$?; \
+	$(call spare_check,$(TOP),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/spare_cells.txt,$(SPARE_AIMS_TOP)); top=$$?; \
 	[ $$channel -eq 0 ] && [ $$top -eq 0 ]
 
-spare-cells-bad:
+# The second case names the drivers and NAND gates of every group but the
+# first as used while they are still tied.
+SPARE_BAD_USED := $(foreach group,$(shell seq 1 29),spare_$(group)_driver spare_$(group)_nand)
+
+spare-cells-bad: spare-reach-bad
 	mkdir -p $(CHECKS_DIR)/spare_cells_bad
 	python3 tests/cases/spare_cells_bad.py $(CHANNEL_RESULTS)/6_final.def $(CHECKS_DIR)/spare_cells_bad/6_final.def
-	! ( $(call spare_check,spare_cells_bad,$(CHECKS_DIR)/spare_cells_bad/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt) ) \
+	! ( $(call spare_check,spare_cells_bad,$(CHECKS_DIR)/spare_cells_bad/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_AIMS_CHANNEL)) ) \
 		| tee $(CHECKS_DIR)/spare_cells_bad/check.log
 	grep -q '^FAIL  .*spare_0_nand at FIXED' $(CHECKS_DIR)/spare_cells_bad/check.log
 	grep -q '^FAIL  .*spare_1_inverter_0 is sg13g2_inv_2' $(CHECKS_DIR)/spare_cells_bad/check.log
 	grep -q '^FAIL  .*spare_2_nor/A on None' $(CHECKS_DIR)/spare_cells_bad/check.log
+	! ( $(call spare_check_used,spare_cells_used_bad,$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_BAD_USED)) ) \
+		| tee $(CHECKS_DIR)/spare_cells_bad/used.log
+	grep -q '^FAIL  .*spare_[0-9]*_nand/A used but still on spare_[0-9]*_low_0' $(CHECKS_DIR)/spare_cells_bad/used.log
+	grep -q '^FAIL  .*: nand: .* cells beyond the aim of 290 um' $(CHECKS_DIR)/spare_cells_bad/used.log
+	grep -q '^FAIL  .*: nor through the driver: .* cells beyond the aim of 1000 um' $(CHECKS_DIR)/spare_cells_bad/used.log
 
 # ---------------------------------------------------------------------------
 # SRAM data outputs
@@ -814,15 +870,32 @@ SRAM_OUTPUTS_BAD   := $(CHECKS_DIR)/sram_outputs_bad
 CHANNEL_SRAM_RULES := --register 'u_tree.g_l0[0].u_sram.u_macro=u_tree.l0_data:0' \
                       --register 'u_tree.g_l0[1].u_sram.u_macro=u_tree.l0_data:64'
 
+# The held outputs escape every repair, so placement alone keeps them
+# within the flow's 50 fF. Their load is read from the max-RC extraction
+# and their slew at the register pin from a timer session at the slow
+# corner. The slew is held to the 0.6 ns that the repairs keep on every
+# signal net, since Liberty gives A_DOUT no limit of its own and its
+# library default is 1.0 ns.
+SRAM_OUTPUT_LOAD_FF := 50
+SRAM_OUTPUT_SLEW_NS := 0.6
+CHANNEL_SPEF_MAX    := $(CHECKS_DIR)/$(CHANNEL)/max.spef
+CHANNEL_SLOW_LIBS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       $(foreach m,$(CHANNEL_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Load and slew of the held outputs with SPEF $(1)
+channel_sram_loads = \
+	--spef $(1) --netlist $(CHANNEL_RESULTS)/6_final.v --sdc $(CHANNEL_SDC) \
+	--timing-liberty $(CHANNEL_SLOW_LIBS) --load-limit $(SRAM_OUTPUT_LOAD_FF) --slew-limit $(SRAM_OUTPUT_SLEW_NS)
+
 # Check of level $(1) in DEF $(2) with LEF $(3), into report $(4), with rules $(5)
 sram_outputs = \
 	python3 scripts/sram_outputs.py --level $(1) --def $(2) --lef $(3) \
 		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --report $(4) $(5)
 
 .PHONY: sram-outputs sram-outputs-bad
-sram-outputs:
+sram-outputs: $(CHANNEL_SPEF_MAX)
 	mkdir -p $(SRAM_OUTPUTS)
-	$(call sram_outputs,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS)/$(CHANNEL).rpt,$(CHANNEL_SRAM_RULES)); \
+	$(call sram_outputs,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS)/$(CHANNEL).rpt,$(CHANNEL_SRAM_RULES) $(call channel_sram_loads,$(CHANNEL_SPEF_MAX))); \
 		channel=$$?; \
 	$(call sram_outputs,$(TOP),$(TOP_RESULTS)/6_final.def,$(CHECK_TOP_LEF),$(SRAM_OUTPUTS)/$(TOP).rpt); top=$$?; \
 	[ $$channel -eq 0 ] && [ $$top -eq 0 ]
@@ -830,16 +903,23 @@ sram-outputs:
 # The cases are small DEFs cut from the routed partition, with every L0
 # output net wired straight to its register. That one must pass. The others
 # swap two registers, add a gate to one net, drop one macro's outputs and
-# put a stray line among the nets, and a last one names no file.
-SRAM_CASES := register_swap logic_load no_outputs unparsed missing
+# put a stray line among the nets, and a last one names no file. The
+# parasitics cases check the routed partition with copies of its SPEF in
+# which one held net has 80 fF, 100 kOhm segments or no parasitics at all.
+SRAM_CASES      := register_swap logic_load no_outputs unparsed missing
+SRAM_SPEF_CASES := load slew unannotated
 
-sram-outputs-bad:
+sram-outputs-bad: $(CHANNEL_SPEF_MAX)
 	rm -rf $(SRAM_OUTPUTS_BAD) && mkdir -p $(SRAM_OUTPUTS_BAD)
-	python3 tests/cases/sram_outputs_cases.py $(CHANNEL_RESULTS)/6_final.def $(SRAM_OUTPUTS_BAD)
+	python3 tests/cases/sram_outputs_cases.py $(CHANNEL_RESULTS)/6_final.def $(SRAM_OUTPUTS_BAD) $(CHANNEL_SPEF_MAX)
 	$(call sram_outputs,$(CHANNEL),$(SRAM_OUTPUTS_BAD)/mended.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS_BAD)/mended.rpt,$(CHANNEL_SRAM_RULES)) \
 		| tee $(SRAM_OUTPUTS_BAD)/mended.log
 	for case in $(SRAM_CASES); do \
 		! $(call sram_outputs,$(CHANNEL),$(SRAM_OUTPUTS_BAD)/$$case.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS_BAD)/$$case.rpt,$(CHANNEL_SRAM_RULES)) \
+			> $(SRAM_OUTPUTS_BAD)/$$case.log || { echo "the $$case case passed"; exit 1; }; \
+	done
+	for case in $(SRAM_SPEF_CASES); do \
+		! $(call sram_outputs,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF),$(SRAM_OUTPUTS_BAD)/$$case.rpt,$(CHANNEL_SRAM_RULES) $(call channel_sram_loads,$(SRAM_OUTPUTS_BAD)/$$case.spef)) \
 			> $(SRAM_OUTPUTS_BAD)/$$case.log || { echo "the $$case case passed"; exit 1; }; \
 	done
 	grep '^FAIL .*g_l0\[1\].* 2 of 64 bits drive other than .*A_DOUT\[6\] \[7\]$$' $(SRAM_OUTPUTS_BAD)/register_swap.log
@@ -847,6 +927,9 @@ sram-outputs-bad:
 	grep '^FAIL .*g_l0\[1\].*: no A_DOUT pin found on any net' $(SRAM_OUTPUTS_BAD)/no_outputs.log
 	grep '^FAIL .* cannot run: .*unparsed line in NETS' $(SRAM_OUTPUTS_BAD)/unparsed.log
 	grep '^FAIL .* cannot run: .*missing.def is missing' $(SRAM_OUTPUTS_BAD)/missing.log
+	grep '^FAIL .*g_l0\[0\].*: 1 of 64 held outputs over $(SRAM_OUTPUT_LOAD_FF) fF .*: A_DOUT\[5\] ' $(SRAM_OUTPUTS_BAD)/load.log
+	grep '^FAIL .*g_l0\[1\].*: 1 of 64 held outputs over $(SRAM_OUTPUT_SLEW_NS) ns .*: A_DOUT\[6\] ' $(SRAM_OUTPUTS_BAD)/slew.log
+	grep '^FAIL .*g_l0\[0\].*: A_DOUT\[9\] net .* cannot be judged: no parasitics' $(SRAM_OUTPUTS_BAD)/unannotated.log
 
 # ---------------------------------------------------------------------------
 # Static drop under the shift load
@@ -862,11 +945,15 @@ TOP_TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
                     $(CHANNEL_VIEWS)/snare_channel_typ.lib
 
+# Final DEF of each level
+FINAL_DEF_$(CHANNEL) = $(CHANNEL_RESULTS)/6_final.def
+FINAL_DEF_$(TOP)     = $(TOP_RESULTS)/6_final.def
+
 # Session of level $(1) with its limit in percent $(2), shift clock $(3),
 # layout files $(4), libraries $(5) and more settings $(6)
 shift_ir_session = \
 	IR_OUT=$(IR_DIR)/$(1) IR_LEVEL=$(1) IR_LIMIT_PCT=$(2) IR_SHIFT_CLOCK=$(3) \
-	IR_LEFS="$(4)" IR_DEF=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.def IR_LIBS="$(5)" \
+	IR_LEFS="$(4)" IR_DEF=$(FINAL_DEF_$(1)) IR_LIBS="$(5)" \
 	IR_SDC="constraints/$(1)_shift.sdc constraints/$(1)_ports.sdc" IR_SPEF=$(CHECKS_DIR)/$(1)/max.spef \
 	$(6) openroad -no_init -no_splash -threads 1 -exit scripts/shift_ir.tcl
 
@@ -968,7 +1055,7 @@ SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare
 
 .PHONY: signoff snare_channel-signoff snare_top-signoff
 signoff:
-	rm -rf $(CHANNEL_BUILD) $(TOP_BUILD) $(SIGNOFF_LOGS)
+	rm -rf $(CHANNEL_BUILD) $(TOP_BUILD) $(ECO_DIR) $(SIGNOFF_LOGS)
 	-$(MAKE) --no-print-directory -k -j1 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 	@passed=0; failed=0; \
 	echo; echo "Sign-off of $$(git describe --always --dirty 2>/dev/null)"; \
@@ -1016,3 +1103,4 @@ runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
 	PICTURE_RESOLUTION=3.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
 include scripts/reports.mk
 include eco/eco.mk
+include tests/eco/eco_bench.mk

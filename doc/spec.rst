@@ -468,25 +468,58 @@ Spares               .                    10
 ==================== ==================== =====
 
 Reach. A spare serves a cell through a wire about as long as the Manhattan
-distance between them, at 0.194 fF/um at the slow RC corner (the platform's
-0.173 fF/um and 12% more). The table below gives the length of wire that
-each kind of spare drives at the slow corner, with an input slew of
-0.17 ns and one load pin, within the library's limits (0.3 pF for every
-drive-1 cell and 2.51 ns of slew) and within the 0.6 ns of slew to which
-the layout's repairs hold every signal net.
+distance between them. The reach of a kind is the length of that wire at
+which the slew at its far end reaches 0.6 ns at the slow corner, on the
+worst output edge over all of the kind's input pins (at Q for the
+flip-flop). The partition's repairs hold every signal net to 0.6 ns. The
+top's repairs keep only the library's limit of 2.51 ns, but the spare nets
+of both levels are held to 0.6 ns. The wire takes the higher resistance
+and the higher capacitance of Metal2 and Metal3 in the platform's RC
+settings, 2.535 ohm/um (Metal2) and 0.183 fF/um (Metal3), with the
+capacitance 12% higher at the slow RC corner (0.205 fF/um). The driving
+spare sees an input slew of 0.17 ns, and the far end carries one load pin
+of 2.77 fF (input A of ``sg13g2_nand2_1``). The spare's output slew is
+read from the library's tables at the whole wire and pin capacitance, and
+the wire's own slew, ln 4 times its Elmore delay, is added root-sum-square.
+``make spare-reach`` derives the reach from the library and fails when an
+aim exceeds it. The table below gives the reach of each kind and the aim
+that it is held to at each level.
 
-========================== ===================== ======================
-Spare                      Limits of the library 0.6 ns slew
-========================== ===================== ======================
-NAND2, falling output      1.41 mm (slew)        315 um
-Inverter or buffer         1.53 mm (capacitance) 475 um
-Drive-4 buffer             .                     1.9 mm
-========================== ===================== ======================
+=========== ==================== ========== ======== ============= ========
+Kind        Cell                 Worst edge Reach    Partition aim Top aim
+=========== ==================== ========== ======== ============= ========
+inverter    ``sg13g2_inv_1``     rising     446 um   440 um        driver
+buffer      ``sg13g2_buf_1``     rising     442 um   440 um        driver
+driver      ``sg13g2_buf_4``     rising     1,122 um 1,000 um      1,000 um
+nand        ``sg13g2_nand2_1``   falling    300 um   290 um        driver
+nor         ``sg13g2_nor2_1``    rising     210 um   driver        driver
+aoi         ``sg13g2_a21oi_1``   rising     203 um   driver        driver
+oai         ``sg13g2_o21ai_1``   rising     169 um   driver        driver
+mux         ``sg13g2_mux2_1``    rising     439 um   430 um        driver
+flop        ``sg13g2_dfrbp_1``   rising     444 um   440 um        driver
+=========== ==================== ========== ======== ============= ========
 
-Every logic cell of a level should therefore lie within 450 um of a group,
-which leaves a margin on the 475 um to which an inverter or buffer keeps the
-repairs' slew. A gate keeps that slew
-to about 300 um and stays within the library's limits to 1.4 mm.
+A gate whose reach is shorter than the spacing of its level's groups
+(216 um by 253 um in the partition) serves a far cell through the drive-4
+buffer of its own group, marked driver in the table. At the top the groups
+stand 445 um apart along the strip, no more than the reach of the best
+drive-1 kind, so every drive-1 kind there serves a far cell through its
+group's drive-4 buffer. The gate's output then runs only within the group to the buffer,
+and the far cell is held to the buffer's aim of 1,000 um. Every other kind
+is held to a round length under its own reach, at which the static timer
+also reads at most 0.6 ns. The timer reads the drive-1 kinds within 1% of
+the estimate but the drive-4 buffer's long wire worse, reaching 0.6 ns at
+about 1,040 um, so the buffer's aim stays under both (Spare cells at both
+levels, section 4). At every aim the load stays far under the library's
+capacitance limits (0.3 pF for a drive-1 cell, 1.2 pF for the drive-4
+buffer).
+
+``make spare-cells`` takes from each level's routed DEF the distance of
+every logic cell to the nearest usable spare of each kind and fails where
+it exceeds the kind's aim. For a kind held to the buffer's aim, the
+distance is taken to the buffer of a group whose spare of that kind and
+buffer are both unused. Spares that a change has taken must have every
+input moved off its tie net, and they are left out of the distances.
 
 Count and places. About 1% of each level's synthesized cells is set aside.
 The groups are placed and fixed at their points before global placement,
@@ -509,9 +542,10 @@ flip-flops, their tie cell and net are kept only once the clock tree is
 built, since the tree builder stops at a kept flip-flop, and their clock
 pins are tied low until then, so they stay off the tree.
 
-Measured reach. ``make spare-cells`` takes the distance of every logic cell
-to the middle of its nearest group from the routed DEF. In the partition
-the largest is 234 um. At the top it is 450.2 um, at one hit-data
-register under the hit-buffer SRAMs, 0.2 um past the aim and within the
-inverter's 475 um; every other cell lies within 450 um. The figures are
-those of the release layouts (Spare cells at both levels, section 2).
+Measured reach. In release 1.2's layouts every logic cell of the
+partition lies within 237 um of a usable spare of each kind, inside every
+aim. At the top the farthest cell, a hit-data register under the hit-buffer
+SRAMs, stands 440.2 um from the nearest inverter, 443.5 um from the nearest
+flip-flop and 444.2 um from the nearest buffer, and every cell of the top
+lies within 448 um of a drive-4 buffer, inside its aim of 1,000 um (Spare
+cells at both levels, section 4).

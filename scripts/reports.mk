@@ -6,6 +6,10 @@
 REPORTS_OUT ?= $(BUILD)/handoff/reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
+# Sign-off run of each level under SIGNOFF_OUT
+SIGNOFF_RUN_$(CHANNEL) ?= $(CHANNEL)
+SIGNOFF_RUN_$(TOP)     ?= $(TOP)
+
 .PHONY: reports reports-bad reports-excerpt ir-report ir-report-bad hold-report hold-report-bad \
         hit-loop hit-loop-bad phase-exceptions phase-exceptions-bad worst-paths flat-exceptions flat-exceptions-bad \
         port-slacks port-slacks-bad
@@ -27,8 +31,8 @@ IR_REPORT := $(REPORTS_OUT)/ir
 ir_summary = \
 	python3 scripts/reports/ir_report.py --out $(3) \
 		$(foreach level,$(CHANNEL) $(TOP),--level $(level) --limits signoff/$(level).limits.toml \
-			--signoff $(1)/$(level) --shift $(2)/$(level) \
-			--def $(BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def)
+			--signoff $(1)/$(SIGNOFF_RUN_$(level)) --shift $(2)/$(level) \
+			--def $(FINAL_DEF_$(level)))
 
 # Shift sessions of both levels, into folder $(1)
 ir_shift_channel = \
@@ -84,7 +88,7 @@ hold_libs_$(TOP)     = $(call flat_cell_libs,$(1)) \
 # Session of level $(1) in mode $(2) at corner $(3), with more settings $(4)
 hold_session = \
 	HOLD_LABEL=$(1)/$(2)/$(3) HOLD_REPORT=$(HOLD_REPORT)/$(1)_$(2)_$(3).rpt \
-	HOLD_LEFS="$(hold_lefs_$(1))" HOLD_DEF=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.def \
+	HOLD_LEFS="$(hold_lefs_$(1))" HOLD_DEF=$(FINAL_DEF_$(1)) \
 	HOLD_LIBS="$(call hold_libs_$(1),$(3))" \
 	HOLD_SDC="constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc" \
 	HOLD_SPEF=$(CHECKS_DIR)/$(1)/$(call flat_rc,$(3)).spef \

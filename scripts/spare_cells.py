@@ -17,11 +17,18 @@ def fail(message):
     sys.exit(1)
 
 
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
 def read_sizes(paths):
     sizes = {}
     for path in paths:
         name = None
-        with open(path) as stream:
+        with open_input(path) as stream:
             for line in stream:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
@@ -32,7 +39,7 @@ def read_sizes(paths):
 
 
 def read_def(path):
-    with open(path) as stream:
+    with open_input(path) as stream:
         text = stream.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
@@ -71,7 +78,7 @@ def read_def(path):
 def read_record(path):
     groups = {}
     spares = {}
-    with open(path) as stream:
+    with open_input(path) as stream:
         for line in stream:
             words = line.split()
             if not words:
@@ -97,7 +104,8 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--label", required=True)
-    parser.add_argument("--reach", type=float, required=True, help="reach of a drive-1 spare in um")
+    parser.add_argument("--aims", nargs="+", required=True, help="KIND=UM, or KIND=KIND for a kind served through another")
+    parser.add_argument("--used", nargs="*", default=[], help="spares taken by a change")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -113,6 +121,10 @@ def main():
     for net, pins in connections.items():
         for inst, pin in pins:
             pins_on[(inst, pin)] = net
+    tie_nets = {net for (_, _, _, _, ties) in spares.values() for net in ties.values()}
+    used = {name for name in args.used if name in spares and not spares[name][0].startswith("sg13g2_tie")}
+    used_faults = [f"used {name} is no spare gate or flip-flop of the record"
+                   for name in sorted(set(args.used) - used)]
     for name, (master, x, y, orient, ties) in sorted(spares.items()):
         if name not in cells:
             faults.append(f"{name} missing")
@@ -123,51 +135,119 @@ def main():
         if status != "FIXED" or (def_x, def_y) != (x, y) or def_orient != DEF_ORIENT.get(orient, orient):
             faults.append(f"{name} at {status} ({def_x} {def_y}) {def_orient}, placed FIXED ({x} {y}) {orient}")
         for pin, net in ties.items():
-            if pins_on.get((name, pin)) != net:
+            if name in used:
+                if pins_on.get((name, pin)) is None:
+                    used_faults.append(f"{name}/{pin} used but unconnected")
+                elif pins_on[(name, pin)] in tie_nets:
+                    used_faults.append(f"{name}/{pin} used but still on {pins_on[(name, pin)]}")
+            elif pins_on.get((name, pin)) != net:
                 faults.append(f"{name}/{pin} on {pins_on.get((name, pin))}, placed on {net}")
     for name in cells:
         if name.startswith("spare_") and name not in spares:
             faults.append(f"{name} not in the record")
-    tie_nets = {net for (_, _, _, _, ties) in spares.values() for net in ties.values()}
+
+    # A tie net whose loads were all taken by a change may be gone.
     for net in sorted(tie_nets):
+        loads = [name for name, (master, _, _, _, ties) in spares.items()
+                 if name not in used and not master.startswith("sg13g2_tie") and net in ties.values()]
         drivers = [inst for inst, pin in connections.get(net, []) if pin == "L_LO"]
-        if len(drivers) != 1:
+        if loads and len(drivers) != 1:
             faults.append(f"{net} driven by {len(drivers)} tie cells")
     usable = sum(1 for master, *_ in spares.values() if not master.startswith("sg13g2_tie"))
     ties = len(spares) - usable
-    for fault in faults:
+    for fault in faults + used_faults:
         lines.append(f"fault {fault}")
 
-    # Distance from each logic cell to the nearest group
+    # Logic cells
     def centre(name):
         master, _, x, y, _ = cells[name]
         width, height = sizes.get(master, (0.0, 0.0))
         return x / dbu + width / 2, y / dbu + height / 2
 
-    group_centres = {}
-    for name in spares:
-        if name in cells:
-            group = int(name.split("_")[1])
-            group_centres.setdefault(group, []).append(centre(name))
-    points = [(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
-              for members in group_centres.values()]
-    worst = (0.0, None, None)
-    beyond = 0
-    counted = 0
+    logic = []
     for name, (master, status, x, y, orient) in cells.items():
         if name.startswith("spare_") or not master.startswith("sg13g2_") or SKIPPED.match(master):
             continue
         if status == "UNPLACED":
             fail(f"{label}: {name} is not placed")
-        cell_x, cell_y = centre(name)
-        distance = min(abs(cell_x - px) + abs(cell_y - py) for px, py in points)
-        counted += 1
-        if distance > args.reach:
-            beyond += 1
-        if distance > worst[0]:
-            worst = (distance, name, (cell_x, cell_y))
-    if counted == 0:
+        logic.append((name, centre(name)))
+    if not logic:
         fail(f"{label}: no logic cell found")
+
+    def farthest(points, limit=float("inf")):
+        worst = (0.0, None, None)
+        beyond = 0
+        for name, (cell_x, cell_y) in logic:
+            distance = min(abs(cell_x - point_x) + abs(cell_y - point_y) for point_x, point_y in points)
+            beyond += distance > limit
+            if distance > worst[0]:
+                worst = (distance, name, (cell_x, cell_y))
+        return worst, beyond
+
+    # Nearest group
+    group_centres = {}
+    for name in spares:
+        if name in cells:
+            group = int(name.split("_")[1])
+            group_centres.setdefault(group, []).append(centre(name))
+    middles = [(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+               for members in group_centres.values()]
+    worst, _ = farthest(middles)
+
+    # Nearest usable spare of each kind
+    # A kind whose aim names another kind serves a far cell through that
+    # kind's spare in its own group, so a group counts only while both are
+    # unused, and the distance is taken to the spare that drives the cell.
+    kinds = {}
+    for name, (master, *_rest) in spares.items():
+        if master.startswith("sg13g2_tie"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_([a-z]+)(?:_\d+)?", name)
+        if not match:
+            fail(f"{label}: spare name {name} without group and kind")
+        kinds.setdefault(match.group(2), {}).setdefault(int(match.group(1)), []).append(name)
+    aims = {}
+    for entry in args.aims:
+        kind, _, aim = entry.partition("=")
+        aims[kind] = aim
+    for kind in sorted(set(kinds) - set(aims)):
+        fail(f"{label}: no aim for the spare kind {kind}")
+    for kind in sorted(set(aims) - set(kinds)):
+        fail(f"{label}: aim for {kind}, which no group holds")
+
+    kind_lines = []
+    kind_info = []
+    kind_faults = []
+    for kind in sorted(kinds):
+        through = aims[kind] if aims[kind] in kinds else None
+        reach_kind = through or kind
+        try:
+            aim = float(aims[reach_kind])
+        except ValueError:
+            fail(f"{label}: aim {kind}={aims[kind]} is neither um nor a kind with an aim in um")
+        points = []
+        for group, names in sorted(kinds[kind].items()):
+            free = [name for name in names if name not in used and name in cells]
+            if not free:
+                continue
+            if through:
+                servers = [name for name in kinds[through].get(group, []) if name not in used and name in cells]
+                points += [centre(name) for name in servers[:1]]
+            else:
+                points += [centre(name) for name in free]
+        if not points:
+            kind_faults.append(f"{kind}: no usable spare left")
+            continue
+        (distance, name, place), beyond = farthest(points, aim)
+        served = f" through the {through}" if through else ""
+        kind_lines.append(f"kind {kind}{served} worst {distance:.1f} um aim {aim:.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
+        kind_info.append(f"INFO  {label}: {kind:<8} {len(points):>3} usable{served:<20} worst {distance:>6.1f} um, "
+                         f"aim {aim:>4.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
+        if distance > aim:
+            kind_faults.append(f"{kind}{served}: {beyond} of {len(logic)} cells beyond the aim of {aim:.0f} um, "
+                               f"worst {name} at {distance:.1f} um")
+    for fault in kind_faults:
+        lines.append(f"fault {fault}")
 
     # Spare flip-flops against the leaf buffers of the largest tree
     leaves = {}
@@ -207,19 +287,30 @@ def main():
     with open(args.report, "w") as stream:
         for group, (x, y) in sorted(groups.items()):
             stream.write(f"group {group} at {x:.2f} {y:.2f} um\n")
-        stream.write("\n".join(lines + flop_lines) + "\n")
+        stream.write("\n".join(kind_lines + lines + flop_lines) + "\n")
 
-    print(f"INFO  {label}: {len(groups)} groups, {usable} spare gates and flip-flops, {ties} tie cells")
+    print(f"INFO  {label}: {len(groups)} groups, {usable} spare gates and flip-flops, {ties} tie cells, {len(used)} used")
     print(f"INFO  {label}: worst distance from a logic cell to its nearest group {worst[0]:.1f} um "
-          f"({worst[1]} at {worst[2][0]:.1f} {worst[2][1]:.1f}); {beyond} of {counted} cells beyond {args.reach:.0f} um")
+          f"({worst[1]} at {worst[2][0]:.1f} {worst[2][1]:.1f}), {len(logic)} logic cells")
+    for line in kind_info:
+        print(line)
     print(f"INFO  {label}: spare flip-flops to the nearest leaf buffer of the {root} tree at most {flop_worst:.1f} um, "
           f"to the nearest with fewer than 8 loads at most {room_worst:.1f} um; the nearest leaves' input nets "
           f"carry at most {feed_worst} loads")
+    for fault in faults[:20] + used_faults[:20] + kind_faults:
+        print(f"FAIL  {label}: {fault}")
+    summary = []
     if faults:
-        for fault in faults[:20]:
-            print(f"FAIL  {label}: {fault}")
-        fail(f"{label}: {len(faults)} spare cells not as placed")
-    print(f"PASS  {label}: {len(spares)} of {len(spares)} spare cells with master, place and tie pins as placed")
+        summary.append(f"{len(faults)} spare cells not as placed")
+    if used_faults:
+        summary.append(f"{len(used_faults)} faults of the used spares")
+    if kind_faults:
+        summary.append(f"{len(kind_faults)} of {len(kinds)} kinds beyond their aims")
+    if summary:
+        fail(f"{label}: {', '.join(summary)}")
+    print(f"PASS  {label}: {len(spares)} of {len(spares)} spare cells with master and place as placed, "
+          f"{len(spares) - len(used)} with tie pins as placed and {len(used)} used off their tie nets, "
+          f"{len(kinds)} kinds within their aims")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,9 @@
 # ============================================================================
 
 import argparse
+import os
 import re
+import subprocess
 import sys
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -131,6 +133,139 @@ def read_def(path):
     return masters, nets, pins_of
 
 
+# Pin capacitance
+# Input capacitance of every pin of the Liberty cells, in fF, the larger of
+# the rise and fall figures where the library gives them.
+def read_pin_capacitance(paths):
+    capacitance = {}
+    for path in paths:
+        text = read_text(path)
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+        if not unit or unit.group(2).lower() not in ("pf", "ff"):
+            raise CannotRun(f"no capacitive_load_unit in pF or fF in {path}")
+        scale = float(unit.group(1)) * (1000.0 if unit.group(2).lower() == "pf" else 1.0)
+        cells = list(re.finditer(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text, re.M))
+        for index, cell in enumerate(cells):
+            end = cells[index + 1].start() if index + 1 < len(cells) else len(text)
+            body = text[cell.end():end]
+            pins = list(re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", body, re.M))
+            for number, pin in enumerate(pins):
+                stop = pins[number + 1].start() if number + 1 < len(pins) else len(body)
+                values = re.findall(r"^\s*(?:rise_|fall_)?capacitance\s*:\s*([\d.eE+-]+)\s*;", body[pin.end():stop], re.M)
+                if values:
+                    capacitance[(cell.group(1), pin.group(1))] = max(map(float, values)) * scale
+    return capacitance
+
+
+# Parasitics
+# Total capacitance of the named nets in a SPEF, in fF. The SPEF's totals
+# hold the wires alone (PIN_CAP NONE).
+def read_spef_totals(path, wanted):
+    scale = None
+    names = {}
+    totals = {}
+    try:
+        stream = open(path)
+    except OSError:
+        raise CannotRun(f"{path} is missing")
+    with stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                unit = re.match(r"\*C_UNIT\s+([\d.]+)\s+(PF|FF)\s*$", line.strip())
+                if not unit:
+                    raise CannotRun(f"{path}: unparsed unit line: {line.strip()}")
+                scale = float(unit.group(1)) * (1000.0 if unit.group(2) == "PF" else 1.0)
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                if len(fields) != 3:
+                    raise CannotRun(f"{path}: unparsed net line: {line.strip()}")
+                net = unescape(names.get(fields[1], fields[1]))
+                if net in wanted:
+                    totals[net] = float(fields[2])
+            elif line.startswith("*") and line[1:2].isdigit():
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+    if scale is None:
+        raise CannotRun(f"{path} has no *C_UNIT line")
+    return {net: total * scale for net, total in totals.items()}
+
+
+# Slew at the loads
+# One timer session at the corner of the libraries given, with the SPEF
+# and the mode's constraints, prints the worst slew of every pin of the
+# named nets.
+STA_TIMEOUT_S = 600
+
+
+def session_slews(args, nets):
+    base = os.path.splitext(args.report)[0]
+    script = f"{base}.sta.tcl"
+    log = f"{base}.sta.log"
+    for path in args.timing_liberty + [args.netlist, args.spef] + args.sdc:
+        if not os.path.isfile(path):
+            raise CannotRun(f"{path} is missing")
+    with open(script, "w") as stream:
+        for library in args.timing_liberty:
+            stream.write(f"read_liberty {{{library}}}\n")
+        stream.write(f"read_verilog {{{args.netlist}}}\nlink_design {args.level}\n")
+        stream.write(f"read_spef {{{args.spef}}}\n")
+        for sdc in args.sdc:
+            stream.write(f"read_sdc {{{sdc}}}\n")
+        stream.write("set_propagated_clock [all_clocks]\n")
+        stream.write("report_parasitic_annotation -report_unannotated\n")
+        escaped = [net.replace("[", "\\[").replace("]", "\\]") for net in nets]
+        stream.write("foreach name {\n" + "".join(f"    {{{net}}}\n" for net in escaped) + "} {\n")
+        stream.write("    set net [get_nets -quiet $name]\n"
+                     "    if {$net eq \"\"} {\n"
+                     "        puts \"slew-net $name none\"\n"
+                     "        continue\n"
+                     "    }\n"
+                     "    foreach pin [get_pins -of_objects $net] {\n"
+                     "        puts \"slew-pin $name [get_full_name $pin] [get_property $pin direction] [get_property $pin slew_max]\"\n"
+                     "    }\n"
+                     "}\n")
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script],
+                             capture_output=True, text=True, timeout=STA_TIMEOUT_S)
+    except FileNotFoundError:
+        raise CannotRun("the timer (sta) is not on PATH")
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"the timer session took over {STA_TIMEOUT_S} s")
+    with open(log, "w") as stream:
+        stream.write(run.stdout + run.stderr)
+    if run.returncode != 0:
+        raise CannotRun(f"the timer session ended with exit {run.returncode}, log {log}")
+
+    slews = {}
+    unannotated = set()
+    listing = False
+    for line in run.stderr.splitlines():
+        if re.match(r"Error\b", line):
+            raise CannotRun(f"the timer reported: {line}")
+    for line in run.stdout.splitlines():
+        if re.match(r"Found \d+ unannotated drivers\.", line):
+            listing = True
+        elif listing and line.startswith(" "):
+            unannotated.add(unescape(line.strip()))
+        elif line.startswith("slew-net "):
+            raise CannotRun(f"net {line.split()[1]} is not in {args.netlist}")
+        elif line.startswith("slew-pin "):
+            fields = line.split()
+            if len(fields) != 5:
+                raise CannotRun(f"unparsed line of the timer: {line}")
+            try:
+                value = float(fields[4])
+            except ValueError:
+                raise CannotRun(f"no slew on {fields[2]} in the timer's line: {line}")
+            slews[(unescape(fields[1]), unescape(fields[2]))] = (fields[3], value)
+        elif re.match(r"Error\b", line):
+            raise CannotRun(f"the timer reported: {line}")
+        else:
+            listing = False
+    return slews, unannotated, log
+
+
 def bit_of(pin):
     found = re.match(r"A_DOUT\[(\d+)\]$", pin)
     return int(found.group(1)) if found else None
@@ -160,6 +295,73 @@ def describe(instance, pin, masters, nets, pins_of, lef_pins, depth=0):
     return [(f"{instance} ({master}) > {text}", end) for text, end in ends] or [(f"{instance} ({master}) > nothing", "none")]
 
 
+# Each held output's load (wire from the SPEF and the pins on it) and the
+# slew at its register pin, against their limits
+def electrical(args, label, kept, masters, nets, pin_capacitance, report):
+    wires = read_spef_totals(args.spef, {net for _, _, net in kept})
+    slews, unannotated, log = session_slews(args, sorted({net for _, _, net in kept}))
+
+    measured = {}
+    failures = 0
+    for sram, bit, net in kept:
+        driver = (sram, f"A_DOUT[{bit}]")
+        problems = []
+        if net not in wires:
+            problems.append(f"no parasitics in {args.spef}")
+        if f"{sram}/A_DOUT[{bit}]" in unannotated:
+            problems.append("the timer read no parasitics for it")
+        pins = 0.0
+        for instance, pin in nets[net]:
+            if (instance, pin) == driver:
+                continue
+            value = pin_capacitance.get((masters.get(instance, "?"), pin))
+            if value is None:
+                problems.append(f"no Liberty capacitance of {masters.get(instance, '?')} {pin}")
+            else:
+                pins += value
+        loads = loads_of(net, driver, nets, masters)
+        load_slews = [slews.get((net, f"{instance}/{pin}")) for instance, pin in loads]
+        if not loads or None in load_slews:
+            problems.append("no slew from the timer at its load")
+        if problems:
+            print(f"FAIL  {label} {sram}: A_DOUT[{bit}] net {net} cannot be judged: {'; '.join(problems)}")
+            failures += 1
+            continue
+        (_, worst), (instance, pin) = max(zip(load_slews, loads), key=lambda pair: pair[0][1])
+        measured.setdefault(sram, []).append((bit, net, wires[net], wires[net] + pins, worst, f"{instance} {pin}"))
+
+    report.write(f"Load at the max RC corner ({args.spef}) against {args.load_limit:g} fF and slew at the "
+                 f"register pin at the slow corner against {args.slew_limit:g} ns (timer log {log})\n\n")
+    for sram, rows in measured.items():
+        report.write(f"{sram}\n")
+        report.write(f"  {'bit':<12} {'net':<24} {'wire fF':>8} {'load fF':>8} {'slew ns':>8}  register pin\n")
+        for bit, net, wire, load, slew, pin in rows:
+            report.write(f"  {f'A_DOUT[{bit}]':<12} {net:<24} {wire:8.2f} {load:8.2f} {slew:8.3f}  {pin}\n")
+        report.write("\n")
+
+        heaviest = max(rows, key=lambda row: row[3])
+        slowest = max(rows, key=lambda row: row[4])
+        over_load = [row for row in rows if row[3] > args.load_limit]
+        over_slew = [row for row in rows if row[4] > args.slew_limit]
+        if over_load:
+            shown = " ".join(f"[{row[0]}] {row[3]:.1f} fF" for row in over_load[:8]) + (" ..." if len(over_load) > 8 else "")
+            print(f"FAIL  {label} {sram}: {len(over_load)} of {len(rows)} held outputs over {args.load_limit:g} fF "
+                  f"of load at max RC: A_DOUT{shown}")
+            failures += 1
+        else:
+            print(f"PASS  {label} {sram}: load at most {heaviest[3]:.2f} fF on A_DOUT[{heaviest[0]}] "
+                  f"(wire {heaviest[2]:.2f} fF at max RC), limit {args.load_limit:g} fF")
+        if over_slew:
+            shown = " ".join(f"[{row[0]}] {row[4]:.3f} ns" for row in over_slew[:8]) + (" ..." if len(over_slew) > 8 else "")
+            print(f"FAIL  {label} {sram}: {len(over_slew)} of {len(rows)} held outputs over {args.slew_limit:g} ns "
+                  f"of slew at the register pin: A_DOUT{shown}")
+            failures += 1
+        else:
+            print(f"PASS  {label} {sram}: slew at most {slowest[4]:.3f} ns at {slowest[5]} (A_DOUT[{slowest[0]}]), "
+                  f"slow corner, limit {args.slew_limit:g} ns")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Loads of every SRAM data output in a routed DEF")
     parser.add_argument("--level", required=True)
@@ -170,12 +372,22 @@ def main():
     parser.add_argument("--register", action="append", default=[], metavar="INSTANCE=BUS:OFFSET",
                         help="an SRAM whose bit n must drive the D pin of register BUS[OFFSET+n] alone")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spef", help="max-RC SPEF, for the load and slew of the held outputs")
+    parser.add_argument("--netlist", help="netlist of the DEF, for the timer")
+    parser.add_argument("--sdc", nargs="+", default=[], help="constraints of the mode that the timer reads")
+    parser.add_argument("--timing-liberty", nargs="+", default=[], help="Liberty of the cells and macros at the slow corner")
+    parser.add_argument("--load-limit", type=float, default=50.0, help="fF on each held output")
+    parser.add_argument("--slew-limit", type=float, default=0.6, help="ns at each held output's register pin")
     args = parser.parse_args()
     label = f"sram-outputs/{args.level}"
+    if args.spef and not (args.netlist and args.sdc and args.timing_liberty):
+        print(f"FAIL  {label} cannot run: --spef needs --netlist, --sdc and --timing-liberty")
+        return 1
 
     try:
         lef_pins = read_lef_pins(args.lef)
         registers = read_registers(args.liberty)
+        pin_capacitance = read_pin_capacitance(args.liberty)
         masters, nets, pins_of = read_def(args.def_file)
     except CannotRun as reason:
         print(f"FAIL  {label} cannot run: {reason}")
@@ -199,6 +411,7 @@ def main():
         print(f"FAIL  {label} {name}: no such SRAM instance in {args.def_file}")
         failures += 1
 
+    kept = []
     report = open(args.report, "w")
     report.write(f"SRAM data outputs of {args.level}, {args.def_file}\n\n")
     for sram in srams:
@@ -228,6 +441,8 @@ def main():
                 report.write(f"    > {text}\n")
 
             if rule:
+                if net:
+                    kept.append((sram, bit, net))
                 bus, offset = rule
                 target = f"{bus}[{offset + bit}]"
                 direct = (len(loads) == 1 and loads[0][1] == "D"
@@ -267,6 +482,17 @@ def main():
             failures += 1
         elif not missing:
             print(f"PASS  {label} {sram}: {len(connected)} bits each drive {bus}[{offset}+n] D alone")
+
+    # Load and slew of the held outputs
+    if kept and not args.spef:
+        print(f"INFO  {label}: load and slew of the held outputs not checked, no SPEF given")
+    elif kept:
+        try:
+            failures += electrical(args, label, kept, masters, nets, pin_capacitance, report)
+        except CannotRun as reason:
+            print(f"FAIL  {label} cannot run: {reason}")
+            report.close()
+            return 1
     report.close()
 
     print(f"{label}: {failures} failed, report {args.report}")

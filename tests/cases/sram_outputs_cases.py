@@ -8,6 +8,7 @@ import re
 import sys
 
 source, folder = sys.argv[1:3]
+spef = sys.argv[3] if len(sys.argv) > 3 else None
 text = open(source).read()
 
 header = re.match(r"(.*?^UNITS DISTANCE MICRONS \d+ ;\n)", text, re.S | re.M)
@@ -62,3 +63,49 @@ write("register_swap", target={70: 71, 71: 70})
 write("logic_load", extra=("sram_case_nand", "sg13g2_nand2_1", (0, 5)))
 write("no_outputs", skip_outputs=1)
 write("unparsed", stray="    ROUTED Metal2 ( 0 0 ) ( 10 * )")
+
+
+# Parasitics cases
+# Copies of the max-RC SPEF, each with one held output net changed: its
+# capacitance raised to 80 fF, each of its resistors set to 100 kOhm as a
+# broken via would leave it, or its parasitics left out.
+if spef:
+    parasitics = open(spef).read()
+    ids = {name.replace("\\", ""): key for key, name in
+           re.findall(r"^(\*\d+)\s+(\S+)$", parasitics.split("*PORTS")[0].split("*D_NET")[0], re.M)}
+
+    def block_of(half, bit):
+        net = output_nets[(half, bit)].replace("\\", "")
+        found = re.search(rf"^\*D_NET {re.escape(ids.get(net, net))} \S+\n.*?^\*END\n", parasitics, re.S | re.M)
+        if not found:
+            sys.exit(f"{spef}: no parasitics of net {net}")
+        return found
+
+    def write_spef(name, found, block):
+        with open(f"{folder}/{name}.spef", "w") as stream:
+            stream.write(parasitics[:found.start()] + block + parasitics[found.end():])
+        print(f"{folder}/{name}.spef")
+
+    def scaled(block, section, value):
+        lines = []
+        current = None
+        for line in block.splitlines():
+            if re.match(r"\*[A-Z]", line):
+                current = line.split()[0]
+            elif current == f"*{section}" and line.strip():
+                fields = line.split()
+                line = " ".join(fields[:-1] + [value(float(fields[-1]))])
+            lines.append(line)
+        return "\n".join(lines) + "\n"
+
+    found = block_of(0, 5)
+    total = float(found.group(0).split()[2])
+    factor = 0.080 / total
+    block = re.sub(r"^(\*D_NET \S+) \S+", rf"\g<1> 0.080", found.group(0), count=1, flags=re.M)
+    write_spef("load", found, scaled(block, "CAP", lambda value: f"{value * factor:.6g}"))
+
+    found = block_of(1, 6)
+    write_spef("slew", found, scaled(found.group(0), "RES", lambda value: "100000"))
+
+    found = block_of(0, 9)
+    write_spef("unannotated", found, "")
