@@ -237,23 +237,27 @@ does.
 11 Open items
 =============
 
-The items below stay open at hand-off. ``signoff/pending`` and the
-README's status list them too.
+The items below stay open at hand-off, and the README's status lists them
+too. ``signoff/pending`` is not this list: it holds the rows that the
+sign-off command and the flow gate read, and one row of the project's own
+for the global-route overflow below.
 
 - The top's DRC ran the kit's main rules only, as a release does above
   10,000 cells; the partition's ran the extra rules as well. Density was
   not checked at either level: the GDS carries no metal fill.
 - The partition's input ``fetch_ret_tag[2]`` is read by nothing, because
   four reads per scanner keep that bit at 0. The top drives it.
-- The partition's global route ends with 2 tracks of overflow on two
-  Metal2 edges at the corners of its lower L1 SRAM, against the derated
-  capacity and with free tracks on both. Detailed routing ends with no
-  violation.
+- The partition's global route ends with 2 tracks of overflow against
+  the derated capacity, on one Metal2 and one Metal3 edge at the corners
+  of its lower L1 SRAM, and the repairs' reroutes leave 3 tracks on three
+  edges, all with free tracks. Detailed routing ends with no violation
+  (runs/spare_cells.rst, section 3).
 - No metal-only change was tried on the spare cells.
 - The copies' ``stat_length`` outputs, 19 pins each, are left open at the
   top, as are the outputs of the spare cells.
-- The tightest flat path in hold is +0.015 ns at the fast corner, in
-  every mode (runs/flat_timing.rst, section 9).
+- The tightest flat path in hold is +0.029 ns at the fast corner in
+  every mode, as ``make flat-timing`` read it in the release 1.2 recording
+  run (runs/flat_timing.rst, section 11).
 - The partition accepts an arm or a release on ``cmd_*`` while it is
   searching and before ``stat_done``. The builder then starts the new
   record while the walkers still read, and an L0 write can meet a tree read

@@ -177,10 +177,47 @@ modes runs from the east input ``hit_ready`` to the command registers
 slack at sign-off. The path crosses the strip twice: from the port's input
 buffer at x = 2,656 um west to a drive-1 NAND2 at x = 1,105 um, which then
 drives about 500 um of wire back east and takes 1.15 ns. It stands above
-the repairs' margin of 0.30 ns, so the repairs leave it. Its cause in
-placement was not traced further; the commits between a932619 and a2e8565
-changed the top's spare groups and the floorplan's port room at the north
-gap (runs/spare_cells.rst).
+the repairs' margin of 0.30 ns, so the repairs leave it.
+
+The cause is where the command logic was placed. In the RTL the hit
+merger's ``eos_sent`` is combinational from ``hit_ready``, and the
+control's ``ending`` (``eos_sent`` while ``search_active``) selects the
+next operation of every copy's command register. In the routed netlist
+that logic stands in the strip at x = 1,080 to 1,140 um, west of the die's
+middle and beside the west copies, together with ``search_active`` and the
+command registers of copies 0 and 2. The two operation bits of copy 3
+(``chan_cmd_op[6]`` and ``[7]``) stand east of the middle, at x = 1,599
+and 1,629 um. Their branch leaves the west cluster through one drive-1
+NAND2, ``_07979_``, whose output net has two loads, the NAND2s ``_07980_``
+and ``_07981_`` in front of the two registers, and 582 um of routed wire
+(465 um of it on Metal5). The gate feeds no other copy's register. From
+``hit_ready``, copy 1's operation bits read +0.799 and +1.063 ns, copy 3's
+valid bit +0.776 ns, and the registers of copies 0 and 2 +0.897 ns or
+more.
+
+The table below gives the path's stages, without the inverters between
+them, from the routed DEF of the release build and from one session of the
+open timer on it, with the project's own max-RC extraction
+(``scripts/extract_rc.tcl``), the capture constraints and the partition's
+slow view. That session reads the path at +0.393 ns, as sign-off does. It
+was run outside the make targets.
+
+================ ================= ============== ========= ========= ==========
+Cell             Kind, drive       Place x, y um  Load fF   Slew ns   Delay ns
+================ ================= ============== ========= ========= ==========
+``input1773``    port buffer, 8    2,656, 1,489   145       0.134     0.176
+``remap7245``    inverter, 8       1,882, 1,425   139       0.144     0.132
+``_07381_``      NAND4, 1          1,421, 1,486   6         0.210     0.217
+``_07387_``      OR4, 1            1,117, 1,448   11        0.104     0.312
+``rebuffer3387`` inverter, 1       1,109, 1,448   15        0.113     0.137
+``_07979_``      NAND2, 1          1,105, 1,433   151       1.397     1.148
+``_07980_``      NAND2, 1          1,603, 1,357   10        0.289     0.371
+================ ================= ============== ========= ========= ==========
+
+The NAND2 takes 1.15 ns of the path's 3.07 ns from the port, and the
+1.40 ns edge that it leaves costs the next NAND2 0.37 ns. The RTL stays
+frozen in release 1.2, so the path was not changed.
+
 4 Results
 =========
 

@@ -28,6 +28,24 @@ or the Liberty file is missing, when a line of the DEF's components or nets
 is not understood, when no SRAM is found, and when an SRAM has no
 ``A_DOUT`` pin on any net.
 
+The held outputs escape every repair, so placement alone keeps them within
+the 50 fF to which the flow holds ``A_DOUT`` (the macro's Liberty allows
+64 fF). The check therefore also reads each held net's wire capacitance
+from the max-RC SPEF of the project's own extraction
+(``build/checks/snare_channel/max.spef``), adds the Liberty capacitance of
+the pins on the net, and takes the slew at the register pin from one
+session of the open timer at the slow corner, with that SPEF and the
+functional constraints. Section 6.3 of the design specification names no
+slew limit for these outputs, and the SRAM's Liberty gives ``A_DOUT`` no
+``max_transition`` of its own (the library default is 1.0 ns), so the
+slew is held to the 0.6 ns to which the layout's repairs hold every signal
+net. A held output fails over either limit, and also when the SPEF or the
+timer has no parasitics for its net. The check cannot run, and fails, when
+the SPEF, the netlist, a constraint file or a Liberty file is missing,
+when the timer is not found, reports an error or takes over 600 s, and
+when a line of its output is not understood. The per-bit figures go to the
+same report, and the timer's script and log beside it.
+
 2 Results
 =========
 
@@ -131,11 +149,107 @@ case passes, and each of the others fails on its own line::
 
 The failing cases swap the registers of two bits, add a NAND2 on one net,
 drop the outputs of one macro, put a stray routing line among the nets and
-name no file.
+name no file. The cut DEFs carry no parasitics, so these cases run without
+a SPEF, and each says so::
 
-5 Not checked
+    INFO  sram-outputs/snare_channel: load and slew of the held outputs not checked, no SPEF given
+
+Three more cases check the routed partition with copies of its max-RC
+SPEF, in each of which one held net is changed. The capacitance of bit 5
+of macro 0 is raised to 80 fF, each resistor of bit 6 of macro 1 is set to
+100 kOhm, as a broken via would leave it, and the parasitics of bit 9 of
+macro 0 are left out. Each fails on its own line::
+
+    FAIL  sram-outputs/snare_channel u_tree.g_l0[0].u_sram.u_macro: 1 of 64 held outputs over 50 fF of load at max RC: A_DOUT[5] 82.6 fF
+    FAIL  sram-outputs/snare_channel u_tree.g_l0[1].u_sram.u_macro: 1 of 64 held outputs over 0.6 ns of slew at the register pin: A_DOUT[6] 0.859 ns
+    FAIL  sram-outputs/snare_channel u_tree.g_l0[0].u_sram.u_macro: A_DOUT[9] net _00020_ cannot be judged: no parasitics in build/checks/sram_outputs_bad/unannotated.spef; the timer read no parasitics for it
+
+5 Layout of commit 65d0288
+==========================
+
+Commit 65d0288 kept the 128 held nets from every repair from the
+floorplan on, while the placer still placed their registers. That layout
+failed sign-off's electrical check, and no record was made of it. The
+partition was built again from that commit in a scratch worktree, with a
+build folder of its own, by ``make snare_channel snare_channel-finish``
+(4 threads), and the check was run from that worktree::
+
+    signoff run signoff/snare_channel.toml --only electrical --out <scratch>/so65
+
+It failed on capacitance in every mode at every corner, on outputs of
+macro 1 alone, and passed slew, fanout and the port buffers::
+
+    FAIL  electrical   19 of 28 items passed, 106 s
+            fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_tree.g_l0[1].u_sram.u_macro/A_DOUT[28] 122.8 fF (at most 64), u_tree.g_l0[1].u_sram.u_macro/A_DOUT[26] 75.42 fF (at most 64)
+            fail capacitance/func/typ_1p20V_25C: 4 pins over; worst u_tree.g_l0[1].u_sram.u_macro/A_DOUT[28] 110.1 fF (at most 64), u_tree.g_l0[1].u_sram.u_macro/A_DOUT[26] 67.8 fF (at most 64)
+            fail capacitance/func/fast_1p32V_m40C: 1 pins over; worst u_tree.g_l0[1].u_sram.u_macro/A_DOUT[28] 97.47 fF (at most 64)
+    SIGNOFF FAIL snare_channel (not signed off): 0 passed; failed: electrical; ...
+
+The shift and capture modes read the same. The slow corner's report
+(``timing/func/slow_1p08V_125C/max_capacitance.rpt``) lists the eight
+pins::
+
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[28]   64.000000  122.846016  -58.846016 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[26]   64.000000   75.423645  -11.423649 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[25]   64.000000   74.557449  -10.557452 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[21]   64.000000   72.402092   -8.402093 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[37]   64.000000   71.635124   -7.635128 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[38]   64.000000   71.293739   -7.293740 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[39]   64.000000   66.500610   -2.500611 (VIOLATED)
+    u_tree.g_l0[1].u_sram.u_macro/A_DOUT[22]   64.000000   66.217216   -2.217214 (VIOLATED)
+
+Once the nets were kept, nothing could buffer a long one, and the placer
+had left the registers up to 477 um from their pins (219 um on average,
+Manhattan from the middle of the ``A_DOUT`` pin to the middle of the D
+pin, measured on the routed DEF in a scratch session of OpenROAD). Commit
+4514c9b then placed and fixed each register beside its output before
+global placement (design specification, section 6.3), and sign-off's
+electrical check passed again. The extended ``sram-outputs`` of this tree,
+run on the rebuilt layout of 65d0288 with the project's extraction of its
+DEF, reads the same loads as sign-off on the eight pins (122.85 fF on
+``A_DOUT[28]``) and fails on 23 nets over 50 fF. The table below compares
+that layout with the release 1.2 build.
+
+===================================== ============== ==============
+Figure                                65d0288        Release 1.2
+===================================== ============== ==============
+Pin to register, mean (um)            218.7          19.2
+Pin to register, largest (um)         477.0          21.6
+Largest load at max RC (fF)           122.85         7.56
+Held nets over 50 fF                  23 of 128      0
+Largest slew at the register (ns)     0.321          0.055
+Sign-off electrical                   FAIL           PASS
+===================================== ============== ==============
+
+The worktree was removed after the run. Its build folder was kept outside
+the repository.
+
+6 Release 1.2
 =============
 
-The check reads connections only and times nothing. The L1 and hit-buffer
-macros are listed and not held. ``sram-outputs`` is not part of ``make
-checks`` or ``make signoff``, because it fails on these layouts.
+``make sram-outputs sram-outputs-bad`` on the release 1.2 build passed. The
+part of ``make sram-outputs`` that judges the held outputs printed::
+
+    PASS  sram-outputs/snare_channel u_tree.g_l0[0].u_sram.u_macro: 64 bits each drive u_tree.l0_data[0+n] D alone
+    PASS  sram-outputs/snare_channel u_tree.g_l0[1].u_sram.u_macro: 64 bits each drive u_tree.l0_data[64+n] D alone
+    PASS  sram-outputs/snare_channel u_tree.g_l0[0].u_sram.u_macro: load at most 7.56 fF on A_DOUT[29] (wire 4.93 fF at max RC), limit 50 fF
+    PASS  sram-outputs/snare_channel u_tree.g_l0[0].u_sram.u_macro: slew at most 0.055 ns at u_tree.l0_data[29]$_DFF_P_ D (A_DOUT[29]), slow corner, limit 0.6 ns
+    PASS  sram-outputs/snare_channel u_tree.g_l0[1].u_sram.u_macro: load at most 7.25 fF on A_DOUT[21] (wire 4.62 fF at max RC), limit 50 fF
+    PASS  sram-outputs/snare_channel u_tree.g_l0[1].u_sram.u_macro: slew at most 0.055 ns at u_tree.l0_data[85]$_DFF_P_ D (A_DOUT[21]), slow corner, limit 0.6 ns
+    sram-outputs/snare_channel: 0 failed, report build/checks/sram_outputs/snare_channel.rpt
+
+The worst held net is ``A_DOUT[29]`` of macro 0 (net ``_00040_``), with
+4.93 fF of wire and 7.56 fF of load against 50 fF, and 0.055 ns of slew at
+its register against 0.6 ns. The timer's own report of that net reads
+7.49 to 7.56 fF in all.
+
+7 Not checked
+=============
+
+The check times the held outputs at the slow corner in the functional
+mode only. The L1 and hit-buffer macros are listed and not held, and
+their outputs' load and slew are left to sign-off's electrical check.
+``sram-outputs`` is a part of ``make checks`` and of ``make signoff``
+(``SIGNOFF_CHECKS`` in the Makefile). ``make signoff`` was not run with
+the extended check, and the layout of 65d0288 was judged by the electrical
+check alone, not by a whole sign-off run.

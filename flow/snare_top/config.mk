@@ -102,9 +102,10 @@ export PLACE_DENSITY = 0.35
 export SCAN_SKIP_INSTANCES   = u_core_reset.* u_ring_reset.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place.tcl
 
-# Spare cells for metal-only changes: 7 groups of 10 gates and
-# flip-flops, placed ahead of the logic, 6 on a row along the strip's
-# middle and one at the east ports, 1.1% of the top's synthesized cells.
+# Spare cells for metal-only changes: 8 groups of nine gates and a
+# flip-flop, placed ahead of the logic, 6 on a row along the strip's
+# middle, one at the east ports and one at the north ports. The 80 spares
+# are 1.3% of the top's synthesized cells.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/spare_cells.tcl
 export SPARE_COLUMNS = 6
 export SPARE_ROWS    = 1

@@ -88,7 +88,7 @@ come from the make targets named, on the same layouts.
 | Partition utilization, routed | 62% (project band 61 to 63%) | 61.5% | | `make area-shares` |
 | Hold cells | 2% of cell area | 0.05% (38 cells) | 0.60% (165 cells) | `make area-shares` (runs/spare_cells.rst, section 3) |
 | Spare cells, tie cells apart | about 1% of cells | 300 in 30 groups (1.00%); every cell within 234 um of a group | 80 in 8 groups (1.30%); one cell at 450.2 um, the rest within 450 um | `make spare-cells` (runs/spare_cells.rst) |
-| Global-route overflow before detailed routing | 0 | 2 tracks on 1 Metal2 and 1 Metal3 edge, with free tracks | 0 | flow logs, `5_1_grt.log` |
+| Global-route overflow before detailed routing | 0 | 2 tracks on one Metal2 and one Metal3 edge where global routing ends, 3 tracks on three edges after its repairs, all with free tracks | 0 | flow logs, `5_1_grt.log` (runs/spare_cells.rst, section 3) |
 | Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
 | Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off `coverage` |
@@ -138,10 +138,11 @@ that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
   and passed them; its release run left them out, as the command does for
   a release of over 10,000 cells. Density was not checked: the GDS of
   either level carries no metal fill.
-- The partition's global route ends with 2 tracks of overflow, on one
-  Metal2 and one Metal3 edge at the corners of the lower L1 SRAM, against
-  the derated capacity, with free tracks on both; detailed routing ends
-  with no violation (runs/spare_cells.rst, section 3).
+- The partition's global route ends with 2 tracks of overflow against
+  the derated capacity, on one Metal2 and one Metal3 edge at the corners
+  of the lower L1 SRAM, and the repairs' reroutes leave 3 tracks on three
+  edges, all with free tracks. Detailed routing ends with no violation.
+  `signoff/pending` lists the miss (runs/spare_cells.rst, section 3).
 - One logic cell of the top, a hit-data register under the hit-buffer
   SRAMs, stands 450.2 um from its nearest spare group, against the 450 um
   aim and within the 475 um reach of the design specification, section
@@ -156,10 +157,14 @@ that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
 - The partition's input `fetch_ret_tag[2]` is read by nothing, because four
   reads per scanner keep that bit at 0; the flow gate lists it in
   `signoff/pending`.
-- The top's worst setup path, from the east input `hit_ready` to the
-  command registers, runs through a drive-1 NAND2 on about 500 um of wire
-  (+0.393 ns at sign-off); its cause in placement was not traced
-  (runs/snare_top_rc_corners.rst, section 3).
+- The top's worst setup path, from the east input `hit_ready` to copy 3's
+  command register `u_command.u_control.chan_cmd_op[6]`, is +0.393 ns at
+  sign-off. The hit merger's `eos_sent` is combinational from `hit_ready`
+  and feeds the control's `ending`, whose logic is placed in the strip
+  beside the west copies. Copy 3's branch leaves it through one drive-1
+  NAND2 (`_07979_`), which drives 582 um of wire east to that register's
+  two bits and takes 1.15 ns. The RTL is frozen, so the path stays as it
+  is (runs/snare_top_rc_corners.rst, section 3).
 
 RTL freeze is declared at commit 48e3893. From it on, an RTL change needs
 a reason from a report, a review finding or a failing test, recorded in
