@@ -615,9 +615,13 @@ Port                     Dir   Width Function
 ``cfg_*`` are held by the top from the search command until the channel
 leaves SEARCHING. An arm or a release reaches a searching channel only once
 ``stat_done`` is high, because the top ends a search only when every enabled
-channel has finished or aborted. The channel does not guard against an
-earlier one, which would let the builder write the tree while the walkers
-still read it. ``hit_watermark`` is a lower bound of the index of every hit
+channel has finished or aborted. Up to release 1.2 the channel does not
+guard against an earlier one, which would let the builder write the tree
+while the walkers still read it. From release 1.3 the channel ignores an arm
+and a release while a search runs (SEARCHING with ``stat_done`` low), as it
+ignores a search outside READY and an abort outside SEARCHING. An arm or a
+release in a cycle with ``stat_done`` high is taken as before, and every
+other outcome is unchanged. ``hit_watermark`` is a lower bound of the index of every hit
 that the channel will present after the current one. When ``hit_valid`` is high
 ``hit_index`` is at most every later hit's index. Every ``hit_*`` output comes
 straight from a register, and ``hit_ready`` only selects the head of a two-entry

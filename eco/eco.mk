@@ -125,3 +125,76 @@ $(TOP_ECO_DONE): | $(TOP_FINAL_DONE) $(CHANNEL_ECO_VIEWS_DONE)
 	CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) $(call run_flow,$(TOP),do-gds FLOW_VARIANT=eco)
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 	rm -f $(TOP_STAMPS)/eco.* && touch $@
+
+# Hand-off views of the top with the changed partition
+# Each corner reads the partition's release 1.3 view of that corner.
+TOP_ECO_VIEWS      := $(TOP_BUILD)/views_eco
+TOP_ECO_VIEWS_RC   := $(TOP_BUILD)/views_eco_rc
+TOP_ECO_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl scripts/extract_rc.tcl flow/common/rc_corners.mk,$(TOP_ECO_KEY))
+TOP_ECO_VIEWS_DONE := $(TOP_STAMPS)/eco_views.$(TOP_ECO_VIEWS_KEY)
+
+.PHONY: snare_top-eco-views
+snare_top-eco-views: $(TOP_ECO_VIEWS_DONE)
+
+$(TOP_ECO_VIEWS_DONE): | $(TOP_ECO_DONE)
+	rm -rf $(TOP_ECO_VIEWS) && mkdir -p $(TOP_ECO_VIEWS) $(TOP_ECO_VIEWS_RC)
+	grep -hv '^set_driving_cell' $(TOP_SDC) > $(TOP_ECO_RESULTS)/views.sdc
+	$(call check_extract,$(TOP_ECO_VIEWS_RC)/max.spef,$(TOP_ECO_RESULTS)/6_final.def,$(CHECK_TOP_LEF))
+	for corner in fast typ slow; do \
+		case $$corner in fast) rc=min;; slow) rc=max;; *) rc=typ;; esac; \
+		TOP_VIEWS=$(abspath $(TOP_ECO_VIEWS)) VIEWS_STAGE=6_final CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) \
+		VIEWS_SPEF=$(abspath $(TOP_ECO_VIEWS_RC))/$$rc.spef \
+		$(call run_flow,$(TOP),run RUN_SCRIPT=$(abspath flow/$(TOP)/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner FLOW_VARIANT=eco) \
+		|| exit 1; \
+	done
+	rm -f $(TOP_STAMPS)/eco_views.* && touch $@
+
+# ---------------------------------------------------------------------------
+# Checks and hand-off of the changed design
+# ---------------------------------------------------------------------------
+# The project's own checks and the hand-off run in a make of their own on
+# the changed partition, its views and the top merged with it, with their
+# outputs in folders of their own beside release 1.2's.
+ECO_SETTINGS = CHANNEL_RESULTS=$(CHANNEL_ECO_RESULTS) CHANNEL_VIEWS=$(CHANNEL_ECO_VIEWS) \
+               TOP_RESULTS=$(TOP_ECO_RESULTS) TOP_VIEWS=$(TOP_ECO_VIEWS) \
+               CHANNEL_RTL="$(ECO_CHANNEL_RTL)" TOP_RTL="$(ECO_TOP_RTL)" CHANNEL_NETLIST=$(ECO_SYNTH_NETLIST) \
+               CHECKS_DIR=$(BUILD)/checks_eco TEST_WORK=$(BUILD)/tests_eco \
+               HANDOFF=$(BUILD)/handoff_eco HANDOFF_STAGES= REPORTS_OUT=$(BUILD)/handoff_eco/reports \
+               SIGNOFF_RUN_$(CHANNEL)=$(CHANNEL)_eco SIGNOFF_RUN_$(TOP)=$(TOP)_eco
+
+eco_make = $(MAKE) --no-print-directory $(ECO_SETTINGS)
+
+.PHONY: eco-stages eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+        eco-area-shares eco-sram-outputs handoff-eco
+eco-stages: $(CHANNEL_ECO_VIEWS_DONE) $(TOP_ECO_VIEWS_DONE) $(ECO_SYNTH_DONE)
+
+eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir eco-area-shares eco-sram-outputs: eco-%: eco-stages eco-rtl
+	$(eco_make) $*
+
+handoff-eco: eco-stages eco-rtl
+	$(eco_make) handoff
+
+# The spares that the change took are read from its record. They must be
+# off their tie nets, and the rest must still reach every cell.
+.PHONY: eco-spare-cells
+eco-spare-cells: eco-stages
+	used=$$(awk '$$1 == "spare" {print $$2}' $(CHANNEL_ECO_RECORD)); \
+	[ -n "$$used" ] || { echo "FAIL  no spare named in $(CHANNEL_ECO_RECORD)"; exit 1; }; \
+	$(call spare_check_used,$(CHANNEL)_eco,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$$used)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# make signoff runs the change after release 1.2: its stages, the command on
+# the changed partition and then on the top with it, and the project's own
+# checks on the changed design.
+ECO_CHECKS := eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+              eco-area-shares eco-sram-outputs eco-spare-cells
+
+SIGNOFF_PARTS += eco-stages snare_channel_eco-signoff snare_top_eco-signoff $(ECO_CHECKS)
+
+.PHONY: snare_channel_eco-signoff snare_top_eco-signoff
+snare_channel_eco-signoff snare_top_eco-signoff: %-signoff: eco-rtl
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_LOGS)/$*-signoff.verdict
+	tail -n 1 $(SIGNOFF_LOGS)/$*-signoff.verdict | grep -q '^SIGNOFF PASS'

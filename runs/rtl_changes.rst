@@ -58,3 +58,22 @@ netlist equal, line for line, to that of the release layout. The bench's
 runs pass with it in the simulator and in sign-off's Verilator build, and
 ``make command-order-bad``, which sends an arm in place of the abort to the
 searching channels, fails on it (Surviving mutants, section 9.3).
+
+4 Command guard in the partition (release 1.3)
+==============================================
+
+Interface Specification, section 9, left the partition open to an arm or a
+release that reaches it during a search: the arm restarts the builder,
+which then writes the tree that the walkers still read, and the release
+returns the channel to READY while its search still runs.
+Only the top's command order kept such a command away, and survivor 8 of
+the partition's mutants (Surviving mutants, section 6.2) could be proved
+only under that order. From release 1.3 the channel control ignores both
+commands while a search runs (SEARCHING with ``stat_done`` low).
+
+The change is the patch ``eco/snare_channel_ctrl.patch``, applied by make
+to a copy, so that release 1.2's RTL and databases are still built from
+the same sources. It adds ``running`` (SEARCHING with ``stat_done`` low)
+to the decode of the arm and to the release's condition in SEARCHING. It
+is built in metal only on release 1.2's spare cells (Release 1.3 metal-only
+change, in runs/eco_release_1_3.rst).

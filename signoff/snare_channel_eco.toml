@@ -38,11 +38,11 @@ figure = "cells_resized"
 max    = 0
 
 # Six nets change their pins (the buffered cmd_valid, both cmd_op bits, the
-# control's not-running net and two tie nets of the spare group) and four
+# control's not-running net and two tie nets of the spare group) and five
 # are new.
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 11
 
 [[mode]]
 name = "func"

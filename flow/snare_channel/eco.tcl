@@ -12,12 +12,16 @@
 #
 # A search is already refused outside READY and an abort is only taken in
 # SEARCHING, so the gate changes nothing but the arm and the release. It
-# takes four spares of one group:
+# takes five spares of one group:
 #
-#   inverter_0  cmd_op_0_n   = ~cmd_op[0]
-#   inverter_1  cmd_valid_n  = ~cmd_valid
-#   aoi         blocked      = ~((cmd_op[1] & cmd_op_0_n) | not_running)
-#   nor         cmd_valid_gated = ~(cmd_valid_n | blocked)
+#   inverter_0  cmd_op_0_n       = ~cmd_op[0]
+#   inverter_1  cmd_valid_n      = ~cmd_valid
+#   aoi         command_blocked  = ~((cmd_op[1] & cmd_op_0_n) | not_running)
+#   nor         command_allowed  = ~(cmd_valid_n | command_blocked)
+#   driver      cmd_valid_gated  = command_allowed
+#
+# The NOR2's rising edge reaches only about 200 um, so it drives the group's
+# drive-4 buffer alone, and the buffer drives the decode's loads.
 #
 # not_running is an existing net of the control, the OR of stat_done and
 # the decode of any state other than SEARCHING.
@@ -113,7 +117,7 @@ if {[llength $moved_loads] == 0} { eco_fail "cmd_valid's buffer drives no load" 
 # Spare group
 # ---------------------------------------------------------------------------
 # A spare is free while every input stands on a tie net. The group with
-# the four kinds free and the shortest sum of distances to the pins that
+# the five kinds free and the shortest sum of distances to the pins that
 # the change joins is taken.
 proc inst_center {inst} {
     set box [$inst getBBox]
@@ -139,7 +143,7 @@ proc spare_free {inst} {
     return 1
 }
 
-set needed {inverter_0 inverter_1 aoi nor}
+set needed {inverter_0 inverter_1 aoi nor driver}
 set anchors {}
 foreach net [list $cmd_valid_net $cmd_op_0_net $cmd_op_1_net $not_running_net] {
     foreach iterm [$net getITerms] {
@@ -171,7 +175,7 @@ foreach inst [$block getInsts] {
         set best_cost  $cost
     }
 }
-if {$best_group eq ""} { eco_fail "no spare group has the four kinds free" }
+if {$best_group eq ""} { eco_fail "no spare group has the five kinds free" }
 
 foreach kind $needed {
     set spare($kind) [$block findInst spare_${best_group}_$kind]
@@ -200,7 +204,7 @@ foreach kind $needed {
     $spare($kind) setDoNotTouch 0
 }
 
-foreach name {cmd_op_0_n cmd_valid_n command_blocked cmd_valid_gated} {
+foreach name {cmd_op_0_n cmd_valid_n command_blocked command_allowed cmd_valid_gated} {
     if {[$block findNet eco_$name] != "NULL"} { eco_fail "net eco_$name exists already" }
     set new($name) [odb::dbNet_create $block eco_$name]
     $new($name) setSigType SIGNAL
@@ -216,7 +220,9 @@ rewire [$spare(aoi) findITerm B1]        $not_running_net
 rewire [$spare(aoi) findITerm Y]         $new(command_blocked)
 rewire [$spare(nor) findITerm A]         $new(cmd_valid_n)
 rewire [$spare(nor) findITerm B]         $new(command_blocked)
-rewire [$spare(nor) findITerm Y]         $new(cmd_valid_gated)
+rewire [$spare(nor) findITerm Y]         $new(command_allowed)
+rewire [$spare(driver) findITerm A]      $new(command_allowed)
+rewire [$spare(driver) findITerm X]      $new(cmd_valid_gated)
 foreach iterm $moved_loads {
     rewire $iterm $new(cmd_valid_gated)
 }
