@@ -174,6 +174,13 @@ eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir
 handoff-eco: eco-stages eco-rtl
 	$(eco_make) handoff
 
+# Cells, nets, lengths and shapes by layer of the changed partition against
+# release 1.2's, for the record
+.PHONY: eco-compare
+eco-compare: eco-stages
+	python3 scripts/eco_compare.py --start $(CHANNEL_RESULTS)/6_final.def --changed $(CHANNEL_ECO_RESULTS)/6_final.def \
+		| tee $(CHANNEL_ECO_REPORTS)/eco_compare.txt
+
 # The spares that the change took are read from its record. They must be
 # off their tie nets, and the rest must still reach every cell.
 .PHONY: eco-spare-cells
@@ -188,7 +195,7 @@ eco-spare-cells: eco-stages
 # make signoff runs the change after release 1.2: its stages, the command on
 # the changed partition and then on the top with it, and the project's own
 # checks on the changed design.
-ECO_CHECKS := eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+ECO_CHECKS := eco-compare eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
               eco-area-shares eco-sram-outputs eco-spare-cells
 
 SIGNOFF_PARTS += eco-stages snare_channel_eco-signoff snare_top_eco-signoff $(ECO_CHECKS)

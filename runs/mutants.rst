@@ -534,3 +534,87 @@ The sign-off runs of release 1.2 on a clean checkout of commit 9451f4b,
 same counts and survivors (runs/release_1_2.rst, sections 2 and 3). The
 README's counts follow these runs. Sections 1 to 8 record the earlier
 runs as they were made.
+
+10 Survivor 8 on release 1.3
+============================
+
+Release 1.3 changes the channel control so that the partition itself
+ignores an arm (``cmd_op`` 0) and a release (``cmd_op`` 3) while a search
+runs, that is in SEARCHING with ``stat_done`` low. These are the command
+orders through which survivor 8 differed on the bare partition of release
+1.2 (section 6.2), and which the command-order wrapper had to rule out.
+Survivor 8 was therefore compared with the RTL on the patched partition
+without the wrapper.
+
+The new level of the proofs takes the partition's file list with the
+patched control that ``make eco-rtl`` writes, and the L0 wrapper cut at its
+read data as in section 6.2. Macros, boxes, held inputs, reset and budget
+(1,800 s) are those of the partition level. Make stops if the file list
+does not name the patched control, as it did (exit 2) with
+``ECO_CHANNEL_RTL`` set to release 1.2's list or left empty on the command
+line of ``make -n mutant-proof-tree_l0_read_level_eco``. The two targets
+below run on this level, one proof at a time on 4 threads.
+
+========================= ======================================== ============
+Target                    Proofs                                   Passes on
+========================= ======================================== ============
+``mutant-proofs-eco``     survivor 8, forward and reverse          exit 0 each
+``mutant-proofs-eco-bad`` L0 read at the neighbouring address      exit 1 with
+                          (bad case of section 9.2)                a difference
+========================= ======================================== ============
+
+The commands below were run in this order on a work tree whose RTL, RTL
+patch and proof files are those of commit 9c66a07, with this level added.
+``make mutant-trials`` repeated the release 1.2 trial on the same machine
+for comparison. Make exited with 0, 2 and 0.
+
+::
+
+    make mutant-proofs-eco-bad
+    make mutant-proofs-eco
+    make mutant-trials
+
+Their tables read as follows.
+
+::
+
+    PASS  tree_l0_read_address_eco     exit 1       15 s  difference for PO: u_tree.g_l0[0].u_sram.u_array.addr[0] (index 0)
+
+    FAIL  tree_l0_read_level_eco       exit 2     1654 s
+    FAIL  tree_l0_read_level_eco_reverse exit 2     1675 s
+
+    PASS  tree_l0_read_level_bare      exit 1       15 s  difference for PO: u_tree.g_l0[1].u_sram.u_array.write (index 0)
+
+The table below compares survivor 8 on the bare partition of both
+releases. Times are those of the check alone. ``make mutant-proofs-eco``
+took 55 min 37 s in all.
+
+======= ==================================== ========= ==== ====== ===============
+Release Proof                                Reference Exit Time   Outcome
+======= ==================================== ========= ==== ====== ===============
+1.2     ``tree_l0_read_level_bare``          RTL       1    15 s   differs at the
+                                                                   write pin of L0
+                                                                   array 1
+1.3     ``tree_l0_read_level_eco``           RTL       2    1654 s no answer
+1.3     ``tree_l0_read_level_eco_reverse``   mutant    2    1675 s no answer
+======= ==================================== ========= ==== ====== ===============
+
+Both directions on release 1.3 ran out of budget. The check found no
+relation between the registers of the two designs, and no run that makes a
+compared point differ, although runs did make paired registers differ
+(1,699 registers of the reference stayed unknown forward, 1,552 reverse).
+No difference was found where release 1.2 showed one in 15 s, as the change
+intends, and the bad case shows that the level still finds a difference
+that a search makes. That is not a proof. The check behaves on the 1.3
+partition as it did under the wrapper in release 1.2 (exit 2 after 1,683 s
+and 1,685 s, section 6.3), which matches a partition that now keeps the
+top's command order itself.
+
+Survivor 8 is therefore neither proved equivalent nor killed on the
+release 1.3 partition. It stays a survivor, with the reason of section 3,
+and remains a weakness of the bench at release 1.3. ``make
+mutant-proofs-eco`` fails, as ``make mutant-proofs`` does. Other work
+shared the machine during the runs (load average 19.9 on 15 cores, read
+during the reverse proof), so the budget bought less search than on an
+idle machine. No run was made with a longer budget, with the registers that
+no reset sets chosen after the reset, or at the top of release 1.3.
