@@ -160,7 +160,7 @@ ECO_SETTINGS = CHANNEL_RESULTS=$(CHANNEL_ECO_RESULTS) CHANNEL_VIEWS=$(CHANNEL_EC
                CHANNEL_RTL="$(ECO_CHANNEL_RTL)" TOP_RTL="$(ECO_TOP_RTL)" CHANNEL_NETLIST=$(ECO_SYNTH_NETLIST) \
                CHECKS_DIR=$(BUILD)/checks_eco TEST_WORK=$(BUILD)/tests_eco \
                HANDOFF=$(BUILD)/handoff_eco HANDOFF_STAGES= REPORTS_OUT=$(BUILD)/handoff_eco/reports \
-               SIGNOFF_RUN_$(CHANNEL)=$(CHANNEL)_eco SIGNOFF_RUN_$(TOP)=$(TOP)_eco
+               SIGNOFF_RUN_$(CHANNEL)=$(CHANNEL)_eco SIGNOFF_RUN_$(TOP)=$(TOP)_eco ECO_VARIANT=yes
 
 eco_make = $(MAKE) --no-print-directory $(ECO_SETTINGS)
 
@@ -173,6 +173,11 @@ eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir
 
 handoff-eco: eco-stages eco-rtl
 	$(eco_make) handoff
+
+# make handoff gives the changed design's views beside release 1.2's.
+ifndef ECO_VARIANT
+handoff: handoff-eco
+endif
 
 # Cells, nets, lengths and shapes by layer of the changed partition against
 # release 1.2's, for the record
