@@ -234,7 +234,52 @@ groups, whose flip-flops stand at most 179 um from a leaf. The change must
 then pass the timing and electrical checks of sign-off, as any other change
 does.
 
-11 Open items
+11 Release 1.3 metal-only change
+=================================
+
+Release 1.3 changes the channel partition in metal only, on release 1.2's
+spare cells. The partition now ignores an arm and a release while a search
+runs (SEARCHING with ``stat_done`` low), as the Interface Specification,
+section 9, states. The top already sends neither command to a searching
+channel before ``stat_done``, so the top's behaviour and every other
+outcome at the ports are unchanged.
+
+Five spares of group 3, at (749, 129) in the partition, gate the buffered
+``cmd_valid`` with the control's not-running net and the abort code: two
+``sg13g2_inv_1``, the ``sg13g2_a21oi_1``, the ``sg13g2_nor2_1`` and the
+drive-4 buffer, which drives the decode. Eleven nets change, six of them
+existing (the buffered ``cmd_valid`` and ``cmd_op`` bits, the not-running
+net and two tie nets of the group) and five new. No cell is added,
+removed, moved or resized (Release 1.3 metal-only change, sections 2
+and 3).
+
+The change costs the masks of Metal1 to Metal5 and Via1 to Via4. The
+base layers, TopMetal1, TopMetal2 and their vias are unchanged, in the
+partition and at the top.
+
+The integrator replaces the partition's GDS, DEF, database, netlist,
+SPEF and Liberty views, and the top's merged GDS and Liberty views, with
+those of ``make handoff`` under ``build/handoff_eco``. The partition's LEF
+is identical to release 1.2's, and the top's own DEF, netlist, SPEF and
+constraints are release 1.2's.
+
+The table below gives the sign-off figures of the change against release
+1.2's (Release 1.3 metal-only change, sections 5 and 6).
+
+============================== =================== ===================
+Figure                         Release 1.2         Release 1.3
+============================== =================== ===================
+Partition setup, hold          +0.516, +0.093 ns   +0.516, +0.093 ns
+Top setup, hold                +0.393, +0.038 ns   +0.393, +0.038 ns
+Flat setup, func               +0.294 ns           +0.294 ns
+Flat hold                      +0.029 ns           +0.029 ns
+Partition functional drop      0.097%, 0.118%      0.097%, 0.118%
+VDD, VSS
+Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%
+Shift drop added, VDD, VSS     16.12, 16.27 mV     SHIFTIR
+============================== =================== ===================
+
+12 Open items
 =============
 
 The items below stay open at hand-off, and the README's status lists them
@@ -252,19 +297,19 @@ for the global-route overflow below.
   of its lower L1 SRAM, and the repairs' reroutes leave 3 tracks on three
   edges, all with free tracks. Detailed routing ends with no violation
   (runs/spare_cells.rst, section 3).
-- No metal-only change was tried on the spare cells.
 - The copies' ``stat_length`` outputs, 19 pins each, are left open at the
   top, as are the outputs of the spare cells.
 - The tightest flat path in hold is +0.029 ns at the fast corner in
   every mode, as ``make flat-timing`` read it in the release 1.2 recording
   run (runs/flat_timing.rst, section 11).
-- The partition accepts an arm or a release on ``cmd_*`` while it is
-  searching and before ``stat_done``. The builder then starts the new
-  record while the walkers still read, and an L0 write can meet a tree read
-  in one cycle, which the tree's own assertion reports. The top sends an arm
-  or a release to a searching channel only once every enabled channel has
-  finished, so the partition must not be driven otherwise
-  (runs/mutants.rst, section 6.2).
-- Survivor 8 of the top's mutants is neither killed nor proved equal: the
-  equivalence check gave no answer under the top's command order
-  (runs/mutants.rst, section 6.2).
+- Up to release 1.2 the partition accepts an arm or a release on
+  ``cmd_*`` while it is searching and before ``stat_done``. The builder
+  then starts the new record while the walkers still read, and an L0 write
+  can meet a tree read in one cycle, which the tree's own assertion
+  reports. Release 1.2's partition must therefore be driven only as the
+  top drives it, with such commands once every enabled channel has
+  finished. Release 1.3 ignores them (section 11).
+- Survivor 8 of the top's mutants is neither killed nor proved
+  equal: the equivalence check gave no answer under the top's command
+  order on release 1.2's RTL, nor on release 1.3's without it
+  (runs/mutants.rst, sections 6.2 and 10).

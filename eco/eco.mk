@@ -107,14 +107,14 @@ $(CHANNEL_ECO_VIEWS_DONE): | $(CHANNEL_ECO_DONE)
 # ---------------------------------------------------------------------------
 # Top with the changed partition
 # ---------------------------------------------------------------------------
-# The top's own layout is not rebuilt: release 1.2's final top is copied
-# into the flow variant eco, and only its GDS is merged again, with the
-# changed partition's.
+# The top's own layout is not rebuilt. Release 1.2's filled top is copied
+# into the flow variant eco, and only the flow's final report and GDS merge
+# run again, with the changed partition's views.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/$(TOP)/eco
 TOP_ECO_LOGS    := $(TOP_BUILD)/logs/ihp-sg13g2/$(TOP)/eco
 TOP_ECO_KEY     := $(call content_key,,$(TOP_FINAL_KEY) $(CHANNEL_ECO_VIEWS_KEY))
 TOP_ECO_DONE    := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
-TOP_ECO_FILES   := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+TOP_ECO_FILES   := 6_1_fill.odb 6_1_fill.sdc
 
 .PHONY: snare_top-eco
 snare_top-eco: $(TOP_ECO_DONE)
@@ -122,7 +122,7 @@ snare_top-eco: $(TOP_ECO_DONE)
 $(TOP_ECO_DONE): | $(TOP_FINAL_DONE) $(CHANNEL_ECO_VIEWS_DONE)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	cp $(addprefix $(TOP_RESULTS)/,$(TOP_ECO_FILES)) $(TOP_ECO_RESULTS)/
-	CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) $(call run_flow,$(TOP),do-gds FLOW_VARIANT=eco)
+	CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) $(call run_flow,$(TOP),do-6_report do-gds FLOW_VARIANT=eco)
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 	rm -f $(TOP_STAMPS)/eco.* && touch $@
 
@@ -186,6 +186,31 @@ eco-compare: eco-stages
 	python3 scripts/eco_compare.py --start $(CHANNEL_RESULTS)/6_final.def --changed $(CHANNEL_ECO_RESULTS)/6_final.def \
 		| tee $(CHANNEL_ECO_REPORTS)/eco_compare.txt
 
+# The top's layout with the changed partition must be release 1.2's: its
+# final report, run again against the changed partition's views, must write
+# the same DEF and netlist. This stands in for sign-off's [frozen] check,
+# which refuses a start equal to the final layout. The bad case moves one
+# cell in a copy of the DEF.
+TOP_ECO_SAME := 6_final.def 6_final.v
+
+top_unchanged = \
+	failed=0; for file in $(TOP_ECO_SAME); do \
+		if cmp -s $(TOP_RESULTS)/$$file $(1)/$$file; then echo "PASS  top-unchanged: $$file equals release 1.2's"; \
+		else echo "FAIL  top-unchanged: $$file differs from release 1.2's in $(1)"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: eco-top-unchanged eco-top-unchanged-bad
+eco-top-unchanged: eco-stages
+	$(call top_unchanged,$(TOP_ECO_RESULTS))
+
+eco-top-unchanged-bad: eco-stages
+	rm -rf $(ECO_DIR)/top_unchanged_bad && mkdir -p $(ECO_DIR)/top_unchanged_bad
+	cp $(TOP_ECO_RESULTS)/6_final.v $(ECO_DIR)/top_unchanged_bad/
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 480"); done = 1} {print}' \
+		$(TOP_ECO_RESULTS)/6_final.def > $(ECO_DIR)/top_unchanged_bad/6_final.def
+	! ( $(call top_unchanged,$(ECO_DIR)/top_unchanged_bad) ) | tee $(ECO_DIR)/top_unchanged_bad/check.log
+	grep -q '^FAIL  top-unchanged: 6_final.def differs' $(ECO_DIR)/top_unchanged_bad/check.log
+
 # The spares that the change took are read from its record. They must be
 # off their tie nets, and the rest must still reach every cell.
 .PHONY: eco-spare-cells
@@ -200,7 +225,7 @@ eco-spare-cells: eco-stages
 # make signoff runs the change after release 1.2: its stages, the command on
 # the changed partition and then on the top with it, and the project's own
 # checks on the changed design.
-ECO_CHECKS := eco-compare eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+ECO_CHECKS := eco-compare eco-top-unchanged eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
               eco-area-shares eco-sram-outputs eco-spare-cells
 
 SIGNOFF_PARTS += eco-stages snare_channel_eco-signoff snare_top_eco-signoff $(ECO_CHECKS)
