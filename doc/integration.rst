@@ -276,7 +276,7 @@ Flat hold                      +0.029 ns           +0.029 ns
 Partition functional drop      0.097%, 0.118%      0.097%, 0.118%
 VDD, VSS
 Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%
-Shift drop added, VDD, VSS     16.12, 16.27 mV     SHIFTIR
+Shift drop added, VDD, VSS     16.12, 16.27 mV     16.12, 16.27 mV
 ============================== =================== ===================
 
 12 Open items

@@ -174,6 +174,12 @@ eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir
 handoff-eco: eco-stages eco-rtl
 	$(eco_make) handoff
 
+# Every view of the changed design loaded in a clean session, and its pin
+# order held to the top's copies
+.PHONY: handoff-check-eco
+handoff-check-eco:
+	$(eco_make) handoff-check pin-order-check
+
 # make handoff gives the changed design's views beside release 1.2's.
 ifndef ECO_VARIANT
 handoff: handoff-eco
