@@ -241,3 +241,17 @@ snare_channel_eco-signoff snare_top_eco-signoff: %-signoff: eco-rtl
 	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_LOGS)/$*-signoff.verdict
 	tail -n 1 $(SIGNOFF_LOGS)/$*-signoff.verdict | grep -q '^SIGNOFF PASS'
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The change's corner of the partition, from its spare group to the command
+# decode, with the changed nets highlighted, drawn by OpenROAD from the DEF.
+ECO_PICTURE_AREA := 680 20 800 170
+
+.PHONY: eco-picture
+eco-picture: eco-stages
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL_ECO_RESULTS)/6_final.def PICTURE_PNG=runs/snare_channel_eco.png \
+	PICTURE_RECORD=$(CHANNEL_ECO_RECORD) PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHANNEL_MACRO_LEF)" \
+	openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/snare_channel/eco_picture.tcl

@@ -84,6 +84,14 @@ netlist reads at most 0.317 ns of slew on every pin that these nets reach,
 against the 0.6 ns aim. The largest is on ``not_running``, whose OR2 now
 drives 302 um.
 
+The picture below, drawn by ``make eco-picture`` from the changed DEF,
+shows the partition's south edge from x = 680 to 800 um and y = 20 to
+170 um, with the changed nets highlighted: the command decode at the lower
+left, spare group 3 at the top, and ``not_running`` leaving to the east.
+
+.. image:: snare_channel_eco.png
+   :width: 400
+
 3 Layers
 ========
 
