@@ -618,3 +618,27 @@ shared the machine during the runs (load average 19.9 on 15 cores, read
 during the reverse proof), so the budget bought less search than on an
 idle machine. No run was made with a longer budget, with the registers that
 no reset sets chosen after the reset, or at the top of release 1.3.
+
+11 Survivor 17 of the top's release 1.3 draw
+============================================
+
+The release 1.3 run of ``make signoff`` on the top with the changed
+partition caught 27 of 30 mutants, one fewer than release 1.2's top. The
+new survivor, 17, drops the guard from the arm's decode in the patched
+control::
+
+    survivor 17 (all): build/eco/rtl/snare_channel_ctrl.sv:55: '~running' stuck at 1 in
+    'cmd_valid & (cmd_op == OP_ARM) & ~running', in the logic of u_channel1.u_builder.arm
+
+The top's bench never sends an arm to a searching channel, so nothing at
+the top can see the guard. The partition's command-guard bench
+(runs/eco_command_guard.rst) sends one at four points of a search, and
+``make eco-guard-survivor-17`` runs it on a copy of the patched control
+with this mutation (``tests/cases/eco_arm_unguarded.patch``). The bench
+failed there at every point::
+
+    PASS  survivor_17: fails as expected, exit 1, 8 differences reported
+
+The sign-off command's mutant run reads only the top's bench, so it still
+lists survivor 17; the partition's bench is not among its benches in
+release 1.3.

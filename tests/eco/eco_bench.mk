@@ -10,7 +10,7 @@ ECO_GUARD_MISMATCH := guard (.* differs from the clean run
 eco_guard_rtl_files     = $(1) $(CHANNEL_MODELS) tb/models/sg13g2_slgcp_1.sv $(ECO_GUARD_TB)
 eco_guard_netlist_files = $(KIT_MODELS) $(CHANNEL_MODELS) $(1) $(ECO_GUARD_TB)
 
-.PHONY: eco-guard eco-guard-rtl eco-guard-netlist eco-guard-bad \
+.PHONY: eco-guard eco-guard-rtl eco-guard-netlist eco-guard-bad eco-guard-survivor-17 \
         eco-guard-release-1-2 eco-guard-release-1-2-rtl eco-guard-release-1-2-netlist eco-guard-release-1-2-bad
 
 # ---------------------------------------------------------------------------
@@ -85,3 +85,15 @@ eco-guard-release-1-2-netlist:
 eco-guard-release-1-2-bad: eco-rtl
 	mkdir -p $(ECO_GUARD_WORK)
 	! ( $(call eco_guard_fail,bad_rtl_1_3,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(ECO_CHANNEL_RTL)))) )
+
+# ---------------------------------------------------------------------------
+# Survivor 17 of the top's mutants
+# ---------------------------------------------------------------------------
+# The top's bench never sends an arm to a searching channel, so a mutant
+# that drops the arm's guard survives there. The partition's bench must
+# fail on it.
+eco-guard-survivor-17: eco-rtl
+	mkdir -p $(ECO_GUARD_WORK)/survivor_17
+	patch -s -o - $(ECO_RTL_DIR)/snare_channel_ctrl.sv tests/cases/eco_arm_unguarded.patch \
+		> $(ECO_GUARD_WORK)/survivor_17/snare_channel_ctrl.sv
+	$(call eco_guard_fail,survivor_17,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(subst $(ECO_RTL_DIR)/snare_channel_ctrl.sv,$(ECO_GUARD_WORK)/survivor_17/snare_channel_ctrl.sv,$(ECO_CHANNEL_RTL)))))
