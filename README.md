@@ -13,6 +13,30 @@ central strip that holds the top level `snare_top`.
 
 ![Top level, placed: four partitions around the strip, hit-buffer SRAMs at its east end](runs/snare_top_place_small.png)
 
+## Release 1.3
+
+Release 1.3 is commit 7b75282, a metal-only change of the channel
+partition on release 1.2's spare cells. The partition now ignores an arm
+and a release while a search runs (SEARCHING with `stat_done` low), as the
+Interface Specification, section 9, states. Release 1.2 stays buildable
+as it was: the RTL change is a patch in `eco/` that make applies to a
+copy, and a scripted stage wires the change onto five spares of one group
+of release 1.2's routed partition and routes the eleven nets it touches,
+with no cell added, removed, moved or resized. The change costs the masks
+of Metal1 to Metal5 and Via1 to Via4 (runs/eco_release_1_3.rst).
+
+From a clean checkout of 7b75282, `make signoff` rebuilt release 1.2 and
+the change and gave SIGNOFF PASS for both levels of release 1.2 and for
+the changed partition, with the `[frozen]`, equivalence, record and lock
+checks. The top with the changed partition gave SIGNOFF OPEN: every check
+passed but `[frozen]`, which the command refuses because the top's DEF
+equals its start, release 1.2's. `make eco-top-unchanged` stands in and
+finds the top's DEF and netlist unchanged. `make signoff` passed 29 of
+its 30 parts, every one but that top run. `signoff run --release` gave
+SIGNOFF PASS for the changed partition, and failed the top with it on the
+same refused check alone. `make handoff` gave every view of both releases
+(runs/release_1_3.rst).
+
 ## Release 1.2
 
 Release 1.2 is commit 9451f4b. From a clean checkout of it, `make signoff`
@@ -68,15 +92,17 @@ commit.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.2 build, the clean checkout of commit 9451f4b and its runs of
+release 1.3 build, the clean checkout of commit 7b75282 and its runs of
 `make signoff`, `signoff run --release` and `make handoff`
-(runs/release_1_2.rst); those of release 1.1 are in runs/release_1_1.rst.
+(runs/release_1_3.rst). Its columns are release 1.2's layouts, which that
+build made again, and the second table gives the change against them.
+The figures of release 1.2's own build are in runs/release_1_2.rst.
 "Sign-off" figures are items of the sign-off command's reports; the others
 come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff`, `signoff run --release` (runs/release_1_2.rst) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_3.rst); `signoff run --release` (runs/release_1_2.rst) |
 | Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
 | Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
 | Flat timing across the levels | >= 0 | | setup +0.294 (func), +1.090 (shift), +0.293 (capture); hold +0.029 ns | `make flat-timing` (runs/flat_timing.rst, section 11) |
@@ -87,7 +113,7 @@ come from the make targets named, on the same layouts.
 | Power at the peak window | | 32.53 mW | 155.0 mW, the partitions included | sign-off `power` |
 | Partition utilization, routed | 62% (project band 61 to 63%) | 61.5% | | `make area-shares` |
 | Hold cells | 2% of cell area | 0.05% (38 cells) | 0.60% (165 cells) | `make area-shares` (runs/spare_cells.rst, section 3) |
-| Spare cells, tie cells apart | about 1% of cells | 300 in 30 groups (1.00%); every cell within 234 um of a group | 80 in 8 groups (1.30%); one cell at 450.2 um, the rest within 450 um | `make spare-cells` (runs/spare_cells.rst) |
+| Spare cells, tie cells apart | about 1% of cells, each kind within the aim its reach sets (design specification, section 6.6) | 300 in 30 groups (1.00%); every cell within 236.4 um of each kind | 80 in 8 groups (1.30%), served through each group's drive-4 buffer; every cell within 447.6 um of one (aim 1,000 um) | `make spare-cells` (runs/spare_cells.rst, section 4) |
 | Global-route overflow before detailed routing | 0 | 2 tracks on one Metal2 and one Metal3 edge where global routing ends, 3 tracks on three edges after its repairs, all with free tracks | 0 | flow logs, `5_1_grt.log` (runs/spare_cells.rst, section 3) |
 | Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
 | Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
@@ -95,6 +121,21 @@ come from the make targets named, on the same layouts.
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 9) |
 | LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
+
+The table below gives release 1.3's changed partition and the top with
+it, from the same build (runs/release_1_3.rst, runs/eco_release_1_3.rst).
+
+| Target | Limit | Partition, 1.3 | Top, 1.3 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | OPEN: `[frozen]` refused by the command, every other check passed; `--release` fails on that check alone | `make signoff`, `signoff run --release` |
+| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0; 11 nets rerouted (goal at most 11); base layers, pins, outline, clock tree unchanged | DEF and netlist equal to release 1.2's | sign-off `frozen`, `goals`; `make eco-top-unchanged` |
+| Masks | metal only | Metal1 to Metal5, Via1 to Via4 | none of its own | `make eco-compare` |
+| Setup, hold | >= 0 | +0.516, +0.093 ns | +0.393, +0.038 ns | sign-off `slack` |
+| Equivalence with the patched RTL | proved | 5,715 of 5,715 registers | 1,893 of 1,893 registers | sign-off `equiv` |
+| Command-guard bench | passes on 1.3, fails on 1.2 | passes on RTL and routed netlist; fails on 1.2's RTL and netlist | | `make eco-guard eco-guard-release-1-2` |
+| Flat timing | >= 0 | | setup +0.294 ns (func), hold +0.029 ns | `make eco-flat-timing` |
+| Static IR drop, functional, shift added | 0.6%, 1.0%, 24 mV | 0.097%, 0.118% | 0.311%, 0.312%; added 16.12 mV VDD, 16.27 mV VSS | sign-off `ir`, `make handoff` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 11) |
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the larger of
 the functional-peak and shift loads, shared as 0.75% partition and 1.25%
@@ -111,12 +152,14 @@ fell from 369 (2.24%) at commit 14ba071 to 165 (0.74%) in release 1.0
 
 ## Status
 
-Signed off: both levels give SIGNOFF PASS on the release's layouts, in
-`make signoff` and in `signoff run --release`, and the project's checks
-that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
+Signed off: release 1.2's two levels and release 1.3's changed partition
+give SIGNOFF PASS in `make signoff`, and the project's checks that it runs
+all pass, on release 1.2's layouts (`test-modes`, `scan-shift-top`,
 `shift-capture`, the floorplan checks of both levels, `flat-timing`,
 `flat-exceptions`, `area-shares`, `shift-ir`, `spare-cells`,
-`sram-outputs`). What fails, stays open or was not checked:
+`sram-outputs`) and on release 1.3's (`eco-compare`, `eco-top-unchanged`,
+`eco-guard`, `eco-guard-release-1-2`, and the same checks on the changed
+design). What fails, stays open or was not checked:
 
 - `make mutant-proofs` fails: the equivalence check proves survivor 0 of
   the partition equal to the RTL at the leaf scanner's ports, but leaves
@@ -125,8 +168,12 @@ that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
   difference, so the setup can find one (section 9.2). `make mutant-deep`
   fails too: its two cases, whose difference shows only through the
   walkers, end without an answer (exit 2) within the time budget.
-- Three mutants survive in the release runs: 0 in the partition (proved
-  equal), and 8 (undecided) and 24 at the top. Survivor 24 raises the
+- Three mutants survive in release 1.2's runs: 0 in the partition
+  (proved equal), and 8 (undecided) and 24 at the top. The top with release
+  1.3's partition adds survivor 17, the arm decode without its guard,
+  which the top's bench cannot reach and the partition's command-guard
+  bench kills (`make eco-guard-survivor-17`, runs/mutants.rst, section
+  11); the sign-off command runs only the top's bench for mutants. Survivor 24 raises the
   read enable of the 64x64 SRAMs during writes, which the kit's models
   treat as write-through; no read-data path uses what the SRAM shows
   after a write, so it reaches no port in functional mode, and no test
@@ -143,17 +190,24 @@ that `make signoff` runs all pass (`test-modes`, `scan-shift-top`,
   of the lower L1 SRAM, and the repairs' reroutes leave 3 tracks on three
   edges, all with free tracks. Detailed routing ends with no violation.
   `signoff/pending` lists the miss (runs/spare_cells.rst, section 3).
-- One logic cell of the top, a hit-data register under the hit-buffer
-  SRAMs, stands 450.2 um from its nearest spare group, against the 450 um
-  aim and within the 475 um reach of the design specification, section
-  6.6. The north spare group's flip-flop stands 1.48 mm from the nearest
-  leaf of the core clock tree, so joining it needs new buffers
-  (integration notes, section 10). No metal-only change was tried on the
-  spare cells.
-- The partition accepts an arm or a release while searching, before
-  `stat_done`, which the top never sends, as the top's command-order
-  assertion checks in every bench run; the partition does not guard
-  against one (Interface Specification, section 9).
+- At the top the spare groups stand 445 um apart, about the reach of the
+  best drive-1 spare, so every drive-1 kind there serves a far cell
+  through its group's drive-4 buffer. The north spare group's flip-flop
+  stands 1.48 mm from the nearest leaf of the core clock tree, so joining
+  it needs new buffers (integration notes, section 10).
+- Release 1.2's partition accepts an arm or a release while searching,
+  before `stat_done`, which the top never sends, as the top's
+  command-order assertion checks in every bench run. Release 1.3 ignores
+  both (Interface Specification, section 9).
+- The top with release 1.3's partition gives SIGNOFF OPEN: the command
+  refuses its `[frozen]` check, whose start, release 1.2's top DEF, equals
+  the final layout. The row stands in `signoff/pending` as a fault of the
+  command, and `make eco-top-unchanged` stands in for it
+  (runs/eco_release_1_3.rst, section 5).
+- `make mutant-proofs-eco` fails: survivor 8 stays undecided (exit 2 in
+  both directions) on release 1.3's partition without the command-order
+  wrapper, where release 1.2's differed in 15 s (runs/mutants.rst,
+  section 10).
 - The partition's input `fetch_ret_tag[2]` is read by nothing, because four
   reads per scanner keep that bit at 0; the flow gate lists it in
   `signoff/pending`.
@@ -194,11 +248,23 @@ checkout:
    `make signoff` there without `--record`, so that sign-off's record check
    compares the new run with the committed file.
 3. In the same folder run `signoff run signoff/snare_channel.toml
-   --release`, then `signoff run signoff/snare_top.toml --release`.
-4. Run `make handoff` and `make handoff-check pin-order-check`.
+   --release`, then `signoff run signoff/snare_top.toml --release`, and
+   the same for `snare_channel_eco.toml` and `snare_top_eco.toml`.
+4. Run `make handoff`, `make handoff-check pin-order-check` and `make
+   handoff-check-eco`.
 
 If the clean run moves a figure past the record bar, that commit is not the
 release: record again and repeat from step 1.
+
+Release 1.3's change has targets of its own (runs/eco_release_1_3.rst,
+section 7). `make snare_channel-eco` applies it to release 1.2's routed
+partition, `make eco-stages` builds every view of it and of the top with
+it, `make eco-guard` runs the partition's command-guard bench on the
+patched RTL and the changed routed netlist, and `make
+eco-guard-release-1-2` shows the same bench fail on release 1.2's
+(runs/eco_command_guard.rst). `make signoff` runs all of them after release
+1.2's parts, and `make handoff` writes the changed design's views and
+reports under `build/handoff_eco/`.
 
 The test command is `make ci`. It runs the testbench, coverage and mutants,
 the flow at both levels through detailed routing with a gate on the flow's
