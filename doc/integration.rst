@@ -309,6 +309,11 @@ for the global-route overflow below.
   reports. Release 1.2's partition must therefore be driven only as the
   top drives it, with such commands once every enabled channel has
   finished. Release 1.3 ignores them (section 11).
+- The top with release 1.3's partition gives SIGNOFF OPEN: the sign-off
+  command refuses its ``[frozen]`` check, because the top's DEF equals its
+  start, release 1.2's. ``make eco-top-unchanged`` finds the top's DEF and
+  netlist, written again against the changed partition's views, equal to
+  release 1.2's.
 - Survivor 8 of the top's mutants is neither killed nor proved
   equal: the equivalence check gave no answer under the top's command
   order on release 1.2's RTL, nor on release 1.3's without it

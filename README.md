@@ -173,8 +173,9 @@ design). What fails, stays open or was not checked:
   1.3's partition adds survivor 17, the arm decode without its guard,
   which the top's bench cannot reach and the partition's command-guard
   bench kills (`make eco-guard-survivor-17`, runs/mutants.rst, section
-  11); the sign-off command runs only the top's bench for mutants. Survivor 24 raises the
-  read enable of the 64x64 SRAMs during writes, which the kit's models
+  11); the sign-off command runs only the top's bench for mutants.
+  Survivor 24 raises the read enable of the 64x64 SRAMs during writes,
+  which the kit's models
   treat as write-through; no read-data path uses what the SRAM shows
   after a write, so it reaches no port in functional mode, and no test
   kills it (runs/mutants.rst, section 9.1).
