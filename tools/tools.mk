@@ -101,6 +101,10 @@ LAYOUT_UNMATCHED := WARNING STA-[0-9]+\].*( not found|does nothing)
 # Hook of the flow gate that counts opens in the routed wires
 LAYOUT_WIRING_CHECK := $(abspath tools/wiring_check.tcl)
 
+# Hook that checks a routed layout against the router's rules, into the
+# report named by ROUTE_CHECK_REPORT
+LAYOUT_ROUTE_CHECK := $(abspath tools/route_check.tcl)
+
 # Equivalence reference of level $(1) from RTL $(2), with libraries $(3),
 # black boxes $(4) and without the outputs $(5), as $(6)
 run_eq_reference = \
