@@ -56,28 +56,81 @@ $(ECO_SYNTH_DONE): | eco-rtl
 # ---------------------------------------------------------------------------
 # Metal-only change on the routed partition
 # ---------------------------------------------------------------------------
-# The stage starts from release 1.2's routed database as make rebuilds it,
-# wires the change onto spare cells, routes the touched nets again and
-# writes the filled database of the flow variant eco. The flow's final
-# report and GDS merge then run on that variant as they do on the base.
+# The stage starts from release 1.2's routed database, which must equal
+# the one released (eco/release_1_2.sha256). The connections are made in
+# the database, the wiring in DEF: leaving pins lose their branches, and
+# the new nets and branches are routed on Metal2 and Metal3 among wires
+# that stand fixed. The flow's final report and GDS merge then run on the
+# flow variant eco as they do on the base.
 CHANNEL_ECO_STAMPS := $(CHANNEL_STAMPS)
-CHANNEL_ECO_KEY    := $(call content_key,flow/$(CHANNEL)/eco.tcl,$(CHANNEL_FINISH_KEY))
+CHANNEL_ECO_KEY    := $(call content_key,flow/$(CHANNEL)/eco.tcl flow/$(CHANNEL)/eco_route.tcl flow/$(CHANNEL)/eco_finish.tcl \
+                      scripts/eco_wires.py eco/release_1_2.sha256 tools/route_check.tcl,$(CHANNEL_FINISH_KEY))
 CHANNEL_ECO_DONE   := $(CHANNEL_STAMPS)/eco.$(CHANNEL_ECO_KEY)
 CHANNEL_ECO_RECORD := $(CHANNEL_ECO_REPORTS)/eco_record.txt
+CHANNEL_ECO_WORK   := $(CHANNEL_ECO_RESULTS)/wiring
+
+# Layers of the change
+ECO_LAYERS      := Metal1 Via1 Metal2 Via2 Metal3
+ECO_BRANCH_LOW  := Metal2
+ECO_BRANCH_HIGH := Metal3
+
+eco_wires = python3 scripts/eco_wires.py $(1) --def $(CHANNEL_ECO_WORK)/connected.def \
+	--changes $(CHANNEL_ECO_WORK)/changes.txt --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	--held $(CHANNEL_ECO_WORK)/held.json --layers $(ECO_LAYERS)
 
 .PHONY: snare_channel-eco
 snare_channel-eco: $(CHANNEL_ECO_DONE)
 
 $(CHANNEL_ECO_DONE): | $(CHANNEL_FINISH_DONE)
 	rm -rf $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS)
-	mkdir -p $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS)
+	mkdir -p $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS) $(CHANNEL_ECO_WORK)
+	cd $(CHANNEL_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1_2.sha256 \
+		|| { echo "ECO FAIL: the start is not release 1.2's database as released"; exit 1; }
 	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc ECO_RECORD=$(abspath $(CHANNEL_ECO_RECORD)) \
+	ECO_CHANGES=$(abspath $(CHANNEL_ECO_WORK))/changes.txt ECO_CONNECTED_DEF=$(abspath $(CHANNEL_ECO_WORK))/connected.def \
 		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco)
+	$(call eco_wires,scratch) --tap-layers $(ECO_BRANCH_LOW) $(ECO_BRANCH_HIGH) --scratch-def $(CHANNEL_ECO_WORK)/scratch.def \
+		| tee $(CHANNEL_ECO_REPORTS)/eco_cuts.txt; test $${PIPESTATUS[0]} -eq 0
+	ECO_SCRATCH_DEF=$(abspath $(CHANNEL_ECO_WORK))/scratch.def ECO_SCRATCH_GUIDES=$(abspath $(CHANNEL_ECO_WORK))/scratch.guide \
+	ECO_SCRATCH_DRC=$(abspath $(CHANNEL_ECO_WORK))/scratch_drc.rpt ECO_SCRATCH_ROUTED=$(abspath $(CHANNEL_ECO_WORK))/scratch_routed.def \
+	ECO_BOTTOM_LAYER=$(ECO_BRANCH_LOW) ECO_TOP_LAYER=$(ECO_BRANCH_HIGH) \
+		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route FLOW_VARIANT=eco)
+	$(call eco_wires,merge) --routed $(CHANNEL_ECO_WORK)/scratch_routed.def --out $(CHANNEL_ECO_WORK)/final.def \
+		| tee -a $(CHANNEL_ECO_REPORTS)/eco_cuts.txt; test $${PIPESTATUS[0]} -eq 0
+	ECO_FINAL_DEF=$(abspath $(CHANNEL_ECO_WORK))/final.def ECO_ROUTE_CHECK=$(LAYOUT_ROUTE_CHECK) \
+	ROUTE_CHECK_REPORT=$(abspath $(CHANNEL_ECO_REPORTS))/6_0_eco_drc.rpt \
+		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish FLOW_VARIANT=eco)
+	test -f $(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt
+	! grep -q 'violation type' $(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt \
+		|| { echo "ECO FAIL: the changed layout breaks the router's rules ($(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt)"; exit 1; }
 	test -s $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
 	$(call run_flow,$(CHANNEL),do-6_report do-gds FLOW_VARIANT=eco)
 	$(call run_picture,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_ECO_REPORTS)/6_final.png)
 	rm -f $(CHANNEL_STAMPS)/eco.* && touch $@
+
+# The start check and the splice seen to fail: a start with one byte
+# changed, a branch routed on Metal4, a branch that was not routed and a
+# branch cut off from its net.
+ECO_WIRES_BAD := $(ECO_DIR)/wires_bad
+
+.PHONY: eco-wires-bad
+eco-wires-bad: $(CHANNEL_ECO_DONE)
+	rm -rf $(ECO_WIRES_BAD) && mkdir -p $(ECO_WIRES_BAD)/start
+	cp $(addprefix $(CHANNEL_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v) $(ECO_WIRES_BAD)/start/
+	sed -i '0,/^DESIGN /s//DESIGN  /' $(ECO_WIRES_BAD)/start/6_final.def
+	! ( cd $(ECO_WIRES_BAD)/start && sha256sum --check --strict --quiet $(CURDIR)/eco/release_1_2.sha256 ) \
+		> $(ECO_WIRES_BAD)/start.log 2>&1
+	grep -q '6_final.def: FAILED' $(ECO_WIRES_BAD)/start.log
+	python3 tests/cases/eco_wires_cases.py $(CHANNEL_ECO_WORK)/scratch_routed.def $(ECO_WIRES_BAD)
+	for case in metal4 unrouted cut; do \
+		! $(call eco_wires,merge) --routed $(ECO_WIRES_BAD)/$$case.def --out $(ECO_WIRES_BAD)/$$case.out.def \
+			> $(ECO_WIRES_BAD)/$$case.log 2>&1 || { echo "the $$case case passed"; exit 1; }; \
+	done
+	grep -q "^ECO FAIL: net .* uses Metal4" $(ECO_WIRES_BAD)/metal4.log
+	grep -q "^ECO FAIL: net .* was not routed" $(ECO_WIRES_BAD)/unrouted.log
+	grep -q "^ECO FAIL: net .* wiring and pins fall into [0-9]* pieces" $(ECO_WIRES_BAD)/cut.log
+	@echo "PASS  eco-wires-bad: the start check and the splice fail on each bad case"
 
 # Hand-off views of the changed partition
 # They are written as the base's are: one session a corner, each reading
@@ -186,11 +239,51 @@ handoff: handoff-eco
 endif
 
 # Cells, nets, lengths and shapes by layer of the changed partition against
-# release 1.2's, for the record
-.PHONY: eco-compare
+# release 1.2's, for the record, then its GDS against release 1.2's on every
+# layer and datatype. A layer that differs must be named in the change's
+# mask list.
+ECO_MASKS        := eco/masks.txt
+KIT_LAYER_PROPS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_COMPARE_BAD  := $(ECO_DIR)/compare_bad
+
+gds_compare = python3 scripts/gds_compare.py --layer-properties $(KIT_LAYER_PROPS) --start $(1) --changed $(2) --masks $(3)
+
+.PHONY: eco-compare eco-compare-bad
 eco-compare: eco-stages
 	python3 scripts/eco_compare.py --start $(CHANNEL_RESULTS)/6_final.def --changed $(CHANNEL_ECO_RESULTS)/6_final.def \
 		| tee $(CHANNEL_ECO_REPORTS)/eco_compare.txt
+	$(call gds_compare,$(CHANNEL_RESULTS)/6_final.gds,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_MASKS)) \
+		| tee $(CHANNEL_ECO_REPORTS)/gds_compare.txt
+
+# Bad cases
+# The Metal4 box is compared against the changed GDS it was added to, so it
+# is the only difference whatever layers the change itself touched.
+eco-compare-bad: eco-stages
+	rm -rf $(ECO_COMPARE_BAD) && mkdir -p $(ECO_COMPARE_BAD)
+
+	printf 'Metal1\nMetal9\n' > $(ECO_COMPARE_BAD)/masks_unknown.txt
+	! $(call gds_compare,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/masks_unknown.txt) \
+		| tee $(ECO_COMPARE_BAD)/masks_unknown.log
+	grep "^ERROR  gds-compare: .*'Metal9'" $(ECO_COMPARE_BAD)/masks_unknown.log
+
+	! $(call gds_compare,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/masks_missing.txt) \
+		| tee $(ECO_COMPARE_BAD)/masks_missing.log
+	grep "^ERROR  gds-compare: can't read the mask list" $(ECO_COMPARE_BAD)/masks_missing.log
+
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); \
+		[layout.create_cell(name).shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 100, 100)) for name in ("one", "two")]; \
+		layout.write(sys.argv[1])' $(ECO_COMPARE_BAD)/two_tops.gds
+	! $(call gds_compare,$(CHANNEL_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/two_tops.gds,$(ECO_MASKS)) \
+		| tee $(ECO_COMPARE_BAD)/two_tops.log
+	grep '^ERROR  gds-compare: .* has 2 top cells' $(ECO_COMPARE_BAD)/two_tops.log
+
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.top_cells()[0].shapes(layout.layer(50, 0)).insert(db.Box(0, 0, 2000, 2000)); \
+		layout.write(sys.argv[2])' $(CHANNEL_ECO_RESULTS)/6_final.gds $(ECO_COMPARE_BAD)/metal4.gds
+	! $(call gds_compare,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/metal4.gds,$(ECO_MASKS)) \
+		| tee $(ECO_COMPARE_BAD)/metal4.log
+	grep '^FAIL  gds-compare: Metal4.drawing (50/0) differs' $(ECO_COMPARE_BAD)/metal4.log
+	[ $$(grep -c '^FAIL  gds-compare: .* differs and' $(ECO_COMPARE_BAD)/metal4.log) -eq 1 ]
 
 # The top's layout with the changed partition must be release 1.2's: its
 # final report, run again against the changed partition's views, must write
@@ -226,12 +319,62 @@ eco-spare-cells: eco-stages
 	$(call spare_check_used,$(CHANNEL)_eco,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$$used)
 
 # ---------------------------------------------------------------------------
+# Nets of the change
+# ---------------------------------------------------------------------------
+# Every net in the change's record is timed at the slow corner on a max-RC
+# extraction of the changed DEF, with the partition's functional
+# constraints, and held to the slew of the spare nets (design
+# specification, section 6.6). A tie net is listed with its figures but
+# has no aim. A drive-1 driver whose farthest load lies beyond 203 um, the
+# reach of the AND-OR-invert spare, is named for information.
+ECO_NETS_DIR   := $(BUILD)/checks_eco_nets
+ECO_NETS_SPEF  := $(ECO_NETS_DIR)/rc/max.spef
+ECO_NETS_BAD   := $(ECO_NETS_DIR)/bad
+ECO_NETS_REACH := 203
+
+# The extraction follows the stage's stamp rather than the DEF, which has
+# no rule of its own.
+$(ECO_NETS_SPEF): $(CHANNEL_ECO_DONE) scripts/extract_rc.tcl flow/common/rc_corners.mk
+	$(call check_extract,$@,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHECK_CHANNEL_LEF))
+
+# Check of record $(1) with SPEF $(2), into report $(3)
+eco_nets = \
+	python3 -B scripts/eco_nets.py --level $(CHANNEL) --record $(1) --def $(CHANNEL_ECO_RESULTS)/6_final.def \
+		--lef $(CHECK_CHANNEL_LEF) --spef $(2) --netlist $(CHANNEL_ECO_RESULTS)/6_final.v --sdc $(CHANNEL_SDC) \
+		--timing-liberty $(CHANNEL_SLOW_LIBS) --slew-limit $(SPARE_SLEW) --reach $(ECO_NETS_REACH) --report $(3)
+
+.PHONY: eco-nets eco-nets-bad
+eco-nets: $(ECO_NETS_SPEF)
+	$(call eco_nets,$(CHANNEL_ECO_RECORD),$(ECO_NETS_SPEF),$(ECO_NETS_DIR)/eco_nets.rpt)
+
+# The cases copy the record and the extraction. The first net that a spare
+# gate drives gets 2 pF of wire, a net that the layout lacks is added to
+# the record, the first other net loses its parasitics, and a last record
+# keeps no net line. The case script writes the names of the nets it took.
+ECO_NETS_ABSENT_NET := eco_no_such_net
+
+eco-nets-bad: $(ECO_NETS_SPEF)
+	rm -rf $(ECO_NETS_BAD) && mkdir -p $(ECO_NETS_BAD)
+	python3 tests/cases/eco_nets_cases.py $(CHANNEL_ECO_RECORD) $(ECO_NETS_SPEF) $(ECO_NETS_BAD) $(ECO_NETS_ABSENT_NET)
+	! $(call eco_nets,$(CHANNEL_ECO_RECORD),$(ECO_NETS_BAD)/slew.spef,$(ECO_NETS_BAD)/slew.rpt) > $(ECO_NETS_BAD)/slew.log
+	! $(call eco_nets,$(ECO_NETS_BAD)/absent.txt,$(ECO_NETS_SPEF),$(ECO_NETS_BAD)/absent.rpt) > $(ECO_NETS_BAD)/absent.log
+	! $(call eco_nets,$(CHANNEL_ECO_RECORD),$(ECO_NETS_BAD)/unannotated.spef,$(ECO_NETS_BAD)/unannotated.rpt) \
+		> $(ECO_NETS_BAD)/unannotated.log
+	! $(call eco_nets,$(ECO_NETS_BAD)/no_nets.txt,$(ECO_NETS_SPEF),$(ECO_NETS_BAD)/no_nets.rpt) > $(ECO_NETS_BAD)/no_nets.log
+	grep "^FAIL  eco-nets/$(CHANNEL): net $$(cat $(ECO_NETS_BAD)/slew.net) slew [0-9.]* ns at .* over [0-9.]* ns" \
+		$(ECO_NETS_BAD)/slew.log
+	grep '^FAIL  eco-nets/$(CHANNEL): net $(ECO_NETS_ABSENT_NET) not in the DEF' $(ECO_NETS_BAD)/absent.log
+	grep '^FAIL  eco-nets/$(CHANNEL): net $(ECO_NETS_ABSENT_NET) not in the netlist' $(ECO_NETS_BAD)/absent.log
+	grep "^FAIL  eco-nets/$(CHANNEL): net $$(cat $(ECO_NETS_BAD)/unannotated.net) unannotated" $(ECO_NETS_BAD)/unannotated.log
+	grep '^FAIL  eco-nets/$(CHANNEL) cannot run: no net line in ' $(ECO_NETS_BAD)/no_nets.log
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # make signoff runs the change after release 1.2: its stages, the command on
 # the changed partition and then on the top with it, and the project's own
 # checks on the changed design.
-ECO_CHECKS := eco-compare eco-top-unchanged eco-guard eco-guard-release-1-2 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+ECO_CHECKS := eco-compare eco-top-unchanged eco-nets eco-guard eco-guard-release-1-2 eco-guard-survivor-17 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
               eco-area-shares eco-sram-outputs eco-spare-cells
 
 SIGNOFF_PARTS += eco-stages snare_channel_eco-signoff snare_top_eco-signoff $(ECO_CHECKS)

@@ -3,13 +3,6 @@
 # eco_compare.py
 # Wiring and cells of a changed DEF against its start
 # ============================================================================
-"""Compare a changed DEF with the DEF it started from.
-
-Prints the components that differ, the nets whose pins or wiring differ
-with their routed length before and after, and the shapes removed and added
-on each layer. Exits 1 when either file can't be read or parsed.
-"""
-
 import argparse
 import re
 import sys

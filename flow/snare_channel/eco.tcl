@@ -1,30 +1,8 @@
 # ============================================================================
 # eco.tcl
-# Command guard of release 1.3 on spare cells
+# Command guard on spare cells, connections
 # ============================================================================
 
-# From release 1.3 the channel ignores an arm or a release while a search
-# runs (SEARCHING with stat_done low). Every command decode of the channel
-# control reads the buffered cmd_valid input, so the change gates that one
-# net, and only while a search runs and the command is not an abort:
-#
-#   cmd_valid_gated = cmd_valid & (not_running | (cmd_op == abort))
-#
-# A search is already refused outside READY and an abort is only taken in
-# SEARCHING, so the gate changes nothing but the arm and the release. It
-# takes five spares of one group:
-#
-#   inverter_0  cmd_op_0_n       = ~cmd_op[0]
-#   inverter_1  cmd_valid_n      = ~cmd_valid
-#   aoi         command_blocked  = ~((cmd_op[1] & cmd_op_0_n) | not_running)
-#   nor         command_allowed  = ~(cmd_valid_n | command_blocked)
-#   driver      cmd_valid_gated  = command_allowed
-#
-# The NOR2's rising edge reaches only about 200 um, so it drives the group's
-# drive-4 buffer alone, and the buffer drives the decode's loads.
-#
-# not_running is an existing net of the control, the OR of stat_done and
-# the decode of any state other than SEARCHING.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 
@@ -45,20 +23,19 @@ proc eco_note {text} {
 # ---------------------------------------------------------------------------
 # Nets of the change
 # ---------------------------------------------------------------------------
-# Input port's buffered net
-proc port_buffer_net {block port} {
+# Input port's buffer
+proc port_buffer {block port} {
     set bterm [$block findBTerm $port]
     if {$bterm == "NULL"} { eco_fail "no port $port" }
     set buffers {}
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] getName] eq "" || [string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} continue
+        if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} continue
         lappend buffers [$iterm getInst]
     }
     if {[llength $buffers] != 1 || ![string match "sg13g2_buf_*" [[[lindex $buffers 0] getMaster] getName]]} {
         eco_fail "port $port does not drive exactly one input buffer"
     }
-    set output [[lindex $buffers 0] findITerm X]
-    return [$output getNet]
+    return [lindex $buffers 0]
 }
 
 proc output_net {inst} {
@@ -70,54 +47,59 @@ proc output_net {inst} {
     eco_fail "[$inst getName] drives no net"
 }
 
-set cmd_valid_net [port_buffer_net $block cmd_valid]
-set cmd_op_0_net  [port_buffer_net $block {cmd_op[0]}]
-set cmd_op_1_net  [port_buffer_net $block {cmd_op[1]}]
+set cmd_valid_buffer [port_buffer $block cmd_valid]
+set cmd_valid_net    [output_net $cmd_valid_buffer]
+set cmd_op_0_net     [output_net [port_buffer $block {cmd_op[0]}]]
+set cmd_op_1_net     [output_net [port_buffer $block {cmd_op[1]}]]
 
-# not_running is the OR2 that stat_done's register feeds. Its other input
-# must come from the state register, within five gates.
+# stat_done's register feeds one OR2, whose other input is the decode of
+# any state but SEARCHING. The decode must reach the three state registers.
 set done_register [$block findInst {u_ctrl.stat_done$_DFF_PP0_}]
 if {$done_register == "NULL"} { eco_fail "no stat_done register" }
+set done_net [output_net $done_register]
+
 set or_gates {}
-foreach iterm [[output_net $done_register] getITerms] {
+foreach iterm [$done_net getITerms] {
     if {[string match "sg13g2_or2_*" [[[$iterm getInst] getMaster] getName]]} {
-        lappend or_gates [$iterm getInst]
+        lappend or_gates $iterm
     }
 }
 if {[llength $or_gates] != 1} { eco_fail "stat_done feeds [llength $or_gates] OR2 gates, not one" }
-set not_running_net [output_net [lindex $or_gates 0]]
+set or_gate [[lindex $or_gates 0] getInst]
 
-proc state_fanin {inst depth} {
+set idle_net ""
+foreach iterm [$or_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [$iterm getNet] != $done_net} {
+        set idle_net [$iterm getNet]
+    }
+}
+if {$idle_net eq ""} { eco_fail "the OR2 [$or_gate getName] has no input besides stat_done" }
+
+proc state_fanin {net depth} {
     set found {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} continue
-        foreach source [[$iterm getNet] getITerms] {
-            if {![$source isOutputSignal]} continue
-            set driver [$source getInst]
-            if {[regexp {^u_ctrl\.state\\?\[} [$driver getName]]} {
-                lappend found [$driver getName]
-            } elseif {$depth > 0 && ![string match "*DFF*" [$driver getName]]} {
-                lappend found {*}[state_fanin $driver [expr {$depth - 1}]]
+    foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[regexp {^u_ctrl\.state\\?\[} [$driver getName]]} {
+            lappend found [$driver getName]
+        } elseif {$depth > 0 && ![string match "*DFF*" [$driver getName]]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+                    lappend found {*}[state_fanin [$iterm getNet] [expr {$depth - 1}]]
+                }
             }
         }
     }
     return [lsort -unique $found]
 }
-set state_registers [state_fanin [lindex $or_gates 0] 5]
-if {[llength $state_registers] != 3} { eco_fail "not_running reaches [llength $state_registers] state registers, not 3" }
-
-# Loads that move to the gated net
-set moved_loads {}
-foreach iterm [$cmd_valid_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend moved_loads $iterm }
-}
-if {[llength $moved_loads] == 0} { eco_fail "cmd_valid's buffer drives no load" }
+set state_registers [state_fanin $idle_net 5]
+if {[llength $state_registers] != 3} { eco_fail "the idle decode reaches [llength $state_registers] state registers, not 3" }
 
 # ---------------------------------------------------------------------------
 # Spare group
 # ---------------------------------------------------------------------------
 # A spare is free while every input stands on a tie net. The group with
-# the five kinds free and the shortest sum of distances to the pins that
+# the six kinds free and the shortest sum of distances to the pins that
 # the change joins is taken.
 proc inst_center {inst} {
     set box [$inst getBBox]
@@ -143,15 +125,15 @@ proc spare_free {inst} {
     return 1
 }
 
-set needed {inverter_0 inverter_1 aoi nor driver}
+set needed {inverter_1 nor nand oai aoi driver}
 set anchors {}
-foreach net [list $cmd_valid_net $cmd_op_0_net $cmd_op_1_net $not_running_net] {
+foreach net [list $cmd_valid_net $cmd_op_0_net $cmd_op_1_net $done_net $idle_net] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lappend anchors [inst_center [$iterm getInst]] }
     }
 }
-foreach iterm $moved_loads {
-    lappend anchors [inst_center [$iterm getInst]]
+foreach iterm [$cmd_valid_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend anchors [inst_center [$iterm getInst]] }
 }
 
 set best_group ""
@@ -175,7 +157,7 @@ foreach inst [$block getInsts] {
         set best_cost  $cost
     }
 }
-if {$best_group eq ""} { eco_fail "no spare group has the five kinds free" }
+if {$best_group eq ""} { eco_fail "no spare group has the six kinds free" }
 
 foreach kind $needed {
     set spare($kind) [$block findInst spare_${best_group}_$kind]
@@ -184,9 +166,23 @@ foreach kind $needed {
 # ---------------------------------------------------------------------------
 # Connections
 # ---------------------------------------------------------------------------
+# Every pin that leaves or joins a net is kept for the wiring step, which
+# cuts the branches of leaving pins and routes new branches to joining ones.
 set touched {}
+set new_nets {}
+set changes {}
+
 proc touch {net} {
-    if {[lsearch -exact $::touched $net] < 0} { lappend ::touched $net }
+    if {[lsearch -exact $::touched $net] < 0} {
+        lappend ::touched $net
+        foreach iterm [$net getITerms] {
+            dict set ::changes [$net getName] [pin_name $iterm] stay
+        }
+    }
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
 }
 
 proc rewire {iterm net} {
@@ -195,57 +191,62 @@ proc rewire {iterm net} {
         touch $old
         $old setDoNotTouch 0
         $iterm disconnect
+        dict set ::changes [$old getName] [pin_name $iterm] leave
     }
-    $iterm connect $net
     touch $net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    dict set ::changes [$net getName] [pin_name $iterm] join
 }
 
 foreach kind $needed {
     $spare($kind) setDoNotTouch 0
 }
 
-foreach name {cmd_op_0_n cmd_valid_n command_blocked command_allowed cmd_valid_gated} {
+foreach name {cmd_valid cmd_op_1_n abort abort_command_n idle_command_n command_allowed} {
     if {[$block findNet eco_$name] != "NULL"} { eco_fail "net eco_$name exists already" }
     set new($name) [odb::dbNet_create $block eco_$name]
     $new($name) setSigType SIGNAL
+    lappend new_nets eco_$name
 }
 
-rewire [$spare(inverter_0) findITerm A]  $cmd_op_0_net
-rewire [$spare(inverter_0) findITerm Y]  $new(cmd_op_0_n)
-rewire [$spare(inverter_1) findITerm A]  $cmd_valid_net
-rewire [$spare(inverter_1) findITerm Y]  $new(cmd_valid_n)
-rewire [$spare(aoi) findITerm A1]        $cmd_op_1_net
-rewire [$spare(aoi) findITerm A2]        $new(cmd_op_0_n)
-rewire [$spare(aoi) findITerm B1]        $not_running_net
-rewire [$spare(aoi) findITerm Y]         $new(command_blocked)
-rewire [$spare(nor) findITerm A]         $new(cmd_valid_n)
-rewire [$spare(nor) findITerm B]         $new(command_blocked)
-rewire [$spare(nor) findITerm Y]         $new(command_allowed)
-rewire [$spare(driver) findITerm A]      $new(command_allowed)
-rewire [$spare(driver) findITerm X]      $new(cmd_valid_gated)
-foreach iterm $moved_loads {
-    rewire $iterm $new(cmd_valid_gated)
-}
+# The decode keeps its wire on the buffered cmd_valid, which the spare
+# driver takes over. The input buffer feeds the gate through a new net.
+rewire [$cmd_valid_buffer findITerm X]  $new(cmd_valid)
+rewire [$spare(oai) findITerm A1]       $done_net
+rewire [$spare(oai) findITerm A2]       $idle_net
+rewire [$spare(oai) findITerm B1]       $new(cmd_valid)
+rewire [$spare(oai) findITerm Y]        $new(idle_command_n)
+rewire [$spare(inverter_1) findITerm A] $cmd_op_1_net
+rewire [$spare(inverter_1) findITerm Y] $new(cmd_op_1_n)
+rewire [$spare(nor) findITerm A]        $cmd_op_0_net
+rewire [$spare(nor) findITerm B]        $new(cmd_op_1_n)
+rewire [$spare(nor) findITerm Y]        $new(abort)
+rewire [$spare(nand) findITerm A]       $new(abort)
+rewire [$spare(nand) findITerm B]       $new(cmd_valid)
+rewire [$spare(nand) findITerm Y]       $new(abort_command_n)
+rewire [$spare(aoi) findITerm A1]       $new(idle_command_n)
+rewire [$spare(aoi) findITerm A2]       $new(abort_command_n)
+rewire [$spare(aoi) findITerm Y]        $new(command_allowed)
+rewire [$spare(driver) findITerm A]     $new(command_allowed)
+rewire [$spare(driver) findITerm X]     $cmd_valid_net
+
+# The aoi's B1 stays low. Its tie runs on Metal2 over the oai's inputs on
+# to the mux, so the mux's data inputs move to the tie of its select and
+# the trunk is cut back to the aoi.
+set mux [$block findInst spare_${best_group}_mux]
+if {$mux == "NULL" || ![spare_free $mux]} { eco_fail "the mux of group $best_group is not free" }
+$mux setDoNotTouch 0
+set select_tie [[$mux findITerm S] getNet]
+rewire [$mux findITerm A0] $select_tie
+rewire [$mux findITerm A1] $select_tie
+$mux setDoNotTouch 1
 
 foreach kind $needed {
     $spare($kind) setDoNotTouch 1
 }
-
-# ---------------------------------------------------------------------------
-# Incremental routing
-# ---------------------------------------------------------------------------
-# The touched nets lose their wires and are routed again from new guides.
-# Every other wire stays where it is.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire != "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------------------
 # Record
@@ -264,4 +265,20 @@ foreach net $touched {
 eco_note "state registers [join $state_registers { }]"
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Pin shapes of every touched net, for the wiring step
+set stream [open $::env(ECO_CHANGES) w]
+foreach net $touched {
+    set name [$net getName]
+    puts $stream "net $name [expr {[lsearch -exact $new_nets $name] >= 0 ? "new" : "existing"}]"
+    dict for {pin state} [dict get $changes $name] {
+        lassign $pin inst_name mterm_name
+        set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            puts $stream "pin $name $inst_name $mterm_name $state [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+}
+close $stream
+
+write_def $::env(ECO_CONNECTED_DEF)

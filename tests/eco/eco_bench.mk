@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_bench.mk
-# Command-guard testbench of the release 1.3 change
+# Command-guard testbench of the channel change
 # ============================================================================
 
 ECO_GUARD_WORK     := $(TEST_WORK)/eco_guard
@@ -45,19 +45,19 @@ eco_guard_netlist_present = \
 	test -f $(1) || { echo "FAIL  $(2): routed netlist $(1) is missing"; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Release 1.3
+# Changed partition
 # ---------------------------------------------------------------------------
 
 eco-guard: eco-guard-rtl eco-guard-netlist
 
 eco-guard-rtl: eco-rtl
 	mkdir -p $(ECO_GUARD_WORK)
-	$(call eco_guard_pass,rtl_1_3,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(ECO_CHANNEL_RTL))))
+	$(call eco_guard_pass,rtl_changed,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(ECO_CHANNEL_RTL))))
 
 eco-guard-netlist: | $(CHANNEL_ECO_DONE)
 	mkdir -p $(ECO_GUARD_WORK)
-	$(call eco_guard_netlist_present,$(CHANNEL_ECO_ROUTED),routed_1_3)
-	$(call eco_guard_pass,routed_1_3,$(call run_gate_sim,command_guard_tb,$(call eco_guard_netlist_files,$(CHANNEL_ECO_ROUTED))))
+	$(call eco_guard_netlist_present,$(CHANNEL_ECO_ROUTED),routed_changed)
+	$(call eco_guard_pass,routed_changed,$(call run_gate_sim,command_guard_tb,$(call eco_guard_netlist_files,$(CHANNEL_ECO_ROUTED))))
 
 # The bad case gives the pass verdict release 1.2's RTL, which it must
 # reject.
@@ -84,7 +84,7 @@ eco-guard-release-1-2-netlist:
 # which the bench passes, so the verdict must fail.
 eco-guard-release-1-2-bad: eco-rtl
 	mkdir -p $(ECO_GUARD_WORK)
-	! ( $(call eco_guard_fail,bad_rtl_1_3,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(ECO_CHANNEL_RTL)))) )
+	! ( $(call eco_guard_fail,bad_rtl_changed,$(call run_sim,command_guard_tb,$(call eco_guard_rtl_files,$(ECO_CHANNEL_RTL)))) )
 
 # ---------------------------------------------------------------------------
 # Survivor 17 of the top's mutants
