@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # snare_channel_eco.toml
-# Sign-off of the partition's release 1.3 metal-only change
+# Sign-off of the partition's metal-only change
 # --------------------------------------------------------------------------
 
 include = "signoff/snare_channel.limits.toml"
@@ -14,12 +14,13 @@ def   = "build/snare_channel/results/ihp-sg13g2/snare_channel/eco/6_final.def"
 gds   = "build/snare_channel/results/ihp-sg13g2/snare_channel/eco/6_final.gds"
 
 # Release 1.2's routed partition is the start. Cells, their places, the
-# clock tree, the pins and the outline stay, so the change costs metal and
-# via masks only.
+# clock tree, the pins and the outline stay, and so does every layer from
+# Via3 up. The change is held to Metal1 to Metal3, Via1 and Via2.
 [frozen]
 start  = "build/snare_channel/results/ihp-sg13g2/snare_channel/base/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 changes the partition in metal only, on release 1.2's spare cells"
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "release 1.4 changes the partition in metal only, on release 1.2's spare cells, below Via3"
 
 [[goal]]
 figure = "cells_added"
@@ -37,12 +38,18 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Six nets change their pins (the buffered cmd_valid, both cmd_op bits, the
-# control's not-running net and two tie nets of the spare group) and five
-# are new.
+# Eight nets change their pins (the buffered cmd_valid, both cmd_op bits,
+# stat_done, the idle decode and three tie nets of the spare group) and
+# six are new.
 [[goal]]
 figure = "nets_rerouted"
-max    = 11
+max    = 14
+
+# The command-guard bench drives the partition alone through arms and
+# releases during a search, which the top's command order never sends.
+[[extra_bench]]
+top   = "command_guard_tb"
+files = ["tests/eco/command_guard_tb.sv"]
 
 [[mode]]
 name = "func"

@@ -16,15 +16,26 @@ synth = "build/snare_top/results/ihp-sg13g2/snare_top/base/1_2_yosys.v"
 def   = "build/snare_top/results/ihp-sg13g2/snare_top/eco/6_final.def"
 gds   = "build/snare_top/results/ihp-sg13g2/snare_top/eco/6_final.gds"
 
-# The whole top stays as release 1.2 left it: netlist, placement, base
-# layers, pins, outline, clock tree and every wire and via of its own. The
-# command refuses this table, because the start equals the final layout
-# (signoff/pending); make eco-top-unchanged stands in.
+# The top's netlist, ports and clock tree stay as release 1.2 left them.
+# The start is release 1.2's final netlist, because the command refuses a
+# layout start that equals the final layout. make eco-top-unchanged holds
+# the top's own layout to release 1.2's.
 [frozen]
-start  = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.def"
-keep   = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "release 1.3 changes only the partition, in metal"
+start  = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "release 1.4 changes only the partition, in metal"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Modes
