@@ -671,8 +671,7 @@ snare_top-equivalence: $(TOP_FINAL_DONE)
 # ===========================================================================
 # Flat timing and core clock skew across the levels, utilization and hold
 # cells, and the static drop under the shift load. Each check prints PASS or
-# FAIL lines against the specification's limits and fails when an input is
-# missing.
+# FAIL lines against its limits and fails when an input is missing.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 4
 
@@ -777,9 +776,8 @@ area-shares-bad:
 # Spare cells
 # ---------------------------------------------------------------------------
 # The reach of each spare kind is the wire length at which its worst arc
-# leaves 0.6 ns of slew at a load pin, at the slow corner (design
-# specification, section 6.6). spare-reach derives it from the library and
-# fails when an aim below lies beyond it.
+# leaves 0.6 ns of slew at a load pin, at the slow corner. spare-reach
+# derives it from the library and fails when an aim below lies beyond it.
 SPARE_LIBERTY    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SPARE_LAYERS     := Metal2 Metal3
 SPARE_LOAD_PIN   := sg13g2_nand2_1/A
@@ -862,9 +860,9 @@ spare-cells-bad: spare-reach-bad
 # SRAM data outputs
 # ---------------------------------------------------------------------------
 # Each data output of the partition's 512x64 macros must drive its bit of
-# the read-data register alone, with no buffer or gate between (design
-# specification, section 6.3). The other SRAMs of both levels are listed
-# with what their outputs drive, and are not held.
+# the read-data register alone, with no buffer or gate between, because its
+# late read data leaves about 0.3 ns at the slow corner. The other SRAMs of
+# both levels are listed with what their outputs drive, and are not held.
 SRAM_OUTPUTS       := $(CHECKS_DIR)/sram_outputs
 SRAM_OUTPUTS_BAD   := $(CHECKS_DIR)/sram_outputs_bad
 CHANNEL_SRAM_RULES := --register 'u_tree.g_l0[0].u_sram.u_macro=u_tree.l0_data:0' \

@@ -152,7 +152,7 @@ table below gives each, with its reason and the run that covers it.
      - With the fetch arbiter, the hit merger and the command block at the strip's east end, channels 0 and 2 brought every fetch, hit, status and configuration wire across the die's middle, and the strip had to be 440 um high against the planned 300
      - Serious
      - The east column is mirrored (MY, R180) and the partition's control pins take its east end, so the control pins of all four copies meet at the die's middle, where the arbiter, the merger and the command block's core side sit with their gates; only the crossing streams, the memory port and the hit stream run the strip's length. Strip 300 um, gaps 44 um, die 8.20 mm2; partition 1.676 mm2 at 62%
-     - Global routing of both levels without overflow; lengthwise cut counts before and after (runs/snare_top_strip.rst); floorplan checks of both levels (``make snare_channel-check snare_top-check``)
+     - Global routing of both levels: no overflow at the top, and in the partition 2 tracks of overflow against the derated capacity where global routing ends and 3 tracks after the repairs, all with free tracks (runs/spare_cells.rst, section 3); lengthwise cut counts before and after (runs/snare_top_strip.rst); floorplan checks of both levels (``make snare_channel-check snare_top-check``)
    * - C2
      - The partition's hit budgets (5.0 ns each way) left the top 2.19 ns for the loop from the hit registers through the merger's compare to ``hit_ready``, not the 2.6 ns that the constraints assumed, and the loop met flat timing only through a repair margin of 0.45 ns
      - Moderate

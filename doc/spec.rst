@@ -478,26 +478,44 @@ and the higher capacitance of Metal2 and Metal3 in the platform's RC
 settings, 2.535 ohm/um (Metal2) and 0.183 fF/um (Metal3), with the
 capacitance 12% higher at the slow RC corner (0.205 fF/um). The driving
 spare sees an input slew of 0.17 ns, and the far end carries one load pin
-of 2.77 fF (input A of ``sg13g2_nand2_1``). The spare's output slew is
-read from the library's tables at the whole wire and pin capacitance, and
-the wire's own slew, ln 4 times its Elmore delay, is added root-sum-square.
+of 2.77 fF, input A of ``sg13g2_nand2_1`` (the pin's rise capacitance in
+the slow Liberty, the largest of its three values). The spare's output
+slew is read from the library's tables at the whole wire and pin
+capacitance, and the wire's own slew, ln 4 times its Elmore delay, is
+added root-sum-square.
 ``make spare-reach`` derives the reach from the library and fails when an
 aim exceeds it. The table below gives the reach of each kind and the aim
-that it is held to at each level.
+that it is held to at each level, and the reach with a load pin of
+4.81 fF, explained below.
 
-=========== ==================== ========== ======== ============= ========
-Kind        Cell                 Worst edge Reach    Partition aim Top aim
-=========== ==================== ========== ======== ============= ========
-inverter    ``sg13g2_inv_1``     rising     446 um   440 um        driver
-buffer      ``sg13g2_buf_1``     rising     442 um   440 um        driver
-driver      ``sg13g2_buf_4``     rising     1,122 um 1,000 um      1,000 um
-nand        ``sg13g2_nand2_1``   falling    300 um   290 um        driver
-nor         ``sg13g2_nor2_1``    rising     210 um   driver        driver
-aoi         ``sg13g2_a21oi_1``   rising     203 um   driver        driver
-oai         ``sg13g2_o21ai_1``   rising     169 um   driver        driver
-mux         ``sg13g2_mux2_1``    rising     439 um   430 um        driver
-flop        ``sg13g2_dfrbp_1``   rising     444 um   440 um        driver
-=========== ==================== ========== ======== ============= ========
+=========== ==================== ========== ======== ============= ======== ==============
+Kind        Cell                 Worst edge Reach    Partition aim Top aim  Reach, 4.81 fF
+=========== ==================== ========== ======== ============= ======== ==============
+inverter    ``sg13g2_inv_1``     rising     446 um   440 um        driver   436 um
+buffer      ``sg13g2_buf_1``     rising     442 um   440 um        driver   432 um
+driver      ``sg13g2_buf_4``     rising     1,122 um 1,000 um      1,000 um 1,112 um
+nand        ``sg13g2_nand2_1``   falling    300 um   290 um        driver   290 um
+nor         ``sg13g2_nor2_1``    rising     210 um   driver        driver   200 um
+aoi         ``sg13g2_a21oi_1``   rising     203 um   driver        driver   194 um
+oai         ``sg13g2_o21ai_1``   rising     169 um   driver        driver   159 um
+mux         ``sg13g2_mux2_1``    rising     439 um   430 um        driver   429 um
+flop        ``sg13g2_dfrbp_1``   rising     444 um   440 um        driver   434 um
+=========== ==================== ========== ======== ============= ======== ==============
+
+The NAND2 input is not the heaviest pin that a spare can drive. Among the
+input pins of the nine kinds themselves, the largest is RESET_B of
+``sg13g2_dfrbp_1`` at 4.81 fF (its fall capacitance), followed by S of
+``sg13g2_mux2_1`` at 4.70 fF. Input pins of other library cells were not
+read. With RESET_B as the load, ``make spare-reach
+SPARE_LOAD_PIN=sg13g2_dfrbp_1/RESET_B`` gives every kind 9 to 10 um less
+reach, as the last column shows, and fails, because five of the
+partition's aims then lie beyond it: 440 um for the inverter, the buffer
+and the flip-flop, 430 um for the MUX2 and 290 um for the NAND2 (reach
+289.9 um). The driver's aim of 1,000 um holds. The aims therefore assume a
+far load no heavier than the NAND2 input. The distances measured in
+release 1.2's layouts, at most 237 um in the partition and 448 um to a
+drive-4 buffer at the top, stay inside the lower reach of the kinds that
+serve them.
 
 A gate whose reach is shorter than the spacing of its level's groups
 (216 um by 253 um in the partition) serves a far cell through the drive-4
@@ -541,6 +559,22 @@ The gates, their tie cells and nets are kept from optimization. The
 flip-flops, their tie cell and net are kept only once the clock tree is
 built, since the tree builder stops at a kept flip-flop, and their clock
 pins are tied low until then, so they stay off the tree.
+
+Ties on the next base layers. In release 1.2's layouts the tie nets are
+routed as signal nets, and the router joins the inputs of a group through
+trunks on Metal3 and Via2 (``spare_3_low_0`` and ``spare_3_low_1`` in the
+partition). Freeing one input then reroutes the whole tie net. In release
+1.3 both of those nets lost every Metal3 segment and Via2 and took new
+ones, beside the change's own wiring. A tie net on Metal3 thus makes a
+change cut Metal3 and Via2 even where the fix itself is wired lower. On the
+next base layers, every spare input must be tied by a stub of its own to a
+tie-low cell beside it. The stub is either Metal1 alone, or Metal2 joined
+to the input pin by one Via1, and no tie wiring runs above Metal2. Freeing
+an input then cuts its Metal1 stub or removes its Via1, which is one layer
+in either case. The other ties and every wire on Metal3 and above stay in
+place, so a fix that is wired in Metal1 and Metal2 needs no upper mask.
+The flow does not yet tie spares this way, and the rule has not been tried
+in a layout.
 
 Measured reach. In release 1.2's layouts every logic cell of the
 partition lies within 237 um of a usable spare of each kind, inside every

@@ -158,15 +158,25 @@ expected failure.
 3.1 Release 1.3
 ---------------
 
-The runs below were made on the working tree of commit c66abe8, which
-holds the release 1.3 patch, with ``tests/eco/eco_bench.mk`` given to
-make as a second makefile. The routed netlist of the change was the one at
-``build/snare_channel/results/ihp-sg13g2/snare_channel/eco/6_final.v``
-written at 20:16:58 on 2026-12-22 (SHA-1
-549e32e571e6dbd8bc574fbd4d53db4ba62b157a). A later layout of the change
-must be run again. ``make -f Makefile -f tests/eco/eco_bench.mk eco-guard``
-passed on the patched RTL and on that netlist in 5.3 s, with the same
-lines from both::
+The bench was first run on the working tree of commit c66abe8, with
+``tests/eco/eco_bench.mk`` given to make as a second makefile. That tree
+held the release 1.3 patch and an earlier draft of the change on four
+spares of group 3 (two ``sg13g2_inv_1``, the ``sg13g2_a21oi_1`` and the
+``sg13g2_nor2_1``), in which the NOR2 drove the decode itself and ten nets
+changed. Its routed netlist was written at 20:16:58 on 2026-12-22 (SHA-1
+549e32e571e6dbd8bc574fbd4d53db4ba62b157a), and
+``make -f Makefile -f tests/eco/eco_bench.mk eco-guard`` passed on the
+patched RTL and on that netlist in 5.3 s.
+
+The change that landed in release 1.3 uses five spares of group 3: the
+two ``sg13g2_inv_1``, the ``sg13g2_a21oi_1``, the ``sg13g2_nor2_1`` and
+the drive-4 buffer ``sg13g2_buf_4``. The NOR2 drives only the buffer, the
+buffer drives the decode, and eleven nets change (Release 1.3 metal-only
+change, section 2). Its routed netlist has SHA-1
+9b391671250da85cf6613014f4f2827237cdebd1. On the clean checkout of
+7b75282, ``make signoff`` ran ``eco-guard`` on the patched RTL and on that
+netlist, and the part passed in 3 s (Release 1.3, section 2). Both runs
+printed the lines below, which are also those of the four-spare draft::
 
     PASS  clean run: stat_done at cycle 3981, 21 hits, 4 node words, 12 leaves, 1357 reads, walk 20 and search 3980 cycles
     PASS  release at stat_done taken: stat_state 3
@@ -268,5 +278,7 @@ commands (an arm in ARMED, BUILDING or READY, a release outside
 SEARCHING, a search outside READY) are not exercised, apart from the arm
 in IDLE that starts every build, and are left to the equivalence of the
 change with its RTL. The netlist runs use the kit's cell models without
-timing. The make targets run only with ``tests/eco/eco_bench.mk`` named
-to make, until the Makefile includes it.
+timing. The Makefile includes ``tests/eco/eco_bench.mk``, so its targets
+run without naming it, and ``make signoff`` runs ``eco-guard`` and
+``eco-guard-release-1-2``. The commands of section 3 name it with ``-f``
+because they ran on c66abe8, whose Makefile did not yet include it.

@@ -250,6 +250,9 @@ The check times the held outputs at the slow corner in the functional
 mode only. The L1 and hit-buffer macros are listed and not held, and
 their outputs' load and slew are left to sign-off's electrical check.
 ``sram-outputs`` is a part of ``make checks`` and of ``make signoff``
-(``SIGNOFF_CHECKS`` in the Makefile). ``make signoff`` was not run with
-the extended check, and the layout of 65d0288 was judged by the electrical
-check alone, not by a whole sign-off run.
+(``SIGNOFF_CHECKS`` in the Makefile). The extended check ran in the
+``make signoff`` run on the clean checkout of release 1.3 (7b75282), where
+``sram-outputs`` passed on release 1.2's layouts and ``eco-sram-outputs``
+on the changed partition, each in 11 s, with the figures of section 6
+(Release 1.3, section 2). The layout of 65d0288 was judged by the
+electrical check alone, not by a whole sign-off run.

@@ -102,18 +102,21 @@ come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_3.rst); `signoff run --release` (runs/release_1_2.rst) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_3.rst) and `signoff run --release` (runs/release_1_2.rst) |
 | Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
 | Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
-| Flat timing across the levels | >= 0 | | setup +0.294 (func), +1.090 (shift), +0.293 (capture); hold +0.029 ns | `make flat-timing` (runs/flat_timing.rst, section 11) |
-| Core clock skew, flat | 0.8 ns; 0.3 ns between levels | | 0.549 ns; levels 0.117 ns apart | `make flat-timing` |
+| Flat setup across the levels | >= 0 | | +0.294 (func), +1.090 (shift), +0.293 ns (capture) | `make flat-timing` (runs/flat_timing.rst, section 11) |
+| Flat hold across the levels | >= 0 | | +0.029 ns | `make flat-timing` (runs/flat_timing.rst, section 11) |
+| Core clock skew, flat | 0.8 ns | | 0.549 ns | `make flat-timing` |
+| Core clock, mean arrivals of the levels apart | 0.3 ns | | 0.117 ns | `make flat-timing` |
 | Node words per thousand cycles | >= 900 | 981 | 981 | sign-off figure and top `goals` (bench `test=workload`) |
 | Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
-| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top, 2% (24 mV) added | 0.124% VDD, 0.156% VSS | 1.219% VDD, 1.200% VSS; added 16.12 mV VDD, 16.27 mV VSS | `make shift-ir`, `make reports` (runs/handoff_reports.rst, section 7) |
+| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top | 0.124% VDD, 0.156% VSS | 1.219% VDD, 1.200% VSS | `make shift-ir` |
+| Static IR drop in shift, both levels added | 2% (24 mV) | | 16.12 mV VDD, 16.27 mV VSS, the partition's included | `make reports` (runs/handoff_reports.rst, section 7) |
 | Power at the peak window | | 32.53 mW | 155.0 mW, the partitions included | sign-off `power` |
 | Partition utilization, routed | 62% (project band 61 to 63%) | 61.5% | | `make area-shares` |
 | Hold cells | 2% of cell area | 0.05% (38 cells) | 0.60% (165 cells) | `make area-shares` (runs/spare_cells.rst, section 3) |
-| Spare cells, tie cells apart | about 1% of cells, each kind within the aim its reach sets (design specification, section 6.6) | 300 in 30 groups (1.00%); every cell within 236.4 um of each kind | 80 in 8 groups (1.30%), served through each group's drive-4 buffer; every cell within 447.6 um of one (aim 1,000 um) | `make spare-cells` (runs/spare_cells.rst, section 4) |
+| Spare cells, tie cells apart | about 1% of cells, each kind within the aim its reach sets (design specification, section 6.6) | 300 in 30 groups (1.00%). Every cell lies within 236.4 um of each kind. | 80 in 8 groups (1.30%), served through each group's drive-4 buffer. Every cell lies within 447.6 um of one (aim 1,000 um). | `make spare-cells` (runs/spare_cells.rst, section 4) |
 | Global-route overflow before detailed routing | 0 | 2 tracks on one Metal2 and one Metal3 edge where global routing ends, 3 tracks on three edges after its repairs, all with free tracks | 0 | flow logs, `5_1_grt.log` (runs/spare_cells.rst, section 3) |
 | Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
 | Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
@@ -127,14 +130,15 @@ it, from the same build (runs/release_1_3.rst, runs/eco_release_1_3.rst).
 
 | Target | Limit | Partition, 1.3 | Top, 1.3 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | OPEN: `[frozen]` refused by the command, every other check passed; `--release` fails on that check alone | `make signoff`, `signoff run --release` |
-| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0; 11 nets rerouted (goal at most 11); base layers, pins, outline, clock tree unchanged | DEF and netlist equal to release 1.2's | sign-off `frozen`, `goals`; `make eco-top-unchanged` |
+| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | OPEN. The command refuses `[frozen]`, and every other check passed. `--release` fails on that check alone. | `make signoff`, `signoff run --release` |
+| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0. 11 nets rerouted (goal at most 11). Base layers, pins, outline and clock tree unchanged. | DEF and netlist equal to release 1.2's | sign-off `frozen` and `goals`, and `make eco-top-unchanged` for the top |
 | Masks | metal only | Metal1 to Metal5, Via1 to Via4 | none of its own | `make eco-compare` |
 | Setup, hold | >= 0 | +0.516, +0.093 ns | +0.393, +0.038 ns | sign-off `slack` |
-| Equivalence with the patched RTL | proved | 5,715 of 5,715 registers | 1,893 of 1,893 registers | sign-off `equiv` |
-| Command-guard bench | passes on 1.3, fails on 1.2 | passes on RTL and routed netlist; fails on 1.2's RTL and netlist | | `make eco-guard eco-guard-release-1-2` |
+| Equivalence | proved | 5,715 of 5,715 registers, against the patched RTL's synthesis | 1,893 of 1,893 registers, against release 1.2's top synthesis with the partition as a macro | sign-off `equiv` |
+| Command-guard bench | passes on 1.3, fails on 1.2 | Passes on the RTL and the routed netlist. Fails on 1.2's RTL and netlist. | | `make eco-guard eco-guard-release-1-2` |
 | Flat timing | >= 0 | | setup +0.294 ns (func), hold +0.029 ns | `make eco-flat-timing` |
-| Static IR drop, functional, shift added | 0.6%, 1.0%, 24 mV | 0.097%, 0.118% | 0.311%, 0.312%; added 16.12 mV VDD, 16.27 mV VSS | sign-off `ir`, `make handoff` |
+| Static IR drop, functional peak | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
+| Static IR drop in shift, both levels added | 24 mV | | 16.12 mV VDD, 16.27 mV VSS, the partition's included | `make handoff` |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 11) |
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the larger of
