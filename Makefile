@@ -828,10 +828,12 @@ spare_check = \
 	mkdir -p $(CHECKS_DIR)/$(1) && \
 	python3 scripts/spare_cells.py --label $(1) --def $(2) --record $(3) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --aims $(4) $(if $(strip $(5)),--used $(5)) \
+		$(if $(strip $(6)),--held-low $(6)) $(if $(strip $(7)),--retied $(7)) \
 		--report $(CHECKS_DIR)/$(1)/spare_cells.rpt
 
-# A change of the partition: label, DEF, record and the spares it uses
-spare_check_used = $(call spare_check,$(1),$(2),$(3),$(SPARE_AIMS_CHANNEL),$(4))
+# A change of the partition: label, DEF, record, the spares it uses, the
+# inputs of those that it keeps low and the free spares that it retied
+spare_check_used = $(call spare_check,$(1),$(2),$(3),$(SPARE_AIMS_CHANNEL),$(4),$(5),$(6))
 
 spare-cells: spare-reach
 	$(call spare_check,$(CHANNEL),$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_AIMS_CHANNEL)); channel=$$?; \

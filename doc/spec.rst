@@ -537,7 +537,18 @@ every logic cell to the nearest usable spare of each kind and fails where
 it exceeds the kind's aim. For a kind held to the buffer's aim, the
 distance is taken to the buffer of a group whose spare of that kind and
 buffer are both unused. Spares that a change has taken must have every
-input moved off its tie net, and they are left out of the distances.
+input moved off its tie net, except an input that the change keeps low on
+purpose and names in its record, and they are left out of the distances. A
+free spare whose inputs a change moved to another tie-low net is named in
+the record too, and its inputs must stay on a net that a tie-low cell
+drives.
+
+Once a change has taken a group's only spare of a kind, the cells around
+that group can lie beyond the kind's own aim from the next free spare of
+it, since the groups stand farther apart than the NAND2's reach. Such a
+cell is served as the driver kinds are, by a free spare of the kind
+through its group's free drive-4 buffer, and is held to the buffer's aim.
+The check reports the distance to the kind itself as well.
 
 Count and places. About 1% of each level's synthesized cells is set aside.
 The groups are placed and fixed at their points before global placement,

@@ -315,8 +315,10 @@ eco-top-unchanged-bad: eco-stages
 .PHONY: eco-spare-cells
 eco-spare-cells: eco-stages
 	used=$$(awk '$$1 == "spare" {print $$2}' $(CHANNEL_ECO_RECORD)); \
+	held=$$(awk '$$1 == "held" {print $$2}' $(CHANNEL_ECO_RECORD)); \
+	retied=$$(awk '$$1 == "retied" {print $$2}' $(CHANNEL_ECO_RECORD)); \
 	[ -n "$$used" ] || { echo "FAIL  no spare named in $(CHANNEL_ECO_RECORD)"; exit 1; }; \
-	$(call spare_check_used,$(CHANNEL)_eco,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$$used)
+	$(call spare_check_used,$(CHANNEL)_eco,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$$used,$$held,$$retied)
 
 # ---------------------------------------------------------------------------
 # Nets of the change
@@ -367,6 +369,16 @@ eco-nets-bad: $(ECO_NETS_SPEF)
 	grep '^FAIL  eco-nets/$(CHANNEL): net $(ECO_NETS_ABSENT_NET) not in the netlist' $(ECO_NETS_BAD)/absent.log
 	grep "^FAIL  eco-nets/$(CHANNEL): net $$(cat $(ECO_NETS_BAD)/unannotated.net) unannotated" $(ECO_NETS_BAD)/unannotated.log
 	grep '^FAIL  eco-nets/$(CHANNEL) cannot run: no net line in ' $(ECO_NETS_BAD)/no_nets.log
+
+# The bad case leaves out the record's held and retied lines, so the
+# aoi's low input and the mux's new tie must fail.
+.PHONY: eco-spare-cells-bad
+eco-spare-cells-bad: eco-stages
+	used=$$(awk '$$1 == "spare" {print $$2}' $(CHANNEL_ECO_RECORD)); \
+	! ( $(call spare_check_used,$(CHANNEL)_eco_bad,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$$used) ) \
+		| tee $(CHECKS_DIR)/$(CHANNEL)_eco_bad.log
+	grep -q '^FAIL  .*spare_[0-9]*_aoi/B1 used but still on spare_[0-9]*_low_1' $(CHECKS_DIR)/$(CHANNEL)_eco_bad.log
+	grep -q '^FAIL  .*spare_[0-9]*_mux/A0 on spare_[0-9]*_low_2, placed on spare_[0-9]*_low_1' $(CHECKS_DIR)/$(CHANNEL)_eco_bad.log
 
 # ---------------------------------------------------------------------------
 # Sign-off

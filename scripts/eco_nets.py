@@ -40,6 +40,8 @@ def read_record(path):
             continue
         if words[0] == "state" and len(words) >= 2 and words[1] == "registers":
             continue
+        if words[0] in ("held", "retied") and len(words) == 2:
+            continue
         if words[0] == "net" and len(words) >= 3 and all("/" in word for word in words[2:]):
             name = unescape(words[1])
             if name in nets:

@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--aims", nargs="+", required=True, help="KIND=UM, or KIND=KIND for a kind served through another")
     parser.add_argument("--used", nargs="*", default=[], help="spares taken by a change")
+    parser.add_argument("--held-low", nargs="*", default=[], help="INST/PIN of a used spare that the change keeps low")
+    parser.add_argument("--retied", nargs="*", default=[], help="free spares whose inputs a change moved to another tie")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -122,6 +124,17 @@ def main():
         for inst, pin in pins:
             pins_on[(inst, pin)] = net
     tie_nets = {net for (_, _, _, _, ties) in spares.values() for net in ties.values()}
+
+    def tie_driver(net):
+        drivers = [inst for inst, pin in connections.get(net, []) if pin == "L_LO"]
+        return drivers[0] if len(drivers) == 1 and net in tie_nets else None
+
+    for pin in args.held_low:
+        if pin.split("/")[0] not in args.used:
+            fail(f"{label}: held-low pin {pin} is not on a used spare")
+    for name in args.retied:
+        if name not in spares or name in args.used:
+            fail(f"{label}: retied spare {name} is no free spare of the record")
     used = {name for name in args.used if name in spares and not spares[name][0].startswith("sg13g2_tie")}
     used_faults = [f"used {name} is no spare gate or flip-flop of the record"
                    for name in sorted(set(args.used) - used)]
@@ -135,13 +148,20 @@ def main():
         if status != "FIXED" or (def_x, def_y) != (x, y) or def_orient != DEF_ORIENT.get(orient, orient):
             faults.append(f"{name} at {status} ({def_x} {def_y}) {def_orient}, placed FIXED ({x} {y}) {orient}")
         for pin, net in ties.items():
-            if name in used:
-                if pins_on.get((name, pin)) is None:
+            now = pins_on.get((name, pin))
+            if name in used and f"{name}/{pin}" in args.held_low:
+                if tie_driver(now) is None:
+                    used_faults.append(f"{name}/{pin} held low but on {now}, which no tie-low cell drives")
+            elif name in used:
+                if now is None:
                     used_faults.append(f"{name}/{pin} used but unconnected")
-                elif pins_on[(name, pin)] in tie_nets:
-                    used_faults.append(f"{name}/{pin} used but still on {pins_on[(name, pin)]}")
-            elif pins_on.get((name, pin)) != net:
-                faults.append(f"{name}/{pin} on {pins_on.get((name, pin))}, placed on {net}")
+                elif now in tie_nets:
+                    used_faults.append(f"{name}/{pin} used but still on {now}")
+            elif name in args.retied:
+                if tie_driver(now) is None:
+                    faults.append(f"{name}/{pin} retied to {now}, which no tie-low cell drives")
+            elif now != net:
+                faults.append(f"{name}/{pin} on {now}, placed on {net}")
     for name in cells:
         if name.startswith("spare_") and name not in spares:
             faults.append(f"{name} not in the record")
@@ -243,6 +263,24 @@ def main():
         kind_lines.append(f"kind {kind}{served} worst {distance:.1f} um aim {aim:.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
         kind_info.append(f"INFO  {label}: {kind:<8} {len(points):>3} usable{served:<20} worst {distance:>6.1f} um, "
                          f"aim {aim:>4.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
+        if distance > aim and used and not through and "driver" in kinds and aims.get("driver", "").replace(".", "").isdigit():
+            # After a change, a cell beyond a kind's own aim is served by a
+            # free spare of the kind through its group's free drive-4 buffer.
+            driver_aim = float(aims["driver"])
+            servers = []
+            for group, names in sorted(kinds[kind].items()):
+                if any(n not in used and n in cells for n in names):
+                    servers += [centre(n) for n in kinds["driver"].get(group, []) if n not in used and n in cells][:1]
+            if servers:
+                (far, far_name, far_place), far_beyond = farthest(servers, driver_aim)
+                kind_info.append(f"INFO  {label}: {kind}: {beyond} of {len(logic)} cells beyond its own aim of {aim:.0f} um "
+                                 f"after the change, worst {name} at {distance:.1f} um, served through the driver "
+                                 f"within {far:.1f} um (aim {driver_aim:.0f} um)")
+                if far <= driver_aim:
+                    continue
+                kind_faults.append(f"{kind} through the driver after the change: {far_beyond} of {len(logic)} cells "
+                                   f"beyond the aim of {driver_aim:.0f} um, worst {far_name} at {far:.1f} um")
+                continue
         if distance > aim:
             kind_faults.append(f"{kind}{served}: {beyond} of {len(logic)} cells beyond the aim of {aim:.0f} um, "
                                f"worst {name} at {distance:.1f} um")

@@ -262,6 +262,8 @@ foreach net $touched {
     set pins [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     eco_note "net [$net getName] [join $pins { }]"
 }
+eco_note "held [$spare(aoi) getName]/B1"
+eco_note "retied [$mux getName]"
 eco_note "state registers [join $state_registers { }]"
 close $report
 
