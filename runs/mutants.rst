@@ -642,3 +642,25 @@ failed there at every point::
 The sign-off command's mutant run reads only the top's bench, so it still
 lists survivor 17; the partition's bench is not among its benches in
 release 1.3.
+
+12 Mutants of release 1.4
+=========================
+
+Release 1.4 keeps release 1.3's RTL patch, so both levels draw the same
+mutants as in release 1.3. The partition's configuration now names the
+command-guard bench as an ``[[extra_bench]]``. The command builds it beside
+the design's own bench for the mutant run, and in the working build's run
+before the release (2026-12-23) no mutant was first caught by it: the
+partition caught 29 of 30 and 20 of 20, as before, with survivor 0 left.
+The partition's draw holds two mutants of the patched control, neither of
+them in the arm's guard. The command counts an extra bench for coverage
+and mutants but not at a release, where the figures are the design's own
+bench's (96.7% and 100%).
+
+The top caught 27 of 30 and 20 of 20, with survivors 8, 17 and 24.
+Survivor 17, the arm decode without its guard, cannot be reached at the
+top, because the top's command order never sends an arm to a searching
+channel, as its command-order assertion checks in every bench run. It is
+listed there with that reason, as survivor 8 is. ``make signoff`` runs
+``make eco-guard-survivor-17``, in which the partition's command-guard
+bench fails on it at every point (section 11).

@@ -197,3 +197,31 @@ spare cells. The partition's global route ends with 2 tracks of overflow
 against the derated capacity, with free tracks on both edges, and its
 detailed routing with no violation. ``make mutant-proofs`` and ``make
 mutant-deep`` fail, as section 2 says.
+
+7 Database as released
+======================
+
+A metal-only change starts from release 1.2's routed partition, so the
+database that make rebuilds must be the one released. A clean clone of
+commit 9451f4b was built with ``make snare_channel-finish`` on 2026-12-23
+(1 min 31 s at 4 threads), and the table below gives the SHA-256 of its
+routed partition. ``eco/release_1_2.sha256`` holds the same values, and the
+change's stage checks its start against them and stops on a difference.
+
+============== ==================================================================
+File           SHA-256
+============== ==================================================================
+6_final.odb    37e02c55881293b0cbebec4a463115643aa1e079d9202fa60e45823caf757e4e
+6_final.sdc    2a61fbb52263921664a57eb0a383755f2f87e92e45709b85840eff6e6678011c
+6_final.def    0e9992488465da2363f84f41bdc5dd1919e162ae2f7da98c6157942e9f8a07d8
+6_final.v      9c1801b90d7a482e7dffb8e01a24ad4c1204f3ed02d2f085e4f9275bf2a7ab9d
+============== ==================================================================
+
+The GDS writer stamps the time of writing into the library and structure
+headers, so two builds of the same layout differ in those bytes alone
+(2,184 bytes of 46.4 MB between this build and the working build).
+``scripts/gds_digest.py`` hashes the stream with those dates cleared, and
+gives 167c51dfda1e07f44ab504cfd522c974e3bc52c50b227f1fd4e85a0a80d16d5f for
+this build, for the working build and for the clean release 1.3 build of
+7b75282 (``eco/release_1_2_gds.digest``). The DEF, netlist, database and
+constraints of those three builds are byte-identical.
