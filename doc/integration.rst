@@ -234,28 +234,32 @@ groups, whose flip-flops stand at most 179 um from a leaf. The change must
 then pass the timing and electrical checks of sign-off, as any other change
 does.
 
-11 Release 1.3 metal-only change
-=================================
+11 Metal-only change
+====================
 
-Release 1.3 changes the channel partition in metal only, on release 1.2's
-spare cells. The partition now ignores an arm and a release while a search
-runs (SEARCHING with ``stat_done`` low), as the Interface Specification,
+Release 1.4 changes the channel partition in metal only, on release 1.2's
+spare cells, and replaces release 1.3, which made the same change on more
+masks. The partition ignores an arm and a release while a search runs
+(SEARCHING with ``stat_done`` low), as the Interface Specification,
 section 9, states. The top already sends neither command to a searching
 channel before ``stat_done``, so the top's behaviour and every other
 outcome at the ports are unchanged.
 
-Five spares of group 3, at (749, 129) in the partition, gate the buffered
-``cmd_valid`` with the control's not-running net and the abort code: two
-``sg13g2_inv_1``, the ``sg13g2_a21oi_1``, the ``sg13g2_nor2_1`` and the
-drive-4 buffer, which drives the decode. Eleven nets change, six of them
-existing (the buffered ``cmd_valid`` and ``cmd_op`` bits, the not-running
-net and two tie nets of the group) and five new. No cell is added,
-removed, moved or resized (Release 1.3 metal-only change, sections 2
-and 3).
+Six spares of group 3, at (749, 129) in the partition, gate the buffered
+``cmd_valid``: the ``sg13g2_o21ai_1``, one ``sg13g2_inv_1``, the
+``sg13g2_nor2_1``, the ``sg13g2_nand2_1``, the ``sg13g2_a21oi_1`` and the
+drive-4 buffer, which takes over the decode's wire. Fourteen nets change:
+eight existing ones (the buffered ``cmd_valid`` and ``cmd_op`` bits,
+``stat_done``, the control's idle decode and three tie nets of the group)
+keep their wiring and gain or lose branches, and six are new. No cell is
+added, removed, moved or resized (Release 1.4 metal-only change, sections
+3 and 4).
 
-The change costs the masks of Metal1 to Metal5 and Via1 to Via4. The
-base layers, TopMetal1, TopMetal2 and their vias are unchanged, in the
-partition and at the top.
+The change costs the masks of Via1, Metal2, Via2 and Metal3, from the
+GDS comparison of the release build. Metal1 gains six shapes inside the
+cells' pin metal, so its drawn area is unchanged. The base layers,
+Metal4, Metal5, TopMetal1, TopMetal2 and their vias are unchanged, in the
+partition and at the top (Release 1.4 metal-only change, section 5).
 
 The integrator replaces the partition's GDS, DEF, database, netlist,
 SPEF and Liberty views, and the top's merged GDS and Liberty views, with
@@ -263,21 +267,23 @@ those of ``make handoff`` under ``build/handoff_eco``. The partition's LEF
 is identical to release 1.2's, and the top's own DEF, netlist, SPEF and
 constraints are release 1.2's.
 
-The table below gives the sign-off figures of the change against release
-1.2's (Release 1.3 metal-only change, sections 5 and 6).
+The table below gives the sign-off figures of the change against releases
+1.2 and 1.3 (Release 1.4, sections 2 and 4, and Release 1.3, section 2).
 
-============================== =================== ===================
-Figure                         Release 1.2         Release 1.3
-============================== =================== ===================
-Partition setup, hold          +0.516, +0.093 ns   +0.516, +0.093 ns
-Top setup, hold                +0.393, +0.038 ns   +0.393, +0.038 ns
-Flat setup, func               +0.294 ns           +0.294 ns
-Flat hold                      +0.029 ns           +0.029 ns
-Partition functional drop      0.097%, 0.118%      0.097%, 0.118%
+============================== =================== =================== ===================
+Figure                         Release 1.2         Release 1.3         Release 1.4
+============================== =================== =================== ===================
+Partition setup, hold          +0.516, +0.093 ns   +0.516, +0.093 ns   +0.516, +0.093 ns
+Top setup, hold                +0.393, +0.038 ns   +0.393, +0.038 ns   +0.393, +0.038 ns
+Flat setup, func               +0.294 ns           +0.294 ns           +0.294 ns
+Flat hold                      +0.029 ns           +0.029 ns           +0.029 ns
+Partition functional drop      0.097%, 0.118%      0.097%, 0.118%      0.097%, 0.118%
 VDD, VSS
-Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%
-Shift drop added, VDD, VSS     16.12, 16.27 mV     16.12, 16.27 mV
-============================== =================== ===================
+Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%      0.311%, 0.312%
+Shift drop added, VDD, VSS     16.12, 16.27 mV     16.12, 16.27 mV     16.12, 16.27 mV
+Masks                          .                   Metal1 to Metal5,   Via1, Metal2,
+                                                   Via1 to Via4        Via2, Metal3
+============================== =================== =================== ===================
 
 12 Open items
 =============
@@ -308,13 +314,13 @@ for the global-route overflow below.
   can meet a tree read in one cycle, which the tree's own assertion
   reports. Release 1.2's partition must therefore be driven only as the
   top drives it, with such commands once every enabled channel has
-  finished. Release 1.3 ignores them (section 11).
-- The top with release 1.3's partition gives SIGNOFF OPEN: the sign-off
-  command refuses its ``[frozen]`` check, because the top's DEF equals its
-  start, release 1.2's. ``make eco-top-unchanged`` finds the top's DEF and
-  netlist, written again against the changed partition's views, equal to
-  release 1.2's.
+  finished. Releases 1.3 and 1.4 ignore them (section 11).
+- After release 1.4, group 3's only NAND2 is taken, and 86 cells around
+  it lie up to 337 um from the next free NAND2, beyond its own aim of
+  290 um. A later change there takes a NAND2 through its group's drive-4
+  buffer.
 - Survivor 8 of the top's mutants is neither killed nor proved
   equal: the equivalence check gave no answer under the top's command
-  order on release 1.2's RTL, nor on release 1.3's without it
-  (runs/mutants.rst, sections 6.2 and 10).
+  order on release 1.2's RTL, nor on the patched RTL of releases 1.3 and
+  1.4 without it, with up to two hours a direction (runs/mutants.rst,
+  sections 6.2, 10 and 13).

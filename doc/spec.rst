@@ -545,7 +545,7 @@ drives.
 
 Once a change has taken a group's only spare of a kind, the cells around
 that group can lie beyond the kind's own aim from the next free spare of
-it, since the groups stand farther apart than the NAND2's reach. Such a
+it, because the next group stands 216 um or more away. Such a
 cell is served as the driver kinds are, by a free spare of the kind
 through its group's free drive-4 buffer, and is held to the buffer's aim.
 The check reports the distance to the kind itself as well.

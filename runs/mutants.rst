@@ -664,3 +664,35 @@ channel, as its command-order assertion checks in every bench run. It is
 listed there with that reason, as survivor 8 is. ``make signoff`` runs
 ``make eco-guard-survivor-17``, in which the partition's command-guard
 bench fails on it at every point (section 11).
+
+13 Survivor 8 with two hours a direction
+========================================
+
+Survivor 8 was compared again with the release 1.3 RTL, which release 1.4
+keeps, in both directions with ``budget_wall_s: 7200`` and 2 threads each
+(``make MUTANT_WALL_S=7200 THREADS=2 mutant-proof-tree_l0_read_level_eco``
+and its reverse, run side by side on 2026-12-23). The machine was not
+idle: the change's stages and sign-off runs and the release build ran at
+the same time, and the load average, read every five minutes, lay between
+2.5 and 19.3 on 15 cores. Both ended without an answer:
+
+============================== ====== ======== ==========================================
+Proof                          Exit   Seconds  Verdict
+============================== ====== ======== ==========================================
+forward                        2      5,500    INCONCLUSIVE, search for a relation used up
+                                               its share at 5,499 s
+reverse                        2      6,728    INCONCLUSIVE, search for a relation used up
+                                               its share at 6,727 s
+============================== ====== ======== ==========================================
+
+The check adds that the reset leaves registers unset, so that a relation
+may hold with ``unset_registers: chosen_after_reset``. That setting was
+not tried. Survivor 8 stays neither proved nor killed, and ``make
+mutant-proofs-eco`` still fails.
+
+A trial with ``unset_registers: chosen_after_reset`` (``make
+MUTANT_WALL_S=1800 THREADS=2 ECO_PROOF_UNSET=chosen_after_reset
+mutant-proof-...``, both directions side by side, while the release build
+ran) ended without an answer too: exit 2 after 1,683 and 1,684 s, with
+"no relation between the registers was found". The setting is not kept in
+the make file.

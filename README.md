@@ -13,6 +13,32 @@ central strip that holds the top level `snare_top`.
 
 ![Top level, placed: four partitions around the strip, hit-buffer SRAMs at its east end](runs/snare_top_place_small.png)
 
+## Release 1.4
+
+Release 1.4 is commit 41bc5d7. It makes release 1.3's metal-only change
+of the channel partition again so that it can go to masks: the partition
+ignores an arm and a release while a search runs (SEARCHING with
+`stat_done` low), as the Interface Specification, section 9, states. The
+stage starts from release 1.2's routed partition, checked against the
+hashes recorded from a clean build of 9451f4b, and gates the command decode
+with six spares of one group. Eight existing nets keep their wiring and
+gain or lose branches, and six nets are new. The branches are routed on
+Metal2 and Metal3 among wires held fixed, so the change costs the masks of
+Via1, Metal2, Via2 and Metal3. Metal1 gains six shapes inside pin metal,
+and Metal4 and every layer above are unchanged (runs/eco_release_1_4.rst).
+
+From a clean checkout of 41bc5d7, `make signoff` rebuilt release 1.2 and
+the change and gave SIGNOFF PASS for both levels of release 1.2, for the
+changed partition and for the top with it, with the `[frozen]` layers,
+equivalence, the extra bench, mutants, record and lock checks. It passed
+all 32 of its parts. `signoff run --release` gave SIGNOFF PASS for the
+changed partition and for the top with it, and `make handoff` gave every
+view of both releases (runs/release_1_4.rst).
+
+Release 1.3 (commit 7b75282) made the same change by routing every
+touched net again with the flow's layers, which cost Metal1 to Metal5 and
+Via1 to Via4. Its sources stay at that commit.
+
 ## Release 1.3
 
 Release 1.3 is commit 7b75282, a metal-only change of the channel
@@ -92,9 +118,9 @@ commit.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.3 build, the clean checkout of commit 7b75282 and its runs of
+release 1.4 build, the clean checkout of commit 41bc5d7 and its runs of
 `make signoff`, `signoff run --release` and `make handoff`
-(runs/release_1_3.rst). Its columns are release 1.2's layouts, which that
+(runs/release_1_4.rst). Its columns are release 1.2's layouts, which that
 build made again, and the second table gives the change against them.
 The figures of release 1.2's own build are in runs/release_1_2.rst.
 "Sign-off" figures are items of the sign-off command's reports; the others
@@ -102,7 +128,7 @@ come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_3.rst) and `signoff run --release` (runs/release_1_2.rst) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_4.rst) and `signoff run --release` (runs/release_1_2.rst) |
 | Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
 | Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
 | Flat setup across the levels | >= 0 | | +0.294 (func), +1.090 (shift), +0.293 ns (capture) | `make flat-timing` (runs/flat_timing.rst, section 11) |
@@ -125,21 +151,23 @@ come from the make targets named, on the same layouts.
 | LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
 
-The table below gives release 1.3's changed partition and the top with
-it, from the same build (runs/release_1_3.rst, runs/eco_release_1_3.rst).
+The table below gives release 1.4's changed partition and the top with
+it, from the same build (runs/release_1_4.rst, runs/eco_release_1_4.rst).
 
-| Target | Limit | Partition, 1.3 | Top, 1.3 | Run |
+| Target | Limit | Partition, 1.4 | Top, 1.4 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | OPEN. The command refuses `[frozen]`, and every other check passed. `--release` fails on that check alone. | `make signoff`, `signoff run --release` |
-| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0. 11 nets rerouted (goal at most 11). Base layers, pins, outline and clock tree unchanged. | DEF and netlist equal to release 1.2's | sign-off `frozen` and `goals`, and `make eco-top-unchanged` for the top |
-| Masks | metal only | Metal1 to Metal5, Via1 to Via4 | none of its own | `make eco-compare` |
+| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | PASS, and PASS in `--release` | `make signoff`, `signoff run --release` |
+| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0. 14 nets rerouted (goal at most 14). Base layers, pins, outline and clock tree unchanged. | Ports, netlist, clock tree and logic unchanged. DEF and netlist equal to release 1.2's. | sign-off `frozen` and `goals`, and `make eco-top-unchanged` for the top |
+| Masks | Metal1 to Metal3, Via1 and Via2 at most | Via1, Metal2, Via2, Metal3. Metal1 gains six shapes inside pin metal. Metal4 to TopMetal2 and Via3 to TopVia2 unchanged. | none of its own | `make eco-compare`, sign-off `frozen` layers |
+| Start | release 1.2 as released | database, constraints, DEF and netlist equal the hashes of a clean build of 9451f4b | | the stage's start check |
+| Slew of the touched nets, slow corner | 0.6 ns | at most 0.445 ns (`stat_done`'s own far load) | | `make eco-nets` |
 | Setup, hold | >= 0 | +0.516, +0.093 ns | +0.393, +0.038 ns | sign-off `slack` |
 | Equivalence | proved | 5,715 of 5,715 registers, against the patched RTL's synthesis | 1,893 of 1,893 registers, against release 1.2's top synthesis with the partition as a macro | sign-off `equiv` |
-| Command-guard bench | passes on 1.3, fails on 1.2 | Passes on the RTL and the routed netlist. Fails on 1.2's RTL and netlist. | | `make eco-guard eco-guard-release-1-2` |
+| Command-guard bench | passes on the change, fails on 1.2 | Passes on the RTL and the routed netlist. Fails on 1.2's RTL and netlist, and on the unguarded arm (top survivor 17). | | `make eco-guard eco-guard-release-1-2 eco-guard-survivor-17` |
 | Flat timing | >= 0 | | setup +0.294 ns (func), hold +0.029 ns | `make eco-flat-timing` |
 | Static IR drop, functional peak | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
 | Static IR drop in shift, both levels added | 24 mV | | 16.12 mV VDD, 16.27 mV VSS, the partition's included | `make handoff` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 11) |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 12) |
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the larger of
 the functional-peak and shift loads, shared as 0.75% partition and 1.25%
@@ -156,14 +184,15 @@ fell from 369 (2.24%) at commit 14ba071 to 165 (0.74%) in release 1.0
 
 ## Status
 
-Signed off: release 1.2's two levels and release 1.3's changed partition
-give SIGNOFF PASS in `make signoff`, and the project's checks that it runs
-all pass, on release 1.2's layouts (`test-modes`, `scan-shift-top`,
-`shift-capture`, the floorplan checks of both levels, `flat-timing`,
-`flat-exceptions`, `area-shares`, `shift-ir`, `spare-cells`,
-`sram-outputs`) and on release 1.3's (`eco-compare`, `eco-top-unchanged`,
-`eco-guard`, `eco-guard-release-1-2`, and the same checks on the changed
-design). What fails, stays open or was not checked:
+Signed off: release 1.2's two levels, release 1.4's changed partition and
+the top with it give SIGNOFF PASS in `make signoff` and in `signoff run
+--release`, and the project's checks that it runs all pass, on release
+1.2's layouts (`test-modes`, `scan-shift-top`, `shift-capture`, the
+floorplan checks of both levels, `flat-timing`, `flat-exceptions`,
+`area-shares`, `shift-ir`, `spare-cells`, `sram-outputs`) and on release
+1.4's (`eco-compare`, `eco-top-unchanged`, `eco-nets`, `eco-guard`,
+`eco-guard-release-1-2`, `eco-guard-survivor-17`, and the same checks on
+the changed design). What fails, stays open or was not checked:
 
 - `make mutant-proofs` fails: the equivalence check proves survivor 0 of
   the partition equal to the RTL at the leaf scanner's ports, but leaves
@@ -173,11 +202,14 @@ design). What fails, stays open or was not checked:
   fails too: its two cases, whose difference shows only through the
   walkers, end without an answer (exit 2) within the time budget.
 - Three mutants survive in release 1.2's runs: 0 in the partition
-  (proved equal), and 8 (undecided) and 24 at the top. The top with release
-  1.3's partition adds survivor 17, the arm decode without its guard,
-  which the top's bench cannot reach and the partition's command-guard
-  bench kills (`make eco-guard-survivor-17`, runs/mutants.rst, section
-  11); the sign-off command runs only the top's bench for mutants.
+  (proved equal), and 8 (undecided) and 24 at the top. The top with the
+  changed partition adds survivor 17, the arm decode without its guard,
+  which the top's bench cannot reach because the top never sends an arm
+  to a searching channel. The partition's draw holds no mutant of that
+  guard, and its command-guard bench kills it in `make
+  eco-guard-survivor-17`, which `make signoff` runs (runs/mutants.rst,
+  sections 11 and 12). The command counts that bench, an extra bench of
+  the partition's change, for coverage and mutants but not at a release.
   Survivor 24 raises the read enable of the 64x64 SRAMs during writes,
   which the kit's models
   treat as write-through; no read-data path uses what the SRAM shows
@@ -202,17 +234,21 @@ design). What fails, stays open or was not checked:
   it needs new buffers (integration notes, section 10).
 - Release 1.2's partition accepts an arm or a release while searching,
   before `stat_done`, which the top never sends, as the top's
-  command-order assertion checks in every bench run. Release 1.3 ignores
-  both (Interface Specification, section 9).
-- The top with release 1.3's partition gives SIGNOFF OPEN: the command
-  refuses its `[frozen]` check, whose start, release 1.2's top DEF, equals
-  the final layout. The row stands in `signoff/pending` as a fault of the
-  command, and `make eco-top-unchanged` stands in for it
-  (runs/eco_release_1_3.rst, section 5).
-- `make mutant-proofs-eco` fails: survivor 8 stays undecided (exit 2 in
-  both directions) on release 1.3's partition without the command-order
-  wrapper, where release 1.2's differed in 15 s (runs/mutants.rst,
-  section 10).
+  command-order assertion checks in every bench run. Releases 1.3 and 1.4
+  ignore both (Interface Specification, section 9).
+- `make mutant-proofs-eco` fails: survivor 8 stays undecided on the
+  patched partition without the command-order wrapper, in both
+  directions, also with two hours a direction on a loaded machine
+  (runs/mutants.rst, sections 10 and 13).
+- After release 1.4, group 3's only NAND2 is taken, and 86 cells around it
+  lie up to 337 um from the next free NAND2, beyond its own aim of
+  290 um. `make eco-spare-cells` serves them through a free drive-4
+  buffer, within 337 um, as the design specification, section 6.6, sets
+  for a kind that a change has taken.
+- The spare reach assumes a far load no heavier than the NAND2's input
+  (2.77 fF). With the heaviest input of the spare kinds, the flip-flop's
+  RESET_B (4.81 fF), five of the partition's aims lie 1 to 10 um beyond
+  the reach (design specification, section 6.6).
 - The partition's input `fetch_ret_tag[2]` is read by nothing, because four
   reads per scanner keep that bit at 0; the flow gate lists it in
   `signoff/pending`.
@@ -261,15 +297,19 @@ checkout:
 If the clean run moves a figure past the record bar, that commit is not the
 release: record again and repeat from step 1.
 
-Release 1.3's change has targets of its own (runs/eco_release_1_3.rst,
-section 7). `make snare_channel-eco` applies it to release 1.2's routed
-partition, `make eco-stages` builds every view of it and of the top with
-it, `make eco-guard` runs the partition's command-guard bench on the
-patched RTL and the changed routed netlist, and `make
-eco-guard-release-1-2` shows the same bench fail on release 1.2's
-(runs/eco_command_guard.rst). `make signoff` runs all of them after release
-1.2's parts, and `make handoff` writes the changed design's views and
-reports under `build/handoff_eco/`.
+The metal-only change has targets of its own (runs/eco_release_1_4.rst).
+`make snare_channel-eco` checks release 1.2's routed partition against its
+recorded hashes and applies the change, `make eco-stages` builds every
+view of it and of the top with it, `make eco-compare` compares its GDS
+with release 1.2's layer by layer against `eco/masks.txt`, `make eco-nets`
+times the nets it touches, and `make eco-guard` runs the partition's
+command-guard bench on the patched RTL and the changed routed netlist,
+which `make eco-guard-release-1-2` shows failing on release 1.2's
+(runs/eco_command_guard.rst). `make signoff` runs all of them after
+release 1.2's parts, and `make handoff` writes the changed design's views
+and reports under `build/handoff_eco/`. The bad cases `eco-wires-bad`,
+`eco-compare-bad`, `eco-nets-bad`, `eco-spare-cells-bad` and
+`eco-top-unchanged-bad` run outside `make signoff`.
 
 The test command is `make ci`. It runs the testbench, coverage and mutants,
 the flow at both levels through detailed routing with a gate on the flow's
