@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.mk
-# Release 1.3 metal-only change of the channel partition
+# Metal-only change of the channel partition
 # ============================================================================
 
 # ---------------------------------------------------------------------------
@@ -57,26 +57,42 @@ $(ECO_SYNTH_DONE): | eco-rtl
 # Metal-only change on the routed partition
 # ---------------------------------------------------------------------------
 # The stage starts from release 1.2's routed database, which must equal
-# the one released (eco/release_1_2.sha256). The connections are made in
+# the one rebuilt from 9451f4b (eco/release_1_2.sha256, and the GDS digest
+# without dates in eco/release_1_2_gds.digest). The connections are made in
 # the database, the wiring in DEF: leaving pins lose their branches, and
 # the new nets and branches are routed on Metal2 and Metal3 among wires
-# that stand fixed. The flow's final report and GDS merge then run on the
+# that stand fixed. The database is then read back from the spliced DEF,
+# with the start's kept cells and nets kept again, and the router checks
+# the whole layout. The flow's final report and GDS merge then run on the
 # flow variant eco as they do on the base.
 CHANNEL_ECO_STAMPS := $(CHANNEL_STAMPS)
 CHANNEL_ECO_KEY    := $(call content_key,flow/$(CHANNEL)/eco.tcl flow/$(CHANNEL)/eco_route.tcl flow/$(CHANNEL)/eco_finish.tcl \
-                      scripts/eco_wires.py eco/release_1_2.sha256 tools/route_check.tcl,$(CHANNEL_FINISH_KEY))
+                      scripts/eco_wires.py scripts/gds_digest.py eco/release_1_2.sha256 eco/release_1_2_gds.digest \
+                      tools/route_check.tcl tools/route_check_gate.py,$(CHANNEL_FINISH_KEY))
 CHANNEL_ECO_DONE   := $(CHANNEL_STAMPS)/eco.$(CHANNEL_ECO_KEY)
 CHANNEL_ECO_RECORD := $(CHANNEL_ECO_REPORTS)/eco_record.txt
 CHANNEL_ECO_WORK   := $(CHANNEL_ECO_RESULTS)/wiring
 
 # Layers of the change
+# Metal1 shapes may only be via enclosures inside existing pin metal, so
+# that Metal1's mask stays.
 ECO_LAYERS      := Metal1 Via1 Metal2 Via2 Metal3
+ECO_PIN_LAYER   := Metal1
 ECO_BRANCH_LOW  := Metal2
 ECO_BRANCH_HIGH := Metal3
+ECO_KEPT        := $(CHANNEL_ECO_WORK)/kept.txt
 
 eco_wires = python3 scripts/eco_wires.py $(1) --def $(CHANNEL_ECO_WORK)/connected.def \
 	--changes $(CHANNEL_ECO_WORK)/changes.txt --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	--held $(CHANNEL_ECO_WORK)/held.json --layers $(ECO_LAYERS)
+	--held $(CHANNEL_ECO_WORK)/held.json --layers $(ECO_LAYERS) --pin-layer $(ECO_PIN_LAYER)
+
+# The router's rule check of the DEF $(1), with log stem $(2), report $(3)
+# and flow variant $(4), and its verdict from the log's count line
+eco_route_check = \
+	ECO_FINAL_DEF=$(abspath $(1)) ECO_KEPT=$(abspath $(ECO_KEPT)) ECO_ROUTE_CHECK=$(LAYOUT_ROUTE_CHECK) \
+	ROUTE_CHECK_REPORT=$(abspath $(3)) \
+		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco_finish.tcl) RUN_LOG_NAME_STEM=$(2) FLOW_VARIANT=$(4)) \
+	&& python3 tools/route_check_gate.py $(CHANNEL_BUILD)/logs/ihp-sg13g2/$(CHANNEL)/$(4)/$(2).log $(3)
 
 .PHONY: snare_channel-eco
 snare_channel-eco: $(CHANNEL_ECO_DONE)
@@ -85,8 +101,10 @@ $(CHANNEL_ECO_DONE): | $(CHANNEL_FINISH_DONE)
 	rm -rf $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS)
 	mkdir -p $(CHANNEL_ECO_RESULTS) $(CHANNEL_ECO_REPORTS) $(CHANNEL_ECO_LOGS) $(CHANNEL_ECO_WORK)
 	cd $(CHANNEL_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1_2.sha256 \
-		|| { echo "ECO FAIL: the start is not release 1.2's database as released"; exit 1; }
+		&& python3 $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/eco/release_1_2_gds.digest \
+		|| { echo "ECO FAIL: the start is not release 1.2's layout as rebuilt from 9451f4b"; exit 1; }
 	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc ECO_RECORD=$(abspath $(CHANNEL_ECO_RECORD)) \
+	ECO_KEPT=$(abspath $(ECO_KEPT)) \
 	ECO_CHANGES=$(abspath $(CHANNEL_ECO_WORK))/changes.txt ECO_CONNECTED_DEF=$(abspath $(CHANNEL_ECO_WORK))/connected.def \
 		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco)
 	$(call eco_wires,scratch) --tap-layers $(ECO_BRANCH_LOW) $(ECO_BRANCH_HIGH) --scratch-def $(CHANNEL_ECO_WORK)/scratch.def \
@@ -97,11 +115,8 @@ $(CHANNEL_ECO_DONE): | $(CHANNEL_FINISH_DONE)
 		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route FLOW_VARIANT=eco)
 	$(call eco_wires,merge) --routed $(CHANNEL_ECO_WORK)/scratch_routed.def --out $(CHANNEL_ECO_WORK)/final.def \
 		| tee -a $(CHANNEL_ECO_REPORTS)/eco_cuts.txt; test $${PIPESTATUS[0]} -eq 0
-	ECO_FINAL_DEF=$(abspath $(CHANNEL_ECO_WORK))/final.def ECO_ROUTE_CHECK=$(LAYOUT_ROUTE_CHECK) \
-	ROUTE_CHECK_REPORT=$(abspath $(CHANNEL_ECO_REPORTS))/6_0_eco_drc.rpt \
-		$(call run_flow,$(CHANNEL),run RUN_SCRIPT=$(abspath flow/$(CHANNEL)/eco_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish FLOW_VARIANT=eco)
-	test -f $(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt
-	! grep -q 'violation type' $(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt \
+	$(call eco_route_check,$(CHANNEL_ECO_WORK)/final.def,6_0_eco_finish,$(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt,eco) \
+		| tee $(CHANNEL_ECO_REPORTS)/6_0_eco_route_check.txt; test $${PIPESTATUS[0]} -eq 0 \
 		|| { echo "ECO FAIL: the changed layout breaks the router's rules ($(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt)"; exit 1; }
 	test -s $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
@@ -109,9 +124,13 @@ $(CHANNEL_ECO_DONE): | $(CHANNEL_FINISH_DONE)
 	$(call run_picture,$(CHANNEL_ECO_RESULTS)/6_final.def,$(CHANNEL_ECO_REPORTS)/6_final.png)
 	rm -f $(CHANNEL_STAMPS)/eco.* && touch $@
 
-# The start check and the splice seen to fail: a start with one byte
-# changed, a branch routed on Metal4, a branch that was not routed and a
-# branch cut off from its net.
+# The start check, the splice and the rule check seen to fail: a start
+# with one byte changed, a GDS with one coordinate moved, a branch routed
+# on Metal4, a Metal1 wire, a via whose Metal1 lies off the pins, a branch
+# that was not routed, a branch cut off from its net, and a spliced DEF
+# with a Metal2 wire of a touched net laid over a net far outside the
+# scratch design, which the rule check must find. A log without its count
+# line fails too.
 ECO_WIRES_BAD := $(ECO_DIR)/wires_bad
 
 .PHONY: eco-wires-bad
@@ -122,15 +141,31 @@ eco-wires-bad: $(CHANNEL_ECO_DONE)
 	! ( cd $(ECO_WIRES_BAD)/start && sha256sum --check --strict --quiet $(CURDIR)/eco/release_1_2.sha256 ) \
 		> $(ECO_WIRES_BAD)/start.log 2>&1
 	grep -q '6_final.def: FAILED' $(ECO_WIRES_BAD)/start.log
+	python3 tests/cases/gds_moved.py $(CHANNEL_RESULTS)/6_final.gds $(ECO_WIRES_BAD)/start/6_final.gds
+	! ( cd $(ECO_WIRES_BAD)/start && python3 $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/eco/release_1_2_gds.digest ) \
+		> $(ECO_WIRES_BAD)/gds.log 2>&1
+	grep -q '^6_final.gds: FAILED' $(ECO_WIRES_BAD)/gds.log
 	python3 tests/cases/eco_wires_cases.py $(CHANNEL_ECO_WORK)/scratch_routed.def $(ECO_WIRES_BAD)
-	for case in metal4 unrouted cut; do \
+	for case in metal4 metal1 metal1_via unrouted cut; do \
 		! $(call eco_wires,merge) --routed $(ECO_WIRES_BAD)/$$case.def --out $(ECO_WIRES_BAD)/$$case.out.def \
 			> $(ECO_WIRES_BAD)/$$case.log 2>&1 || { echo "the $$case case passed"; exit 1; }; \
 	done
 	grep -q "^ECO FAIL: net .* uses Metal4" $(ECO_WIRES_BAD)/metal4.log
+	grep -q "^ECO FAIL: net .* draws Metal1 outside a via" $(ECO_WIRES_BAD)/metal1.log
+	grep -q "^ECO FAIL: net .* draws Metal1 outside the pin metal" $(ECO_WIRES_BAD)/metal1_via.log
 	grep -q "^ECO FAIL: net .* was not routed" $(ECO_WIRES_BAD)/unrouted.log
 	grep -q "^ECO FAIL: net .* wiring and pins fall into [0-9]* pieces" $(ECO_WIRES_BAD)/cut.log
-	@echo "PASS  eco-wires-bad: the start check and the splice fail on each bad case"
+	python3 tests/cases/eco_short_case.py $(CHANNEL_ECO_WORK)/final.def $(CHANNEL_ECO_WORK)/held.json $(ECO_WIRES_BAD)/short.def \
+		| tee $(ECO_WIRES_BAD)/short_case.txt
+	! ( $(call eco_route_check,$(ECO_WIRES_BAD)/short.def,6_0_eco_short,$(ECO_WIRES_BAD)/short_drc.rpt,eco_bad) ) \
+		> $(ECO_WIRES_BAD)/short.log 2>&1
+	grep -q '^FAIL  route-check: [1-9][0-9]* violations counted' $(ECO_WIRES_BAD)/short.log
+	grep -q 'Short' $(ECO_WIRES_BAD)/short_drc.rpt
+	grep -v 'DRT-0199' $(CHANNEL_ECO_LOGS)/6_0_eco_finish.log > $(ECO_WIRES_BAD)/no_count.log
+	! python3 tools/route_check_gate.py $(ECO_WIRES_BAD)/no_count.log $(CHANNEL_ECO_REPORTS)/6_0_eco_drc.rpt \
+		> $(ECO_WIRES_BAD)/no_count.txt
+	grep -q '^FAIL  route-check: .* holds 0 count lines' $(ECO_WIRES_BAD)/no_count.txt
+	@echo "PASS  eco-wires-bad: the start check, the splice and the rule check fail on each bad case"
 
 # Hand-off views of the changed partition
 # They are written as the base's are: one session a corner, each reading
@@ -160,12 +195,13 @@ $(CHANNEL_ECO_VIEWS_DONE): | $(CHANNEL_ECO_DONE)
 # ---------------------------------------------------------------------------
 # Top with the changed partition
 # ---------------------------------------------------------------------------
-# The top's own layout is not rebuilt. Release 1.2's filled top is copied
-# into the flow variant eco, and only the flow's final report and GDS merge
-# run again, with the changed partition's views.
+# The top's own layout is not rebuilt. Release 1.2's filled top, checked
+# against the build of 9451f4b, is copied into the flow variant eco, and
+# only the flow's final report and GDS merge run again, with the changed
+# partition's views.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/$(TOP)/eco
 TOP_ECO_LOGS    := $(TOP_BUILD)/logs/ihp-sg13g2/$(TOP)/eco
-TOP_ECO_KEY     := $(call content_key,,$(TOP_FINAL_KEY) $(CHANNEL_ECO_VIEWS_KEY))
+TOP_ECO_KEY     := $(call content_key,eco/release_1_2_top.sha256 eco/release_1_2_top_gds.digest,$(TOP_FINAL_KEY) $(CHANNEL_ECO_VIEWS_KEY))
 TOP_ECO_DONE    := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
 TOP_ECO_FILES   := 6_1_fill.odb 6_1_fill.sdc
 
@@ -174,13 +210,16 @@ snare_top-eco: $(TOP_ECO_DONE)
 
 $(TOP_ECO_DONE): | $(TOP_FINAL_DONE) $(CHANNEL_ECO_VIEWS_DONE)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	cd $(TOP_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1_2_top.sha256 \
+		&& python3 $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/eco/release_1_2_top_gds.digest \
+		|| { echo "ECO FAIL: the top is not release 1.2's layout as rebuilt from 9451f4b"; exit 1; }
 	cp $(addprefix $(TOP_RESULTS)/,$(TOP_ECO_FILES)) $(TOP_ECO_RESULTS)/
 	CHANNEL_VIEWS=$(abspath $(CHANNEL_ECO_VIEWS)) $(call run_flow,$(TOP),do-6_report do-gds FLOW_VARIANT=eco)
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 	rm -f $(TOP_STAMPS)/eco.* && touch $@
 
 # Hand-off views of the top with the changed partition
-# Each corner reads the partition's release 1.3 view of that corner.
+# Each corner reads the changed partition's view of that corner.
 TOP_ECO_VIEWS      := $(TOP_BUILD)/views_eco
 TOP_ECO_VIEWS_RC   := $(TOP_BUILD)/views_eco_rc
 TOP_ECO_VIEWS_KEY  := $(call content_key,flow/$(TOP)/views.tcl scripts/extract_rc.tcl flow/common/rc_corners.mk,$(TOP_ECO_KEY))
@@ -241,19 +280,29 @@ endif
 # Cells, nets, lengths and shapes by layer of the changed partition against
 # release 1.2's, for the record, then its GDS against release 1.2's on every
 # layer and datatype. A layer that differs must be named in the change's
-# mask list.
+# mask list, and Metal1 may differ only in shapes at an XOR area of 0. The
+# top's merged GDS is compared with release 1.2's as well: the partition's
+# four placements and every shape outside them must be the same, and the
+# partition's cell inside it is held to the mask list. Both base GDS files
+# are first checked against their digests.
 ECO_MASKS        := eco/masks.txt
+ECO_SAME_MASK    := $(ECO_PIN_LAYER)
 KIT_LAYER_PROPS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_COMPARE_BAD  := $(ECO_DIR)/compare_bad
 
-gds_compare = python3 scripts/gds_compare.py --layer-properties $(KIT_LAYER_PROPS) --start $(1) --changed $(2) --masks $(3)
+gds_compare = python3 scripts/gds_compare.py --layer-properties $(KIT_LAYER_PROPS) --start $(1) --changed $(2) --masks $(3) \
+	--same-mask $(ECO_SAME_MASK)
 
 .PHONY: eco-compare eco-compare-bad
 eco-compare: eco-stages
 	python3 scripts/eco_compare.py --start $(CHANNEL_RESULTS)/6_final.def --changed $(CHANNEL_ECO_RESULTS)/6_final.def \
 		| tee $(CHANNEL_ECO_REPORTS)/eco_compare.txt
+	cd $(CHANNEL_RESULTS) && python3 $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/eco/release_1_2_gds.digest
+	cd $(TOP_RESULTS) && python3 $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/eco/release_1_2_top_gds.digest
 	$(call gds_compare,$(CHANNEL_RESULTS)/6_final.gds,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_MASKS)) \
-		| tee $(CHANNEL_ECO_REPORTS)/gds_compare.txt
+		| tee $(CHANNEL_ECO_REPORTS)/gds_compare.txt; test $${PIPESTATUS[0]} -eq 0
+	$(call gds_compare,$(TOP_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.gds,$(ECO_MASKS)) --partition $(CHANNEL) \
+		| tee $(TOP_ECO_RESULTS)/gds_compare.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Bad cases
 # The Metal4 box is compared against the changed GDS it was added to, so it
@@ -285,6 +334,19 @@ eco-compare-bad: eco-stages
 	grep '^FAIL  gds-compare: Metal4.drawing (50/0) differs' $(ECO_COMPARE_BAD)/metal4.log
 	[ $$(grep -c '^FAIL  gds-compare: .* differs and' $(ECO_COMPARE_BAD)/metal4.log) -eq 1 ]
 
+	python3 tests/cases/gds_compare_cases.py $(CHANNEL_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds $(CHANNEL) $(ECO_COMPARE_BAD)
+	! $(call gds_compare,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/metal1.gds,$(ECO_MASKS)) \
+		| tee $(ECO_COMPARE_BAD)/metal1.log
+	grep '^FAIL  gds-compare: Metal1.drawing (8/0) differs and' $(ECO_COMPARE_BAD)/metal1.log
+	! $(call gds_compare,$(CHANNEL_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/metal4_twice.gds,$(ECO_MASKS)) \
+		| tee $(ECO_COMPARE_BAD)/metal4_twice.log
+	grep '^FAIL  gds-compare: Metal4.drawing (50/0) differs in shape count at XOR area 0' $(ECO_COMPARE_BAD)/metal4_twice.log
+	! $(call gds_compare,$(TOP_ECO_RESULTS)/6_final.gds,$(ECO_COMPARE_BAD)/top.gds,$(ECO_MASKS)) --partition $(CHANNEL) \
+		| tee $(ECO_COMPARE_BAD)/top.log
+	grep '^FAIL  gds-compare: the placements of $(CHANNEL) differ' $(ECO_COMPARE_BAD)/top.log
+	grep '^FAIL  gds-compare: TopMetal1.drawing (126/0) differs outside the placements of $(CHANNEL)' $(ECO_COMPARE_BAD)/top.log
+	grep '^FAIL  gds-compare: Metal5.drawing (67/0) differs and eco/masks.txt does not name it' $(ECO_COMPARE_BAD)/top.log
+
 # The top's layout with the changed partition must be release 1.2's: its
 # final report, run again against the changed partition's views, must write
 # the same DEF and netlist. This stands in for sign-off's [frozen] check,
@@ -310,6 +372,33 @@ eco-top-unchanged-bad: eco-stages
 	! ( $(call top_unchanged,$(ECO_DIR)/top_unchanged_bad) ) | tee $(ECO_DIR)/top_unchanged_bad/check.log
 	grep -q '^FAIL  top-unchanged: 6_final.def differs' $(ECO_DIR)/top_unchanged_bad/check.log
 
+# Kept cells and nets
+# The changed database must keep every cell and net that release 1.2's
+# routed database keeps, the spares and their tie nets among them, so that
+# a later change finds them kept. The bad case reads the changed DEF, which
+# carries no keep flag.
+ECO_KEPT_DIR := $(BUILD)/checks_eco_kept
+
+kept_objects = CHECK_OUT=$(abspath $(2)) $(1) $(call run_layout_script,$(CHANNEL),scripts/kept_objects.tcl)
+
+kept_verdict = \
+	start=$$(grep -c . $(1)); missing=$$(LC_ALL=C comm -23 $(1) $(2) | tee $(2).missing | grep -c .); \
+	if [ $$start -eq 0 ]; then echo "FAIL  eco-kept: $(1) lists no kept cell or net"; exit 1; fi; \
+	if [ $$missing -ne 0 ]; then echo "FAIL  eco-kept: $$missing of $$start kept cells and nets of release 1.2 are not kept in $(2)"; exit 1; fi; \
+	echo "PASS  eco-kept: all $$start kept cells and nets of release 1.2 are kept, $$(grep -c . $(2)) in the change"
+
+.PHONY: eco-kept eco-kept-bad
+eco-kept: eco-stages
+	rm -rf $(ECO_KEPT_DIR) && mkdir -p $(ECO_KEPT_DIR)
+	$(call kept_objects,CHECK_ODB=$(abspath $(CHANNEL_RESULTS)/6_final.odb),$(ECO_KEPT_DIR)/start.txt)
+	$(call kept_objects,CHECK_ODB=$(abspath $(CHANNEL_ECO_RESULTS)/6_final.odb),$(ECO_KEPT_DIR)/changed.txt)
+	$(call kept_verdict,$(ECO_KEPT_DIR)/start.txt,$(ECO_KEPT_DIR)/changed.txt)
+
+eco-kept-bad: eco-kept
+	$(call kept_objects,CHECK_DEF=$(abspath $(CHANNEL_ECO_RESULTS)/6_final.def),$(ECO_KEPT_DIR)/from_def.txt)
+	! ( $(call kept_verdict,$(ECO_KEPT_DIR)/start.txt,$(ECO_KEPT_DIR)/from_def.txt) ) | tee $(ECO_KEPT_DIR)/bad.log
+	grep -q '^FAIL  eco-kept: [0-9]* of [0-9]* kept cells and nets of release 1.2 are not kept' $(ECO_KEPT_DIR)/bad.log
+
 # The spares that the change took are read from its record. They must be
 # off their tie nets, and the rest must still reach every cell.
 .PHONY: eco-spare-cells
@@ -325,14 +414,14 @@ eco-spare-cells: eco-stages
 # ---------------------------------------------------------------------------
 # Every net in the change's record is timed at the slow corner on a max-RC
 # extraction of the changed DEF, with the partition's functional
-# constraints, and held to the slew of the spare nets (design
-# specification, section 6.6). A tie net is listed with its figures but
-# has no aim. A drive-1 driver whose farthest load lies beyond 203 um, the
-# reach of the AND-OR-invert spare, is named for information.
+# constraints, and held to the slew of the spare nets. A tie net is listed with its figures but
+# has no aim. A drive-1 driver whose farthest load lies beyond 12 um, the
+# reach of the AND-OR-invert spare at the heaviest input pin, is named for
+# information.
 ECO_NETS_DIR   := $(BUILD)/checks_eco_nets
 ECO_NETS_SPEF  := $(ECO_NETS_DIR)/rc/max.spef
 ECO_NETS_BAD   := $(ECO_NETS_DIR)/bad
-ECO_NETS_REACH := 203
+ECO_NETS_REACH := 12
 
 # The extraction follows the stage's stamp rather than the DEF, which has
 # no rule of its own.
@@ -385,9 +474,11 @@ eco-spare-cells-bad: eco-stages
 # ---------------------------------------------------------------------------
 # make signoff runs the change after release 1.2: its stages, the command on
 # the changed partition and then on the top with it, and the project's own
-# checks on the changed design.
-ECO_CHECKS := eco-compare eco-top-unchanged eco-nets eco-guard eco-guard-release-1-2 eco-guard-survivor-17 eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
-              eco-area-shares eco-sram-outputs eco-spare-cells
+# checks on the changed design with their bad cases.
+ECO_CHECKS := eco-compare eco-top-unchanged eco-nets eco-kept eco-guard eco-guard-release-1-2 eco-guard-survivor-17 \
+              eco-test-modes eco-scan-shift-top eco-shift-capture eco-flat-timing eco-shift-ir \
+              eco-area-shares eco-sram-outputs eco-spare-cells \
+              eco-wires-bad eco-compare-bad eco-nets-bad eco-kept-bad eco-spare-cells-bad eco-top-unchanged-bad
 
 SIGNOFF_PARTS += eco-stages snare_channel_eco-signoff snare_top_eco-signoff $(ECO_CHECKS)
 

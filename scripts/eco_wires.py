@@ -85,7 +85,9 @@ def parse_entry(text, net):
     taper = rest.startswith("TAPER ")
     if taper:
         rest = rest[len("TAPER "):]
-    rest = re.sub(r"^MASK \d+\s*", "", rest)
+    mask = re.match(r"^MASK (\d+)\s*", rest)
+    if mask:
+        rest = rest[mask.end():]
     points = []
     while True:
         match = re.match(POINT + r"\s*", rest)
@@ -101,7 +103,7 @@ def parse_entry(text, net):
         x2 = x if points[1][0] == "*" else int(points[1][0])
         y2 = y if points[1][1] == "*" else int(points[1][1])
         return {"kind": "wire", "layer": layer, "points": [x, y, x2, y2],
-                "ext": [ext, points[1][2]], "taper": taper, "text": text}
+                "ext": [ext, points[1][2]], "taper": taper, "mask": mask.group(1) if mask else None, "text": text}
     if len(points) == 1:
         match = re.match(r"^RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)$", rest)
         if match:
@@ -211,6 +213,11 @@ def touches(shapes_a, shapes_b):
     return False
 
 
+# Vias of the DEF's own VIAS section stand as a small square on each
+# layer, which serves connectivity but not the pin-layer rule.
+GENERATED_VIAS = set()
+
+
 def read_vias(tech_path, def_text, order, units):
     vias = {}
     name = None
@@ -236,6 +243,7 @@ def read_vias(tech_path, def_text, order, units):
             if not layers:
                 raise WireError("via %s has no layers" % via)
             vias[via] = {layer: [[-50, -50, 50, 50]] for layer in layers.groups()}
+            GENERATED_VIAS.add(via)
     for via in vias:
         vias[via] = {layer: rects for layer, rects in vias[via].items() if layer in order}
         if not vias[via] or not all(vias[via].values()):
@@ -437,9 +445,13 @@ def scratch(args):
         kept, removed = prune(net, shapes, change, tap)
         staying = [value["shapes"] for value in change["pins"].values() if value["state"] == "stay"]
         connected(name, kept, staying, shapes, net["ndr"])
+        every_pin = [value["shapes"] for value in change["pins"].values()]
         for entry in removed:
             if entry["layer"] not in allowed:
                 raise WireError("net %s: the cut removes %s from %s" % (name, entry["text"], entry["layer"]))
+            faults = pin_layer_faults(name, entry, shapes.of(entry, net["ndr"]), args.pin_layer, every_pin)
+            if faults:
+                raise WireError("the cut " + faults[0])
         held[name] = {"kept": [entry["text"] for entry in kept], "removed": [entry["text"] for entry in removed],
                       "ndr": net["ndr"], "tap": None}
         region.extend(rect for entry in removed for _, rect in shapes.of(entry, net["ndr"]))
@@ -529,6 +541,60 @@ def scratch(args):
 # ---------------------------------------------------------------------------
 # Splice
 # ---------------------------------------------------------------------------
+# A trimmed wire keeps its taper, mask and the extension of an end that
+# stays. An end that moves ends on a junction and takes the default
+# extension of half the width.
+def trimmed(entry, axis, new_low, new_high):
+    x1, y1, x2, y2 = entry["points"]
+    ends = [(entry["points"][axis], entry["ext"][0]), (entry["points"][axis + 2], entry["ext"][1])]
+    ends.sort(key=lambda end: end[0])
+    low_ext = ends[0][1] if ends[0][0] == new_low else None
+    high_ext = ends[1][1] if ends[1][0] == new_high else None
+    points = [x1, y1, x2, y2]
+    points[axis], points[axis + 2] = new_low, new_high
+    points[1 - axis + 2] = points[1 - axis]
+    return points, [low_ext, high_ext]
+
+
+def wire_text(entry):
+    words = [entry["layer"]]
+    if entry["taper"]:
+        words.append("TAPER")
+    if entry.get("mask"):
+        words += ["MASK", entry["mask"]]
+    x1, y1, x2, y2 = entry["points"]
+    for x, y, ext in ((x1, y1, entry["ext"][0]), (x2, y2, entry["ext"][1])):
+        words.append("( %d %d%s )" % (x, y, "" if ext is None else " %s" % ext))
+    return " ".join(words)
+
+
+# Shapes on the pin layer may only be via enclosures that lie inside the
+# pin metal of the net's own pins, so the pin layer's mask stays the same.
+def covered(rect, cover):
+    clipped = [[max(rect[0], c[0]), max(rect[1], c[1]), min(rect[2], c[2]), min(rect[3], c[3])] for c in cover]
+    clipped = [c for c in clipped if c[0] < c[2] and c[1] < c[3]]
+    xs = sorted(set([rect[0], rect[2]] + [c[0] for c in clipped] + [c[2] for c in clipped]))
+    ys = sorted(set([rect[1], rect[3]] + [c[1] for c in clipped] + [c[3] for c in clipped]))
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(c[0] <= left and right <= c[2] and c[1] <= bottom and top <= c[3] for c in clipped):
+                return False
+    return True
+
+
+def pin_layer_faults(name, entry, entry_shapes, pin_layer, pins):
+    drawn = [rect for layer, rect in entry_shapes if layer == pin_layer]
+    if not drawn:
+        return []
+    if entry["kind"] != "via":
+        return ["net %s: '%s' draws %s outside a via" % (name, entry["text"], pin_layer)]
+    if entry["via"] in GENERATED_VIAS:
+        return ["net %s: '%s' draws %s with a via of the DEF, whose shapes are not read" % (name, entry["text"], pin_layer)]
+    metal = [rect for shapes in pins for layer, rect in shapes if layer == pin_layer]
+    return ["net %s: '%s' draws %s outside the pin metal" % (name, entry["text"], pin_layer)
+            for rect in drawn if not covered(rect, metal)]
+
+
 # The wire that a branch joins is cut back to the branch where it led on
 # only to the leaving pin.
 def trim(name, entries, pins, shapes, ndr, start):
@@ -568,13 +634,8 @@ def trim(name, entries, pins, shapes, ndr, start):
             queue.extend(others)
             continue
         if (new_low, new_high) != (low, high):
-            points = [x1, y1, x2, y2]
-            points[axis], points[axis + 2] = new_low, new_high
-            other_axis = 1 - axis
-            points[other_axis + 2] = points[other_axis]
-            entry["points"] = points
-            entry["ext"] = [None, None]
-            entry["text"] = "%s ( %d %d ) ( %d %d )" % (entry["layer"], points[0], points[1], points[2], points[3])
+            entry["points"], entry["ext"] = trimmed(entry, axis, new_low, new_high)
+            entry["text"] = wire_text(entry)
             print("trim    %-22s %s" % (name, entry["text"]))
     return [entry for index, entry in enumerate(entries) if alive[index]]
 
@@ -597,12 +658,16 @@ def merge(args):
         net = parse_net(name, routed_bodies[name])
         if not net["entries"]:
             raise WireError("net %s was not routed" % name)
+        owner = name[len("eco_branch_"):] if tap else name
+        pins = [value["shapes"] for value in changes[owner]["pins"].values() if value["state"] != "leave"]
         for entry in net["entries"]:
             used = [entry["layer"]] + (shapes.via_layers(entry["via"]) if entry["kind"] == "via" else [])
             outside = [layer for layer in used if layer not in allowed]
             if outside:
                 raise WireError("net %s: '%s' uses %s" % (name, entry["text"], " ".join(outside)))
-        owner = name[len("eco_branch_"):] if tap else name
+            faults = pin_layer_faults(name, entry, shapes.of(entry, net["ndr"]), args.pin_layer, pins)
+            if faults:
+                raise WireError(faults[0])
         added.setdefault(owner, []).extend(entry["text"] for entry in net["entries"])
 
     start, end = section(text, "NETS")
@@ -644,6 +709,7 @@ def main():
         command.add_argument("--tech-lef", required=True)
         command.add_argument("--held", required=True)
         command.add_argument("--layers", nargs="+", required=True)
+        command.add_argument("--pin-layer", required=True)
     commands.choices["scratch"].add_argument("--scratch-def", required=True)
     commands.choices["scratch"].add_argument("--tap-layers", nargs="+", required=True)
     commands.choices["scratch"].add_argument("--margin", type=float, default=60.0)

@@ -47,13 +47,17 @@ def label(layer, names):
 
 # Layers the change may touch
 
-def read_masks(path, names):
+def read_masks(path, names, given=None):
     by_name = {name: layer for layer, name in names.items()}
-    try:
-        with open(path) as stream:
-            lines = stream.read().splitlines()
-    except OSError as error:
-        raise CompareError("can't read the mask list %s: %s" % (path, error.strerror))
+    if given:
+        lines = path
+        path = given
+    else:
+        try:
+            with open(path) as stream:
+                lines = stream.read().splitlines()
+        except OSError as error:
+            raise CompareError("can't read the mask list %s: %s" % (path, error.strerror))
     masks = set()
     unknown = []
     for number, line in enumerate(lines, 1):
@@ -100,12 +104,14 @@ def read_layout(path):
     return layout, tops[0], layers
 
 
-def occurrences(layout, top):
+def occurrences(layout, top, excluded=None):
     times = collections.Counter({top.cell_index(): 1})
     for index in layout.each_cell_top_down():
-        if times[index]:
+        if times[index] and index != excluded:
             for instance in layout.cell(index).each_inst():
                 times[instance.cell_index] += times[index] * instance.size()
+    if excluded is not None:
+        times[excluded] = 0
     return times
 
 
@@ -115,7 +121,7 @@ def shape_counts(layout, times, index):
         return shapes, texts
     for cell_index, count in times.items():
         cell_shapes = layout.cell(cell_index).shapes(index)
-        if cell_shapes.is_empty():
+        if not count or cell_shapes.is_empty():
             continue
         cell_texts = sum(1 for _ in cell_shapes.each(db.Shapes.STexts))
         shapes += count * (cell_shapes.size() - cell_texts)
@@ -123,9 +129,16 @@ def shape_counts(layout, times, index):
     return shapes, texts
 
 
-def flat_texts(top, index):
-    found = collections.Counter()
+def shapes_of(top, index, excluded):
     shapes = top.begin_shapes_rec(index)
+    if excluded:
+        shapes.unselect_cells(excluded)
+    return shapes
+
+
+def flat_texts(top, index, excluded=None):
+    found = collections.Counter()
+    shapes = shapes_of(top, index, excluded)
     shapes.shape_flags = db.Shapes.STexts
     while not shapes.at_end():
         text = shapes.shape().text.transformed(shapes.trans())
@@ -134,22 +147,39 @@ def flat_texts(top, index):
     return found
 
 
-def region(top, index, store):
+def region(top, index, store, excluded=None):
     if index is None:
         return db.Region()
-    return db.Region(top.begin_shapes_rec(index), store)
+    return db.Region(shapes_of(top, index, excluded), store)
 
 
 # Comparison
+# A view is a layout, the cell taken as its top, its layers and the name
+# of a cell left out with everything below it.
+
+def view(layout_read, cell=None, excluded=None):
+    layout, top, layers = layout_read
+    if cell is not None:
+        top = layout.cell(cell)
+        if top is None:
+            raise CompareError("the layout has no cell %s" % cell)
+    excluded_index = None
+    if excluded is not None:
+        excluded_cell = layout.cell(excluded)
+        if excluded_cell is None:
+            raise CompareError("the layout has no cell %s" % excluded)
+        excluded_index = excluded_cell.cell_index()
+    return layout, top, layers, excluded, excluded_index
+
 
 def compare(start, changed):
-    start_layout, start_top, start_layers = start
-    changed_layout, changed_top, changed_layers = changed
+    start_layout, start_top, start_layers, start_excluded, start_excluded_index = start
+    changed_layout, changed_top, changed_layers, changed_excluded, changed_excluded_index = changed
     if abs(start_layout.dbu - changed_layout.dbu) > 1e-12:
         raise CompareError("database units differ: %g and %g um" % (start_layout.dbu, changed_layout.dbu))
     square = start_layout.dbu ** 2
-    start_times = occurrences(start_layout, start_top)
-    changed_times = occurrences(changed_layout, changed_top)
+    start_times = occurrences(start_layout, start_top, start_excluded_index)
+    changed_times = occurrences(changed_layout, changed_top, changed_excluded_index)
 
     store = db.DeepShapeStore()
     store.threads = THREADS
@@ -160,12 +190,13 @@ def compare(start, changed):
         start_count = shape_counts(start_layout, start_times, start_index)
         changed_count = shape_counts(changed_layout, changed_times, changed_index)
 
-        difference = region(start_top, start_index, store) ^ region(changed_top, changed_index, store)
+        difference = (region(start_top, start_index, store, start_excluded)
+                      ^ region(changed_top, changed_index, store, changed_excluded))
         area = difference.area() * square
         text_changes = 0
         if start_count[1] or changed_count[1]:
-            before = flat_texts(start_top, start_index) if start_index is not None else collections.Counter()
-            after = flat_texts(changed_top, changed_index) if changed_index is not None else collections.Counter()
+            before = flat_texts(start_top, start_index, start_excluded) if start_index is not None else collections.Counter()
+            after = flat_texts(changed_top, changed_index, changed_excluded) if changed_index is not None else collections.Counter()
             text_changes = sum(((before - after) + (after - before)).values())
 
         reasons = [reason for reason, found in (("area", not difference.is_empty()),
@@ -184,27 +215,20 @@ def compare(start, changed):
     return rows
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True)
-    parser.add_argument("--changed", required=True)
-    parser.add_argument("--masks", required=True)
-    parser.add_argument("--layer-properties", required=True)
-    args = parser.parse_args()
-    begin = time.time()
-    try:
-        names = read_layer_names(args.layer_properties)
-        masks = read_masks(args.masks, names)
-        start = read_layout(args.start)
-        changed = read_layout(args.changed)
-        rows = compare(start, changed)
-    except CompareError as error:
-        print("ERROR  gds-compare: %s" % error)
-        return 1
+def placements(layout_read, cell):
+    layout, top, _ = layout_read
+    found = []
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name == cell:
+            found.append("%s x%d" % (instance.cplx_trans, instance.size()))
+    return sorted(found)
 
-    print("start:   %s (top cell %s)" % (args.start, start[1].name))
-    print("changed: %s (top cell %s)" % (args.changed, changed[1].name))
-    print()
+
+# Report and verdict of one comparison. A layer whose shapes differ with no
+# XOR area and no text change keeps its mask. It passes where the mask list
+# names it or where it is a layer whose mask must stay.
+def judge(title, rows, names, masks, mask_source, same_mask):
+    print(title)
     print("%-8s %-20s %13s %15s %12s %14s %14s %16s  %s" % (
         "layer", "name", "shapes start", "shapes changed", "texts start", "texts changed", "XOR um2",
         "texts unmatched", "result"))
@@ -214,22 +238,86 @@ def main():
             start_count[1], changed_count[1], area, text_changes, result))
     print()
 
-    differing = [row[0] for row in rows if row[5] != "same"]
+    kept_mask = [row[0] for row in rows if row[5] == "differs: shape count"]
+    differing = [row[0] for row in rows if row[5] != "same" and row[0] not in kept_mask]
     print("masks: %s" % (" ".join(label(layer, names) for layer in differing) or "none"))
+    print("shapes differ at XOR area 0: %s" % (" ".join(label(layer, names) for layer in kept_mask) or "none"))
     pins = [layer for layer in differing if names.get(layer, "").rpartition(".")[2] in PIN_PURPOSES]
     print("pin and text layers that differ: %s" % (" ".join(label(layer, names) for layer in pins) or "none"))
-    unchanged = sorted(masks - set(differing))
-    print("named in %s but unchanged: %s" % (args.masks, " ".join(label(layer, names) for layer in unchanged) or "none"))
-    print("time: %.0f s" % (time.time() - begin))
+    if mask_source is not None:
+        unchanged = sorted(masks - set(differing))
+        print("named in %s but unchanged: %s" % (mask_source, " ".join(label(layer, names) for layer in unchanged) or "none"))
 
-    outside = [layer for layer in differing if layer not in masks]
-    for layer in outside:
-        print("FAIL  gds-compare: %s differs and %s does not name it" % (label(layer, names), args.masks))
-    if outside:
-        print("FAIL  gds-compare: %d of %d layers differ outside %s" % (len(outside), len(rows), args.masks))
+    if mask_source is None:
+        faults = ["%s differs %s" % (label(layer, names), title) for layer in differing + kept_mask]
+        for fault in faults:
+            print("FAIL  gds-compare: %s" % fault)
+        print("%s  gds-compare: %s: %d of %d layers differ" % ("FAIL" if faults else "PASS", title, len(faults), len(rows)))
+        print()
+        return not faults
+    faults = ["%s differs and %s does not name it" % (label(layer, names), mask_source)
+              for layer in differing if layer not in masks]
+    faults += ["%s differs in shape count at XOR area 0 and is neither named in %s nor a layer whose mask must stay"
+               % (label(layer, names), mask_source)
+               for layer in kept_mask if layer not in masks and layer not in same_mask]
+    for fault in faults:
+        print("FAIL  gds-compare: %s" % fault)
+    if faults:
+        print("FAIL  gds-compare: %s: %d of %d layers differ outside %s" % (title, len(faults), len(rows), mask_source))
+    else:
+        print("PASS  gds-compare: %s: %d of %d layers differ, every one named in %s%s" % (
+            title, len(differing), len(rows), mask_source,
+            ", %d more at XOR area 0" % len(kept_mask) if kept_mask else ""))
+    print()
+    return not faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--changed", required=True)
+    parser.add_argument("--masks", required=True)
+    parser.add_argument("--same-mask", nargs="+", default=[])
+    parser.add_argument("--partition")
+    parser.add_argument("--layer-properties", required=True)
+    args = parser.parse_args()
+    begin = time.time()
+    try:
+        names = read_layer_names(args.layer_properties)
+        masks = read_masks(args.masks, names)
+        same_mask = read_masks(args.same_mask, names, "the layers whose mask must stay") if args.same_mask else set()
+        start = read_layout(args.start)
+        changed = read_layout(args.changed)
+        if args.partition:
+            placed = (placements(start, args.partition), placements(changed, args.partition))
+            if not placed[0]:
+                raise CompareError("%s places no %s" % (args.start, args.partition))
+            outside = compare(view(start, excluded=args.partition), view(changed, excluded=args.partition))
+            inside = compare(view(start, cell=args.partition), view(changed, cell=args.partition))
+        else:
+            rows = compare(view(start), view(changed))
+    except CompareError as error:
+        print("ERROR  gds-compare: %s" % error)
         return 1
-    print("PASS  gds-compare: %d of %d layers differ, every one named in %s" % (len(differing), len(rows), args.masks))
-    return 0
+
+    print("start:   %s (top cell %s)" % (args.start, start[1].name))
+    print("changed: %s (top cell %s)" % (args.changed, changed[1].name))
+    print()
+    if args.partition:
+        passed = placed[0] == placed[1]
+        print("placements of %s in the start:   %s" % (args.partition, "; ".join(placed[0])))
+        print("placements of %s in the changed: %s" % (args.partition, "; ".join(placed[1])))
+        if passed:
+            print("PASS  gds-compare: the %d placements of %s are the same" % (len(placed[0]), args.partition))
+        else:
+            print("FAIL  gds-compare: the placements of %s differ" % args.partition)
+        print()
+        passed &= judge("outside the placements of %s" % args.partition, outside, names, set(), None, set())
+        passed &= judge("inside %s" % args.partition, inside, names, masks, args.masks, same_mask)
+    else:
+        passed = judge("whole layout", rows, names, masks, args.masks, same_mask)
+    print("time: %.0f s" % (time.time() - begin))
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -37,9 +37,45 @@ def digest(path):
     return sha.hexdigest()
 
 
+# A digest list holds lines of a digest and a path, as sha256sum writes
+# them. Each file is checked against its line.
+def check(listing):
+    try:
+        with open(listing) as stream:
+            lines = [line for line in stream.read().splitlines() if line.strip()]
+    except OSError as error:
+        print("FAIL  can't read %s: %s" % (listing, error.strerror))
+        return 1
+    if not lines:
+        print("FAIL  %s holds no digest" % listing)
+        return 1
+    failed = 0
+    for line in lines:
+        words = line.split()
+        if len(words) != 2 or len(words[0]) != 64:
+            print("FAIL  %s: unparsed line '%s'" % (listing, line))
+            failed = 1
+            continue
+        expected, path = words
+        try:
+            found = digest(path)
+        except (OSError, ValueError) as error:
+            print("FAIL  %s" % error)
+            failed = 1
+            continue
+        if found == expected:
+            print("%s: OK" % path)
+        else:
+            print("%s: FAILED, digest %s" % (path, found))
+            failed = 1
+    return failed
+
+
 def main():
-    if len(sys.argv) < 2:
-        print("usage: gds_digest.py GDS ...")
+    if len(sys.argv) == 3 and sys.argv[1] == "--check":
+        sys.exit(check(sys.argv[2]))
+    if len(sys.argv) < 2 or sys.argv[1].startswith("-"):
+        print("usage: gds_digest.py GDS ... | gds_digest.py --check LIST")
         sys.exit(2)
     failed = 0
     for path in sys.argv[1:]:

@@ -15,7 +15,8 @@ gds   = "build/snare_channel/results/ihp-sg13g2/snare_channel/eco/6_final.gds"
 
 # Release 1.2's routed partition is the start. Cells, their places, the
 # clock tree, the pins and the outline stay, and so does every layer from
-# Via3 up. The change is held to Metal1 to Metal3, Via1 and Via2.
+# Via3 up. The change's masks are Via1, Metal2, Via2 and Metal3, and its
+# Metal1 shapes lie inside existing pin metal (make eco-compare).
 [frozen]
 start  = "build/snare_channel/results/ihp-sg13g2/snare_channel/base/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]

@@ -9,8 +9,8 @@ design  = "designs/snare_top_eco.json"
 # The merged die takes the main DRC rules about half an hour.
 patience = 2
 
-# Release 1.2's top is signed off again as it stands, with the partition's
-# release 1.3 views and a GDS merged again with the changed partition.
+# Release 1.2's top is signed off again as it stands, with the changed
+# partition's views and a GDS merged again with the changed partition.
 [files]
 synth = "build/snare_top/results/ihp-sg13g2/snare_top/base/1_2_yosys.v"
 def   = "build/snare_top/results/ihp-sg13g2/snare_top/eco/6_final.def"
@@ -18,8 +18,11 @@ gds   = "build/snare_top/results/ihp-sg13g2/snare_top/eco/6_final.gds"
 
 # The top's netlist, ports and clock tree stay as release 1.2 left them.
 # The start is release 1.2's final netlist, because the command refuses a
-# layout start that equals the final layout. make eco-top-unchanged holds
-# the top's own layout to release 1.2's.
+# layout start that equals the final layout, so this table covers the
+# netlist only. The layout is covered by make eco-compare, which holds the
+# merged GDS to release 1.2's outside the partition's four placements and
+# the partition's cell to the change's mask list, and by make
+# eco-top-unchanged, which holds the top's DEF and netlist to release 1.2's.
 [frozen]
 start  = "build/snare_top/results/ihp-sg13g2/snare_top/base/6_final.v"
 keep   = ["ports", "netlist", "clock_tree", "logic"]

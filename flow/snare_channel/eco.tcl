@@ -15,6 +15,26 @@ proc eco_fail {message} {
     exit 1
 }
 
+# Kept objects of the start
+# The changed database is rebuilt from DEF, which carries no keep flag, so
+# every kept cell and net of the start is listed for the finish to keep.
+set stream [open $::env(ECO_KEPT) w]
+set kept 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        puts $stream "inst [$inst getName]"
+        incr kept
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $stream "net [$net getName]"
+        incr kept
+    }
+}
+close $stream
+if {$kept == 0} { eco_fail "the start keeps no cell or net" }
+
 proc eco_note {text} {
     puts $::report $text
     puts $text

@@ -91,10 +91,9 @@ foreach channel $channels {
 
 # Read data
 # The 512x64 macros' read path leaves no room for a buffer between a data
-# output and its register (design specification, section 6.3). Each
-# output's register is placed and fixed in the pair's channel beside its
-# pin, on the two rows next to the macro's halo, and the output nets are
-# kept from every repair.
+# output and its register. Each output's register is placed and fixed in
+# the pair's channel beside its pin, on the two rows next to the macro's
+# halo, and the output nets are kept from every repair.
 set site     [expr {round($site_width * $dbu)}]
 set row_step [expr {round($row_height * $dbu)}]
 set origin_x [$core xMin]

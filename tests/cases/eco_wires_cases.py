@@ -29,6 +29,19 @@ def main():
         wiring = re.sub(r"(\+ ROUTED |NEW )Metal2 \(", r"\1Metal4 (", net.group(0), count=1)
     cases = {"metal4": wiring}
 
+    # Wire drawn on the pin layer
+    wire = r"(\+ ROUTED |NEW )Metal[23]( \( -?\d+ -?\d+(?: \d+)? \) \( [-\d*]+ [-\d*]+(?: \d+)? \))"
+    cases["metal1"] = re.sub(wire, r"\1Metal1\2", net.group(0), count=1)
+    if cases["metal1"] == net.group(0):
+        sys.exit("net %s has no Metal2 or Metal3 wire" % net.group(1))
+
+    # Via on the pin layer away from the pins: a Via1 moved 4 um east
+    via = re.search(r"(\+ ROUTED |NEW )Metal1 \( (-?\d+) (-?\d+) \) (Via1\w*)", net.group(0))
+    if not via:
+        sys.exit("net %s has no Via1" % net.group(1))
+    moved = "%sMetal1 ( %d %s ) %s" % (via.group(1), int(via.group(2)) + 4000, via.group(3), via.group(4))
+    cases["metal1_via"] = net.group(0)[:via.start()] + moved + net.group(0)[via.end():]
+
     # Branch not routed
     cases["unrouted"] = net.group(0).split("+ ROUTED")[0].rstrip() + " ;\n"
 
