@@ -776,11 +776,12 @@ area-shares-bad:
 # Spare cells
 # ---------------------------------------------------------------------------
 # The reach of each spare kind is the wire length at which its worst arc
-# leaves 0.6 ns of slew at a load pin, at the slow corner. spare-reach
-# derives it from the library and fails when an aim below lies beyond it.
+# leaves 0.6 ns of slew at the heaviest input pin that the routed netlists
+# of both levels use, at the slow corner. spare-reach derives it from the
+# library and fails when an aim below lies beyond it.
 SPARE_LIBERTY    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SPARE_LAYERS     := Metal2 Metal3
-SPARE_LOAD_PIN   := sg13g2_nand2_1/A
+SPARE_NETLISTS   := $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 SPARE_INPUT_SLEW := 0.17
 SPARE_SLEW       := 0.60
 SPARE_KINDS      := inverter=sg13g2_inv_1/Y buffer=sg13g2_buf_1/X driver=sg13g2_buf_4/X \
@@ -789,15 +790,15 @@ SPARE_KINDS      := inverter=sg13g2_inv_1/Y buffer=sg13g2_buf_1/X driver=sg13g2_
 
 # Aims in um. A kind set to another kind serves a far cell through that
 # kind's spare in its own group and is held to its aim.
-SPARE_AIMS_CHANNEL := inverter=440 buffer=440 driver=1000 nand=290 nor=driver aoi=driver \
-                      oai=driver mux=430 flop=440
-SPARE_AIMS_TOP     := inverter=driver buffer=driver driver=1000 nand=driver nor=driver aoi=driver \
+SPARE_AIMS_CHANNEL := inverter=250 buffer=250 driver=850 nand=driver nor=driver aoi=driver \
+                      oai=driver mux=240 flop=250
+SPARE_AIMS_TOP     := inverter=driver buffer=driver driver=850 nand=driver nor=driver aoi=driver \
                       oai=driver mux=driver flop=driver
 
-# Library, kinds and the partition's aims
+# Library, kinds, the partition's aims and netlists other than the routed ones
 spare_reach = \
 	python3 scripts/spare_reach.py --liberty $(1) --rc $(PLATFORM_DIR)/setRC.tcl --layers $(SPARE_LAYERS) \
-		--cap-factor $(RC_MAX_FACTOR) --load $(SPARE_LOAD_PIN) --input-slew $(SPARE_INPUT_SLEW) \
+		--cap-factor $(RC_MAX_FACTOR) --netlists $(or $(4),$(SPARE_NETLISTS)) --input-slew $(SPARE_INPUT_SLEW) \
 		--slew $(SPARE_SLEW) --spares $(2) --aims $(CHANNEL) $(3) --aims $(TOP) $(SPARE_AIMS_TOP)
 
 .PHONY: spare-reach spare-reach-bad
@@ -816,6 +817,9 @@ spare-reach-bad:
 	! $(call spare_reach,$(SPARE_LIBERTY),$(SPARE_KINDS),$(SPARE_AIMS_CHANNEL) nor=300) \
 		| tee $(CHECKS_DIR)/spare_reach_bad/aim.log
 	grep -q '^FAIL  spare-reach: $(CHANNEL): aim for nor of 300 um beyond its reach' $(CHECKS_DIR)/spare_reach_bad/aim.log
+	! $(call spare_reach,$(SPARE_LIBERTY),$(SPARE_KINDS),$(SPARE_AIMS_CHANNEL),$(CHECKS_DIR)/spare_reach_bad/missing.v) \
+		| tee $(CHECKS_DIR)/spare_reach_bad/netlist.log
+	grep -q '^FAIL  spare-reach: cannot read .*missing.v' $(CHECKS_DIR)/spare_reach_bad/netlist.log
 
 # Every spare cell must stand in the routed DEF with the master, place and
 # tie pins that the placement script recorded. The check reports, for each
@@ -844,6 +848,11 @@ spare-cells: spare-reach
 # first as used while they are still tied.
 SPARE_BAD_USED := $(foreach group,$(shell seq 1 29),spare_$(group)_driver spare_$(group)_nand)
 
+# The third case takes the MUX2 of group 3 off its ties and holds the MUX2
+# and the flip-flop to 200 um. The MUX2 may then serve through the drive-4
+# buffers, but the flip-flop, of which the change took no spare, may not.
+SPARE_TAKEN_AIMS := $(filter-out mux=% flop=%,$(SPARE_AIMS_CHANNEL)) mux=200 flop=200
+
 spare-cells-bad: spare-reach-bad
 	mkdir -p $(CHECKS_DIR)/spare_cells_bad
 	python3 tests/cases/spare_cells_bad.py $(CHANNEL_RESULTS)/6_final.def $(CHECKS_DIR)/spare_cells_bad/6_final.def
@@ -855,8 +864,14 @@ spare-cells-bad: spare-reach-bad
 	! ( $(call spare_check_used,spare_cells_used_bad,$(CHANNEL_RESULTS)/6_final.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_BAD_USED)) ) \
 		| tee $(CHECKS_DIR)/spare_cells_bad/used.log
 	grep -q '^FAIL  .*spare_[0-9]*_nand/A used but still on spare_[0-9]*_low_0' $(CHECKS_DIR)/spare_cells_bad/used.log
-	grep -q '^FAIL  .*: nand: .* cells beyond the aim of 290 um' $(CHECKS_DIR)/spare_cells_bad/used.log
-	grep -q '^FAIL  .*: nor through the driver: .* cells beyond the aim of 1000 um' $(CHECKS_DIR)/spare_cells_bad/used.log
+	grep -q '^FAIL  .*: nand through the driver: .* cells beyond the aim of 850 um' $(CHECKS_DIR)/spare_cells_bad/used.log
+	grep -q '^FAIL  .*: nor through the driver: .* cells beyond the aim of 850 um' $(CHECKS_DIR)/spare_cells_bad/used.log
+	python3 tests/cases/spare_cells_taken.py $(CHANNEL_RESULTS)/6_final.def $(CHECKS_DIR)/spare_cells_bad/taken.def
+	! ( $(call spare_check,spare_cells_taken_bad,$(CHECKS_DIR)/spare_cells_bad/taken.def,$(CHANNEL_RESULTS)/spare_cells.txt,$(SPARE_TAKEN_AIMS),spare_3_mux) ) \
+		| tee $(CHECKS_DIR)/spare_cells_bad/taken.log
+	grep -q '^INFO  .*: mux: .* beyond its own aim of 200 um after the change' $(CHECKS_DIR)/spare_cells_bad/taken.log
+	grep -q '^FAIL  .*: flop: .* cells beyond the aim of 200 um' $(CHECKS_DIR)/spare_cells_bad/taken.log
+	! grep -q '^FAIL  .*: mux' $(CHECKS_DIR)/spare_cells_bad/taken.log
 
 # ---------------------------------------------------------------------------
 # SRAM data outputs

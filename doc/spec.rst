@@ -477,60 +477,56 @@ of both levels are held to 0.6 ns. The wire takes the higher resistance
 and the higher capacitance of Metal2 and Metal3 in the platform's RC
 settings, 2.535 ohm/um (Metal2) and 0.183 fF/um (Metal3), with the
 capacitance 12% higher at the slow RC corner (0.205 fF/um). The driving
-spare sees an input slew of 0.17 ns, and the far end carries one load pin
-of 2.77 fF, input A of ``sg13g2_nand2_1`` (the pin's rise capacitance in
-the slow Liberty, the largest of its three values). The spare's output
-slew is read from the library's tables at the whole wire and pin
-capacitance, and the wire's own slew, ln 4 times its Elmore delay, is
-added root-sum-square.
-``make spare-reach`` derives the reach from the library and fails when an
-aim exceeds it. The table below gives the reach of each kind and the aim
-that it is held to at each level, and the reach with a load pin of
-4.81 fF, explained below.
+spare sees an input slew of 0.17 ns, and the far end carries the heaviest
+input pin among the standard cells that the routed netlists of both
+levels use, each pin taken at the largest of its rise, fall and plain
+capacitance in the slow Liberty. The spare's output slew is read from the
+library's tables at the whole wire and pin capacitance, and the wire's
+own slew, ln 4 times its Elmore delay, is added root-sum-square.
+``make spare-reach`` finds that pin in the netlists, derives the reach
+from the library and fails when an aim exceeds it. The table below gives
+the reach of each kind and the aim that it is held to at each level, from
+``make spare-reach`` on release 1.2's routed netlists.
 
-=========== ==================== ========== ======== ============= ======== ==============
-Kind        Cell                 Worst edge Reach    Partition aim Top aim  Reach, 4.81 fF
-=========== ==================== ========== ======== ============= ======== ==============
-inverter    ``sg13g2_inv_1``     rising     446 um   440 um        driver   436 um
-buffer      ``sg13g2_buf_1``     rising     442 um   440 um        driver   432 um
-driver      ``sg13g2_buf_4``     rising     1,122 um 1,000 um      1,000 um 1,112 um
-nand        ``sg13g2_nand2_1``   falling    300 um   290 um        driver   290 um
-nor         ``sg13g2_nor2_1``    rising     210 um   driver        driver   200 um
-aoi         ``sg13g2_a21oi_1``   rising     203 um   driver        driver   194 um
-oai         ``sg13g2_o21ai_1``   rising     169 um   driver        driver   159 um
-mux         ``sg13g2_mux2_1``    rising     439 um   430 um        driver   429 um
-flop        ``sg13g2_dfrbp_1``   rising     444 um   440 um        driver   434 um
-=========== ==================== ========== ======== ============= ======== ==============
+=========== ==================== ========== ======== ============= ========
+Kind        Cell                 Worst edge Reach    Partition aim Top aim
+=========== ==================== ========== ======== ============= ========
+inverter    ``sg13g2_inv_1``     rising     256 um   250 um        driver
+buffer      ``sg13g2_buf_1``     rising     252 um   250 um        driver
+driver      ``sg13g2_buf_4``     rising     945 um   850 um        850 um
+nand        ``sg13g2_nand2_1``   falling    109 um   driver        driver
+nor         ``sg13g2_nor2_1``    rising     18 um    driver        driver
+aoi         ``sg13g2_a21oi_1``   rising     12 um    driver        driver
+oai         ``sg13g2_o21ai_1``   rising     0 um     driver        driver
+mux         ``sg13g2_mux2_1``    rising     249 um   240 um        driver
+flop        ``sg13g2_dfrbp_1``   rising     253 um   250 um        driver
+=========== ==================== ========== ======== ============= ========
 
-The NAND2 input is not the heaviest pin that a spare can drive. Among the
-input pins of the nine kinds themselves, the largest is RESET_B of
-``sg13g2_dfrbp_1`` at 4.81 fF (its fall capacitance), followed by S of
-``sg13g2_mux2_1`` at 4.70 fF. Input pins of other library cells were not
-read. With RESET_B as the load, ``make spare-reach
-SPARE_LOAD_PIN=sg13g2_dfrbp_1/RESET_B`` gives every kind 9 to 10 um less
-reach, as the last column shows, and fails, because five of the
-partition's aims then lie beyond it: 440 um for the inverter, the buffer
-and the flip-flop, 430 um for the MUX2 and 290 um for the NAND2 (reach
-289.9 um). The driver's aim of 1,000 um holds. The aims therefore assume a
-far load no heavier than the NAND2 input. The distances measured in
-release 1.2's layouts, at most 237 um in the partition and 448 um to a
-drive-4 buffer at the top, stay inside the lower reach of the kinds that
-serve them.
+The heaviest pin in those netlists is input A of ``sg13g2_inv_16`` at
+41.98 fF (its rise capacitance), and every reach above is derived with it.
+The O21AI exceeds 0.6 ns at this load even without wire (0.668 ns), so its
+reach is 0 um. The SRAM macros and, at the top, the partition are not
+library cells and are left out. The heaviest SRAM input, ``A_ADDR[6]`` of
+the 256 by 32 and 512 by 64 macros, is 11.97 fF, under the chosen pin.
+The partition's input pins reach 124 fF in its slow timing view
+(``cfg_high[6]``), so a fix at the top that drives a partition input must
+be timed on its own.
 
-A gate whose reach is shorter than the spacing of its level's groups
-(216 um by 253 um in the partition) serves a far cell through the drive-4
-buffer of its own group, marked driver in the table. At the top the groups
-stand 445 um apart along the strip, no more than the reach of the best
-drive-1 kind, so every drive-1 kind there serves a far cell through its
-group's drive-4 buffer. The gate's output then runs only within the group to the buffer,
-and the far cell is held to the buffer's aim of 1,000 um. Every other kind
-is held to a round length under its own reach, at which the static timer
-also reads at most 0.6 ns. The timer reads the drive-1 kinds within 1% of
-the estimate but the drive-4 buffer's long wire worse, reaching 0.6 ns at
-about 1,040 um, so the buffer's aim stays under both (Spare cells at both
-levels, section 4). At every aim the load stays far under the library's
-capacitance limits (0.3 pF for a drive-1 cell, 1.2 pF for the drive-4
-buffer).
+A gate whose reach is shorter than the largest distance from a logic cell
+to its nearest group (233.9 um in the partition's layout of release 1.2)
+serves a far cell through the drive-4 buffer of its own group, marked
+driver in the table. At the top the groups stand 445 um apart along the
+strip, beyond the reach of every drive-1 kind, so every drive-1 kind there
+serves a far cell through its group's drive-4 buffer. The gate's output
+then runs only within the group to the buffer, and the far cell is held to
+the buffer's aim of 850 um. Every other kind is held to a round length
+under its own reach, at which the static timer also reads at most 0.6 ns.
+The timer was run once at the same load outside the make targets, on a
+wire of 20 RC sections at the figures above. It reads the drive-1 kinds
+within 1.5% of the estimate but the drive-4 buffer's long wire worse,
+reaching 0.6 ns at about 864 um, so the buffer's aim stays under both. At
+every aim the load stays far under the library's capacitance limits
+(0.3 pF for a drive-1 cell, 1.2 pF for the drive-4 buffer).
 
 ``make spare-cells`` takes from each level's routed DEF the distance of
 every logic cell to the nearest usable spare of each kind and fails where
@@ -545,10 +541,30 @@ drives.
 
 Once a change has taken a group's only spare of a kind, the cells around
 that group can lie beyond the kind's own aim from the next free spare of
-it, because the next group stands 216 um or more away. Such a
-cell is served as the driver kinds are, by a free spare of the kind
-through its group's free drive-4 buffer, and is held to the buffer's aim.
-The check reports the distance to the kind itself as well.
+it, because the next group stands 216 um or more away. Only a kind of
+which the change took a spare, as named in its record, may then serve such
+a cell as the driver kinds do. The cell is served by a free spare of that
+kind through the free drive-4 buffer of the same spare's group, and is
+held to the buffer's aim. The check reports the distance to the kind
+itself as well. Any other kind that lies beyond its own aim fails, as in a
+layout without a change.
+
+Input side. A spare that serves a far cell drives only its output over the
+distance between them. The nets that its inputs need come from the far
+cell's existing drivers, which must reach the spare as well. After a
+change, the check reports for every kind of which the change took a spare
+how many cells it moved to a spare of another group, and how far their
+input drivers (clock nets and tie cells excepted) lie from that spare. It
+does not hold that distance to the drivers' reach. Release 1.4's change took
+group 3's only NAND2 and its drive-4 buffer. ``make eco-spare-cells``
+reports 2,071 cells served from another group, up to 336.5 um from the
+serving buffer and 338.9 um from the serving NAND2, and input drivers up
+to 732.1 um from that NAND2 (``_26368_``, an ``sg13g2_inv_4``). A count
+made once outside the make targets, with each driver's reach taken from
+its own cell at the same load, finds 2,189 of the 4,898 inputs that cells
+drive beyond their driver's reach (5 more come from ports). Such a fix
+therefore cannot rely on the existing drivers alone, and the input side
+is not checked.
 
 Count and places. About 1% of each level's synthesized cells is set aside.
 The groups are placed and fixed at their points before global placement,
@@ -587,10 +603,25 @@ place, so a fix that is wired in Metal1 and Metal2 needs no upper mask.
 The flow does not yet tie spares this way, and the rule has not been tried
 in a layout.
 
-Measured reach. In release 1.2's layouts every logic cell of the
-partition lies within 237 um of a usable spare of each kind, inside every
-aim. At the top the farthest cell, a hit-data register under the hit-buffer
-SRAMs, stands 440.2 um from the nearest inverter, 443.5 um from the nearest
-flip-flop and 444.2 um from the nearest buffer, and every cell of the top
-lies within 448 um of a drive-4 buffer, inside its aim of 1,000 um (Spare
-cells at both levels, section 4).
+Measured reach. The table below gives the worst distance from a logic
+cell to a usable spare of each kind against its aim, from ``make
+spare-cells`` on release 1.2's layouts and ``make eco-spare-cells`` on the
+partition after release 1.4's change. A kind held to the buffer's aim is
+measured to the drive-4 buffer that serves it.
+
+=========== =================== =================== ===================
+Kind        Partition           Partition, 1.4      Top
+=========== =================== =================== ===================
+inverter    236.1 um of 250 um  236.1 um of 250 um  447.6 um of 850 um
+buffer      233.9 um of 250 um  233.9 um of 250 um  447.6 um of 850 um
+driver      232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
+nand        232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
+nor         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
+aoi         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
+oai         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
+mux         236.4 um of 240 um  236.4 um of 240 um  447.6 um of 850 um
+flop        232.7 um of 250 um  232.7 um of 250 um  447.6 um of 850 um
+=========== =================== =================== ===================
+
+The MUX2 keeps the least margin, 3.6 um in the partition. The top's
+farthest cell is a hit-data register under the hit-buffer SRAMs.

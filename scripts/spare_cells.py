@@ -24,10 +24,12 @@ def open_input(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
-def read_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    directions = {}
     for path in paths:
         name = None
+        pin = None
         with open_input(path) as stream:
             for line in stream:
                 words = line.split()
@@ -35,7 +37,11 @@ def read_sizes(paths):
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[(name, pin)] = words[1]
+    return sizes, directions
 
 
 def read_def(path):
@@ -61,6 +67,7 @@ def read_def(path):
         fail(f"{path}: {len(cells)} components read, {components.group(1)} declared")
 
     connections = {}
+    clocks = set()
     for statement in nets.group(2).split(";"):
         words = statement.split()
         if not words:
@@ -69,10 +76,21 @@ def read_def(path):
             fail(f"{path}: unparsed net '{statement.strip()[:80]}'")
         head = statement.split("+")[0]
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        connections[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        net = words[1].replace("\\", "")
+        connections[net] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        if re.search(r"\+ USE CLOCK\b", statement):
+            clocks.add(net)
     if len(connections) != int(nets.group(1)):
         fail(f"{path}: {len(connections)} nets read, {nets.group(1)} declared")
-    return int(units.group(1)), cells, connections
+
+    ports = {}
+    section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.M | re.S)
+    for statement in section.group(2).split(";") if section else []:
+        words = statement.split()
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if words and place:
+            ports[words[1].replace("\\", "")] = (int(place.group(1)), int(place.group(2)))
+    return int(units.group(1)), cells, connections, clocks, ports
 
 
 def read_record(path):
@@ -111,8 +129,8 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
-    dbu, cells, connections = read_def(args.def_path)
+    sizes, directions = read_lef(args.lef)
+    dbu, cells, connections, clocks, ports = read_def(args.def_path)
     groups, spares = read_record(args.record)
     label = f"spare-cells/{args.label}"
     lines = []
@@ -219,6 +237,7 @@ def main():
     # kind's spare in its own group, so a group counts only while both are
     # unused, and the distance is taken to the spare that drives the cell.
     kinds = {}
+    kind_of = {}
     for name, (master, *_rest) in spares.items():
         if master.startswith("sg13g2_tie"):
             continue
@@ -226,6 +245,8 @@ def main():
         if not match:
             fail(f"{label}: spare name {name} without group and kind")
         kinds.setdefault(match.group(2), {}).setdefault(int(match.group(1)), []).append(name)
+        kind_of[name] = match.group(2)
+    taken = sorted({kind_of[name] for name in used})
     aims = {}
     for entry in args.aims:
         kind, _, aim = entry.partition("=")
@@ -235,6 +256,7 @@ def main():
     for kind in sorted(set(aims) - set(kinds)):
         fail(f"{label}: aim for {kind}, which no group holds")
 
+    buffered = "driver" in kinds and re.fullmatch(r"\d+(\.\d*)?", aims.get("driver", "")) is not None
     kind_lines = []
     kind_info = []
     kind_faults = []
@@ -263,9 +285,10 @@ def main():
         kind_lines.append(f"kind {kind}{served} worst {distance:.1f} um aim {aim:.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
         kind_info.append(f"INFO  {label}: {kind:<8} {len(points):>3} usable{served:<20} worst {distance:>6.1f} um, "
                          f"aim {aim:>4.0f} um ({name} at {place[0]:.1f} {place[1]:.1f})")
-        if distance > aim and used and not through and "driver" in kinds and aims.get("driver", "").replace(".", "").isdigit():
-            # After a change, a cell beyond a kind's own aim is served by a
-            # free spare of the kind through its group's free drive-4 buffer.
+        if distance > aim and kind in taken and kind != "driver" and not through and buffered:
+            # Only a kind that the change took may serve the cells around the
+            # emptied group through the free drive-4 buffer of a group that
+            # still holds a free spare of it.
             driver_aim = float(aims["driver"])
             servers = []
             for group, names in sorted(kinds[kind].items()):
@@ -284,6 +307,87 @@ def main():
         if distance > aim:
             kind_faults.append(f"{kind}{served}: {beyond} of {len(logic)} cells beyond the aim of {aim:.0f} um, "
                                f"worst {name} at {distance:.1f} um")
+
+    # Input side of the cells that a change moved
+    # A spare that serves a cell from another group takes its inputs from
+    # the nets of the cell's own drivers, so the distance from those drivers
+    # to the spare is reported. It is not held to their reach.
+    inputs_of = {}
+    for net, pins in connections.items():
+        for inst, pin in pins:
+            inputs_of.setdefault(inst, []).append((pin, net))
+
+    def driver_of(net):
+        for inst, pin in connections[net]:
+            if inst in cells and directions.get((cells[inst][0], pin)) == "OUTPUT":
+                return inst, cells[inst][0], centre(inst)
+        for inst, pin in connections[net]:
+            if inst == "PIN" and pin in ports:
+                return pin, "port", (ports[pin][0] / dbu, ports[pin][1] / dbu)
+        return None
+
+    def candidates(kind, excluded):
+        through = aims[kind] if aims[kind] in kinds else None
+        relay = through or ("driver" if buffered and kind in taken else None)
+        own = []
+        relayed = []
+        for group, names in sorted(kinds[kind].items()):
+            free = [name for name in names if name not in excluded and name in cells]
+            if not free:
+                continue
+            servers = [name for name in kinds[relay].get(group, []) if name not in excluded and name in cells] if relay else []
+            if servers:
+                relayed.append((centre(servers[0]), group, free[0]))
+            if not through:
+                own += [(centre(name), group, name) for name in free]
+        return own, relayed, float(aims[through or kind])
+
+    def serving(point, options):
+        own, relayed, aim = options
+        nearest = [min((abs(point[0] - x) + abs(point[1] - y), group, spare) for (x, y), group, spare in choices)
+                   for choices in (own, relayed) if choices]
+        if own and (nearest[0][0] <= aim or not relayed):
+            return nearest[0]
+        return nearest[-1] if nearest else None
+
+    for kind in taken:
+        before = candidates(kind, set())
+        after = candidates(kind, used)
+        moved = 0
+        farthest_cell = (0.0, None)
+        to_spare = 0.0
+        farthest_input = (0.0, None, None, None, None)
+        unmeasured = 0
+        for name, point in logic:
+            old = serving(point, before)
+            new = serving(point, after)
+            if old is None or new is None or old[1] == new[1]:
+                continue
+            moved += 1
+            farthest_cell = max(farthest_cell, (new[0], name))
+            spare_x, spare_y = centre(new[2])
+            to_spare = max(to_spare, abs(point[0] - spare_x) + abs(point[1] - spare_y))
+            master = cells[name][0]
+            for pin, net in inputs_of.get(name, []):
+                if directions.get((master, pin)) != "INPUT" or net in clocks:
+                    continue
+                driver = driver_of(net)
+                if driver is None:
+                    unmeasured += 1
+                    continue
+                if driver[1].startswith("sg13g2_tie"):
+                    continue
+                distance = abs(driver[2][0] - spare_x) + abs(driver[2][1] - spare_y)
+                farthest_input = max(farthest_input, (distance, driver[0], driver[1], f"{name}/{pin}", new[2]))
+        if moved:
+            distance, source, source_master, load, spare = farthest_input
+            moved_line = (f"{kind}: {moved} cells served from another group after the change, worst {farthest_cell[1]} "
+                          f"at {farthest_cell[0]:.1f} um from its server and up to {to_spare:.1f} um from the spare, "
+                          f"their input drivers up to {distance:.1f} um from the spare ({source} {source_master} "
+                          f"for {load}, to {spare}), {unmeasured} inputs without a cell or port driver")
+            kind_lines.append(f"moved {moved_line}")
+            kind_info.append(f"INFO  {label}: {moved_line}")
+
     for fault in kind_faults:
         lines.append(f"fault {fault}")
 

@@ -163,13 +163,56 @@ def find_pin(cell, name):
     return pins[0]
 
 
-def pin_capacitance(library, cell_name, pin_name):
-    pin = find_pin(find_cell(library, cell_name), pin_name)
+def pin_capacitance(pin, where):
     values = [float(pin["attributes"][key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
               if key in pin["attributes"]]
     if not values:
-        fail(f"{cell_name}/{pin_name} has no capacitance")
+        fail(f"{where} has no capacitance")
     return max(values)
+
+
+# ---------------------------------------------------------------------------
+# Heaviest load pin
+# ---------------------------------------------------------------------------
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+KEYWORDS = {"module", "macromodule", "primitive", "input", "output", "inout", "wire", "reg", "assign", "supply0",
+            "supply1", "tri", "parameter", "localparam"}
+
+
+def netlist_masters(path):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    masters = {match.group(1) for match in map(INSTANCE.match, text.splitlines())
+               if match and match.group(1) not in KEYWORDS}
+    if not masters:
+        fail(f"{path}: no cell instance found")
+    return masters
+
+
+def heaviest_pin(library, paths):
+    masters = set().union(*(netlist_masters(path) for path in paths))
+    cells = {cell["arguments"][0]: cell for cell in children(library, "cell")}
+    standard = sorted(master for master in masters if master in cells)
+    others = sorted(master for master in masters if master not in cells)
+    if not standard:
+        fail(f"no cell of {' '.join(paths)} is in the library")
+    heaviest = None
+    for master in standard:
+        for pin in children(cells[master], "pin"):
+            if pin["attributes"].get("direction") != "input":
+                continue
+            where = f"{master}/{pin['arguments'][0]}"
+            value = pin_capacitance(pin, where)
+            if heaviest is None or value > heaviest[0]:
+                heaviest = (value, where)
+    if heaviest is None:
+        fail(f"no input pin on the {len(standard)} library cells of {' '.join(paths)}")
+    return heaviest, standard, others
 
 
 def output_arcs(library, cell_name, pin_name, templates):
@@ -279,7 +322,7 @@ def main():
     parser.add_argument("--rc", required=True, help="platform RC settings (set_layer_rc lines)")
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--cap-factor", type=float, default=1.0)
-    parser.add_argument("--load", required=True, help="CELL/PIN of the load at the far end")
+    parser.add_argument("--netlists", nargs="+", required=True, help="netlists whose heaviest library input is the load")
     parser.add_argument("--input-slew", type=float, required=True, help="ns")
     parser.add_argument("--slew", type=float, required=True, help="slew aim at the far end, ns")
     parser.add_argument("--spares", nargs="+", required=True, help="KIND=CELL/PIN")
@@ -296,8 +339,7 @@ def main():
     figures = layer_rc(args.rc, args.layers)
     resistance = max(value for value, _ in figures.values())
     capacitance = max(value for _, value in figures.values()) * args.cap_factor
-    load_cell, _, load_pin = args.load.partition("/")
-    pin = pin_capacitance(library, load_cell, load_pin)
+    (pin, load_name), standard, others = heaviest_pin(library, args.netlists)
     step = step_factor(library)
 
     results = {}
@@ -314,7 +356,10 @@ def main():
           f"far-end slew aim {args.slew:.2f} ns")
     print(f"INFO  spare-reach: wire on {' and '.join(args.layers)} at {resistance * 1e3:.3f} ohm/um and "
           f"{capacitance * 1e3:.4f} fF/um ({capacitance * 1e3 / args.cap_factor:.4f} x {args.cap_factor:g}), "
-          f"load pin {load_cell}/{load_pin} of {pin * 1e3:.2f} fF")
+          f"load pin {load_name} of {pin * 1e3:.2f} fF")
+    print(f"INFO  spare-reach: {load_name} is the heaviest input pin of the {len(standard)} library cells "
+          f"in {' '.join(args.netlists)}")
+    print(f"INFO  spare-reach: not in the library, so left out: {' '.join(others) or 'none'}")
     print(f"{'Kind':<10} {'Cell':<16} {'Worst arc':<16} {'Reach um':>9} {'Load fF':>8} "
           f"{'Driver ns':>10} {'Far ns':>7}  Bound")
     for kind, (cell_name, arc, length, bound, driver, slew, load) in results.items():
