@@ -146,9 +146,8 @@ reports-excerpt:
 # Hit loop
 # ---------------------------------------------------------------------------
 # The worst setup path into each copy's hit_ready, split at the partition
-# pins, in the top's functional session at the slow corner (design
-# specification, section 6.5). The bad case names the copies wrongly, so
-# that no hit_ready pin is found.
+# pins, in the top's functional session at the slow corner. The bad case
+# names the copies wrongly, so that no hit_ready pin is found.
 HIT_REPORT := $(REPORTS_OUT)/hit_loop
 
 hit_loop_session = \
@@ -307,3 +306,33 @@ flat-exceptions-bad: $(FLAT_SPEFS)
 	cp $(EXCEPTED_REPORT)/top_shift.rpt $(EXCEPTED_BAD)/top_shift.rpt
 	! $(call excepted_summary,shift,$(EXCEPTED_BAD)) | tee $(EXCEPTED_BAD)/summary_shift.log
 	grep '^FAIL  flat-exceptions/shift: .*flat_shift.rpt lacks its closing line' $(EXCEPTED_BAD)/summary_shift.log
+
+# ---------------------------------------------------------------------------
+# Power by unit
+# ---------------------------------------------------------------------------
+# The sign-off command's power at the peak window of each level, split by
+# unit, from the runs in POWER_RUNS, partition first (runs/power_release_1_4.rst).
+# The bad case cuts the partition's instance table short.
+POWER_RUNS   ?= $(CHANNEL)_eco $(TOP)_eco
+POWER_NEEDED := u_tree.g_l0=64 u_tree.g_l1=64 u_hit_merger.u_buffer.u_sram_=0
+POWER_OUT    := $(BUILD)/power_units
+
+power_level = --level $(1) $(BUILD)/signoff/$(2)/report.json $(or $(3),$(BUILD)/signoff/$(2)/power/instances.tsv) \
+	$(addprefix $(BUILD)/signoff/$(2)/,power/clocks.log activity/activity.tcl layout/final.def)
+power_units = \
+	python3 scripts/power_units.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$(foreach macro,0 1 2 3,--liberty $(BUILD)/signoff/$(word 2,$(POWER_RUNS))/power/macro$(macro).lib) \
+		$(call power_level,$(CHANNEL),$(word 1,$(POWER_RUNS)),$(1)) \
+		$(call power_level,$(TOP),$(word 2,$(POWER_RUNS))) \
+		$(addprefix --needed ,$(POWER_NEEDED))
+
+.PHONY: power-units power-units-bad
+power-units:
+	mkdir -p $(POWER_OUT)
+	$(call power_units) | tee $(POWER_OUT)/power_units.txt; test $${PIPESTATUS[0]} -eq 0
+
+power-units-bad:
+	mkdir -p $(POWER_OUT)
+	head -n 60000 $(BUILD)/signoff/$(word 1,$(POWER_RUNS))/power/instances.tsv > $(POWER_OUT)/instances_cut.tsv
+	! $(call power_units,$(POWER_OUT)/instances_cut.tsv) > $(POWER_OUT)/bad.log
+	grep -q '^FAIL  $(CHANNEL): cannot run: .*instances_cut.tsv holds [0-9]* of the [0-9]* instances' $(POWER_OUT)/bad.log
