@@ -239,11 +239,13 @@ does.
 
 Release 1.4 changes the channel partition in metal only, on release 1.2's
 spare cells, and replaces release 1.3, which made the same change on more
-masks. The partition ignores an arm and a release while a search runs
-(SEARCHING with ``stat_done`` low), as the Interface Specification,
-section 9, states. The top already sends neither command to a searching
-channel before ``stat_done``, so the top's behaviour and every other
-outcome at the ports are unchanged.
+masks. Release 1.4.1 releases the same change again, from the same RTL,
+with its records made again and its checks tightened. The partition
+ignores an arm and a release while a search runs (SEARCHING with
+``stat_done`` low), as the Interface Specification, section 9, states.
+The top already sends neither command to a searching channel before
+``stat_done``, so the top's behaviour and every other outcome at the
+ports are unchanged.
 
 Six spares of group 3, at (749, 129) in the partition, gate the buffered
 ``cmd_valid``: the ``sg13g2_o21ai_1``, one ``sg13g2_inv_1``, the
@@ -255,11 +257,33 @@ keep their wiring and gain or lose branches, and six are new. No cell is
 added, removed, moved or resized (Release 1.4 metal-only change, sections
 3 and 4).
 
-The change costs the masks of Via1, Metal2, Via2 and Metal3, from the
-GDS comparison of the release build. Metal1 gains six shapes inside the
-cells' pin metal, so its drawn area is unchanged. The base layers,
-Metal4, Metal5, TopMetal1, TopMetal2 and their vias are unchanged, in the
-partition and at the top (Release 1.4 metal-only change, section 5).
+The change costs four masks: Via1, Metal2, Via2 and Metal3. Metal1's
+mask is unchanged. The change adds six Metal1 shapes, via enclosures that
+lie inside existing pin metal, so the Metal1 XOR area is 0. ``make
+eco-compare`` compares the partition's GDS with release 1.2's layer by
+layer and accepts a Metal1 difference only at XOR area 0, ``eco/masks.txt``
+lists the four layers, and the splice rejects any Metal1 shape other than
+a via enclosure inside existing pin metal. Metal4, Metal5, TopMetal1,
+TopMetal2, Via3, Via4, TopVia1 and TopVia2 are unchanged in the partition,
+as the ``[frozen]`` table of its sign-off configuration checks. In the
+release 1.4 build the comparison found Via1, Metal2, Via2 and Metal3
+changed, six added Metal1 shapes at an XOR area of 0, and every other
+layer equal (Release 1.4 metal-only change, section 5).
+
+The top's own layout is release 1.2's. The ``[frozen]`` table of its
+sign-off configuration starts from release 1.2's final netlist, so it
+covers the netlist only: ports, netlist, clock tree and logic, with no
+cell added, removed or resized. The layout is covered by ``make
+eco-compare``, which compares the top's merged GDS with release 1.2's
+layer by layer and fails on any difference outside the four partition
+instances or on a layer that the mask list does not name.
+
+The start of the change, release 1.2's routed partition and top and their
+GDS files, is checked against the values recorded as rebuilt from 9451f4b
+(Release 1.2, section 7). The changed database keeps every cell and net
+that release 1.2's database keeps from optimization, the spares and their
+tie nets among them, so a later change can start from it (``make
+eco-kept``).
 
 The integrator replaces the partition's GDS, DEF, database, netlist,
 SPEF and Liberty views, and the top's merged GDS and Liberty views, with
@@ -267,8 +291,9 @@ those of ``make handoff`` under ``build/handoff_eco``. The partition's LEF
 is identical to release 1.2's, and the top's own DEF, netlist, SPEF and
 constraints are release 1.2's.
 
-The table below gives the sign-off figures of the change against releases
-1.2 and 1.3 (Release 1.4, sections 2 and 4, and Release 1.3, section 2).
+The table below gives the sign-off figures of the change in the release
+1.4 build against those of releases 1.2 and 1.3 (Release 1.4, sections 2
+and 4, and Release 1.3, section 2).
 
 ============================== =================== =================== ===================
 Figure                         Release 1.2         Release 1.3         Release 1.4
@@ -281,8 +306,8 @@ Partition functional drop      0.097%, 0.118%      0.097%, 0.118%      0.097%, 0
 VDD, VSS
 Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%      0.311%, 0.312%
 Shift drop added, VDD, VSS     16.12, 16.27 mV     16.12, 16.27 mV     16.12, 16.27 mV
-Masks                          .                   Metal1 to Metal5,   Via1, Metal2,
-                                                   Via1 to Via4        Via2, Metal3
+Masks                          .                   nine, up to Metal5  four: Via1, Metal2,
+                                                   and Via4            Via2, Metal3
 ============================== =================== =================== ===================
 
 12 Open items

@@ -115,7 +115,8 @@ new nets and the branches as the only nets to route, on Metal2 and Metal3.
 Their wiring is spliced into the DEF, the segment that a branch joined is
 trimmed where it led only to a leaving pin, and every touched net must
 connect all of its pins. The router's check of the whole changed layout
-then found no violation (``6_0_eco_drc.rpt``).
+then found no violation. Its report, ``6_0_eco_drc.rpt``, lists none, and
+the session's log counts none (section 10).
 
 Release 1.3's stage destroyed the whole wire of every touched net and
 routed it again with the flow's layers, so nets of at most 302 um gained
@@ -143,13 +144,18 @@ Via2 29/0   875,495      875,528      1.769
 Metal3 30/0 947,765      947,818      46.925
 =========== ============ ============ ========= ==================================
 
-The change therefore costs the masks of Via1, Metal2, Via2 and Metal3.
-Metal1 gains six shapes that lie inside the pin metal of the cells, so its
-drawn area is unchanged. It is named as changed all the same. Metal4,
-Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2 are
-unchanged, and the ``[frozen]`` table's ``layers`` proves them at
-sign-off. ``make eco-compare-bad`` shows the comparison failing on a copy
-with one Metal4 shape added, on two top cells and on a bad mask list.
+The change therefore costs four masks: Via1, Metal2, Via2 and Metal3.
+Metal1's mask is unchanged. The six Metal1 shapes that the change adds are
+via enclosures that lie inside existing pin metal, so the Metal1 XOR area
+is 0. In this build ``eco/masks.txt`` still named Metal1 beside the four
+layers, because its shape count differs. From release 1.4.1 the list
+names the four layers only, the comparison accepts a Metal1 difference
+only at XOR area 0, and the splice rejects any Metal1 shape other than a
+via enclosure inside existing pin metal. Metal4, Metal5, TopMetal1,
+TopMetal2, Via3, Via4, TopVia1 and TopVia2 are unchanged, and the
+``[frozen]`` table's ``layers`` proves them at sign-off. ``make
+eco-compare-bad`` shows the comparison failing on a copy with one Metal4
+shape added, on two top cells and on a bad mask list.
 
 6 Electrical state
 ==================
@@ -189,13 +195,21 @@ a record without nets.
 
 ``make eco-spare-cells`` finds the six spares off their tie nets, with the
 AOI's B1 held low as the record names it, and the MUX2's inputs on a
-tie-low net. The NAND2 of group 3 was the group's only one, and 86 cells
-around it now lie up to 337 um from the next free NAND2, beyond its own
-aim of 290 um. They are served through a group's drive-4 buffer, within
-337 um against the buffer's aim of 1,000 um, as the design specification
-now states for a kind that a change has taken. The other kinds stay
-within their aims. ``make eco-spare-cells-bad`` shows the check failing
-when the record's held and retied lines are left out.
+tie-low net. The change took group 3's only NAND2 and its drive-4 buffer.
+From release 1.4.1 the aims are derived with the heaviest input pin that
+the design uses (design specification, section 6.6), so the NAND2 and the
+other two-input gates serve a far cell through a drive-4 buffer at every
+place, held to the buffer's aim of 850 um. After the change the farthest
+cell lies 336.5 um from a free drive-4 buffer whose group still holds the
+kind, and every kind held to its own aim stays within it (inverter 236.1
+of 250 um, buffer 233.9 of 250 um, MUX2 236.4 of 240 um, flip-flop 232.7
+of 250 um). The check reports, without holding it to a limit, that 2,071
+cells are now served from another group and that their input drivers lie
+up to 732.1 um from the serving NAND2, farther than many of those drivers
+reach. ``signoff/pending`` lists this under
+``spares.snare_channel_eco.nand_reach``. ``make eco-spare-cells-bad``
+shows the check failing when the record's held and retied lines are left
+out.
 
 8 Views
 =======
@@ -240,3 +254,77 @@ reached, because the top never sends an arm to a searching channel.
 In the release build both configurations gave SIGNOFF PASS in ``make
 signoff`` and in ``signoff run --release`` (runs/release_1_4.rst,
 sections 2 and 3).
+
+10 Checks of release 1.4.1
+==========================
+
+Release 1.4.1 builds the same change. Its stage gave the same DEF and
+netlist as release 1.4's build, byte for byte, and a GDS with the same
+digest without dates. The checks below ran on the working build of
+2026-12-23, after the base layouts had been rebuilt, and ``make signoff``
+runs each of them and its bad case again on the release build
+(runs/release_1_4_1.rst).
+
+Start. The stage checks release 1.2's routed partition (database,
+constraints, DEF and netlist by SHA-256, GDS by its digest without dates)
+and the top's change stage checks release 1.2's top in the same way,
+against the values of a clean build of 9451f4b (runs/release_1_2.rst,
+section 7). ``make eco-wires-bad`` fails a start with one DEF byte changed
+and a GDS with one coordinate moved by one unit.
+
+Masks. ``eco/masks.txt`` lists Via1, Metal2, Via2 and Metal3. The splice
+rejects a Metal1 shape that is not a via enclosure, or an enclosure that
+does not lie inside the pin metal of the net's own pins, in the routed
+branches and in what a cut removes. ``make eco-compare`` accepts a Metal1
+difference only at an XOR area of 0, and gave:
+
+.. code-block:: text
+
+   masks: Metal2.drawing (10/0) Via1.drawing (19/0) Via2.drawing (29/0) Metal3.drawing (30/0)
+   shapes differ at XOR area 0: Metal1.drawing (8/0)
+   PASS  gds-compare: whole layout: 4 of 34 layers differ, every one named in eco/masks.txt, 1 more at XOR area 0
+
+The top's merged GDS is compared with release 1.2's as well. The four
+placements of the partition must be the same, every shape outside them
+must be the same on every layer, and the partition's cell inside the
+merged GDS is held to the mask list:
+
+.. code-block:: text
+
+   PASS  gds-compare: the 4 placements of snare_channel are the same
+   PASS  gds-compare: outside the placements of snare_channel: 0 of 40 layers differ
+   PASS  gds-compare: inside snare_channel: 4 of 40 layers differ, every one named in eco/masks.txt, 1 more at XOR area 0
+
+``make eco-compare-bad`` fails a Metal1 box added outside the pins, a
+Metal4 shape drawn twice (one more shape at an XOR area of 0), and a top
+with one partition placement moved by 1 um, a TopMetal1 box of its own
+and a Metal5 box inside the partition's cell, besides the earlier cases.
+``make eco-wires-bad`` fails a branch wire drawn on Metal1 and a Via1
+moved 4 um off the pins.
+
+Rule check. The router checks the whole spliced layout. Its report is
+empty when the layout is clean, so the verdict is taken from the count
+line of the session's log, which must stand exactly once and read 0, with
+no violation listed in the report:
+
+.. code-block:: text
+
+   count line: [INFO DRT-0199]   Number of violations = 0.
+   report: build/snare_channel/reports/ihp-sg13g2/snare_channel/eco/6_0_eco_drc.rpt, 0 violations listed
+   PASS  route-check: 0 violations counted and listed
+
+The scratch design holds only the nets within 60 um of the change, and
+the splice's connection check reads each touched net's own shapes, so the
+router's check of the whole layout is what finds a short to a net farther
+away. ``make eco-wires-bad`` adds to ``eco_abort`` a Metal2 wire of net
+``_00001_`` at x = 1,274.4 um, far outside the scratch region, and the
+check stops on it with 2 violations (a short and a dead end). A log
+without its count line fails as well.
+
+Kept cells and nets. The changed database is read back from the spliced
+DEF, which carries no keep flag. The stage lists the 698 cells and nets
+that release 1.2's database keeps from optimization, the spares, their
+tie cells and tie nets and the SRAM read-data nets among them, and keeps
+them again. ``make eco-kept`` reads both databases and finds all 698 kept
+in the change. ``make eco-kept-bad`` fails on the changed layout read from
+its DEF, which keeps none.

@@ -669,30 +669,36 @@ bench fails on it at every point (section 11).
 ========================================
 
 Survivor 8 was compared again with the release 1.3 RTL, which release 1.4
-keeps, in both directions with ``budget_wall_s: 7200`` and 2 threads each
-(``make MUTANT_WALL_S=7200 THREADS=2 mutant-proof-tree_l0_read_level_eco``
-and its reverse, run side by side on 2026-12-23). The machine was not
-idle: the change's stages and sign-off runs and the release build ran at
-the same time, and the load average, read every five minutes, lay between
-2.5 and 19.3 on 15 cores. Both ended without an answer:
+keeps, in both directions, with a wall-time budget of two hours and 2
+threads each (``make MUTANT_WALL_S=7200 THREADS=2
+mutant-proof-tree_l0_read_level_eco`` and its reverse, run side by side on
+2026-12-23). The machine was not idle. The change's stages, its sign-off
+runs and the release build ran at the same time, and the load average,
+read every five minutes, lay between 2.5 and 19.3 on 15 cores.
 
-============================== ====== ======== ==========================================
-Proof                          Exit   Seconds  Verdict
-============================== ====== ======== ==========================================
-forward                        2      5,500    INCONCLUSIVE, search for a relation used up
-                                               its share at 5,499 s
-reverse                        2      6,728    INCONCLUSIVE, search for a relation used up
-                                               its share at 6,727 s
-============================== ====== ======== ==========================================
+The table below gives the two runs. Each ended without an answer, before
+its two-hour budget was spent, when the share of the budget that the
+check sets aside for relating the registers of the two designs ran out.
 
-The check adds that the reset leaves registers unset, so that a relation
-may hold with ``unset_registers: chosen_after_reset``. That setting was
-not tried. Survivor 8 stays neither proved nor killed, and ``make
+============================== ====== ======== ============================
+Proof                          Exit   Seconds  Outcome
+============================== ====== ======== ============================
+forward                        2      5,500    ended without an answer
+reverse                        2      6,728    ended without an answer
+============================== ====== ======== ============================
+
+The check also reported that the reset leaves registers unset, and that
+the registers might be related with an option that lets those registers
+take any value after the reset. A trial with that option followed, with a
+budget of 1,800 s and 2 threads, in both directions side by side while the
+release build ran (the same targets with ``MUTANT_WALL_S=1800`` and
+``ECO_PROOF_UNSET`` set to that option). Both ended without an answer too,
+with exit 2 after 1,683 and 1,684 s, and neither related the registers of
+the two designs. The option is not kept in the make file. The checker's
+own lines of both runs are in Mutant proof log excerpts, section 4.
+
+The two-hour runs ended at 5,500 and 6,728 s, before their budgets, on a
+machine whose load reached 19.3 on 15 cores. They are not an undecided
+proof on an idle machine, and no run with two hours a direction was made
+on an idle machine. Survivor 8 stays neither proved nor killed, and ``make
 mutant-proofs-eco`` still fails.
-
-A trial with ``unset_registers: chosen_after_reset`` (``make
-MUTANT_WALL_S=1800 THREADS=2 ECO_PROOF_UNSET=chosen_after_reset
-mutant-proof-...``, both directions side by side, while the release build
-ran) ended without an answer too: exit 2 after 1,683 and 1,684 s, with
-"no relation between the registers was found". The setting is not kept in
-the make file.

@@ -198,8 +198,8 @@ against the derated capacity, with free tracks on both edges, and its
 detailed routing with no violation. ``make mutant-proofs`` and ``make
 mutant-deep`` fail, as section 2 says.
 
-7 Database as released
-======================
+7 Database as rebuilt from 9451f4b
+==================================
 
 A metal-only change starts from release 1.2's routed partition, so the
 database that make rebuilds must be the one released. A clean clone of
@@ -225,3 +225,26 @@ gives 167c51dfda1e07f44ab504cfd522c974e3bc52c50b227f1fd4e85a0a80d16d5f for
 this build, for the working build and for the clean release 1.3 build of
 7b75282 (``eco/release_1_2_gds.digest``). The DEF, netlist, database and
 constraints of those three builds are byte-identical.
+
+The top with the changed partition starts from release 1.2's top in the
+same way. In the same clone of 9451f4b, ``make snare_top-final`` (3 min
+29 s at 4 threads, 2026-12-23) rebuilt the top, and the table below gives
+the SHA-256 of the files that the top's change stage copies or reads.
+``eco/release_1_2_top.sha256`` holds the same values, and the GDS digest
+without dates, 54aa8ae1f34653854f905cf713602c0980d80ff6686d7fb0db336d4969e9ca74,
+stands in ``eco/release_1_2_top_gds.digest``. The working build and the
+clean build of release 1.4 (41bc5d7) give the same values. The top's
+change stage and ``make eco-compare`` check the top against them, and the
+partition's stage and ``make eco-compare`` check the partition's GDS
+against ``eco/release_1_2_gds.digest``.
+
+============== ==================================================================
+File           SHA-256
+============== ==================================================================
+6_final.odb    1cfa46dc3b02bd856fcd71fe99a2e44ed82a50b81e1a157c4630604735a89f31
+6_final.sdc    bc4536c4a86754299c682c3a6ff18348e849e37169d652e6d6ced80ea3a9baa7
+6_final.def    77fd0f2af958a49a772f350d14f6cd6936ab65de86bf98a759be8ea61649824a
+6_final.v      3d2dc69212989e3990153e582ca6a5ed59ef33fedea9aab6d7507b40d8a15ea5
+6_1_fill.odb   5a7f3aed6ef8ed0cc4039dc0059313116da6eee4f2f01664d5451dfa800a52a4
+6_1_fill.sdc   bc4536c4a86754299c682c3a6ff18348e849e37169d652e6d6ced80ea3a9baa7
+============== ==================================================================
