@@ -270,6 +270,31 @@ them in the bench. Built the same way on release 1.2's RTL, the bench
 stopped at its first ``$error`` (point (a)) and exited 1. This trial is
 not part of make.
 
+3.5 Release 1.4.1
+-----------------
+
+Release 1.4.1 keeps release 1.3's RTL patch and makes release 1.4's
+change on six spares of group 3 below Via3 (Release 1.4 metal-only
+change). On the clean checkout of the release commit, c12b63f, ``make
+signoff SIGNOFF_ARGS=--record`` ran the three parts below on 2026-12-23
+(Release 1.4.1, section 2). The routed netlist of the changed partition
+that ``eco-guard`` read has SHA-1
+49c7f65f6b9fa9985596282da5007377db2bd1f0. The part passed in 6 s, and the
+netlist run printed the same twelve check lines as the RTL run and as
+release 1.3's runs in section 3.1, ending with::
+
+    PASS  abort at cycle 1996 of the search: stat_done at cycle 2007, 13 of 21 hits, walk 20 and search 2006 cycles
+    PASS  routed_changed: exit 0, BENCH PASS
+
+``eco-guard-release-1-2`` passed in 5 s because both of its runs failed
+as expected, at all eight guard points, and ``eco-guard-survivor-17``
+passed in 2 s because the bench failed on the unguarded arm at the same
+eight points::
+
+    PASS  rtl_1_2: fails as expected, exit 1, 8 differences reported
+    PASS  routed_1_2: fails as expected, exit 1, 8 differences reported
+    PASS  survivor_17: fails as expected, exit 1, 8 differences reported
+
 4 Limits
 ========
 
@@ -279,6 +304,7 @@ SEARCHING, a search outside READY) are not exercised, apart from the arm
 in IDLE that starts every build, and are left to the equivalence of the
 change with its RTL. The netlist runs use the kit's cell models without
 timing. The Makefile includes ``tests/eco/eco_bench.mk``, so its targets
-run without naming it, and ``make signoff`` runs ``eco-guard`` and
-``eco-guard-release-1-2``. The commands of section 3 name it with ``-f``
-because they ran on c66abe8, whose Makefile did not yet include it.
+run without naming it, and ``make signoff`` runs ``eco-guard``,
+``eco-guard-release-1-2`` and ``eco-guard-survivor-17``. The commands of
+sections 3.1 and 3.2 name it with ``-f`` because they ran on c66abe8,
+whose Makefile did not yet include it.

@@ -63,6 +63,20 @@ The release's changed partition and its top (``snare_channel_eco`` and
 ``snare_top_eco`` for ``snare_channel`` and ``snare_top``) prints the same
 tables but for these totals and the top's partitions row (130.123 mW).
 
+Release 1.4.1 (commit c12b63f) releases the same change again, and its
+clean checkout ran ``make signoff SIGNOFF_ARGS=--record`` on 2026-12-23
+(Release 1.4.1, section 2). The same command on copies of that run's
+``snare_channel_eco`` and ``snare_top_eco`` folders, taken before the
+release runs emptied them, passed in 25 s::
+
+    make power-units BUILD=<copies>/build POWER_RUNS="snare_channel_eco snare_top_eco"
+
+It printed the tables of sections 2 to 6 with every row as below, but for
+the totals, 32.531 mW and 155.012 mW, and the top's partitions row,
+130.123 mW, which are those of release 1.4's changed configurations
+above. ``make power-units-bad`` failed on the cut instance table there as
+it must.
+
 2 Reported power
 ================
 

@@ -26,11 +26,11 @@ snare_channel_eco,exceptions,8
 snare_channel_eco,hold_slack_ns,0.092644
 snare_channel_eco,max_delays_ns,27.8125
 snare_channel_eco,period_ns,7.8125
-snare_channel_eco,power_mw,32.5309
-snare_channel_eco,setup_slack_ns,0.515926
+snare_channel_eco,power_mw,32.5306
+snare_channel_eco,setup_slack_ns,0.515904
 snare_channel_eco,synth_cells,29820
 snare_channel_eco,timed_endpoints,37414
-snare_channel_eco,wire_length_um,2.18243e+06
+snare_channel_eco,wire_length_um,2.18237e+06
 snare_top,bench_node_words_per_kcycle,981
 snare_top,bench_peak_from_ns,2.10574e+06
 snare_top,bench_peak_to_ns,2.29134e+06
@@ -60,7 +60,7 @@ snare_top_eco,hold_slack_ns,0.038231
 snare_top_eco,max_delays_ns,39.0625
 snare_top_eco,multicycles,10
 snare_top_eco,period_ns,7.8125
-snare_top_eco,power_mw,155.013
+snare_top_eco,power_mw,155.012
 snare_top_eco,setup_slack_ns,0.393332
 snare_top_eco,synth_cells,6145
 snare_top_eco,timed_endpoints,18267

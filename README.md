@@ -16,10 +16,11 @@ central strip that holds the top level `snare_top`.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.4 build, the clean checkout of commit 41bc5d7 and its runs of
-`make signoff`, `signoff run --release` and `make handoff`
-(runs/release_1_4.rst). Its columns are release 1.2's layouts, which that
-build made again, and the second table gives the change against them.
+release 1.4.1 build, the clean checkout of commit c12b63f and its runs of
+`make signoff SIGNOFF_ARGS=--record`, `signoff run --release` on all four
+configurations and `make handoff` (runs/release_1_4_1.rst). Its columns
+are release 1.2's layouts, which that build made again, and the second
+table gives the change against them.
 The figures of release 1.2's own build are in runs/release_1_2.rst.
 Figures whose run is "sign-off" are items of the sign-off command's
 reports, and the others come from the make targets named, on the same
@@ -27,7 +28,7 @@ layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` (runs/release_1_4.rst) and `signoff run --release` (runs/release_1_2.rst) |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` and `signoff run --release` (runs/release_1_4_1.rst) |
 | Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
 | Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
 | Flat setup across the levels | >= 0 | | +0.294 (func), +1.090 (shift), +0.293 ns (capture) | `make flat-timing` (runs/flat_timing.rst, section 11) |
@@ -50,15 +51,16 @@ layouts.
 | LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
 | Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
 
-The table below gives release 1.4's changed partition and the top with
-it, from the same build (runs/release_1_4.rst, runs/eco_release_1_4.rst).
+The table below gives the changed partition of release 1.4.1, which is
+release 1.4's change, and the top with it, from the same build
+(runs/release_1_4_1.rst, runs/eco_release_1_4.rst).
 
-| Target | Limit | Partition, 1.4 | Top, 1.4 | Run |
+| Target | Limit | Partition, 1.4.1 | Top, 1.4.1 | Run |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | PASS, and PASS in `--release` | `make signoff`, `signoff run --release` |
 | Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0. 14 nets rerouted (goal at most 14). Base layers, pins, outline and clock tree unchanged. | Ports, netlist, clock tree and logic unchanged (the top's table covers the netlist only). DEF and netlist equal to release 1.2's. | sign-off `frozen` and `goals`, and `make eco-top-unchanged` for the top's layout |
-| Masks | four (Via1, Metal2, Via2, Metal3), a Metal1 difference only at XOR area 0 | Four masks: Via1, Metal2, Via2, Metal3. Metal1 mask unchanged (six via enclosures inside pin metal, XOR area 0). Metal4 to TopMetal2 and Via3 to TopVia2 unchanged. | none of its own | `make eco-compare`, sign-off `frozen` layers |
-| Start | release 1.2 as rebuilt from 9451f4b | database, constraints, DEF and netlist equal the hashes of a clean build of 9451f4b | | the stage's start check |
+| Masks | four (Via1, Metal2, Via2, Metal3), a Metal1 difference only at XOR area 0 | Four masks: Via1, Metal2, Via2, Metal3. Metal1 mask unchanged (six via enclosures inside pin metal, XOR area 0). Metal4 to TopMetal2 and Via3 to TopVia2 unchanged. | none of its own: the merged GDS has the same four placements, 0 of 40 layers differ outside them, and inside them the partition's four masks | `make eco-compare`, sign-off `frozen` layers |
+| Start | release 1.2 as rebuilt from 9451f4b | database, constraints, DEF and netlist equal the hashes, and the GDS the digest without dates, of a clean build of 9451f4b | the same for release 1.2's top | the stages' start checks |
 | Slew of the touched nets, slow corner | 0.6 ns | at most 0.445 ns (`stat_done`'s own far load) | | `make eco-nets` |
 | Setup, hold | >= 0 | +0.516, +0.093 ns | +0.393, +0.038 ns | sign-off `slack` |
 | Equivalence | proved | 5,715 of 5,715 registers, against the patched RTL's synthesis | 1,893 of 1,893 registers, against release 1.2's top synthesis with the partition as a macro | sign-off `equiv` |
@@ -75,11 +77,12 @@ The shift load is the larger at both levels.
 
 ## Status
 
-Release 1.4 is signed off. On a clean checkout of 41bc5d7, release 1.2's
-two levels, the changed partition and the top with it gave SIGNOFF PASS in
-`make signoff` and in `signoff run --release`, and all 32 parts of `make
-signoff` passed (runs/release_1_4.rst). The release run of 1.4.1 follows
-the procedure under Building and testing. These items stay open:
+Release 1.4.1 is signed off. On a clean checkout of c12b63f, `make
+signoff SIGNOFF_ARGS=--record` passed all 39 of its parts, with SIGNOFF
+PASS for release 1.2's two levels, the changed partition and the top with
+it and every check of the project's own and its bad cases. `signoff run
+--release` then gave SIGNOFF PASS for all four configurations, and `make
+handoff` gave every view (runs/release_1_4_1.rst). These items stay open:
 
 - `make mutant-proofs`, `make mutant-deep` and `make mutant-proofs-eco`
   fail. Survivor 8 of the top stays undecided under the top's command
@@ -118,7 +121,7 @@ The table gives every release, its commit and its records in `runs/`.
 
 | Release | Commit | Change | Record |
 |---|---|---|---|
-| 1.4.1 | the commit named in runs/release_1_4_1.rst | Release 1.4's change released again, with its records made again and its checks tightened | runs/release_1_4_1.rst |
+| 1.4.1 | c12b63f | Release 1.4's change released again, with its records made again and its checks tightened | runs/release_1_4_1.rst |
 | 1.4 | 41bc5d7 | Release 1.3's change made again below Via3, on four masks | runs/release_1_4.rst, runs/eco_release_1_4.rst |
 | 1.3 | 7b75282 | The partition ignores an arm or a release while a search runs, a metal-only change routed on the flow's layers up to Metal5 | runs/release_1_3.rst, runs/eco_release_1_3.rst |
 | 1.2 | 9451f4b | Spare groups fixed before placement and checked in the routed DEF, the kit's SRAM models at sign-off | runs/release_1_2.rst |
