@@ -73,7 +73,8 @@
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=backpressure +seed=8",
-      "+test=end_words"
+      "+test=end_words",
+      "+test=arm_skew +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

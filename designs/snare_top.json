@@ -90,6 +90,7 @@
       "+test=ring_reset +seed=7",
       "+test=backpressure +seed=8",
       "+test=end_words",
+      "+test=arm_skew +seed=9",
       "+test=test_mode"
     ]
   },

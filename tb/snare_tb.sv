@@ -178,6 +178,7 @@ module snare_tb;
   int idle_valid_percent    = 80;
   int idle_seg_percent  [4] = '{0, 0, 0, 0};
   int gap_percent           = 0;
+  longint seg_pulse_cycle   = -1;
 
   initial begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -269,7 +270,8 @@ module snare_tb;
       valid = chance(idle_valid_percent);
       in_valid[channel]     = valid;
       in_data[channel]      = {$urandom, $urandom};
-      in_seg_start[channel] = valid ? chance(idle_seg_percent[channel]) : 1'($urandom);
+      in_seg_start[channel] = valid ? (chance(idle_seg_percent[channel]) || core_cycle == seg_pulse_cycle) :
+                                      1'($urandom);
     end
   endtask
 
@@ -284,6 +286,7 @@ module snare_tb;
   int        end_words_seen    = 0;
   longint    last_end_cycle    = 0;
   bit        hit_waiting       = 0;
+  longint    last_word_hold    = 0;
   bit [63:0] hit_held;
 
   bit core_reset_acted = 0;
@@ -314,8 +317,15 @@ module snare_tb;
     end
   end
 
+  // The last word of a search on all four channels, end-of-search word 1 of
+  // channel 3, waits at the output until cycle last_word_hold
+  function automatic bit last_word_held();
+    return hit_valid === 1'b1 && hit_data[63:62] == 2'b11 && hit_data[61:60] == 2'd3 &&
+           core_cycle < last_word_hold;
+  endfunction
+
   always @(negedge core_clk)
-    hit_ready = !hit_ready_hold && chance(hit_ready_percent);
+    hit_ready = !hit_ready_hold && !last_word_held() && chance(hit_ready_percent);
 
   // ==========================================================================
   // Ring access
@@ -1687,6 +1697,76 @@ module snare_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Arm against a segment start on every stream
+  // --------------------------------------------------------------------------
+
+  // An arm during a search takes effect when the last end-of-search word is
+  // accepted. One segment start given to all four west ports in the same
+  // cycle, at each distance from that acceptance, must be taken by every
+  // channel or by none.
+  task automatic test_arm_skew();
+    channel_config_t cfg [4];
+    bit [7:0] status;
+    bit [7:0] state [4];
+    int beats [4];
+    int post [4];
+    int errors_before;
+    longint start;
+    string table_text;
+
+    for (int channel = 0; channel < channel_count; channel++)
+      cfg[channel] = random_config(channel);
+    program_all(cfg);
+    idle_valid_percent = 100;
+    errors_before = error_count;
+    table_text = "";
+
+    for (int offset = -8; offset <= 8; offset++) begin
+      for (int channel = 0; channel < channel_count; channel++) begin
+        beats[channel] = random_range(40, 200);
+        post[channel]  = 1;
+        random_record(channel, beats[channel], 6, cfg[channel]);
+      end
+      arm(4'hF);
+      capture(4'hF, beats, post);
+
+      // Search with its last word held, then an arm that waits for it
+      last_word_hold = 64'h7fff_ffff_ffff_ffff;
+      start_search(4'hF);
+      start = core_cycle;
+      while (!last_word_held() && core_cycle - start < 200000)
+        @(posedge core_clk);
+      if (!last_word_held())
+        fail("the last end-of-search word never came");
+      reg_write(REG_ENABLE, 8'h0F);
+      reg_write(REG_CONTROL, 8'h01);
+      wait_not_busy(status);
+      core_wait(20);
+
+      // Release the word and give one segment start to every stream
+      @(posedge core_clk);
+      last_word_hold  = core_cycle + 10;
+      seg_pulse_cycle = core_cycle + 10 + offset;
+      wait_end_words(2000);
+      core_wait(40);
+      run_compare(0, "search before the arm");
+      u_memory.search_active = 0;
+      hit_expected    = 0;
+      last_word_hold  = 0;
+      seg_pulse_cycle = -1;
+
+      core_wait(200);
+      for (int channel = 0; channel < channel_count; channel++)
+        reg_read(8'h04 + channel, state[channel]);
+      table_text = {table_text, $sformatf(" %0d:%0d%0d%0d%0d", offset, state[0], state[1], state[2], state[3])};
+      if (state[0] !== state[1] || state[1] !== state[2] || state[2] !== state[3])
+        fail($sformatf("segment start %0d cycles after the release of the last word: CH_STATE %0d %0d %0d %0d",
+                       offset, state[0], state[1], state[2], state[3]));
+    end
+    check_line("one segment for every channel of an arm", errors_before, table_text);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Core reset alone
   // --------------------------------------------------------------------------
 
@@ -2451,6 +2531,7 @@ module snare_tb;
       "overlap":        test_overlap();
       "refused":        test_refused();
       "abort_segment":  test_abort_segment();
+      "arm_skew":       test_arm_skew();
       "core_reset":     test_core_reset();
       "ring_reset":     test_ring_reset();
       "backpressure":   test_backpressure();
