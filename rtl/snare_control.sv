@@ -97,31 +97,64 @@ module snare_control
   // Channel commands
   // ==========================================================================
 
+  logic [3:0]      command_valid;
+  logic [3:0][1:0] command_op;
+  logic [3:0]      late_valid;
+  logic [3:0][1:0] late_op;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chan_cmd_valid <= 4'h0;
+      command_valid <= 4'h0;
     end else if (ending) begin
-      chan_cmd_valid <= search_enables | final_arm;
+      command_valid <= search_enables | final_arm;
     end else if (abort) begin
-      chan_cmd_valid <= search_enables;
+      command_valid <= search_enables;
     end else if (arm_now || accept) begin
-      chan_cmd_valid <= copy_enable;
+      command_valid <= copy_enable;
     end else begin
-      chan_cmd_valid <= 4'h0;
+      command_valid <= 4'h0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (ending) begin
-        chan_cmd_op[k] <= final_arm[k] ? OP_ARM : OP_RELEASE;
+        command_op[k] <= final_arm[k] ? OP_ARM : OP_RELEASE;
       end else if (abort) begin
-        chan_cmd_op[k] <= OP_ABORT;
+        command_op[k] <= OP_ABORT;
       end else if (accept) begin
-        chan_cmd_op[k] <= OP_SEARCH;
+        command_op[k] <= OP_SEARCH;
       end else begin
-        chan_cmd_op[k] <= OP_ARM;
+        command_op[k] <= OP_ARM;
       end
+    end
+  end
+
+  // A channel whose relay register stands before the partition sees each
+  // beat one cycle later, so its commands pass one more register. Every
+  // command then meets the same beat on every channel.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 4'h0;
+    end else begin
+      late_valid <= command_valid & RELAY_BEFORE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (RELAY_BEFORE[k]) begin
+        late_op[k] <= command_op[k];
+      end else begin
+        late_op[k] <= OP_ARM;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      chan_cmd_valid[k] = RELAY_BEFORE[k] ? late_valid[k] : command_valid[k];
+      chan_cmd_op[k]    = RELAY_BEFORE[k] ? late_op[k]    : command_op[k];
     end
   end
 

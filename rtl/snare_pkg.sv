@@ -32,6 +32,10 @@ package snare_pkg;
   parameter logic [2:0] STATE_READY     = 3'd3;
   parameter logic [2:0] STATE_SEARCHING = 3'd4;
 
+  // Channels whose relay register stands before the partition. They take
+  // every beat, and so every command, one cycle after the others.
+  parameter logic [3:0] RELAY_BEFORE = 4'b1010;
+
   // Channel commands
   parameter logic [1:0] OP_ARM     = 2'd0;
   parameter logic [1:0] OP_SEARCH  = 2'd1;

@@ -184,7 +184,7 @@ module snare_top
 
   for (genvar k = 0; k < 4; k++) begin : g_channel
     snare_stream_relay #(
-      .RELAY_AFTER (k % 2 == 0)
+      .RELAY_AFTER (!RELAY_BEFORE[k])
     ) u_relay (
       .clk                   (core_clock),
       .rst_n                 (core_reset_n),
