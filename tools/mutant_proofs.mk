@@ -50,21 +50,6 @@ TREE_PROOF_BOXES  = $(PARTITION_PROOF_BOXES)
 TREE_PROOF_HELD   = $(PARTITION_PROOF_HELD)
 TREE_PROOF_UNSET  =
 
-# Release 1.3 partition
-# The patched control comes from the build folder, so these must stay
-# deferred: eco/eco.mk, which sets ECO_CHANNEL_RTL, is read after this file.
-# A list without the patched control stops make rather than prove release
-# 1.2 again under a 1.3 name.
-ECO_PROOF_TOP    = snare_channel
-ECO_PROOF_FILES  = $(if $(filter $(ECO_RTL_DIR)/snare_channel_ctrl.sv,$(ECO_CHANNEL_RTL)), \
-                     $(subst rtl/snare_sram_512x64.sv,tests/mutant_proofs/snare_sram_512x64_cut.sv,$(ECO_CHANNEL_RTL)), \
-                     $(error ECO_CHANNEL_RTL does not name the patched control))
-ECO_PROOF_TARGET = $(PARTITION_PROOF_TARGET)
-ECO_PROOF_MACROS = $(PARTITION_PROOF_MACROS)
-ECO_PROOF_BOXES  = $(PARTITION_PROOF_BOXES)
-ECO_PROOF_HELD   = $(PARTITION_PROOF_HELD)
-ECO_PROOF_UNSET  =
-
 # ---------------------------------------------------------------------------
 # Proofs
 # ---------------------------------------------------------------------------
@@ -79,24 +64,19 @@ ECO_PROOF_UNSET  =
 MUTANT_PROOFS     = scanner_idle_event:SCANNER:scanner_idle_event:forward \
                     scanner_idle_event_reverse:SCANNER:scanner_idle_event:reverse \
                     tree_l0_read_level:TREE:tree_l0_read_level:forward \
-                    tree_l0_read_level_reverse:TREE:tree_l0_read_level:reverse
+                    tree_l0_read_level_reverse:TREE:tree_l0_read_level:reverse \
+                    tree_l0_read_level_bare:PARTITION:tree_l0_read_level:forward \
+                    tree_l0_read_level_bare_reverse:PARTITION:tree_l0_read_level:reverse
 MUTANT_PROOFS_BAD = scanner_class_load:SCANNER:scanner_class_load:forward \
-                    tree_l0_read_address:TREE:tree_l0_read_address:forward
+                    tree_l0_read_address:TREE:tree_l0_read_address:forward \
+                    tree_l0_read_address_bare:PARTITION:tree_l0_read_address:forward
 
-# Survivor 8 on the bare partition differs at the L0 arrays' write pins,
-# through command orders that the top does not issue. Mutant 4 of the
-# partition's draw and a read-data select one cycle early differ only
-# through the walkers, deeper than the check reached (exit 2).
-MUTANT_TRIALS     = tree_l0_read_level_bare:PARTITION:tree_l0_read_level:forward
+# Mutant 4 of the partition's draw and a read-data select one cycle early
+# differ only through the walkers, deeper than the check reached (exit 2).
+# The bare partition ignores an arm or a release during a search, so
+# survivor 8 is proved there as under the top's command order.
 MUTANT_DEEP       = tree_root_child:TREE:tree_root_child:forward \
                     tree_l0_select_early:TREE:tree_l0_select_early:forward
-
-# Release 1.3 makes the partition ignore an arm or a release during a
-# search, the orders through which survivor 8 differs on the bare partition
-# of release 1.2. Its bad case is the L0 read at the neighbouring address.
-MUTANT_PROOFS_ECO     = tree_l0_read_level_eco:ECO:tree_l0_read_level:forward \
-                        tree_l0_read_level_eco_reverse:ECO:tree_l0_read_level:reverse
-MUTANT_PROOFS_ECO_BAD = tree_l0_read_address_eco:ECO:tree_l0_read_address:forward
 
 proof_field = $(word $(2),$(subst :, ,$(1)))
 
@@ -202,21 +182,17 @@ proof_table = \
 # Targets
 # ---------------------------------------------------------------------------
 # Every proof runs, one at a time, so that the table shows each one. A
-# proof passes on exit 0 alone, since 2 is no answer. A bad case or a trial
-# passes only on exit 1 with the difference quoted. A step that fails leaves
+# proof passes on exit 0 alone, since 2 is no answer. A bad case passes
+# only on exit 1 with the difference quoted. A step that fails leaves
 # the exit status of the check, or none. The deep cases are kept as a record
 # of what the check could not reach; their table expects exit 1 too.
 MUTANT_PROOF_TARGETS     = $(foreach p,$(MUTANT_PROOFS),mutant-proof-$(call proof_field,$(p),1))
 MUTANT_PROOF_BAD_TARGETS = $(foreach p,$(MUTANT_PROOFS_BAD),mutant-proof-$(call proof_field,$(p),1))
-MUTANT_TRIAL_TARGETS     = $(foreach p,$(MUTANT_TRIALS),mutant-proof-$(call proof_field,$(p),1))
 MUTANT_DEEP_TARGETS      = $(foreach p,$(MUTANT_DEEP),mutant-proof-$(call proof_field,$(p),1))
-MUTANT_ECO_TARGETS       = $(foreach p,$(MUTANT_PROOFS_ECO),mutant-proof-$(call proof_field,$(p),1))
-MUTANT_ECO_BAD_TARGETS   = $(foreach p,$(MUTANT_PROOFS_ECO_BAD),mutant-proof-$(call proof_field,$(p),1))
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-trials mutant-deep mutant-proofs-eco mutant-proofs-eco-bad \
-        $(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_TRIAL_TARGETS) $(MUTANT_DEEP_TARGETS) \
-        $(MUTANT_ECO_TARGETS) $(MUTANT_ECO_BAD_TARGETS)
-.NOTPARALLEL: mutant-proofs mutant-proofs-bad mutant-trials mutant-deep mutant-proofs-eco mutant-proofs-eco-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-deep \
+        $(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_DEEP_TARGETS)
+.NOTPARALLEL: mutant-proofs mutant-proofs-bad mutant-deep
 
 mutant-proofs: $(MUTANT_PROOF_TARGETS)
 	@$(call proof_table,$(MUTANT_PROOFS),0)
@@ -224,23 +200,10 @@ mutant-proofs: $(MUTANT_PROOF_TARGETS)
 mutant-proofs-bad: $(MUTANT_PROOF_BAD_TARGETS)
 	@$(call proof_table,$(MUTANT_PROOFS_BAD),1)
 
-mutant-trials: $(MUTANT_TRIAL_TARGETS)
-	@$(call proof_table,$(MUTANT_TRIALS),1)
-
 mutant-deep: $(MUTANT_DEEP_TARGETS)
 	@$(call proof_table,$(MUTANT_DEEP),1)
 
-mutant-proofs-eco: eco-rtl $(MUTANT_ECO_TARGETS)
-	@$(call proof_table,$(MUTANT_PROOFS_ECO),0)
-
-mutant-proofs-eco-bad: eco-rtl $(MUTANT_ECO_BAD_TARGETS)
-	@$(call proof_table,$(MUTANT_PROOFS_ECO_BAD),1)
-
-$(MUTANT_ECO_TARGETS) $(MUTANT_ECO_BAD_TARGETS): eco-rtl
-
-$(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_TRIAL_TARGETS) $(MUTANT_DEEP_TARGETS) \
-$(MUTANT_ECO_TARGETS) $(MUTANT_ECO_BAD_TARGETS): mutant-proof-%:
-	$(call mutant_proof,$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BAD) $(MUTANT_TRIALS) $(MUTANT_DEEP) \
-		$(MUTANT_PROOFS_ECO) $(MUTANT_PROOFS_ECO_BAD)))
+$(MUTANT_PROOF_TARGETS) $(MUTANT_PROOF_BAD_TARGETS) $(MUTANT_DEEP_TARGETS): mutant-proof-%:
+	$(call mutant_proof,$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_PROOFS_BAD) $(MUTANT_DEEP)))
 
 .DEFAULT_GOAL := $(MUTANT_SAVED_GOAL)
