@@ -393,6 +393,64 @@ command-order-bad:
 	! $(call bench_runs,$(subst rtl/snare_control.sv,$(COMMAND_ORDER_BAD)/snare_control.sv,$(TOP_RTL)),$(COMMAND_ORDER_BAD),echo '+test=abort_segment +seed=5')
 	grep -m 4 -H 'g_command_check\[[0-3]\]\.command_order' $(COMMAND_ORDER_BAD)/test=abort_segment,seed=5.log
 
+# Command guard of the partition
+# The partition's own bench drives arms and releases into a running
+# search, which the top's command order never sends, and compares the
+# channel with a clean run. It must pass on the RTL and on the routed
+# netlist, and fail on a copy of the control without the arm's guard (top
+# survivor 17). A run passes on exit 0 with BENCH PASS as its last line. A
+# run expected to fail must also report a difference at one of the guard's
+# points, since a crash or a time-out exits non-zero too.
+GUARD_WORK     := $(TEST_WORK)/command_guard
+GUARD_TB       := tests/eco/command_guard_tb.sv
+GUARD_MISMATCH := guard (.* differs from the clean run
+GUARD_UNGUARDED := $(GUARD_WORK)/survivor_17/snare_channel_ctrl.sv
+
+guard_rtl_files     = $(1) $(CHANNEL_MODELS) tb/models/sg13g2_slgcp_1.sv $(GUARD_TB)
+guard_netlist_files = $(KIT_MODELS) $(CHANNEL_MODELS) $(1) $(GUARD_TB)
+guard_unguarded_rtl = $(subst rtl/snare_channel_ctrl.sv,$(GUARD_UNGUARDED),$(CHANNEL_RTL))
+
+guard_pass = \
+	log=$(GUARD_WORK)/$(1).log; \
+	$(2) > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $$log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+		echo "PASS  $(1): exit 0, BENCH PASS"; \
+	else \
+		echo "FAIL  $(1): exit $$status, see $$log"; exit 1; \
+	fi
+
+guard_fail = \
+	log=$(GUARD_WORK)/$(1).log; \
+	$(2) > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $$log; \
+	if [ $$status -ne 0 ] && grep -q '$(GUARD_MISMATCH)' $$log && ! grep -qx 'BENCH PASS' $$log; then \
+		echo "PASS  $(1): fails as expected, exit $$status, $$(grep -c '$(GUARD_MISMATCH)' $$log) differences reported"; \
+	else \
+		echo "FAIL  $(1): exit $$status without a reported difference from the clean run, see $$log"; exit 1; \
+	fi
+
+.PHONY: command-guard command-guard-survivor-17 command-guard-bad
+
+command-guard: $(CHANNEL_FINISH_DONE)
+	mkdir -p $(GUARD_WORK)
+	$(call guard_pass,rtl,$(call run_sim,command_guard_tb,$(call guard_rtl_files,$(CHANNEL_RTL))))
+	test -f $(CHANNEL_ROUTED) || { echo "FAIL  routed: netlist $(CHANNEL_ROUTED) is missing"; exit 1; }
+	$(call guard_pass,routed,$(call run_gate_sim,command_guard_tb,$(call guard_netlist_files,$(CHANNEL_ROUTED))))
+
+$(GUARD_UNGUARDED): rtl/snare_channel_ctrl.sv tests/cases/arm_unguarded.patch
+	mkdir -p $(dir $@)
+	patch -s -o - rtl/snare_channel_ctrl.sv tests/cases/arm_unguarded.patch > $@
+
+command-guard-survivor-17: $(GUARD_UNGUARDED)
+	$(call guard_fail,survivor_17,$(call run_sim,command_guard_tb,$(call guard_rtl_files,$(guard_unguarded_rtl))))
+
+# The bad cases give the pass verdict the unguarded copy and the failure
+# verdict the RTL, and each verdict must reject its case.
+command-guard-bad: $(GUARD_UNGUARDED)
+	! ( $(call guard_pass,bad_unguarded,$(call run_sim,command_guard_tb,$(call guard_rtl_files,$(guard_unguarded_rtl)))) )
+	! ( $(call guard_fail,bad_rtl,$(call run_sim,command_guard_tb,$(call guard_rtl_files,$(CHANNEL_RTL)))) )
+
 # Reset of the top and of the partition, RTL and netlist
 RESET_TOP_FILES     := $(TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) tests/reset/reset_top_tb.sv
 RESET_CHANNEL_FILES := $(CHANNEL_RTL) $(CHANNEL_MODELS) tb/models/sg13g2_slgcp_1.sv tests/reset/reset_channel_tb.sv
@@ -1064,13 +1122,14 @@ SIGNOFF_ARGS ?=
 
 # The project's own checks, each a target of this Makefile
 SIGNOFF_CHECKS := test-modes scan-shift-top shift-capture snare_channel-check snare_top-check \
-                  flat-timing flat-exceptions area-shares shift-ir spare-cells sram-outputs
+                  flat-timing flat-exceptions area-shares shift-ir spare-cells sram-outputs \
+                  command-guard command-guard-survivor-17 command-guard-bad
 
 SIGNOFF_PARTS := snare_channel-views snare_top-final snare_channel-signoff snare_top-signoff $(SIGNOFF_CHECKS)
 
 .PHONY: signoff snare_channel-signoff snare_top-signoff
 signoff:
-	rm -rf $(CHANNEL_BUILD) $(TOP_BUILD) $(ECO_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(CHANNEL_BUILD) $(TOP_BUILD) $(SIGNOFF_LOGS)
 	-$(MAKE) --no-print-directory -k -j1 $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 	@passed=0; failed=0; \
 	echo; echo "Sign-off of $$(git describe --always --dirty 2>/dev/null)"; \
@@ -1117,5 +1176,3 @@ pictures: runs/snare_top_place_small.png
 runs/snare_top_place_small.png: $(TOP_PLACE_DONE) flow/common/picture_scaled.tcl
 	PICTURE_RESOLUTION=3.0 $(call run_scaled_picture,$(TOP_RESULTS)/3_place.def,$@,$(CHANNEL_ABSTRACT))
 include scripts/reports.mk
-include eco/eco.mk
-include tests/eco/eco_bench.mk

@@ -313,7 +313,7 @@ flat-exceptions-bad: $(FLAT_SPEFS)
 # The sign-off command's power at the peak window of each level, split by
 # unit, from the runs in POWER_RUNS, partition first (runs/power_release_1_4.rst).
 # The bad case cuts the partition's instance table short.
-POWER_RUNS   ?= $(CHANNEL)_eco $(TOP)_eco
+POWER_RUNS   ?= $(CHANNEL) $(TOP)
 POWER_NEEDED := u_tree.g_l0=64 u_tree.g_l1=64 u_hit_merger.u_buffer.u_sram_=0
 POWER_OUT    := $(BUILD)/power_units
 
