@@ -102,3 +102,13 @@ reason = "the eight chains are stitched by location after global placement"
 workload = "test=workload"
 from_ns  = "peak_from_ns"
 to_ns    = "peak_to_ns"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The command-guard bench drives the partition alone through arms and
+# releases during a search, which the top's command order never sends.
+[[extra_bench]]
+top   = "command_guard_tb"
+files = ["tests/eco/command_guard_tb.sv"]
