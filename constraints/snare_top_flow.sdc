@@ -158,6 +158,15 @@ set_input_delay -clock core_clk 0.0 [get_ports test_mode]
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports test_mode] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_ports test_mode]
 
+# Into the partitions' scan_en, test_mode joins the flops' scan enable,
+# which drives the same pins and the partitions' scan-enable trees behind
+# them, and takes that signal's bound of four core periods (31.25 ns,
+# below). No mode times this way at sign-off, where test_mode is held by
+# case analysis; the partitions' own flows leave their scan-enable trees
+# untimed in the functional mode, and their views give scan_en a setup of
+# 5.7 to 7.2 ns, which one core period from test_mode cannot hold.
+set_max_delay -ignore_clock_latency 31.25 -from [get_ports test_mode] -through [get_pins u_channel*/scan_en]
+
 # The clock muxes' select is test_mode, which carries no clock and must
 # not reach the clock roots as data, where it would be read as the roots'
 # latency.
