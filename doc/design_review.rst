@@ -125,8 +125,8 @@ The second review's cases are given below.
    * - S4
      - After an aborting arm the channels could capture different segments
      - Serious
-     - Every channel the arm enables enters ARMED in one cycle, after the last end-of-search word
-     - Bench run ``abort_segment``
+     - Every channel the arm enables enters ARMED at the same beat of its stream, after the last end-of-search word or at once with no search running; the commands of channels 1 and 3, whose beats pass the relay register before the partition, pass one more register
+     - Bench runs ``abort_segment`` and ``arm_skew`` (one segment start on all four streams at each distance from the acceptance of the last end-of-search word)
    * - S5
      - The shift phase was not available at the boundary, so the tester could be 5 ns off
      - Moderate

@@ -83,7 +83,8 @@ Port group          Reset             First transfer accepted
 
 While its reset is asserted, and until the first accepted transfer, a port
 accepts nothing: ``outk_valid`` and ``ring_out_valid`` are low, and inputs are
-ignored. Test mode holds every reset inactive.
+ignored. Ignored cycles count as cycles with ``ring_in_valid`` low, so the byte
+sampled at the third edge can open a frame. Test mode holds every reset inactive.
 
 2.3 What a reset of one domain does
 -----------------------------------
@@ -103,7 +104,8 @@ sees a core reset while a command waits or is in flight, ``STATUS.DROPPED`` is
 set, whether or not the core executed the command just before its reset. A
 ring reset drops a command that has not yet left the ring, without a flag.
 After either reset, ``STATUS.BUSY`` reads 1 until both ends of the handshake
-are clear again, and a command written meanwhile waits and is then issued.
+are clear again, and a command written meanwhile waits and is then issued. A
+further command written while it waits is an overrun (7.3).
 
 3 Sample streams
 ================
@@ -157,18 +159,21 @@ command. ``E`` is the set of channels enabled in the command's copy.
 ============ ========================== ==============================================
 Command      Condition                  Outcome
 ============ ========================== ==============================================
-Arm          No search running          Every channel in E enters ARMED in the same
-                                        cycle. Others are unchanged.
+Arm          No search running          Every channel in E enters ARMED at the same
+                                        beat of its stream. Others are unchanged.
 Arm          Search running             The search is aborted (4.3). Once its last
                                         end-of-search word has been accepted, every
                                         searching channel leaves SEARCHING and every
-                                        channel in E enters ARMED, all in one cycle.
-                                        The others return to READY.
+                                        channel in E enters ARMED, all at the same
+                                        beat of their streams. The others return to
+                                        READY. The first beat that the arm captures
+                                        is the one sampled at the west ports two
+                                        edges before the edge that accepts that word.
 Arm          Search being aborted       The waiting arm is replaced by this one.
 Search       No search running, E not   Accepted. The copy's configuration becomes
              empty, every channel in E  the search configuration, the search number
              READY, ``LOW < HIGH`` for  is incremented, and every channel in E enters
-             each channel in E          SEARCHING in the same cycle.
+             each channel in E          SEARCHING at the same beat of its stream.
 Search       Otherwise                  Refused. ``STATUS.REFUSED`` is set, and
                                         nothing else changes. A running search keeps
                                         its configuration.
@@ -176,7 +181,7 @@ Search       Otherwise                  Refused. ``STATUS.REFUSED`` is set, and
 
 A search ends when every channel in E has finished and the last end-of-search
 word has been accepted on the hit stream. Every channel in E then returns to
-READY in the same cycle. The record is kept, so a channel can be searched
+READY at the same beat of its stream. The record is kept, so a channel can be searched
 again.
 
 4.3 Abort
@@ -189,7 +194,9 @@ most) is still presented on ``mem_req_*`` after the abort, and its return is
 waited for. Hits that have not yet
 reached the hit buffer are discarded. Hits already in the buffer are delivered,
 followed by the end-of-search words of every channel in E with the aborted bit
-set. Every delivered hit of an aborted search is a hit of the same search run
+set. End-of-search words formed before the abort begins are delivered as they
+were formed, with the bit clear and their complete counts, although
+``STATUS.ABORTED`` is set. Every delivered hit of an aborted search is a hit of the same search run
 to completion, and delivered hits keep their order.
 
 5 Search
@@ -283,7 +290,8 @@ sample index within the record.
 
 Hits of one search are delivered in increasing sample index. Hits of several
 channels at one sample index come in channel order. After the last hit of a
-search come two end-of-search words for each channel in E, in channel order.
+search come the end-of-search words: word 0 and then word 1 of each channel in
+E, channel by channel in channel order.
 Nothing of the next search comes before them.
 
 5.6 Memory reads
@@ -305,7 +313,8 @@ Bits   Field
 7:6    Channel
 5:3    Walker, 0 to 3
 2      Zero
-1:0    Slot, used in turn by the walker's scanner
+1:0    Slot, used in turn by the walker's scanner. In a new search the
+       turn may start at any slot.
 ====== ====================================================================
 
 A tag is presented again only after the return of its earlier read has been
@@ -377,7 +386,9 @@ record, the memory's latency and ``mem_req_ready``.
 -------------
 
 A word is transferred in a cycle with ``hit_valid`` and ``hit_ready`` high.
-``hit_data`` holds while ``hit_valid`` is high and ``hit_ready`` low. The buffer
+Once ``hit_valid`` is high, it stays high until the word is transferred or the
+core is reset. ``hit_data`` holds while ``hit_valid`` is high and ``hit_ready``
+low. The buffer
 holds 256 words. It is bypassed while empty, so one word per cycle can pass.
 Once words wait in it, it delivers at most one word every two cycles.
 
@@ -457,8 +468,8 @@ is passed unchanged and has no effect.
 7.2 Register map
 ----------------
 
-The table below gives the registers. Unlisted addresses read 0 and ignore
-writes. Reset values apply after a ring reset.
+The table below gives the registers. Unlisted addresses, and bits that the
+table does not name, read 0 and ignore writes. Reset values apply after a ring reset.
 
 ======== ================ ===== ======= =========================================
 Address  Name             Type  Reset   Function
@@ -501,6 +512,7 @@ A write or a read substitution takes effect at the ``ring_clk`` edge that
 samples the cycle after the data byte, and a read returns the register's value
 at that edge. ``BUSY`` rises at that edge and falls once the core
 has executed the command and status that includes its outcome has returned.
+An arm that aborts a search counts as executed when the abort begins.
 When ``BUSY`` reads 0, ``REFUSED``, ``ABORTED``, ``SEARCHING``,
 ``SEARCH_NUMBER`` and ``CH_STATE`` reflect every command issued so far. They
 also follow later changes in the core, within 1 us. After a ring reset STATUS
@@ -612,17 +624,25 @@ Port                     Dir   Width Function
 ``stat_search_cycles``   out   26    Search cycles
 ======================== ===== ===== =============================================
 
-``cfg_*`` are held by the top from the search command until the channel
-leaves SEARCHING. An arm or a release reaches a searching channel only once
-``stat_done`` is high, because the top ends a search only when every enabled
-channel has finished or aborted. Up to release 1.2 the channel does not
-guard against an earlier one, which would let the builder write the tree
-while the walkers still read it. From release 1.3 the channel ignores an arm
-and a release while a search runs (SEARCHING with ``stat_done`` low), as it
-ignores a search outside READY and an abort outside SEARCHING. An arm or a
-release in a cycle with ``stat_done`` high is taken as before, and every
-other outcome is unchanged. ``hit_watermark`` is a lower bound of the index of every hit
-that the channel will present after the current one. When ``hit_valid`` is high
+The partition takes beats and commands from the third edge at which ``rst_n``
+is sampled high, counted as in 2.2. ``cfg_*`` are held by the top from the
+search command until the channel leaves SEARCHING. An arm or a release
+reaches a searching channel only once ``stat_done`` is high, because the top
+ends a search only when every enabled channel has finished or aborted. The
+channel ignores an arm and a release while a search runs (SEARCHING with
+``stat_done`` low), so that the builder never writes the tree while the
+walkers read it, as it ignores a search outside READY and an abort outside
+SEARCHING. A release outside SEARCHING and an abort once ``stat_done`` is
+high are ignored too. An arm or a release in a cycle with ``stat_done`` high
+is taken. ``stat_search_cycles`` counts the clock edges after the edge that
+takes the search command, up to and including the edge at which ``stat_done``
+rises.
+
+``fetch_req_*`` and ``hit_*`` follow the rules of ``mem_req_*`` (5.6) and of the
+hit stream (6.1), except that an abort withdraws a request or a hit that has
+not been transferred. From the second cycle after a search command,
+``hit_watermark`` is a lower bound of the index of every hit that the channel
+will present after the current one. When ``hit_valid`` is high
 ``hit_index`` is at most every later hit's index. Every ``hit_*`` output comes
 straight from a register, and ``hit_ready`` only selects the head of a two-entry
 output buffer, so the top's merge can run between the two within one cycle.

@@ -150,7 +150,9 @@ The west-east path is exactly five core cycles on every channel: the top input
 register at the west pins, the partition's input and output registers, one
 relay register in the strip and the top output register at the east pins. The
 relay register sits after the partition for channels 0 and 2 and before it for
-channels 1 and 3, so the long legs across the strip are split evenly.
+channels 1 and 3, so the long legs across the strip are split evenly. Partitions
+1 and 3 therefore take each beat one cycle after partitions 0 and 2, and their
+commands pass one more register (3.2).
 
 3.2 Commands and configuration
 ------------------------------
@@ -160,9 +162,13 @@ across to the core by a toggle handshake with two-flop synchronizers. The core
 keeps the newest copy, but loads the search configuration that drives the
 partitions only when a search is accepted, and holds it until the search's
 last end-of-search word has left. A refused search command therefore never
-disturbs a running search. An arm during a search aborts it, and every channel
-the arm enables enters ARMED in one cycle once the aborted search has ended, so
-all channels capture the same segment.
+disturbs a running search. The search control registers each channel command for
+all four partitions at one edge, and the commands of channels 1 and 3 pass one
+more register, as their beats do (3.1), so every command meets the same beat
+on every channel. An arm during a search aborts it, and every channel the arm
+enables enters ARMED at the same beat of its stream once the aborted search has
+ended, as it does for an arm with no search running, so all channels capture
+the same segment.
 
 3.3 Resets of one domain
 ------------------------
