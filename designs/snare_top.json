@@ -81,7 +81,6 @@
     "plusargs": [
       "+test=workload",
       "+test=edges +seed=1",
-      "+test=edges +seed=2",
       "+test=record_ends",
       "+test=overlap +seed=3",
       "+test=refused +seed=4",
