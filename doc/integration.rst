@@ -72,12 +72,12 @@ The five clock roots (one per channel, the top's core root and the ring
 root) are clock muxes under the north channel, each selecting ``core_clk``
 (the ring root ``ring_clk``) in functional mode and the test clock in the
 test modes. The top's tree is built without its own insertion balance, and
-strong buffers behind the muxes bring the top's flops 0.1 ns ahead of the
+strong buffers behind the muxes bring the top's flops 0.13 ns ahead of the
 partition's registers at the slow corner: a partition's registers are at
-its ``clk`` pin plus its mean insertion delay of 1.13 ns (slow) and 0.49 ns
+its ``clk`` pin plus its mean insertion delay of 1.17 ns (slow) and 0.51 ns
 (fast), which the views stage measures. The latency at the registers from
 ``core_clk`` at the die's edge is about 2.2 ns at the slow corner and
-0.95 ns at the fast one (runs/flat_timing.rst, section 9). The skew over
+0.95 ns at the fast one (runs/release_1_5.rst, section 2). The skew over
 every core-clock sink is held to 0.8 ns flat and the levels to 0.3 ns
 apart.
 
@@ -104,7 +104,7 @@ Chains        Order                                    Length      Phase
 ============= ======================================== =========== ==========
 0 to 7        channel 0, 1, 2, 3, a lockup latch       2,856 to    0 to 3
               between partitions                       2,860
-8 to 11       the top's ring-clock flops, a lockup     463         0
+8 to 11       the top's ring-clock flops, a lockup     464 to 465  0
               latch, its core-clock flops, ending on
               ``u_command.u_control.search_number``
 ============= ======================================== =========== ==========
@@ -234,81 +234,31 @@ groups, whose flip-flops stand at most 179 um from a leaf. The change must
 then pass the timing and electrical checks of sign-off, as any other change
 does.
 
-11 Metal-only change
-====================
+11 Changes against release 1.4.1
+================================
 
-Release 1.4 changes the channel partition in metal only, on release 1.2's
-spare cells, and replaces release 1.3, which made the same change on more
-masks. Release 1.4.1 releases the same change again, from the same RTL,
-with its records made again and its checks tightened. The partition
-ignores an arm and a release while a search runs (SEARCHING with
-``stat_done`` low), as the Interface Specification, section 9, states.
-The top already sends neither command to a searching channel before
-``stat_done``, so the top's behaviour and every other outcome at the
-ports are unchanged.
+Release 1.5 lays out both levels again from the RTL, so every view and
+every mask of both levels changes. Two changes of the RTL stand behind it:
 
-Six spares of group 3, at (749, 129) in the partition, gate the buffered
-``cmd_valid``: the ``sg13g2_o21ai_1``, one ``sg13g2_inv_1``, the
-``sg13g2_nor2_1``, the ``sg13g2_nand2_1``, the ``sg13g2_a21oi_1`` and the
-drive-4 buffer, which takes over the decode's wire. Fourteen nets change:
-eight existing ones (the buffered ``cmd_valid`` and ``cmd_op`` bits,
-``stat_done``, the control's idle decode and three tie nets of the group)
-keep their wiring and gain or lose branches, and six are new. No cell is
-added, removed, moved or resized (Release 1.4 metal-only change, sections
-3 and 4).
+- The top's search control registers each channel command for all four
+  partitions at one edge, and the commands of channels 1 and 3 pass one
+  more register, as their beats pass the relay register before the
+  partition (design specification, sections 3.1 and 3.2). Every command
+  then meets the same beat on every channel, and all channels that an arm
+  enables capture the same segment, with a search running or not
+  (Interface Specification, section 4.2). Up to release 1.4.1 channels 1
+  and 3 took a segment start one cycle later than channels 0 and 2, so an
+  arm that met a segment start in that cycle split the channels between
+  two segments.
+- The partition ignores an arm and a release while a search runs, as
+  releases 1.3 to 1.4.1 did through their metal-only change, now in its
+  RTL (Interface Specification, section 9). The partition's behaviour at
+  its ports is that of release 1.4.1.
 
-The change costs four masks: Via1, Metal2, Via2 and Metal3. Metal1's
-mask is unchanged. The change adds six Metal1 shapes, via enclosures that
-lie inside existing pin metal, so the Metal1 XOR area is 0. ``make
-eco-compare`` compares the partition's GDS with release 1.2's layer by
-layer and accepts a Metal1 difference only at XOR area 0, ``eco/masks.txt``
-lists the four layers, and the splice rejects any Metal1 shape other than
-a via enclosure inside existing pin metal. Metal4, Metal5, TopMetal1,
-TopMetal2, Via3, Via4, TopVia1 and TopVia2 are unchanged in the partition,
-as the ``[frozen]`` table of its sign-off configuration checks. In the
-release 1.4 build the comparison found Via1, Metal2, Via2 and Metal3
-changed, six added Metal1 shapes at an XOR area of 0, and every other
-layer equal (Release 1.4 metal-only change, section 5).
-
-The top's own layout is release 1.2's. The ``[frozen]`` table of its
-sign-off configuration starts from release 1.2's final netlist, so it
-covers the netlist only: ports, netlist, clock tree and logic, with no
-cell added, removed or resized. The layout is covered by ``make
-eco-compare``, which compares the top's merged GDS with release 1.2's
-layer by layer and fails on any difference outside the four partition
-instances or on a layer that the mask list does not name.
-
-The start of the change, release 1.2's routed partition and top and their
-GDS files, is checked against the values recorded as rebuilt from 9451f4b
-(Release 1.2, section 7). The changed database keeps every cell and net
-that release 1.2's database keeps from optimization, the spares and their
-tie nets among them, so a later change can start from it (``make
-eco-kept``).
-
-The integrator replaces the partition's GDS, DEF, database, netlist,
-SPEF and Liberty views, and the top's merged GDS and Liberty views, with
-those of ``make handoff`` under ``build/handoff_eco``. The partition's LEF
-is identical to release 1.2's, and the top's own DEF, netlist, SPEF and
-constraints are release 1.2's.
-
-The table below gives the sign-off figures of the change in the release
-1.4 build against those of releases 1.2 and 1.3 (Release 1.4, sections 2
-and 4, and Release 1.3, section 2).
-
-============================== =================== =================== ===================
-Figure                         Release 1.2         Release 1.3         Release 1.4
-============================== =================== =================== ===================
-Partition setup, hold          +0.516, +0.093 ns   +0.516, +0.093 ns   +0.516, +0.093 ns
-Top setup, hold                +0.393, +0.038 ns   +0.393, +0.038 ns   +0.393, +0.038 ns
-Flat setup, func               +0.294 ns           +0.294 ns           +0.294 ns
-Flat hold                      +0.029 ns           +0.029 ns           +0.029 ns
-Partition functional drop      0.097%, 0.118%      0.097%, 0.118%      0.097%, 0.118%
-VDD, VSS
-Top functional drop VDD, VSS   0.311%, 0.312%      0.311%, 0.312%      0.311%, 0.312%
-Shift drop added, VDD, VSS     16.12, 16.27 mV     16.12, 16.27 mV     16.12, 16.27 mV
-Masks                          .                   nine, up to Metal5  four: Via1, Metal2,
-                                                   and Via4            Via2, Metal3
-============================== =================== =================== ===================
+The partition's outline, pins and pin order are those of releases 1.2 to
+1.4.1, and its abstract's pins are unchanged. Every spare cell of both
+levels is free again. The metal-only change of releases 1.3 to 1.4.1 and
+its checks stay in the repository outside the build (README, releases).
 
 12 Open items
 =============
@@ -323,29 +273,29 @@ for the global-route overflow below.
   not checked at either level: the GDS carries no metal fill.
 - The partition's input ``fetch_ret_tag[2]`` is read by nothing, because
   four reads per scanner keep that bit at 0. The top drives it.
-- The partition's global route ends with 2 tracks of overflow against
-  the derated capacity, on one Metal2 and one Metal3 edge at the corners
-  of its lower L1 SRAM, and the repairs' reroutes leave 3 tracks on three
-  edges, all with free tracks. Detailed routing ends with no violation
-  (runs/spare_cells.rst, section 3).
+- The partition's global route ends with 6 tracks of overflow against
+  the derated capacity, on Metal2, Metal3 and Metal5 edges at the lower
+  corners of its lower L1 SRAM, and the repairs' reroutes leave 7 tracks
+  on seven edges, all with free tracks. The top's ends with 2 tracks, on
+  a Metal3 edge at the north edge of partition 2 and a Metal4 edge in the
+  strip west of the gap between the partition columns, both with free
+  tracks. Detailed routing ends with no violation at both levels
+  (runs/release_1_5.rst, section 3).
 - The copies' ``stat_length`` outputs, 19 pins each, are left open at the
   top, as are the outputs of the spare cells.
 - The tightest flat path in hold is +0.029 ns at the fast corner in
-  every mode, as ``make flat-timing`` read it in the release 1.2 recording
-  run (runs/flat_timing.rst, section 11).
-- Up to release 1.2 the partition accepts an arm or a release on
-  ``cmd_*`` while it is searching and before ``stat_done``. The builder
-  then starts the new record while the walkers still read, and an L0 write
-  can meet a tree read in one cycle, which the tree's own assertion
-  reports. Release 1.2's partition must therefore be driven only as the
-  top drives it, with such commands once every enabled channel has
-  finished. Releases 1.3 and 1.4 ignore them (section 11).
-- After release 1.4, group 3's only NAND2 is taken, and 86 cells around
-  it lie up to 337 um from the next free NAND2, beyond its own aim of
-  290 um. A later change there takes a NAND2 through its group's drive-4
-  buffer.
+  every mode, as ``make flat-timing`` read it in the release 1.5 recording
+  run (runs/release_1_5.rst, section 2).
+- The spares' tie nets are routed as signal nets, so freeing one input
+  reroutes its whole tie net, on Metal3 and Via2 among others. The rule of
+  a stub of its own for each tie (design specification, section 6.6) is
+  not yet in the flow.
+- A spare gate that serves a far cell needs its inputs from that cell's
+  existing drivers, whose reach to the spare is not checked (design
+  specification, section 6.6).
 - Survivor 8 of the top's mutants is neither killed nor proved
   equal: the equivalence check gave no answer under the top's command
-  order on release 1.2's RTL, nor on the patched RTL of releases 1.3 and
-  1.4 without it, with up to two hours a direction (runs/mutants.rst,
-  sections 6.2, 10 and 13).
+  order on release 1.2's RTL, nor on the partition with its command guard
+  without that order, with up to two hours a direction (runs/mutants.rst,
+  sections 6.2, 10 and 13). Neither proof was run again on release 1.5's
+  RTL.

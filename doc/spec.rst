@@ -264,9 +264,9 @@ more wires past its east side. The walkers lie between the SRAM column and
 the fetch and hit logic.
 
 The partition outline is 1,312.08 x 1,277.64 um (1.676 mm2). Its routed cells
-(630,595 um2, spare cells included) and SRAMs (401,183 um2) fill 61.5% of
+(632,583 um2, spare cells included) and SRAMs (401,183 um2) fill 61.7% of
 it, against the specification's 62% and the project's band of 61 to 63%
-(``make area-shares`` in the recording run of release 1.2).
+(``make area-shares`` in the recording run of release 1.5).
 
 5.2 Top
 -------
@@ -492,7 +492,7 @@ own slew, ln 4 times its Elmore delay, is added root-sum-square.
 ``make spare-reach`` finds that pin in the netlists, derives the reach
 from the library and fails when an aim exceeds it. The table below gives
 the reach of each kind and the aim that it is held to at each level, from
-``make spare-reach`` on release 1.2's routed netlists.
+``make spare-reach`` on release 1.5's routed netlists.
 
 =========== ==================== ========== ======== ============= ========
 Kind        Cell                 Worst edge Reach    Partition aim Top aim
@@ -519,7 +519,7 @@ The partition's input pins reach 124 fF in its slow timing view
 be timed on its own.
 
 A gate whose reach is shorter than the largest distance from a logic cell
-to its nearest group (233.9 um in the partition's layout of release 1.2)
+to its nearest group (233.9 um in the partition's layout of release 1.5)
 serves a far cell through the drive-4 buffer of its own group, marked
 driver in the table. At the top the groups stand 445 um apart along the
 strip, beyond the reach of every drive-1 kind, so every drive-1 kind there
@@ -561,16 +561,11 @@ cell's existing drivers, which must reach the spare as well. After a
 change, the check reports for every kind of which the change took a spare
 how many cells it moved to a spare of another group, and how far their
 input drivers (clock nets and tie cells excepted) lie from that spare. It
-does not hold that distance to the drivers' reach. Release 1.4's change took
-group 3's only NAND2 and its drive-4 buffer. ``make eco-spare-cells``
-reports 2,071 cells served from another group, up to 336.5 um from the
-serving buffer and 338.9 um from the serving NAND2, and input drivers up
-to 732.1 um from that NAND2 (``_26368_``, an ``sg13g2_inv_4``). A count
-made once outside the make targets, with each driver's reach taken from
-its own cell at the same load, finds 2,189 of the 4,898 inputs that cells
-drive beyond their driver's reach (5 more come from ports). Such a fix
-therefore cannot rely on the existing drivers alone, and the input side
-is not checked.
+does not hold that distance to the drivers' reach. A count made once
+outside the make targets, on release 1.4's change, found 2,189 of the
+4,898 inputs of the cells served from another group driven from beyond
+their driver's reach, so such a fix cannot rely on the existing drivers
+alone, and the input side is not checked.
 
 Count and places. About 1% of each level's synthesized cells is set aside.
 The groups are placed and fixed at their points before global placement,
@@ -593,14 +588,14 @@ flip-flops, their tie cell and net are kept only once the clock tree is
 built, since the tree builder stops at a kept flip-flop, and their clock
 pins are tied low until then, so they stay off the tree.
 
-Ties on the next base layers. In release 1.2's layouts the tie nets are
-routed as signal nets, and the router joins the inputs of a group through
+Ties on later base layers. In the layouts of releases 1.2 and 1.5 the tie
+nets are routed as signal nets, and the router joins the inputs of a group through
 trunks on Metal3 and Via2 (``spare_3_low_0`` and ``spare_3_low_1`` in the
 partition). Freeing one input then reroutes the whole tie net. In release
 1.3 both of those nets lost every Metal3 segment and Via2 and took new
 ones, beside the change's own wiring. A tie net on Metal3 thus makes a
-change cut Metal3 and Via2 even where the fix itself is wired lower. On the
-next base layers, every spare input must be tied by a stub of its own to a
+change cut Metal3 and Via2 even where the fix itself is wired lower. On
+later base layers, every spare input must be tied by a stub of its own to a
 tie-low cell beside it. The stub is either Metal1 alone, or Metal2 joined
 to the input pin by one Via1, and no tie wiring runs above Metal2. Freeing
 an input then cuts its Metal1 stub or removes its Via1, which is one layer
@@ -611,23 +606,23 @@ in a layout.
 
 Measured reach. The table below gives the worst distance from a logic
 cell to a usable spare of each kind against its aim, from ``make
-spare-cells`` on release 1.2's layouts and ``make eco-spare-cells`` on the
-partition after release 1.4's change. A kind held to the buffer's aim is
-measured to the drive-4 buffer that serves it.
+spare-cells`` on release 1.5's layouts, in which no spare is taken. A kind
+held to the buffer's aim is measured to the drive-4 buffer that serves it.
 
-=========== =================== =================== ===================
-Kind        Partition           Partition, 1.4      Top
-=========== =================== =================== ===================
-inverter    236.1 um of 250 um  236.1 um of 250 um  447.6 um of 850 um
-buffer      233.9 um of 250 um  233.9 um of 250 um  447.6 um of 850 um
-driver      232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
-nand        232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
-nor         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
-aoi         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
-oai         232.3 um of 850 um  336.5 um of 850 um  447.6 um of 850 um
-mux         236.4 um of 240 um  236.4 um of 240 um  447.6 um of 850 um
-flop        232.7 um of 250 um  232.7 um of 250 um  447.6 um of 850 um
-=========== =================== =================== ===================
+=========== =================== ===================
+Kind        Partition           Top
+=========== =================== ===================
+inverter    234.2 um of 250 um  448.9 um of 850 um
+buffer      232.7 um of 250 um  448.9 um of 850 um
+driver      232.3 um of 850 um  448.9 um of 850 um
+nand        232.3 um of 850 um  448.9 um of 850 um
+nor         232.3 um of 850 um  448.9 um of 850 um
+aoi         232.3 um of 850 um  448.9 um of 850 um
+oai         232.3 um of 850 um  448.9 um of 850 um
+mux         233.9 um of 240 um  448.9 um of 850 um
+flop        232.3 um of 250 um  448.9 um of 850 um
+=========== =================== ===================
 
-The MUX2 keeps the least margin, 3.6 um in the partition. The top's
-farthest cell is a hit-data register under the hit-buffer SRAMs.
+The MUX2 keeps the least margin, 6.1 um in the partition. The top's
+farthest cell is a repeater under the hit-buffer SRAMs, at the strip's
+south edge.

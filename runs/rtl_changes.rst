@@ -77,3 +77,37 @@ the same sources. It adds ``running`` (SEARCHING with ``stat_done`` low)
 to the decode of the arm and to the release's condition in SEARCHING. It
 is built in metal only on release 1.2's spare cells (Release 1.3 metal-only
 change, in runs/eco_release_1_3.rst).
+
+From release 1.5 the patch is part of ``rtl/snare_channel_ctrl.sv`` and
+both levels are laid out from the RTL (section 5).
+
+5 Commands meet the same beat on every channel (release 1.5)
+=============================================================
+
+Interface Specification, section 4.2, asks that every channel an arm
+enables enters ARMED at once, so that all channels capture the same
+segment. The relay register of channels 1 and 3 stands before the
+partition (design specification, section 3.1), so those partitions take
+each beat one cycle after partitions 0 and 2, but the search control
+drove the commands of all four partitions at one edge. An arm that met a
+segment start in that cycle put channels 1 and 3 into BUILDING on that
+segment and left channels 0 and 2 ARMED for the next one. Bench test
+``arm_skew`` gives one segment start to all four streams at each distance
+from -8 to +8 cycles from the acceptance of the last end-of-search word of
+an aborted search, and reads ``CH_STATE``. On release 1.4.1's RTL it read
+``1 2 1 2`` at -3 and failed.
+
+The control now registers its channel commands as before and passes those
+of channels 1 and 3 through one more register (``late_valid`` and
+``late_op``), selected by ``RELAY_BEFORE`` in the package, which also sets
+the side of each channel's relay register. Each odd partition then takes
+every command, of every kind, one cycle after the even ones, as it takes
+every beat. ``arm_skew`` reads ``1 1 1 1`` up to -3 and ``2 2 2 2`` from
+-2, the design's whole bench list passes, and 300 further runs of ten
+tests at seeds 11 to 40 passed on this RTL. The top's command-order
+assertion reads the registered commands at the partitions' pins, and
+``make command-order-bad`` still fails on it.
+
+The change adds six flip-flops to the top (the valid bit and both command
+bits of channels 1 and 3) and changes no partition logic. The partition's
+RTL now holds release 1.3's command guard (section 4).

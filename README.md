@@ -164,67 +164,47 @@ placement, clock tree, routing and views of the partition, then the same
 for the top against the partition's views. A stage restarts from the
 database of the stage before, and is redone when the content of its inputs
 changes. `make signoff` rebuilds both levels from nothing, runs the
-sign-off command on the partition and then on the top and runs every check
-of the project's own. It then builds the metal-only change, runs the
-command on the changed partition and on the top with it and runs the
-change's checks, and closes with one line per part. `make handoff` writes
-the hand-off views of both levels (database, DEF, GDS, LEF, Liberty and
-SPEF per corner, netlist, plain SDC per mode, pin order) and the IR, hold
-and hit-loop reports under `build/handoff/`, and those of the changed
-design under `build/handoff_eco/`. `make handoff-check pin-order-check`
-loads every view in a clean session and holds the partition's pin order
-to the top's four copies, and `make handoff-check-eco` does the same for
-the changed design.
+sign-off command on the partition and then on the top, runs every check
+of the project's own and closes with one line per part. `make handoff`
+writes the hand-off views of both levels (database, DEF, GDS, LEF, Liberty
+and SPEF per corner, netlist, plain SDC per mode, pin order) and the IR,
+hold and hit-loop reports under `build/handoff/`. `make handoff-check
+pin-order-check` loads every view in a clean session and holds the
+partition's pin order to the top's four copies.
 
 A release is named by the commit on which this procedure ran:
 
 1. Commit every view, script, configuration and hand-off document final,
-   the README's description of the change, the integration notes and the
-   change's record among them.
+   the integration notes among them.
 2. Clone that commit into an empty folder, with `build/` empty, and run
    `make signoff SIGNOFF_ARGS=--record` there. It records the figures of
-   every configuration in `runs/signoff.csv`, those of the change
-   configurations `snare_channel_eco` and `snare_top_eco` included.
+   both configurations in `runs/signoff.csv`.
 3. In the same folder, run `signoff run signoff/snare_channel.toml
-   --release`, then the same for `snare_top.toml`, `snare_channel_eco.toml`
-   and `snare_top_eco.toml`, one at a time. The partition comes before
-   the top with it, because the top's level check reads the partition's
+   --release` and then the same for `snare_top.toml`. The partition comes
+   before the top, because the top's level check reads the partition's
    run.
-4. Run `make handoff` and then `make handoff-check pin-order-check
-   handoff-check-eco`.
+4. Run `make handoff` and then `make handoff-check pin-order-check`, after
+   the release runs, since the IR report reads the sign-off runs' folders,
+   which each run empties first.
 5. Commit the release run's own record and the figures that it gave in a
    later commit, which changes no view, script or configuration.
 
 If a step fails, that commit is not the release. The fix is committed and
 the procedure starts again from step 1.
 
-The metal-only change has targets of its own (runs/eco_release_1_4.rst).
-`make snare_channel-eco` checks release 1.2's routed partition against the
-values recorded as rebuilt from 9451f4b and applies the change, and `make
-eco-stages` builds every view of it and of the top with it. `make
-eco-compare` compares the changed partition's GDS and the top's merged GDS
-with release 1.2's layer by layer. It fails on a layer that the mask list
-`eco/masks.txt` does not name, on a Metal1 difference with an XOR area
-above 0, and at the top on any difference outside the four partition
-instances. `make eco-nets` times every net that the change touches against
-0.6 ns of slew. The partition's command-guard
-bench (runs/eco_command_guard.rst) is judged by make:
+The partition's command-guard bench (tests/eco/command_guard_tb.sv,
+runs/eco_command_guard.rst) drives arms and releases into a running
+search, which the top's command order never sends, and is judged by make:
 
 | Target | Bench runs on | Verdict |
 |---|---|---|
-| `eco-guard` | the patched RTL and the changed routed netlist | must pass |
-| `eco-guard-release-1-2` | release 1.2's RTL and routed netlist | must fail |
-| `eco-guard-survivor-17` | a copy of the patched control with top survivor 17 | must fail, which kills the survivor |
+| `command-guard` | the RTL and the routed partition netlist | must pass |
+| `command-guard-survivor-17` | a copy of the control without the arm's guard (top survivor 17) | must fail, which kills the survivor |
+| `command-guard-bad` | the pass verdict on that copy, the failure verdict on the RTL | both verdicts must reject their case |
 
-The sign-off command's gate simulation runs the design's own bench only.
-The command counts the command-guard bench, an extra bench of the changed
-partition's configuration, for coverage and mutants in `make signoff` but
-not at a release, and its draw of mutants holds no mutant of the arm's
-guard. `make eco-kept` holds the changed database to every cell and net
-that release 1.2's database keeps from optimization. `make signoff` runs
-all the change's checks after release 1.2's parts, and with them their bad
-cases `eco-wires-bad`, `eco-compare-bad`, `eco-nets-bad`, `eco-kept-bad`,
-`eco-spare-cells-bad` and `eco-top-unchanged-bad`.
+The sign-off command counts this bench, an extra bench of the partition's
+configuration, for coverage and mutants in `make signoff` but not at a
+release. `make signoff` runs all three targets.
 
 The test command is `make ci`. It runs the testbench, coverage and mutants,
 the flow at both levels through detailed routing with a gate on the flow's
@@ -240,6 +220,16 @@ assertion fail on a patched control (section 9.3). `make port-slacks`,
 `make worst-paths` and `make phase-exceptions` write the slack reports that
 runs/snare_top_test_constraints.rst and runs/snare_top_rc_corners.rst
 quote.
+
+The metal-only change of releases 1.3 to 1.4.1 and its checks stay in the
+repository outside the build and CI: `eco/`, `tests/eco/eco_bench.mk`,
+`flow/snare_channel/eco*.tcl`, `scripts/eco_*.py`, `scripts/gds_compare.py`,
+`scripts/gds_digest.py`, `scripts/kept_objects.tcl`, `tests/cases/eco_*`,
+`tests/cases/gds_*`, `signoff/snare_channel_eco.toml`,
+`signoff/snare_top_eco.toml` and `designs/snare_*_eco.json`. They run at
+commit c12b63f, release 1.4.1, whose `make signoff` builds the change on
+release 1.2's layouts and checks it (runs/eco_release_1_4.rst,
+runs/release_1_4_1.rst).
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 kit, and the synthesis,
