@@ -77,43 +77,42 @@ The shift load is the larger at both levels.
 
 ## Status
 
-Release 1.4.1 is signed off. On a clean checkout of c12b63f, `make
-signoff SIGNOFF_ARGS=--record` passed all 39 of its parts, with SIGNOFF
-PASS for release 1.2's two levels, the changed partition and the top with
-it and every check of the project's own and its bad cases. `signoff run
---release` then gave SIGNOFF PASS for all four configurations, and `make
-handoff` gave every view (runs/release_1_4_1.rst). These items stay open:
+Release 1.4.1 is signed off (runs/release_1_4_1.rst), and the tables above
+are its build's. Release 1.5 lays out both levels again from the RTL, with
+the commands of all four channels aligned to their streams and the
+partition's command guard in its RTL. Its release run follows the
+procedure under Building and testing and is recorded in
+runs/release_1_5.rst. These items stay open:
 
-- `make mutant-proofs`, `make mutant-deep` and `make mutant-proofs-eco`
-  fail. Survivor 8 of the top stays undecided under the top's command
-  order and on the changed partition without it, also with two hours a
-  direction on a loaded machine (runs/mutants.rst, sections 6, 9.2, 10
-  and 13).
-- The top keeps survivors 8 and 24, and with the changed partition
-  survivor 17, the arm decode without its guard, which the top's bench
-  cannot reach. `make eco-guard-survivor-17` kills survivor 17 with the
-  partition's command-guard bench (runs/mutants.rst, sections 9.1, 11 and
-  12).
+- `make mutant-proofs` and `make mutant-deep` fail. Survivor 8 of the top
+  stayed undecided under the top's command order on release 1.2's RTL and
+  on the partition with its command guard without that order, also with
+  two hours a direction on a loaded machine (runs/mutants.rst, sections 6,
+  9.2, 10 and 13). Neither proof was run again on release 1.5's RTL.
+- The top keeps survivors 8, 17 and 24. Survivor 17 drops the arm's
+  guard, which the top's bench cannot reach, and `make
+  command-guard-survivor-17` kills it with the partition's command-guard
+  bench (runs/mutants.rst, sections 9.1, 11 and 12).
 - The top's DRC ran the kit's main rules only, as a release does above
   10,000 cells. Density was not checked, because the GDS of neither level
   carries metal fill.
-- The partition's global route ends with 2 tracks of overflow, 3 after
-  its repairs, all on edges with free tracks, and detailed routing with
-  no violation. `signoff/pending` lists it (runs/spare_cells.rst,
-  section 3).
+- Global routing ends with overflow at both levels, all on edges with free
+  tracks, and detailed routing with no violation. `signoff/pending` lists
+  both rows.
 - The spare aims hold the output side only. A spare that serves a far
-  cell needs its inputs from that cell's existing drivers, and after the
-  change the drivers of the cells served from another group lie up to
-  732.1 um from the serving NAND2, which is not checked (`signoff/pending`,
-  `spares.snare_channel_eco.nand_reach`, and runs/eco_release_1_4.rst,
-  section 7).
+  cell needs its inputs from that cell's existing drivers, whose reach is
+  not checked (design specification, section 6.6).
+- The spares' tie nets are routed as signal nets, so a change that frees
+  one input reroutes the whole tie net (design specification, section
+  6.6).
 - The sign-off command's gate simulation runs the design's own bench only,
   and its draw of mutants holds no mutant of the command guard, which the
-  project's own `eco-guard` targets cover.
+  project's own `command-guard` targets cover.
+- The top's bench list holds one seed of `edges`, because the command
+  takes twelve runs at most and `arm_skew` took the place of the second.
 
 The integration notes, section 12, list the open items for the chip's
-integration, `fetch_ret_tag[2]` and release 1.2's command order among
-them.
+integration, `fetch_ret_tag[2]` among them.
 
 ## Releases
 
@@ -121,6 +120,7 @@ The table gives every release, its commit and its records in `runs/`.
 
 | Release | Commit | Change | Record |
 |---|---|---|---|
+| 1.5 | the commit named in runs/release_1_5.rst | Commands of channels 1 and 3 aligned to their streams, the command guard in the partition's RTL, both levels laid out again | runs/release_1_5.rst, runs/rtl_changes.rst (section 5) |
 | 1.4.1 | c12b63f | Release 1.4's change released again, with its records made again and its checks tightened | runs/release_1_4_1.rst |
 | 1.4 | 41bc5d7 | Release 1.3's change made again below Via3, on four masks | runs/release_1_4.rst, runs/eco_release_1_4.rst |
 | 1.3 | 7b75282 | The partition ignores an arm or a release while a search runs, a metal-only change routed on the flow's layers up to Metal5 | runs/release_1_3.rst, runs/eco_release_1_3.rst |
@@ -128,30 +128,23 @@ The table gives every release, its commit and its records in `runs/`.
 | 1.1 | 50edf2c | Spare cells, the top's route repair at sign-off's RC corners, test-mode timing, two survivors killed and one proved | runs/release_1_1.rst |
 | 1.0 | 21153f4 | First sign-off of both levels | runs/signoff_make.rst |
 
-Release 1.4.1 releases release 1.4's metal-only change of the channel
-partition again, from the same RTL and with release 1.4's layout except
-where its record notes a difference. Against release 1.4 it changes the
-following:
+Release 1.5 changes the following against release 1.4.1:
 
-- The hand-off documents (this README's description of the change, the
-  integration notes and the change's record) are final at the release
-  commit.
-- The change's four masks (Via1, Metal2, Via2 and Metal3) are stated once
-  and enforced, and Metal1's mask stays unchanged.
-- `make eco-compare` also compares the top's merged GDS with release
-  1.2's.
-- Release 1.2's partition and top are checked against their hashes and
-  GDS digests as rebuilt from 9451f4b.
-- The spare aims are derived with the heaviest input pin of the cells that
-  the design uses.
-- After a change, only the kind that the change took serves its cells
-  through a drive-4 buffer.
-- The rule check of the spliced layout fails without its count line.
-- The spares' do-not-touch flags are set again after the change.
-- The change has a power record, runs/power_release_1_4.rst.
-
-Release 1.4's commit, 41bc5d7, carried release 1.3's integration notes
-and README description of the change, which release 1.4.1 corrects.
+- Channels 1 and 3 take each beat one cycle after channels 0 and 2,
+  through the relay register before their partitions, and the search
+  control now passes their commands through one more register. Every
+  command meets the same beat on every channel, so all channels that an
+  arm enables capture the same segment (Interface Specification, section
+  4.2). Up to release 1.4.1 an arm that met a segment start in that cycle
+  split the channels between two segments. Bench test `arm_skew` shows it.
+- The partition's RTL holds the command guard that releases 1.3 to 1.4.1
+  built in metal, and the partition behaves at its ports as in release
+  1.4.1.
+- Both levels are laid out again from the RTL, so every mask of both
+  levels changes. The partition's outline, pins and pin order are
+  unchanged, and every spare cell is free again.
+- The Interface Specification states thirteen behaviours more exactly,
+  with no change of the design.
 
 The RTL is frozen since commit 48e3893. Every RTL change after it has a
 reason from a report, a review finding or a failing test, recorded in
