@@ -295,6 +295,33 @@ eight points::
     PASS  routed_1_2: fails as expected, exit 1, 8 differences reported
     PASS  survivor_17: fails as expected, exit 1, 8 differences reported
 
+3.6 Release 1.5
+---------------
+
+From release 1.5 the guard is part of the partition's RTL, and both levels
+are laid out again from it, so the bench runs on the RTL and on the
+partition's own routed netlist. Its targets are ``command-guard``,
+``command-guard-survivor-17`` and ``command-guard-bad`` in the Makefile,
+and ``tests/eco/eco_bench.mk`` with the ``eco-guard`` targets runs only at
+c12b63f. On the clean checkout of the release commit, f96754a, ``make
+signoff SIGNOFF_ARGS=--record`` ran the three parts on 2026-12-23
+(Release 1.5, section 2). The routed netlist has SHA-1
+47aeaf02c4f09d6358f7a541597344d27455b2f1. Both runs of ``command-guard`` printed
+the same twelve check lines as release 1.3's runs in section 3.1, ending
+with::
+
+    PASS  rtl: exit 0, BENCH PASS
+    PASS  routed: exit 0, BENCH PASS
+
+``command-guard-survivor-17`` applies ``tests/cases/arm_unguarded.patch``
+to the control, and the bench failed at all eight guard points::
+
+    PASS  survivor_17: fails as expected, exit 1, 8 differences reported
+
+In ``command-guard-bad`` the pass verdict rejected that copy and the
+failure verdict rejected the RTL. Release 1.2's RTL and netlist are no
+longer built, so the bench was not run on them in release 1.5.
+
 4 Limits
 ========
 

@@ -702,3 +702,36 @@ machine whose load reached 19.3 on 15 cores. They are not an undecided
 proof on an idle machine, and no run with two hours a direction was made
 on an idle machine. Survivor 8 stays neither proved nor killed, and ``make
 mutant-proofs-eco`` still fails.
+
+14 Mutants of release 1.5
+=========================
+
+Release 1.5's RTL holds the command guard and the top's aligned commands,
+and the top's bench list holds ``arm_skew`` in place of the second seed of
+``edges``. In the working build's sign-off runs before the release
+(2026-12-23, the same layouts as the release build) the partition caught
+29 of 30 and 20 of 20, with survivor 0 left (``'!event_valid' stuck at 1``
+in the scanner's idle decode, section 6.1). The top caught 27 of 30 and 20
+of 20, with survivors 8, 17 and 24 as in release 1.4's draw; the same
+draw with the list of twelve runs, ``signoff run --only
+design,bench,coverage,mutants``, gave the same figures and survivors, and
+so did the release build's runs (Release 1.5, section 2)::
+
+    survivor 8 (all): rtl/snare_tree.sv:46: u_channel3.u_tree.rd_level[1] stuck at 0 in
+    'rd_level == LEVEL_L0', in the logic of u_channel3.u_tree.l0_read
+    survivor 17 (all): rtl/snare_channel_ctrl.sv:55: '~running' stuck at 1 in
+    'cmd_valid & (cmd_op == OP_ARM) & ~running', in the logic of u_channel1.u_builder.arm
+    survivor 24 (all): rtl/snare_sram_64x64.sv:22: '~write' stuck at 1, in the logic of
+    u_channel2.u_tree.g_l1[1].u_sram.rdata
+
+Survivor 17 now lies in the RTL itself. ``make command-guard-survivor-17``
+applies ``tests/cases/arm_unguarded.patch`` to the control and runs the
+partition's command-guard bench on it, which fails at every point::
+
+    PASS  survivor_17: fails as expected, exit 1, 8 differences reported
+
+The proofs of survivor 8 on the bare partition (``make mutant-proofs``,
+``tree_l0_read_level_bare`` and its reverse) now read the RTL with the
+guard, as the proofs of the patched control of section 13 did. They were
+not run on release 1.5's RTL, and ``make mutant-proofs`` is not known to
+pass.

@@ -74,3 +74,5 @@ release_1.4,2026-12-23,snare_channel_eco,signoff,0.516,0.000,0.093,2,0,630595,ma
 release_1.4,2026-12-23,snare_top_eco,signoff,0.393,0.000,0.038,0,0,209013,make signoff from a clean checkout of 41bc5d7; release 1.2's top with the changed partition; SIGNOFF PASS with frozen from release 1.2's final netlist; release run SIGNOFF PASS; flat setup +0.294 hold +0.029; shift drop added 16.12/16.27 mV
 release_1.4.1,2026-12-23,snare_channel_eco,signoff,0.516,0.000,0.093,2,0,630595,make signoff --record from a clean checkout of c12b63f (39 of 39 parts); release 1.4's change on 6 spares of group 3 on four masks (Via1 Metal2 Via2 Metal3; Metal1 differs at XOR area 0 only); SIGNOFF PASS with frozen layers Metal4 to TopVia2 unchanged (0 cells changed; 14 nets rerouted) and equivalence to the patched RTL; rule check count line 0 violations; release run SIGNOFF PASS
 release_1.4.1,2026-12-23,snare_top_eco,signoff,0.393,0.000,0.038,0,0,209013,make signoff --record from a clean checkout of c12b63f; release 1.2's top with the changed partition; SIGNOFF PASS with frozen from release 1.2's final netlist; merged GDS: 0 of 40 layers differ outside the partition's placements; release run SIGNOFF PASS; flat setup +0.294 hold +0.029
+release_1.5,2026-12-23,snare_channel,signoff,0.552,0.000,0.049,6,0,632583,make signoff --record from a clean checkout of f96754a (18 of 18 parts); both levels laid out again from the RTL with the command guard in it; SIGNOFF PASS and release run SIGNOFF PASS; utilization 61.7%; hold cells 0.09% (69); global-route overflow 6 tracks where it ends and 7 after the repairs
+release_1.5,2026-12-23,snare_top,signoff,0.396,0.000,0.041,2,0,202743,make signoff --record from a clean checkout of f96754a; commands of channels 1 and 3 one register later; SIGNOFF PASS and release run SIGNOFF PASS; flat setup +0.397 hold +0.029; skew 0.437 ns; hold cells 0.93% (212); global-route overflow 2 tracks

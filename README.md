@@ -16,59 +16,37 @@ central strip that holds the top level `snare_top`.
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release 1.4.1 build, the clean checkout of commit c12b63f and its runs of
-`make signoff SIGNOFF_ARGS=--record`, `signoff run --release` on all four
-configurations and `make handoff` (runs/release_1_4_1.rst). Its columns
-are release 1.2's layouts, which that build made again, and the second
-table gives the change against them.
-The figures of release 1.2's own build are in runs/release_1_2.rst.
-Figures whose run is "sign-off" are items of the sign-off command's
-reports, and the others come from the make targets named, on the same
-layouts.
+release 1.5 build, the clean checkout of commit f96754a and its runs of
+`make signoff SIGNOFF_ARGS=--record`, `signoff run --release` on both
+configurations and `make handoff` (runs/release_1_5.rst). Figures whose
+run is "sign-off" are items of the sign-off command's reports, and the
+others come from the make targets named, on the same layouts.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` and `signoff run --release` (runs/release_1_4_1.rst) |
-| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.516 ns | +0.393 ns | sign-off `slack` |
-| Hold, every mode and corner | >= 0 | +0.093 ns | +0.038 ns | sign-off `slack` |
-| Flat setup across the levels | >= 0 | | +0.294 (func), +1.090 (shift), +0.293 ns (capture) | `make flat-timing` (runs/flat_timing.rst, section 11) |
-| Flat hold across the levels | >= 0 | | +0.029 ns | `make flat-timing` (runs/flat_timing.rst, section 11) |
-| Core clock skew, flat | 0.8 ns | | 0.549 ns | `make flat-timing` |
-| Core clock, mean arrivals of the levels apart | 0.3 ns | | 0.117 ns | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | PASS | PASS (DRC main rules) | `make signoff` and `signoff run --release` |
+| Setup, slow corner, every mode | >= 0 at 7.8125 ns, 0.23 ns, 5% OCV | +0.552 ns | +0.396 ns | sign-off `slack` |
+| Hold, every mode and corner | >= 0 | +0.049 ns | +0.041 ns | sign-off `slack` |
+| Flat setup across the levels | >= 0 | | +0.397 (func), +1.127 (shift), +0.331 ns (capture) | `make flat-timing` |
+| Flat hold across the levels | >= 0 | | +0.029 ns | `make flat-timing` |
+| Core clock skew, flat | 0.8 ns | | 0.437 ns | `make flat-timing` |
+| Core clock, mean arrivals of the levels apart | 0.3 ns | | 0.134 ns | `make flat-timing` |
 | Node words per thousand cycles | >= 900 | 981 | 981 | sign-off figure and top `goals` (bench `test=workload`) |
-| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
-| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top | 0.124% VDD, 0.156% VSS | 1.219% VDD, 1.200% VSS | `make shift-ir` |
-| Static IR drop in shift, both levels added | 2% (24 mV) | | 16.12 mV VDD, 16.27 mV VSS, the partition's included | `make reports` (runs/handoff_reports.rst, section 7) |
-| Power at the peak window | | 32.53 mW | 155.0 mW, the partitions included | sign-off `power` |
-| Partition utilization, routed | 62% (project band 61 to 63%) | 61.5% | | `make area-shares` |
-| Hold cells | 2% of cell area | 0.05% (38 cells) | 0.60% (165 cells) | `make area-shares` (runs/spare_cells.rst, section 3) |
-| Spare cells, tie cells apart | about 1% of cells, each kind within the aim its reach sets (design specification, section 6.6) | 300 in 30 groups (1.00%). Every cell lies within 236.4 um of each kind held to its own aim (240 or 250 um) and within 232.3 um of a drive-4 buffer for the rest (aim 850 um). | 80 in 8 groups (1.30%), served through each group's drive-4 buffer. Every cell lies within 447.6 um of one (aim 850 um). | `make spare-cells` (design specification, section 6.6) |
-| Global-route overflow before detailed routing | 0 | 2 tracks on one Metal2 and one Metal3 edge where global routing ends, 3 tracks on three edges after its repairs, all with free tracks | 0 | flow logs, `5_1_grt.log` (runs/spare_cells.rst, section 3) |
-| Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` (runs/snare_top_strip.rst) |
-| Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 463 | `make test-modes scan-shift-top` (runs/test_modes.rst) |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 9) |
+| Static IR drop, functional peak, at the load | 0.6% partition, 1.0% top | 0.084% VDD, 0.102% VSS | 0.303% VDD, 0.286% VSS | sign-off `ir` |
+| Static IR drop at 1.25 times the larger load (shift) | 0.75% partition, 1.25% top | 0.148% VDD, 0.166% VSS | 1.226% VDD, 1.116% VSS | `make shift-ir` |
+| Static IR drop in shift, both levels added | 2% (24 mV) | | 16.49 mV VDD, 15.38 mV VSS, the partition's included | `make reports` (run of `make handoff`) |
+| Power at the peak window | | 32.81 mW | 155.7 mW, the partitions included | sign-off `power` |
+| Partition utilization, routed | 62% (project band 61 to 63%) | 61.7% | | `make area-shares` |
+| Hold cells | 2% of cell area | 0.09% (69 cells) | 0.93% (212 cells) | `make area-shares` |
+| Spare cells, tie cells apart | about 1% of cells, each kind within the aim its reach sets (design specification, section 6.6) | 300 in 30 groups (1.01%). Every cell lies within 234.2 um of each kind held to its own aim (240 or 250 um) and within 232.3 um of a drive-4 buffer for the rest (aim 850 um). | 80 in 8 groups (1.29%), served through each group's drive-4 buffer. Every cell lies within 448.9 um of one (aim 850 um). | `make spare-cells` (design specification, section 6.6) |
+| Global-route overflow before detailed routing | 0 | 6 tracks on six edges where global routing ends, 7 on seven edges after its repairs, all with free tracks | 2 tracks on two edges, with free tracks | flow logs, `5_1_grt.log` (runs/release_1_5.rst, section 3) |
+| Die | goals 1.69 mm2 partition, 8.2 mm2 top | 1.676 mm2 | 8.196 mm2 | sign-off `goals` |
+| Scan chains | 8 per partition, 4 at the top, within 5% | 8 x 714 to 715 flops, 0.14% | 8 x 2,856 to 2,860 stages through the partitions, 4 x 464 to 465 | `make test-modes scan-shift-top` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.6% branches | 99.1% lines, 98.7% branches | sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
 | LVS, DRC | clean | clean (main and extra rules in `make signoff`) | clean (main rules) | sign-off `lvs`, `drc` |
-| Cells, synthesized | about 30,000 a partition | 29,856 | 6,145 | sign-off `size` |
-
-The table below gives the changed partition of release 1.4.1, which is
-release 1.4's change, and the top with it, from the same build
-(runs/release_1_4_1.rst, runs/eco_release_1_4.rst).
-
-| Target | Limit | Partition, 1.4.1 | Top, 1.4.1 | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, and PASS in `--release` | PASS, and PASS in `--release` | `make signoff`, `signoff run --release` |
-| Frozen from release 1.2 | no cell added, removed, moved or resized | 0, 0, 0, 0. 14 nets rerouted (goal at most 14). Base layers, pins, outline and clock tree unchanged. | Ports, netlist, clock tree and logic unchanged (the top's table covers the netlist only). DEF and netlist equal to release 1.2's. | sign-off `frozen` and `goals`, and `make eco-top-unchanged` for the top's layout |
-| Masks | four (Via1, Metal2, Via2, Metal3), a Metal1 difference only at XOR area 0 | Four masks: Via1, Metal2, Via2, Metal3. Metal1 mask unchanged (six via enclosures inside pin metal, XOR area 0). Metal4 to TopMetal2 and Via3 to TopVia2 unchanged. | none of its own: the merged GDS has the same four placements, 0 of 40 layers differ outside them, and inside them the partition's four masks | `make eco-compare`, sign-off `frozen` layers |
-| Start | release 1.2 as rebuilt from 9451f4b | database, constraints, DEF and netlist equal the hashes, and the GDS the digest without dates, of a clean build of 9451f4b | the same for release 1.2's top | the stages' start checks |
-| Slew of the touched nets, slow corner | 0.6 ns | at most 0.445 ns (`stat_done`'s own far load) | | `make eco-nets` |
-| Setup, hold | >= 0 | +0.516, +0.093 ns | +0.393, +0.038 ns | sign-off `slack` |
-| Equivalence | proved | 5,715 of 5,715 registers, against the patched RTL's synthesis | 1,893 of 1,893 registers, against release 1.2's top synthesis with the partition as a macro | sign-off `equiv` |
-| Command-guard bench | passes on the change, fails on 1.2 | Passes on the RTL and the routed netlist. Fails on 1.2's RTL and netlist, and on the unguarded arm (top survivor 17). | | `make eco-guard eco-guard-release-1-2 eco-guard-survivor-17` |
-| Flat timing | >= 0 | | setup +0.294 ns (func), hold +0.029 ns | `make eco-flat-timing` |
-| Static IR drop, functional peak | 0.6% partition, 1.0% top | 0.097% VDD, 0.118% VSS | 0.311% VDD, 0.312% VSS | sign-off `ir` |
-| Static IR drop in shift, both levels added | 24 mV | | 16.12 mV VDD, 16.27 mV VSS, the partition's included | `make handoff` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` (runs/mutants.rst, section 12) |
+| Cells, synthesized | about 30,000 a partition | 29,820 | 6,195 | sign-off `synth_cells` figure |
+| Command guard | passes on the partition, kills top survivor 17 | passes on the RTL and the routed netlist, fails on the unguarded arm | | `make command-guard command-guard-survivor-17` |
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the larger of
 the functional-peak and shift loads, shared as 0.75% partition and 1.25%
@@ -77,22 +55,25 @@ The shift load is the larger at both levels.
 
 ## Status
 
-Release 1.4.1 is signed off (runs/release_1_4_1.rst), and the tables above
-are its build's. Release 1.5 lays out both levels again from the RTL, with
-the commands of all four channels aligned to their streams and the
-partition's command guard in its RTL. Its release run follows the
-procedure under Building and testing and is recorded in
-runs/release_1_5.rst. These items stay open:
+Release 1.5 is signed off. On a clean checkout of f96754a, `make signoff
+SIGNOFF_ARGS=--record` passed all 18 of its parts, with SIGNOFF PASS for
+the partition and the top and every check of the project's own and its bad
+cases. `signoff run --release` then gave SIGNOFF PASS for both
+configurations, and `make handoff` gave every view (runs/release_1_5.rst).
+Release 1.5 lays out both levels again from the RTL, with the commands of
+all four channels aligned to their streams and the partition's command
+guard in its RTL. These items stay open:
 
-- `make mutant-proofs` and `make mutant-deep` fail. Survivor 8 of the top
-  stayed undecided under the top's command order on release 1.2's RTL and
-  on the partition with its command guard without that order, also with
-  two hours a direction on a loaded machine (runs/mutants.rst, sections 6,
-  9.2, 10 and 13). Neither proof was run again on release 1.5's RTL.
+- `make mutant-proofs` and `make mutant-deep` are not known to pass, and
+  were not run on release 1.5's RTL. Survivor 8 of the top stayed
+  undecided under the top's command order on release 1.2's RTL and on the
+  partition with its command guard without that order, also with two
+  hours a direction on a loaded machine (runs/mutants.rst, sections 6,
+  9.2, 10 and 13).
 - The top keeps survivors 8, 17 and 24. Survivor 17 drops the arm's
   guard, which the top's bench cannot reach, and `make
   command-guard-survivor-17` kills it with the partition's command-guard
-  bench (runs/mutants.rst, sections 9.1, 11 and 12).
+  bench (runs/mutants.rst, sections 11, 12 and 14).
 - The top's DRC ran the kit's main rules only, as a release does above
   10,000 cells. Density was not checked, because the GDS of neither level
   carries metal fill.
@@ -120,7 +101,7 @@ The table gives every release, its commit and its records in `runs/`.
 
 | Release | Commit | Change | Record |
 |---|---|---|---|
-| 1.5 | the commit named in runs/release_1_5.rst | Commands of channels 1 and 3 aligned to their streams, the command guard in the partition's RTL, both levels laid out again | runs/release_1_5.rst, runs/rtl_changes.rst (section 5) |
+| 1.5 | f96754a | Commands of channels 1 and 3 aligned to their streams, the command guard in the partition's RTL, both levels laid out again | runs/release_1_5.rst, runs/rtl_changes.rst (section 5) |
 | 1.4.1 | c12b63f | Release 1.4's change released again, with its records made again and its checks tightened | runs/release_1_4_1.rst |
 | 1.4 | 41bc5d7 | Release 1.3's change made again below Via3, on four masks | runs/release_1_4.rst, runs/eco_release_1_4.rst |
 | 1.3 | 7b75282 | The partition ignores an arm or a release while a search runs, a metal-only change routed on the flow's layers up to Metal5 | runs/release_1_3.rst, runs/eco_release_1_3.rst |
