@@ -227,7 +227,7 @@ of its neighbours, and its insertion delay differs from theirs by the wire
 and the buffer's size only. ``make spare-cells`` reports, for every spare
 flip-flop, the nearest leaf buffer and the loads on that buffer's input
 net, which are seven at most on both levels, so each such net can take the
-new leaf. The flip-flop of the top's group at the north ports, 1.48 mm from
+new leaf. The flip-flop of the top's group at the north ports, 1.49 mm from
 the nearest leaf, is the exception: it joins the clock only through a chain
 of new buffers, so a change that needs a flip-flop takes one of the strip's
 groups, whose flip-flops stand at most 179 um from a leaf. The change must
@@ -265,8 +265,8 @@ its checks stay in the repository outside the build (README, releases).
 
 The items below stay open at hand-off, and the README's status lists them
 too. ``signoff/pending`` is not this list: it holds the rows that the
-sign-off command and the flow gate read, and one row of the project's own
-for the global-route overflow below.
+sign-off command and the flow gate read, and two rows of the project's
+own for the global-route overflow below.
 
 - The top's DRC ran the kit's main rules only, as a release does above
   10,000 cells; the partition's ran the extra rules as well. Density was

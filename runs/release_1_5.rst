@@ -30,6 +30,11 @@ lock check compared both configurations with them. This record and the
 figures that the runs gave follow in a later commit, which changes no
 view, script or configuration.
 
+A later commit corrects two lines of the integration notes of f96754a,
+which named one pending row of the project's own where there are two, and
+gave the north spare flip-flop's distance to a clock leaf as 1.48 mm where
+``make spare-cells`` reads 1,487.8 um in this build.
+
 Before the release, the same commits' layouts were built and signed off in
 the working tree. The routed DEF of each level there has the same SHA-1 as
 in the release build (a027e5b7 for the partition, b8e21b01 for the top).
